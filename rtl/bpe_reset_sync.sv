@@ -1,0 +1,29 @@
+// ============================================================================
+// bpe_reset_sync.sv
+// Reset synchronizer, asynchronous assert and synchronous release
+// ============================================================================
+
+module bpe_reset_sync (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic reset_n_in,
+  output logic reset_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // In test mode the tester controls the reset port directly
+  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+
+endmodule
