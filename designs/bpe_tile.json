@@ -36,7 +36,19 @@
       "tests/cases/tile"
     ],
     "seconds": 20,
-    "plusargs": []
+    "plusargs": [
+      "+test=matrix",
+      "+test=softmax",
+      "+test=layer_norm",
+      "+test=mixed",
+      "+test=specials",
+      "+test=stalls",
+      "+test=latency",
+      "+test=reset",
+      "+test=stall_random",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/bpe_model.py",
