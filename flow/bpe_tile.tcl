@@ -1,0 +1,72 @@
+# ============================================================================
+# bpe_tile.tcl
+# Layout settings of the gradient tile
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set level_memories   {}
+set level_blocks     {}
+set level_blackboxes {}
+
+# SLVT stays out until a path needs it (at most 32% of the cells may be SLVT)
+set level_dont_use   {*_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die twice as tall as wide; the cells of the scan netlist and the taps fill 58% of the core.
+set utilization      0.58
+set aspect_ratio     2.0
+set core_margin      1.08
+
+# Ports on M4 along the west and east edges, every third track.
+set pin_layer        M4
+set pin_spacing      3
+
+# Lane l's weight pins stand at the height of lane l's band, lane 0 at the south.
+set weight_pattern   {wt_data[%d]}
+set west_middle      {clk rst_n scan_en scan_in[*] grad_* opnd_* wt_valid wt_ready}
+set east_middle      {res_* scan_out[*]}
+set middle_share     0.40
+
+set tap_distance     25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Rails on M1 and M2, straps on M5 and M6, pins on M6 for the top's M7 straps. At 2.5 W/mm2 a
+# VDD strap on M5 every 5.4 um drops about 0.3 mV between M6 straps and the rails 0.1 mV, a
+# sixth of the tile's 0.4% (2.8 mV at 0.7 V). A strap pair takes 0.31 um of each 5.4 um of M5.
+set grid_pin_layers  {M6}
+set grid_straps {
+  M5 {width 0.120 spacing 0.072 pitch 5.400 offset 1.000}
+  M6 {width 0.288 spacing 0.096 pitch 5.400 offset 1.000}
+}
+set grid_connects    {{M1 M2} {M2 M5} {M5 M6}}
+set grid_cut_pitches {}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port  scan_en
+set scan_chains       6
+set unscanned_modules {bpe_sync bpe_reset_sync}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# lane l's cells in the west part of band l, found by the start of their names as the layout
+# writes them
+set lane_pattern     {g_lane\[%d\].u_lane/}
+set lane_band_width  0.50
+
+set signal_layers    M2-M5
+set clock_layers     M4-M5
+set place_density    0.64

@@ -1,0 +1,97 @@
+# ============================================================================
+# bpe_top.tcl
+# Layout settings of the block
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set level_memories   {fakeram_256x64 fakeram7_256x32}
+set level_blocks     {bpe_tile}
+set level_blackboxes {bpe_tile}
+
+# SLVT stays out until a path needs it (at most 32% of the cells may be SLVT)
+set level_dont_use   {*_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Eight tiles in one column, tile 0 at the north, west edges aligned.
+set tile_count         8
+set channel            6.0
+set channel_max        10.0
+set block_orientation  R0
+
+# From west to east: room for the stream pins to climb to M6, the memory column with its pins
+# facing east, the west strip's logic, the tiles and the east strip's logic. The strips hold
+# about 1,000 um2 (west) and 1,200 um2 (east) of cells, most of it in the middle 250 um beside
+# the stream pins, which 15 um of width hold at under 35%.
+set core_margin        1.08
+set pin_climb          4.32
+set west_logic         15.12
+set east_logic         15.12
+set memory_orientation MY
+
+# memories by tile row: each tile's saved memory, and the weight and statistics memories in
+# the middle four rows beside the saved memory
+set saved_pattern      {g_saved\[(\d+)\]}
+set extra_memories {
+  2 {g_weight\[0\]}
+  3 {g_weight\[1\]}
+  4 {g_weight\[2\]}
+  5 {u_statistics_sram}
+}
+set memory_gap         4.32
+
+# Stream and register ports in the middle 250 um of the west and east edges, all pins on M6,
+# which crosses the memories; tile k's scan pins beside tile k.
+set pin_layer          M6
+set pin_spacing        4
+set stream_span        250.0
+set west_middle        {clk reg_clk scan_clk rst_n reg_rst_n test_mode scan_en s_axis_* reg_*}
+set east_middle        {m_axis_*}
+
+set tap_distance       25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Strips as in the tile (M1 and M2 rails, M5 and M6 straps), M7 straps over the whole block
+# joining the tiles' M6 pins, and M8 and M9 for power alone under the bump array.
+set grid_pin_layers  {}
+set grid_straps {
+  M5 {width 0.120 spacing 0.072 pitch 5.400  offset 1.000}
+  M6 {width 0.288 spacing 0.096 pitch 5.400  offset 1.000}
+  M7 {width 0.544 spacing 0.128 pitch 5.400  offset 1.000}
+  M8 {width 1.600 spacing 1.000 pitch 10.000 offset 2.000}
+}
+set grid_connects    {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
+set grid_cut_pitches {
+  {M6 M7} 0.078
+  {M8 M9} 0.114
+}
+
+# bumps: 50 um pitch, VDD and VSS alternating along rows and columns, 16 um pads on M9 straps
+set bump_pitch       50.0
+set bump_pad         16.0
+set bump_strap_width 1.600
+set bump_strap_gap   1.000
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port  scan_en
+set scan_chains       8
+set unscanned_modules {bpe_sync bpe_reset_sync}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set place_density    0.55
