@@ -853,21 +853,30 @@ the operand capture beside each saved memory (8 x 97), the weight broadcast (192
 11 Synthesis Figures
 ====================
 
-The cell counts of the first synthesis decide ``LANES`` and the outline. The table holds the estimates and the synthesized
-figures per unit.
+The cell counts of the first synthesis decide ``LANES`` and the outline. They come from the run synth_first (SS corner,
+LVT and RVT cells, scan flops not yet swapped in, the tile a black box at the top). The table holds the estimates and the
+synthesized figures per unit.
 
-===========================  ====================================  ==========================
-Unit                         Estimate                              Figure
-===========================  ====================================  ==========================
-lane                                                               pending first synthesis
-elementwise unit                                                   pending first synthesis
-constant unit                                                      pending first synthesis
-tile control                                                       pending first synthesis
-tile total                   24,000 cells (about 4,500 flops)      pending first synthesis
-top own logic                14,000 cells (about 5,500 flops)      pending first synthesis
-block total                  206,000 cells and 12 macros           pending first synthesis
-``LANES`` chosen             3                                     pending first synthesis
-===========================  ====================================  ==========================
+===========================  ====================================  ======================================
+Unit                         Estimate                              Figure (run synth_first)
+===========================  ====================================  ======================================
+lane (each of 3)                                                   5,110 cells, 539 flops
+elementwise unit                                                   15,640 cells, 1,665 flops
+constant unit                                                      1,259 cells, 252 flops
+tile ports and control                                             900 cells, 430 flops
+tile total                   24,000 cells (about 4,500 flops)      33,227 cells, 3,965 flops, 4,276 um2
+top own logic                14,000 cells (about 5,500 flops)      11,876 cells, 5,597 flops, 2,201 um2
+block total                  206,000 cells and 12 macros           277,692 cells and 12 macros
+``LANES`` chosen             3                                     3
+===========================  ====================================  ======================================
+
+Each lane adds about 5,100 cells, so ``LANES`` = 2 would give a tile of about 28,100 cells and ``LANES`` = 4 about
+38,300. Two lanes would come nearest the tile's and the block's estimates, but they give 64 multiply-accumulates per
+cycle against the specification's sustained 92, so ``LANES`` stays at 3. The tile exceeds its estimate by 38% because
+the elementwise unit alone is as large as the three lanes together. Its eight 8x24 multipliers and 1,665 flops are
+most of it. Sharing the lanes' idle multipliers in pass 2 is the remedy that the plan allows, and it is not built.
+The tile stays within the specification's ceiling of 48,000 cells, and the outline of section 6.1 is drawn from this
+netlist.
 
 12 Verification and Sign-off
 ============================

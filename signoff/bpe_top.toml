@@ -1,0 +1,101 @@
+# ============================================================================
+# bpe_top.toml
+# Sign-off configuration of the back-propagation engine
+# ============================================================================
+
+include  = "signoff/bpe_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/bpe_top/synth/bpe_top.v"
+odb   = "build/bpe_top/final/bpe_top.odb"
+gds   = "build/bpe_top/final/bpe_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bpe_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bpe_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened tile
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "bpe_tile"
+lef  = "build/bpe_tile/views/bpe_tile.lef"
+gds  = "build/bpe_tile/final/bpe_tile.gds"
+lib  = { slow = "build/bpe_tile/views/bpe_tile_slow.lib", typical = "build/bpe_tile/views/bpe_tile_typical.lib", fast = "build/bpe_tile/views/bpe_tile_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# scan ports in functional mode are held by case analysis but keep a budget
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# shift runs at 100 MHz, and the tester's budget is 40% of its period each way
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request", "u_register_file.acknowledge"]
+reason = "four-phase request and acknowledge, each through two flops"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_register_port.access_write", "u_register_port.access_address", "u_register_port.access_data", "u_register_file.read_data"]
+gated_by = ["u_register_file.u_request_sync.second_stage", "u_register_port.u_acknowledge_sync.second_stage"]
+reason   = "address, write data and read data stay stable while the handshake that qualifies them is high"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "reg_rst_n"]
+reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
