@@ -70,7 +70,19 @@
       "tests/cases/top"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=softmax",
+      "+test=layer_norm",
+      "+test=row_lengths",
+      "+test=backpressure",
+      "+test=loads",
+      "+test=registers",
+      "+test=resets",
+      "+test=specials",
+      "+test=review_cases"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/bpe_model.py",

@@ -1,0 +1,1284 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_top_cases.py
+# Stimulus and expected beats for the top testbench
+# ============================================================================
+
+import argparse
+import random
+import sys
+import zlib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from bpe_arith import (
+    BF16_NAN,
+    BF16_ONE,
+    FP32_ONE,
+    beat_from_elements,
+    fp32_from_float,
+)
+from bpe_model import (
+    ADDRESS_CONTROL,
+    ADDRESS_ID,
+    ADDRESS_INV_LEN,
+    ADDRESS_MODE,
+    ADDRESS_ROW_LEN,
+    ADDRESS_SCALE,
+    ADDRESS_SIGNATURE,
+    ADDRESS_STATUS,
+    DEPTH,
+    DEST_DATA,
+    DEST_SAVED,
+    DEST_STATISTICS,
+    DEST_WEIGHT,
+    MASK_32,
+    MODE_LAYER_NORM,
+    MODE_MATRIX,
+    MODE_SOFTMAX,
+    STATUS_BUSY,
+    STATUS_FULL,
+    STATUS_REFUSED,
+    TILES,
+    TopModel,
+)
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+OUTPUT     = REPOSITORY / "tests" / "cases" / "top"
+
+# ============================================================================
+# Program format, shared with tb/bpe_top_tb.sv
+# ============================================================================
+
+# one program word: opcode[607:600] flags[599:592] a[591:560] b[559:528] c[527:512] data[511:0]
+OP_END         = 0x00
+OP_BEAT        = 0x01
+OP_REPEAT      = 0x02
+OP_WRITE       = 0x03
+OP_READ        = 0x04
+OP_REG_SYNC    = 0x05
+OP_RELEASE     = 0x06
+OP_IDLE        = 0x07
+OP_WAIT_CYCLES = 0x08
+OP_WAIT_ACCEPT = 0x09
+OP_WAIT_OUTPUT = 0x0A
+OP_SINK        = 0x0B
+OP_SOURCE      = 0x0C
+OP_CORE_RESET  = 0x0D
+OP_REG_RESET   = 0x0E
+OP_WAIT_RESET  = 0x0F
+OP_MEASURE     = 0x10
+OP_WAIT_BLOCK  = 0x11
+OP_SEGMENT     = 0x12
+
+# register access flags
+NO_WAIT = 1
+HOLD    = 2
+
+# flow patterns of s_axis_tvalid and m_axis_tready
+ALWAYS   = 0
+RANDOM   = 1
+PERIODIC = 2
+BURSTS   = 3
+NEVER    = 4
+
+PROGRAM_DEPTH  = 16384
+EXPECTED_DEPTH = 8192
+WATCHDOG_WAIT  = 5000
+
+
+# ============================================================================
+# Operands
+# ============================================================================
+
+
+def bf16(rng, low, high, negative=True):
+    sign = rng.getrandbits(1) if negative else 0
+    return (sign << 15) | (rng.randint(low, high) << 7) | rng.getrandbits(7)
+
+
+def fp32(rng, low, high, negative=False):
+    sign = rng.getrandbits(1) if negative else 0
+    return (sign << 31) | (rng.randint(low, high) << 23) | rng.getrandbits(23)
+
+
+def word(rng, low, high, negative=True):
+    return beat_from_elements([bf16(rng, low, high, negative) for _ in range(4)])
+
+
+def join(words, width=64):
+    value = 0
+    for index, part in enumerate(words):
+        value |= part << (width * index)
+    return value
+
+
+def gradient_beat(rng):
+    return join([word(rng, 115, 130) for _ in range(TILES)])
+
+
+SPECIAL_BF16 = [
+    0x0000, 0x8000, 0x0001, 0x807F, 0x0040,
+    0x7F80, 0xFF80, 0x7FC0, 0x7F81, 0xFFFF,
+    0x7F7F, 0xFF7F, 0x0080, 0x8080, 0x3F80, 0xBF80,
+    0x7F00, 0xFF00, 0x0100, 0x8100,
+]
+
+SPECIAL_FP32 = [
+    0x00000000, 0x80000000, 0x00000001, 0x807FFFFF,
+    0x7F800000, 0xFF800000, 0x7FC00000, 0x7F800001,
+    0x7F7FFFFF, 0xFF7FFFFF, 0x00800000, 0x3F800000,
+    0x01000000, 0x7E800000,
+]
+
+
+def special_word(rng, share, low, high):
+    elements = []
+    for _ in range(4):
+        if rng.random() < share:
+            elements.append(rng.choice(SPECIAL_BF16))
+        else:
+            elements.append(bf16(rng, low, high))
+    return beat_from_elements(elements)
+
+
+# ============================================================================
+# One test program and its expected output beats
+# ============================================================================
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.rng = random.Random(zlib.crc32(name.encode()))
+        self.model = TopModel()
+        self.lanes = self.model.lanes
+        self.ops = []
+        self.expected = []
+        self.segment_starts = [0]
+        self.pushed = 0
+        self.pending_loads = []
+        self.unsettled = False
+        self.note = ""
+        self.op(OP_SEGMENT, segment=0)
+        self.read(ADDRESS_ID)
+
+    # ------------------------------------------------------------------------
+    # Program words
+    # ------------------------------------------------------------------------
+
+    def op(self, code, flags=0, a=0, b=0, c=0, data=0, segment=None):
+        self.ops.append({"code": code, "flags": flags, "a": a, "b": b, "c": c,
+                         "data": data, "segment": segment})
+        return len(self.ops) - 1
+
+    def beat(self, tdest, tlast, tdata):
+        if tdest == DEST_WEIGHT:
+            self.pending_loads.append(("weight", self.model.weight_address))
+        elif tdest == DEST_SAVED:
+            self.pending_loads.append(("saved", self.model.saved_address))
+        elif tdest == DEST_STATISTICS:
+            self.pending_loads.append(("statistics", self.model.statistics_address))
+        index = self.op(OP_BEAT, flags=tdest | (tlast << 2), data=tdata)
+        self.push(tdata, tdest, tlast)
+        return index
+
+    def push(self, tdata, tdest, tlast):
+        for output in self.model.stream_beat(tdata, tdest, tlast):
+            self.expected.append(output + (self.note,))
+        self.pushed += 1
+        self.unsettled = True
+
+    def repeat(self, first, count):
+        for index in range(first, first + count):
+            op = self.ops[index]
+            assert op["code"] == OP_BEAT
+            self.push(op["data"], op["flags"] & 3, op["flags"] >> 2)
+        self.op(OP_REPEAT, a=first, b=count)
+
+    # ------------------------------------------------------------------------
+    # Synchronization
+    # ------------------------------------------------------------------------
+
+    def idle(self, extra=16, group_open=False):
+        """Wait for the stream to drain and every expected beat to arrive."""
+        if not group_open:
+            assert self.model.group is None, "%s: idle inside a row group" % self.name
+        self.op(OP_IDLE, a=len(self.expected), c=extra)
+        self.pending_loads = []
+        self.unsettled = False
+
+    def settle(self):
+        if self.unsettled:
+            self.idle()
+
+    def wait_cycles(self, cycles):
+        assert cycles < WATCHDOG_WAIT
+        self.op(OP_WAIT_CYCLES, a=cycles)
+
+    def wait_accepted(self, sequence):
+        assert 0 < sequence <= self.pushed
+        self.op(OP_WAIT_ACCEPT, a=sequence)
+
+    def wait_output(self, count):
+        self.op(OP_WAIT_OUTPUT, a=count)
+
+    def wait_blocked(self, cycles):
+        self.op(OP_WAIT_BLOCK, a=cycles)
+
+    def sink(self, kind, a=1, b=1):
+        self.op(OP_SINK, flags=kind, a=a, b=b)
+
+    def source(self, kind, a=1, b=1):
+        self.op(OP_SOURCE, flags=kind, a=a, b=b)
+
+    # ------------------------------------------------------------------------
+    # Register port
+    # ------------------------------------------------------------------------
+
+    def write(self, address, data, flags=0, traffic=False, refused_by_busy=False):
+        if not traffic:
+            self.settle()
+        self.op(OP_WRITE, flags=flags, a=address, b=data & MASK_32)
+        if refused_by_busy:
+            # the unit holds beats that the transaction-level model has already issued
+            self.model.refused = 1
+            return False
+        return self.model.reg_write(address, data)
+
+    def read(self, address, mask=MASK_32, flags=0, traffic=False, expected=None):
+        if not traffic:
+            self.settle()
+        if expected is None:
+            expected = self.model.reg_read(address)
+        self.op(OP_READ, flags=flags, a=address, b=expected & mask, data=mask)
+
+    def reg_sync(self):
+        self.op(OP_REG_SYNC)
+
+    def release(self, flags=0):
+        self.op(OP_RELEASE, flags=flags)
+
+    def configure(self, mode=None, row_length=None, scale=None, inverse_length=None, control=None):
+        for address, value in ((ADDRESS_MODE, mode), (ADDRESS_ROW_LEN, row_length),
+                               (ADDRESS_SCALE, scale), (ADDRESS_INV_LEN, inverse_length),
+                               (ADDRESS_CONTROL, control)):
+            if value is not None:
+                assert self.write(address, value), "%s: configuration refused" % self.name
+
+    # ------------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------------
+
+    def core_reset(self, assert_phase=77, cycles=4, release_phase=140, loss=True, wait=True):
+        if not loss:
+            self.settle()
+        self.op(OP_CORE_RESET, flags=1 if loss else 0, a=assert_phase, b=cycles,
+                c=release_phase, segment=len(self.segment_starts))
+        self.segment_starts.append(len(self.expected))
+
+        # load beats that the reset may have cut off leave their words unknown
+        if loss:
+            for kind, address in self.pending_loads:
+                if kind == "weight":
+                    for lane in range(self.lanes):
+                        self.model.weight[lane][address] = None
+                elif kind == "saved":
+                    for tile in range(TILES):
+                        self.model.saved[tile][address] = None
+                else:
+                    self.model.statistics[address] = None
+        self.pending_loads = []
+        self.unsettled = False
+        self.model.reset_core()
+        if wait:
+            self.wait_reset()
+
+    def reg_reset(self, assert_phase=100, cycles=2, release_phase=60, wait=True, keep=False):
+        """keep: the bench holds reg_req through the reset, which makes it a new request."""
+        self.op(OP_REG_RESET, flags=1 if keep else 0, a=assert_phase, b=cycles, c=release_phase)
+        self.model.reset_reg()
+        if wait:
+            self.wait_reset()
+
+    def wait_reset(self):
+        self.op(OP_WAIT_RESET)
+
+    # ------------------------------------------------------------------------
+    # Memory loads
+    # ------------------------------------------------------------------------
+
+    def load_weight(self, words, last=True, junk=True):
+        """words[k][l]: lane l's word at address k."""
+        for k, lane_words in enumerate(words):
+            tdata = join(lane_words)
+            if junk:
+                tdata |= self.rng.getrandbits(64 * (8 - self.lanes)) << (64 * self.lanes)
+            self.beat(DEST_WEIGHT, int(last and k == len(words) - 1), tdata)
+
+    def load_saved(self, words, last=True):
+        """words[k][t]: tile t's word at address k."""
+        for k, tile_words in enumerate(words):
+            self.beat(DEST_SAVED, int(last and k == len(words) - 1), join(tile_words))
+
+    def load_statistics(self, values, last=True, junk=True):
+        for k, value in enumerate(values):
+            tdata = value
+            if junk:
+                tdata |= self.rng.getrandbits(480) << 32
+            self.beat(DEST_STATISTICS, int(last and k == len(values) - 1), tdata)
+
+    def random_weights(self, count):
+        return [[word(self.rng, 118, 130) for _ in range(self.lanes)] for _ in range(count)]
+
+    def random_probabilities(self, count):
+        return [[word(self.rng, 112, 126, negative=False) for _ in range(TILES)]
+                for _ in range(count)]
+
+    def random_activations(self, count):
+        return [[word(self.rng, 122, 128) for _ in range(TILES)] for _ in range(count)]
+
+    def random_statistics(self, count):
+        return [fp32(self.rng, 124, 130) for _ in range(count)]
+
+    # ------------------------------------------------------------------------
+    # Row groups
+    # ------------------------------------------------------------------------
+
+    def beats_per_row(self):
+        return self.model.row_length // 4
+
+    def data_tlast(self, random_last):
+        return self.rng.getrandbits(1) if random_last else 0
+
+    def matrix_group(self, beats=None, random_last=False, maker=None):
+        count = self.beats_per_row() if beats is None else beats
+        maker = maker or gradient_beat
+        for _ in range(count):
+            self.beat(DEST_DATA, self.data_tlast(random_last), maker(self.rng))
+
+    def two_pass_group(self, random_last=False, maker=None):
+        maker = maker or gradient_beat
+        count = self.beats_per_row()
+        first = len(self.ops)
+        for _ in range(count):
+            self.beat(DEST_DATA, self.data_tlast(random_last), maker(self.rng))
+        self.repeat(first, count)
+
+    def group(self, random_last=False, maker=None):
+        if self.model.mode == MODE_MATRIX:
+            self.matrix_group(random_last=random_last, maker=maker)
+        else:
+            self.two_pass_group(random_last=random_last, maker=maker)
+
+    # ------------------------------------------------------------------------
+    # Output files
+    # ------------------------------------------------------------------------
+
+    def finish(self):
+        self.settle()
+        self.sink(ALWAYS)
+        self.source(ALWAYS)
+        self.reg_sync()
+        self.idle()
+        self.op(OP_END, a=len(self.expected))
+
+        ends = self.segment_starts[1:] + [len(self.expected)]
+        for op in self.ops:
+            if op["segment"] is not None:
+                segment = op["segment"]
+                op["data"] = (ends[segment] << 32) | self.segment_starts[segment]
+        assert len(self.ops) <= PROGRAM_DEPTH, "%s: program too long" % self.name
+        assert len(self.expected) <= EXPECTED_DEPTH, "%s: too many output beats" % self.name
+
+    def write_files(self, folder):
+        header = "// Generated by model/gen_top_cases.py (test %s, LANES %d); do not edit\n" \
+                 % (self.name, self.lanes)
+        lines = [header]
+        for op in self.ops:
+            lines.append("%02x%02x%08x%08x%04x%0128x\n" % (
+                op["code"], op["flags"], op["a"], op["b"], op["c"], op["data"]))
+        (folder / ("%s.program.hex" % self.name)).write_text("".join(lines))
+
+        lines = [header]
+        for tdata, tkeep, tlast, note in self.expected:
+            lines.append("%x%016x%0128x // %s\n" % (tlast, tkeep, tdata, note))
+        (folder / ("%s.expected.hex" % self.name)).write_text("".join(lines))
+
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+SCALES = [0x3F800000, 0x3E000000, 0x40400000, 0xC0000000, 0x3F400000]
+
+
+def inverse(length):
+    return fp32_from_float(1.0 / length)
+
+
+def test_workload():
+    case = Case("workload")
+    case.configure(mode=MODE_MATRIX, row_length=1024, control=1)
+
+    # every memory, every address
+    case.load_weight(case.random_weights(DEPTH))
+    case.load_saved(case.random_probabilities(DEPTH))
+    case.load_statistics(case.random_statistics(DEPTH))
+    case.idle()
+
+    # sustained matrix rows, input every cycle, output always taken
+    case.op(OP_MEASURE, flags=0)
+    for group in range(5):
+        case.note = "workload group %d" % group
+        case.group()
+    case.op(OP_MEASURE, flags=1, a=len(case.expected))
+    case.idle()
+    case.read(ADDRESS_SIGNATURE)
+    case.read(ADDRESS_STATUS)
+    case.finish()
+    return case
+
+
+def test_softmax():
+    case = Case("softmax")
+    case.load_saved(case.random_probabilities(DEPTH // 4))
+    case.configure(mode=MODE_SOFTMAX)
+
+    # first softmax group after reset, reset ROW_LEN and SCALE
+    case.note = "softmax first group after reset"
+    case.group()
+    case.read(ADDRESS_STATUS)
+
+    # row lengths and scales, groups back to back
+    plan = [(4, 6), (8, 4), (12, 3), (28, 3), (64, 2), (256, 1), (16, 4)]
+    for number, (length, groups) in enumerate(plan):
+        scale = SCALES[number % len(SCALES)]
+        case.configure(row_length=length, scale=scale, inverse_length=inverse(length))
+        if number == 3:
+            case.load_saved(case.random_probabilities(length // 4))
+        for group in range(groups):
+            case.note = "softmax len %d scale %08x group %d" % (length, scale, group)
+            case.group(random_last=(number % 2 == 1))
+        if number == 4:
+            case.sink(RANDOM, 60)
+            case.source(RANDOM, 70)
+    case.sink(ALWAYS)
+    case.source(ALWAYS)
+
+    # matrix rows between softmax groups
+    case.load_weight(case.random_weights(4))
+    case.configure(mode=MODE_MATRIX, row_length=16)
+    case.note = "matrix between softmax groups"
+    case.group()
+    case.configure(mode=MODE_SOFTMAX, row_length=8, scale=0x3FC00000)
+    for group in range(3):
+        case.note = "softmax after matrix group %d" % group
+        case.group()
+    case.read(ADDRESS_MODE)
+    case.read(ADDRESS_STATUS)
+    case.finish()
+    return case
+
+
+def layer_norm_groups(case, count, label):
+    for group in range(count):
+        case.note = "%s group %d" % (label, group)
+        case.group()
+
+
+def test_layer_norm():
+    case = Case("layer_norm")
+
+    # first layer-norm group after reset, with reset ROW_LEN and INV_LEN
+    case.load_saved(case.random_activations(DEPTH))
+    case.load_statistics(case.random_statistics(DEPTH))
+    case.configure(mode=MODE_LAYER_NORM)
+    case.read(ADDRESS_STATUS)
+    layer_norm_groups(case, 2, "layer norm first after reset")
+
+    # ROW_LEN changes, with and without a new INV_LEN
+    case.configure(row_length=28, inverse_length=inverse(28))
+    layer_norm_groups(case, 3, "layer norm len 28 after change")
+    case.configure(row_length=16)
+    layer_norm_groups(case, 2, "layer norm len 16 with INV_LEN of 28")
+    case.configure(row_length=64, inverse_length=inverse(64), scale=0x40000000)
+    layer_norm_groups(case, 2, "layer norm len 64")
+
+    # 34 groups of one beat per pass: the row index wraps at 32
+    case.configure(row_length=4, inverse_length=inverse(4))
+    layer_norm_groups(case, 34, "layer norm len 4 row index")
+
+    # two statistics loads, each followed by groups: the second set restarts at word 0
+    case.load_statistics(case.random_statistics(16))
+    layer_norm_groups(case, 3, "layer norm after first statistics load")
+    case.load_statistics(case.random_statistics(16))
+    layer_norm_groups(case, 3, "layer norm after second statistics load")
+    case.configure(row_length=8, inverse_length=inverse(8))
+    case.load_statistics(case.random_statistics(8))
+    case.sink(BURSTS, 6, 3)
+    layer_norm_groups(case, 3, "layer norm len 8 after third statistics load")
+    case.sink(ALWAYS)
+
+    # first layer-norm group after a core reset
+    case.read(ADDRESS_STATUS)
+    case.core_reset(loss=False, assert_phase=31, cycles=3, release_phase=200)
+    case.read(ADDRESS_INV_LEN)
+    case.configure(mode=MODE_LAYER_NORM)
+    layer_norm_groups(case, 2, "layer norm first after core reset")
+    case.configure(row_length=12)
+    layer_norm_groups(case, 2, "layer norm len 12 after reset and change")
+
+    # a second core reset, then a new ROW_LEN before the first group
+    case.core_reset(loss=False, assert_phase=222, cycles=1, release_phase=10)
+    case.configure(mode=MODE_LAYER_NORM, row_length=20, inverse_length=inverse(20))
+    layer_norm_groups(case, 2, "layer norm len 20 first after second reset")
+    case.read(ADDRESS_STATUS)
+    case.finish()
+    return case
+
+
+def test_row_length():
+    case = Case("row_lengths")
+    case.load_weight(case.random_weights(DEPTH))
+    case.load_saved(case.random_activations(DEPTH))
+    case.load_statistics(case.random_statistics(DEPTH))
+
+    # ROW_LEN 4, 28 and 1024 in every mode, a different r in every tile
+    for mode in (MODE_MATRIX, MODE_SOFTMAX, MODE_LAYER_NORM):
+        for length in (4, 28, 1024):
+            groups = 1 if length == 1024 else 3
+            case.configure(mode=mode, row_length=length, inverse_length=inverse(length),
+                           scale=SCALES[length % 5])
+            for group in range(groups):
+                case.note = "mode %d len %d group %d" % (mode, length, group)
+                case.group()
+
+    # rows of one beat right after longer rows, with the sums left in both accumulators
+    for mode in (MODE_MATRIX, MODE_SOFTMAX, MODE_LAYER_NORM):
+        for longer in (28, 32, 8, 64):
+            case.configure(mode=mode, row_length=longer, inverse_length=inverse(longer))
+            case.note = "mode %d len %d before one-beat rows" % (mode, longer)
+            case.group()
+            case.configure(row_length=4, inverse_length=inverse(4))
+            for group in range(3):
+                case.note = "mode %d one-beat row %d after len %d" % (mode, group, longer)
+                case.group()
+    case.finish()
+    return case
+
+
+def test_backpressure():
+    case = Case("backpressure")
+    case.load_weight(case.random_weights(64))
+    case.load_saved(case.random_activations(64))
+    case.load_statistics(case.random_statistics(DEPTH))
+
+    sinks = [(RANDOM, 30, 0), (BURSTS, 40, 3), (PERIODIC, 1, 1), (PERIODIC, 1, 2),
+             (PERIODIC, 2, 1), (PERIODIC, 3, 5), (PERIODIC, 17, 2), (BURSTS, 3, 3),
+             (PERIODIC, 1, 7), (PERIODIC, 60, 9), (RANDOM, 50, 0), (BURSTS, 2, 12)]
+    sources = [(ALWAYS, 0, 0), (ALWAYS, 0, 0), (RANDOM, 80, 0), (PERIODIC, 1, 5),
+               (BURSTS, 3, 8)]
+
+    # matrix rows of one beat fill the output FIFO fastest
+    case.configure(mode=MODE_MATRIX, row_length=4)
+    for number, (kind, a, b) in enumerate(sinks):
+        case.sink(kind, a, b)
+        source = sources[number % len(sources)]
+        case.source(*source)
+        case.note = "matrix len 4 sink %d" % number
+        case.matrix_group(beats=48, random_last=True)
+    case.sink(ALWAYS)
+    case.source(ALWAYS)
+
+    # matrix rows of three beats, and with the memory check on
+    case.configure(row_length=12)
+    for number, (kind, a, b) in enumerate(sinks[:6]):
+        case.sink(kind, a, b)
+        case.note = "matrix len 12 sink %d" % number
+        for _ in range(8):
+            case.group()
+    case.configure(control=1, row_length=4)
+    for number, (kind, a, b) in enumerate(sinks[2:8]):
+        case.sink(kind, a, b)
+        case.source(*sources[number % len(sources)])
+        case.note = "matrix exercise len 4 sink %d" % number
+        case.matrix_group(beats=32)
+    case.sink(ALWAYS)
+    case.source(ALWAYS)
+    case.read(ADDRESS_SIGNATURE)
+    case.configure(control=1, row_length=256)
+    case.sink(BURSTS, 30, 2)
+    case.note = "matrix exercise len 256"
+    case.group()
+    case.sink(ALWAYS)
+    case.read(ADDRESS_SIGNATURE)
+    case.configure(control=0)
+
+    # softmax and layer norm, pass 2 gives one beat per beat
+    for mode in (MODE_SOFTMAX, MODE_LAYER_NORM):
+        for length in (4, 16, 36):
+            case.configure(mode=mode, row_length=length, inverse_length=inverse(length))
+            for number, (kind, a, b) in enumerate(sinks[:8]):
+                case.sink(kind, a, b)
+                case.source(*sources[number % len(sources)])
+                case.note = "mode %d len %d sink %d" % (mode, length, number)
+                groups = 6 if length == 4 else 2
+                for _ in range(groups):
+                    case.group(random_last=True)
+            case.sink(ALWAYS)
+            case.source(ALWAYS)
+    case.finish()
+    return case
+
+
+def test_loads():
+    case = Case("loads")
+    weights = case.random_weights(16)
+    case.load_weight(weights)
+    case.load_saved(case.random_probabilities(16))
+    case.load_statistics(case.random_statistics(64))
+
+    # weight reloads between matrix rows, no idle between
+    case.configure(mode=MODE_MATRIX, row_length=16)
+    for number in range(4):
+        case.note = "matrix after weight load %d" % number
+        case.group()
+        case.load_weight(case.random_weights(2 + number))
+
+    # each data beat of a row right behind the load of the word it reads
+    for number in range(3):
+        case.note = "matrix with weight load inside row %d" % number
+        for beat in range(4):
+            case.load_weight(case.random_weights(1), last=(beat == 3))
+            case.beat(DEST_DATA, 0, gradient_beat(case.rng))
+
+    # a load beat behind every data beat, one burst across rows
+    for number in range(3):
+        case.note = "matrix with weight load behind each beat %d" % number
+        for beat in range(4):
+            case.beat(DEST_DATA, 0, gradient_beat(case.rng))
+            case.load_weight(case.random_weights(1), last=False)
+    case.load_weight(case.random_weights(1))
+
+    # bursts ended early, and a burst past the last address
+    case.load_weight(case.random_weights(3))
+    case.load_weight(case.random_weights(2))
+    case.configure(row_length=8)
+    case.note = "matrix after short weight bursts"
+    case.group()
+    case.load_weight(case.random_weights(DEPTH + 3))
+    case.note = "matrix after weight burst of 259 beats"
+    case.group()
+
+    # the three load kinds interleaved, each keeps its own address
+    for k in range(10):
+        case.load_weight(case.random_weights(1), last=(k == 9))
+        case.load_saved(case.random_probabilities(1), last=(k == 9))
+        if k % 3 == 0:
+            case.load_statistics(case.random_statistics(1), last=(k == 9))
+    case.load_statistics(case.random_statistics(8))
+    case.note = "matrix after interleaved loads"
+    case.group()
+    case.configure(mode=MODE_SOFTMAX, row_length=40, inverse_length=inverse(40))
+    case.note = "softmax after interleaved loads"
+    case.group()
+
+    # saved words reloaded between the passes of a softmax row and between groups
+    case.configure(row_length=16)
+    for number in range(3):
+        case.note = "softmax with saved load before pass 2, %d" % number
+        first = len(case.ops)
+        for _ in range(4):
+            case.beat(DEST_DATA, 0, gradient_beat(case.rng))
+        case.load_saved(case.random_probabilities(2 + number))
+        case.repeat(first, 4)
+        case.load_saved(case.random_probabilities(4))
+
+    # statistics loads between layer-norm groups and before a pass 2
+    case.load_saved(case.random_activations(4))
+    case.configure(mode=MODE_LAYER_NORM, row_length=8, inverse_length=inverse(8))
+    for number in range(3):
+        case.note = "layer norm after statistics load %d" % number
+        case.group()
+        case.load_statistics(case.random_statistics(8 + 8 * number))
+    case.note = "layer norm with statistics load before pass 2"
+    first = len(case.ops)
+    for _ in range(2):
+        case.beat(DEST_DATA, 0, gradient_beat(case.rng))
+    case.load_statistics(case.random_statistics(8))
+    case.repeat(first, 2)
+    case.note = "layer norm after statistics load before pass 2"
+    case.group()
+
+    # a statistics load inside a row with exercise reads: the read-ahead waits for free cycles
+    case.configure(mode=MODE_MATRIX, row_length=64, control=1)
+    case.note = "matrix exercise around a statistics load"
+    case.matrix_group(beats=5)
+    case.load_statistics(case.random_statistics(16))
+    case.matrix_group(beats=11)
+    case.group()
+    case.configure(mode=MODE_LAYER_NORM, row_length=8, control=0)
+    case.note = "layer norm after exercise reads against the read-ahead"
+    case.group()
+    case.read(ADDRESS_SIGNATURE)
+
+    # the same order with stalls on both streams
+    case.configure(mode=MODE_MATRIX, row_length=8)
+    case.sink(BURSTS, 12, 2)
+    case.source(RANDOM, 60)
+    for number in range(6):
+        case.note = "matrix with loads and stalls %d" % number
+        case.beat(DEST_DATA, 0, gradient_beat(case.rng))
+        case.load_weight(case.random_weights(1), last=False)
+        case.matrix_group(beats=1)
+        case.load_weight(case.random_weights(3))
+    case.finish()
+    return case
+
+
+def test_registers():
+    case = Case("registers")
+
+    # reset values, unlisted addresses read 0
+    for address in range(8):
+        case.read(address)
+    for address in (0x08, 0x09, 0x10, 0x1F, 0x20, 0x3F):
+        case.read(address)
+
+    # read and write every register
+    case.write(ADDRESS_MODE, 2)
+    case.read(ADDRESS_MODE)
+    case.write(ADDRESS_MODE, 1)
+    case.read(ADDRESS_MODE)
+    case.write(ADDRESS_MODE, 0)
+    for length in (8, 1024, 28, 1020, 4, 512):
+        case.write(ADDRESS_ROW_LEN, length)
+        case.read(ADDRESS_ROW_LEN)
+    for value in (0xFFFFFFFF, 0x00000000, 0xA5A55A5A, 0x3F800000):
+        case.write(ADDRESS_SCALE, value)
+        case.read(ADDRESS_SCALE)
+        case.write(ADDRESS_INV_LEN, value ^ 0x0F0F0F0F)
+        case.read(ADDRESS_INV_LEN)
+    case.write(ADDRESS_MODE, 0xFFFFFFFD)
+    case.read(ADDRESS_MODE)
+    case.write(ADDRESS_MODE, 0xFFFFFFFC)
+    case.read(ADDRESS_MODE)
+    for value in (0xFFFFF81C, 0x00000C00, 0x0001F004):
+        assert case.write(ADDRESS_ROW_LEN, value)
+        case.read(ADDRESS_ROW_LEN)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_CONTROL, 0xFFFFFFFF)
+    case.read(ADDRESS_CONTROL)
+    case.write(ADDRESS_CONTROL, 0xFFFFFFFE)
+    case.read(ADDRESS_CONTROL)
+    case.write(ADDRESS_ID, 0)
+    case.read(ADDRESS_ID)
+    for address in (0x08, 0x15, 0x3F):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    for address in range(8):
+        case.read(address)
+
+    # refused writes, STATUS.refused sticky and write-one-to-clear
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_MODE, 3)
+    case.read(ADDRESS_MODE)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_STATUS, 0xFFFFFFFD)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_STATUS, STATUS_REFUSED)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_ROW_LEN, 28)
+    for length in (0, 1, 2, 3, 5, 6, 1023, 1025, 1028, 1032, 2044, 2047, 1022, 30):
+        case.write(ADDRESS_ROW_LEN, length)
+        case.read(ADDRESS_ROW_LEN)
+        case.read(ADDRESS_STATUS)
+        case.write(ADDRESS_STATUS, STATUS_REFUSED)
+    case.read(ADDRESS_STATUS)
+
+    # memory signature from a few matrix rows, cleared by a write
+    case.load_weight(case.random_weights(8))
+    case.load_saved(case.random_probabilities(8))
+    case.load_statistics(case.random_statistics(8))
+    case.configure(mode=MODE_MATRIX, row_length=8, control=1)
+    case.note = "matrix for the signature"
+    case.group()
+    case.read(ADDRESS_SIGNATURE)
+    case.write(ADDRESS_SIGNATURE, 0x12345678)
+    case.read(ADDRESS_SIGNATURE)
+    case.group()
+    case.read(ADDRESS_SIGNATURE)
+
+    # writes while a row group is half received are refused, STATUS writes performed
+    case.configure(mode=MODE_SOFTMAX, row_length=16, control=0)
+    case.load_saved(case.random_probabilities(4))
+    case.read(ADDRESS_STATUS)
+    case.note = "softmax group held open by register writes"
+    first = len(case.ops)
+    for _ in range(4):
+        case.beat(DEST_DATA, 0, gradient_beat(case.rng))
+    case.beat(DEST_DATA, 0, case.ops[first]["data"])
+    case.idle(group_open=True)
+    case.read(ADDRESS_STATUS)
+    for address, value in ((ADDRESS_MODE, 0), (ADDRESS_ROW_LEN, 8), (ADDRESS_SCALE, 0x40000000),
+                           (ADDRESS_INV_LEN, 0x3F000000), (ADDRESS_CONTROL, 1),
+                           (ADDRESS_SIGNATURE, 0)):
+        assert not case.write(address, value, traffic=True)
+        case.read(address, traffic=True)
+        case.read(ADDRESS_STATUS, traffic=True)
+        case.write(ADDRESS_STATUS, STATUS_REFUSED, traffic=True)
+        case.read(ADDRESS_STATUS, traffic=True)
+    case.repeat(first + 1, 3)
+    case.read(ADDRESS_STATUS)
+    case.read(ADDRESS_SIGNATURE)
+
+    # STATUS.full falls while a statistics load is open
+    case.load_statistics(case.random_statistics(3), last=False)
+    case.idle()
+    case.read(ADDRESS_STATUS)
+    case.load_statistics(case.random_statistics(5))
+    case.idle()
+    case.read(ADDRESS_STATUS)
+    for address in range(8):
+        case.read(address)
+    case.finish()
+    return case
+
+
+def core_reset_section(case):
+    case.load_weight(case.random_weights(16))
+    case.load_saved(case.random_activations(16))
+    case.load_statistics(case.random_statistics(DEPTH))
+    case.idle()
+
+    # resets in mid-traffic in every mode, at many phases of a beat
+    sweeps = [
+        (MODE_MATRIX, 4, 3, 0, 1, 64),
+        (MODE_MATRIX, 16, 9, 1, 2, 250),
+        (MODE_SOFTMAX, 8, 6, 2, 5, 128),
+        (MODE_SOFTMAX, 16, 11, 3, 1, 3),
+        (MODE_LAYER_NORM, 8, 4, 0, 17, 191),
+        (MODE_LAYER_NORM, 4, 1, 5, 2, 100),
+        (MODE_MATRIX, 12, 20, 0, 3, 129),
+        (MODE_SOFTMAX, 4, 2, 7, 1, 30),
+        (MODE_LAYER_NORM, 16, 13, 1, 4, 232),
+        (MODE_MATRIX, 4, 40, 2, 1, 160),
+    ]
+    for number, (mode, length, at, delay, cycles, phase) in enumerate(sweeps):
+        case.configure(mode=mode, row_length=length, inverse_length=inverse(length))
+        if number % 3 == 1:
+            case.sink(BURSTS, 8, 3)
+        if number % 3 == 2:
+            case.source(RANDOM, 70)
+        base = case.pushed
+        group_beats = (length // 4) * (1 if mode == MODE_MATRIX else 2)
+        for group in range(max(4, (at + 8) // group_beats + 1)):
+            case.note = "reset sweep %d mode %d len %d group %d" % (number, mode, length, group)
+            case.group()
+        case.wait_accepted(base + at)
+        if delay:
+            case.wait_cycles(delay)
+        case.core_reset(assert_phase=phase, cycles=cycles, release_phase=(phase * 7) % 251 + 3,
+                        wait=False)
+
+        # a beat and a register request wait through the reset
+        case.sink(ALWAYS)
+        case.source(ALWAYS)
+        case.note = "first beat after reset %d" % number
+        case.matrix_group(beats=1)
+        case.read(ADDRESS_ROW_LEN, flags=NO_WAIT, traffic=True)
+        case.wait_reset()
+        case.reg_sync()
+        case.read(ADDRESS_MODE)
+        case.read(ADDRESS_STATUS)
+
+    # reset while input is blocked by a held output
+    case.configure(mode=MODE_MATRIX, row_length=4)
+    case.sink(NEVER)
+    case.note = "matrix held before reset"
+    case.matrix_group(beats=160)
+    case.wait_blocked(20)
+    case.core_reset(assert_phase=200, cycles=2, release_phase=50, wait=False)
+    case.sink(ALWAYS)
+    case.note = "first beat after reset with blocked input"
+    case.matrix_group(beats=2)
+    case.wait_reset()
+
+    # reset in the middle of a load burst: the words written are unknown until reloaded
+    for number, kind in enumerate((DEST_WEIGHT, DEST_SAVED, DEST_STATISTICS)):
+        case.source(RANDOM, 90)
+        if kind == DEST_WEIGHT:
+            case.load_weight(case.random_weights(40))
+        elif kind == DEST_SAVED:
+            case.load_saved(case.random_activations(40))
+        else:
+            case.load_statistics(case.random_statistics(40))
+        case.wait_accepted(case.pushed - 20)
+        case.core_reset(assert_phase=60 + 50 * number, cycles=1 + number, release_phase=9)
+        case.source(ALWAYS)
+        case.load_weight(case.random_weights(16))
+        case.load_saved(case.random_activations(16))
+        case.load_statistics(case.random_statistics(DEPTH))
+        case.configure(mode=MODE_LAYER_NORM, row_length=8, inverse_length=inverse(8))
+        case.note = "layer norm after reset in load burst %d" % number
+        case.group()
+        case.configure(mode=MODE_MATRIX, row_length=64)
+        case.note = "matrix after reset in load burst %d" % number
+        case.group()
+
+    # a request raised during the reset, and requests met by a reset at each step
+    case.core_reset(loss=False, assert_phase=150, cycles=40, release_phase=70, wait=False)
+    case.write(ADDRESS_INV_LEN, 0x3D000000, flags=NO_WAIT)
+    case.wait_reset()
+    case.reg_sync()
+    case.read(ADDRESS_INV_LEN)
+    for delay in (0, 1, 2, 3, 5, 8, 13, 21, 34):
+        case.read(ADDRESS_ID, flags=NO_WAIT)
+        if delay:
+            case.wait_cycles(delay)
+        case.core_reset(loss=False, assert_phase=(delay * 37) % 250 + 3, cycles=2 + delay % 4,
+                        release_phase=(delay * 53) % 250 + 3)
+        case.reg_sync()
+
+    # core reset at idle: registers to reset values, memories kept
+    case.configure(mode=MODE_SOFTMAX, row_length=32, scale=0x40000000, control=1,
+                   inverse_length=0x3C000000)
+    case.core_reset(loss=False, assert_phase=5, cycles=1, release_phase=250)
+    for address in range(8):
+        case.read(address)
+    case.note = "matrix after idle reset, memories kept"
+    case.group()
+
+
+def reg_reset_section(case):
+    case.load_saved(case.random_probabilities(16))
+    case.configure(mode=MODE_SOFTMAX, row_length=64, scale=0x3F000000, inverse_length=0x3C800000)
+
+    # softmax traffic that runs on through every register reset
+    case.sink(RANDOM, 80)
+    case.source(RANDOM, 30)
+    for group in range(24):
+        case.note = "softmax through register resets group %d" % group
+        case.group()
+    stable = [ADDRESS_ID, ADDRESS_MODE, ADDRESS_ROW_LEN, ADDRESS_SCALE, ADDRESS_INV_LEN,
+              ADDRESS_CONTROL, ADDRESS_SIGNATURE]
+
+    # register port idle
+    case.wait_accepted(20)
+    case.reg_reset(assert_phase=30, cycles=1, release_phase=200)
+    case.read(ADDRESS_MODE, traffic=True)
+    case.reg_reset(assert_phase=180, cycles=3, release_phase=20)
+    case.read(ADDRESS_STATUS, mask=~STATUS_BUSY & MASK_32, traffic=True)
+
+    # a read pending, at several steps before its acknowledge
+    for number, delay in enumerate((0, 2, 5, 9, 14, 20, 27, 35)):
+        case.read(stable[number % len(stable)], flags=NO_WAIT, traffic=True)
+        if delay:
+            case.wait_cycles(delay)
+        case.reg_reset(assert_phase=(delay * 41) % 250 + 3, cycles=1 + number % 3,
+                       release_phase=(delay * 23) % 250 + 3)
+        case.read(stable[(number + 3) % len(stable)], traffic=True)
+
+    # acknowledge high, request still high
+    for number, address in enumerate((ADDRESS_SCALE, ADDRESS_ID, ADDRESS_ROW_LEN)):
+        case.read(address, flags=HOLD, traffic=True)
+        case.reg_reset(assert_phase=64 * number + 10, cycles=2, release_phase=128)
+        case.read(ADDRESS_INV_LEN, traffic=True)
+
+    # request dropped, acknowledge not yet low
+    for number in range(3):
+        case.read(ADDRESS_SCALE, flags=HOLD, traffic=True)
+        case.release(flags=NO_WAIT)
+        case.reg_reset(assert_phase=20 + 100 * number, cycles=1, release_phase=77)
+        case.read(ADDRESS_MODE, traffic=True)
+
+    # a request kept high through a register reset is taken as a new one
+    for number, address in enumerate((ADDRESS_SCALE, ADDRESS_MODE, ADDRESS_ID)):
+        case.read(address, flags=NO_WAIT, traffic=True)
+        case.wait_cycles(3 + 11 * number)
+        case.reg_reset(assert_phase=40 + 90 * number, cycles=1 + number, release_phase=30, keep=True)
+        case.reg_sync()
+    for number, address in enumerate((ADDRESS_ROW_LEN, ADDRESS_INV_LEN)):
+        case.read(address, flags=HOLD, traffic=True)
+        case.reg_reset(assert_phase=120, cycles=2 + number, release_phase=200, keep=True)
+        case.release()
+
+    # writes that change nothing, met by a register reset
+    for number in range(3):
+        case.write(0x30 + number, 0xFFFFFFFF, flags=NO_WAIT, traffic=True)
+        case.wait_cycles(10 * number)
+        case.reg_reset(assert_phase=50, cycles=2, release_phase=50)
+        case.read(0x30 + number, traffic=True)
+
+    # after the traffic, the core kept its registers
+    case.sink(ALWAYS)
+    case.source(ALWAYS)
+    case.idle()
+    for address in range(8):
+        case.read(address)
+    case.write(ADDRESS_SCALE, 0x3F800000)
+    case.read(ADDRESS_SCALE)
+
+    # a completed write, then a register reset at idle
+    case.write(ADDRESS_ROW_LEN, 8, flags=HOLD)
+    case.reg_reset(assert_phase=100, cycles=4, release_phase=100)
+    case.read(ADDRESS_ROW_LEN)
+    case.note = "softmax after register resets"
+    case.group()
+
+
+def test_resets():
+    case = Case("resets")
+    core_reset_section(case)
+    case.core_reset(loss=False)
+    reg_reset_section(case)
+    case.finish()
+    return case
+
+
+def special_matrix_beat(rng):
+    return join([special_word(rng, 0.15, 110, 140) for _ in range(TILES)])
+
+
+def test_specials():
+    case = Case("specials")
+    case.load_weight([[special_word(case.rng, 0.15, 110, 140) for _ in range(case.lanes)]
+                      for _ in range(32)])
+    case.load_saved([[special_word(case.rng, 0.1, 112, 127) for _ in range(TILES)]
+                     for _ in range(32)])
+    statistics = list(SPECIAL_FP32) + case.random_statistics(8)
+    case.rng.shuffle(statistics)
+    case.load_statistics(statistics + case.random_statistics(DEPTH - len(statistics)))
+
+    # special operands in every mode
+    for mode in (MODE_MATRIX, MODE_SOFTMAX, MODE_LAYER_NORM):
+        for length in (4, 20, 128):
+            case.configure(mode=mode, row_length=length, inverse_length=inverse(length))
+            for group in range(4 if length < 128 else 1):
+                case.note = "special mode %d len %d group %d" % (mode, length, group)
+                case.group(maker=special_matrix_beat)
+
+    # special scale and 1/N
+    for value in SPECIAL_FP32:
+        case.configure(mode=MODE_SOFTMAX, row_length=8, scale=value, inverse_length=value)
+        case.note = "softmax scale %08x" % value
+        case.group()
+        case.configure(mode=MODE_LAYER_NORM)
+        case.note = "layer norm 1/N %08x" % value
+        case.group()
+
+    # huge products: overflow, infinities of both signs, exact cancellation
+    case.configure(mode=MODE_MATRIX, row_length=8, scale=FP32_ONE)
+    big = beat_from_elements([0x7F00, 0x7F00, 0x7F00, 0x7F00])
+    negative_big = beat_from_elements([0xFF00, 0xFF00, 0xFF00, 0xFF00])
+    ones = beat_from_elements([BF16_ONE] * 4)
+    case.load_weight([[big] * case.lanes, [ones] * case.lanes])
+    beats = [join([big] * TILES), join([negative_big] * TILES),
+             join([big, negative_big, ones, 0, big, big, negative_big, ones]),
+             join([ones, 0, BF16_NAN, big, 0x00010001, ones, ones, negative_big])]
+    for first in beats:
+        for second in beats:
+            case.note = "overflow and cancellation"
+            case.beat(DEST_DATA, 0, first)
+            case.beat(DEST_DATA, 0, second)
+
+    # rounding ties to BF16: 1 + 2^-8 and 1 + 3 * 2^-8
+    case.configure(row_length=4)
+    case.load_weight([[ones] * case.lanes])
+    ties = []
+    for fraction in (0x3B80, 0x3C40, 0xBB80, 0xBC40):
+        ties.append(beat_from_elements([BF16_ONE, fraction, 0, 0]))
+    case.note = "rounding ties"
+    for tie in ties:
+        case.beat(DEST_DATA, 0, join([tie] * TILES))
+    case.finish()
+    return case
+
+
+def signature_section(case):
+    case.load_weight(case.random_weights(DEPTH))
+    case.load_saved(case.random_probabilities(DEPTH))
+    case.load_statistics(case.random_statistics(DEPTH))
+
+    # signature over rows of several lengths
+    case.configure(mode=MODE_MATRIX, control=1)
+    for length in (4, 28, 1024, 12):
+        case.configure(row_length=length)
+        case.note = "signature len %d" % length
+        case.group()
+        case.group()
+        case.read(ADDRESS_SIGNATURE)
+
+    # cleared by a write, kept while the check is off and in the other modes
+    case.write(ADDRESS_SIGNATURE, 0)
+    case.read(ADDRESS_SIGNATURE)
+    case.configure(row_length=16)
+    case.note = "signature after clear"
+    case.group()
+    case.read(ADDRESS_SIGNATURE)
+    case.configure(control=0)
+    case.note = "matrix with the check off"
+    case.group()
+    case.read(ADDRESS_SIGNATURE)
+    case.configure(control=1, mode=MODE_SOFTMAX)
+    case.note = "softmax with the check on"
+    case.group()
+    case.configure(mode=MODE_LAYER_NORM, inverse_length=inverse(16))
+    case.note = "layer norm with the check on"
+    case.group()
+    case.read(ADDRESS_SIGNATURE)
+
+    # loads between checked rows, with stalls
+    case.configure(mode=MODE_MATRIX, row_length=32)
+    case.sink(BURSTS, 20, 2)
+    case.source(RANDOM, 75)
+    for number in range(3):
+        case.note = "signature with loads %d" % number
+        case.group()
+        case.load_saved(case.random_probabilities(3))
+        case.load_statistics(case.random_statistics(5))
+    case.sink(ALWAYS)
+    case.source(ALWAYS)
+    case.read(ADDRESS_SIGNATURE)
+
+    # a write to SIGNATURE while busy is refused
+    case.note = "signature group held open"
+    for _ in range(3):
+        case.beat(DEST_DATA, 0, gradient_beat(case.rng))
+    case.idle(group_open=True)
+    assert not case.write(ADDRESS_SIGNATURE, 0, traffic=True)
+    case.read(ADDRESS_SIGNATURE, traffic=True)
+    for _ in range(5):
+        case.beat(DEST_DATA, 0, gradient_beat(case.rng))
+    case.idle()
+    case.read(ADDRESS_SIGNATURE)
+    case.read(ADDRESS_STATUS)
+
+    # cleared by a core reset
+    case.core_reset(loss=False)
+    case.read(ADDRESS_SIGNATURE)
+    case.configure(control=1)
+    case.note = "signature after core reset"
+    case.group()
+    case.read(ADDRESS_SIGNATURE)
+
+
+def stall_sweep(case, label, patterns, groups, fill):
+    """Fill the output FIFO until the input stops, then let the output run in a pattern."""
+    case.sink(NEVER)
+    case.note = "%s fill" % label
+    for _ in range(fill):
+        case.group()
+    case.wait_blocked(8)
+    for low, high in patterns:
+        case.sink(PERIODIC, low, high)
+        case.note = "%s stalls %d low %d high" % (label, low, high)
+        for _ in range(groups):
+            case.group()
+    case.sink(ALWAYS)
+    case.idle()
+
+
+def test_review_cases():
+    case = Case("review_cases")
+    case.load_weight(case.random_weights(16))
+    case.load_saved(case.random_activations(16))
+    case.load_statistics(case.random_statistics(DEPTH))
+
+    # held datapath at every phase of pass 2, at matrix row ends and after every memory read
+    case.configure(mode=MODE_MATRIX, row_length=4, control=1)
+    stall_sweep(case, "matrix len 4 exercise", [(1, 1), (2, 1), (1, 3), (7, 2), (1, 5)], 24, 160)
+    case.read(ADDRESS_SIGNATURE)
+    case.configure(row_length=12, control=0)
+    stall_sweep(case, "matrix len 12", [(3, 1), (5, 2), (8, 1), (2, 1)], 16, 60)
+    case.configure(mode=MODE_SOFTMAX, row_length=16, inverse_length=inverse(16))
+    stall_sweep(case, "softmax len 16", [(8, 1), (13, 2), (30, 1), (9, 1)], 6, 48)
+    case.configure(mode=MODE_LAYER_NORM, row_length=8, inverse_length=inverse(8))
+    stall_sweep(case, "layer norm len 8", [(11, 1), (6, 1), (17, 2)], 6, 48)
+
+    # two statistics loads, each followed by layer-norm groups
+    case.configure(row_length=4, inverse_length=inverse(4))
+    for load in range(2):
+        case.load_statistics(case.random_statistics(24))
+        case.note = "layer norm after statistics load %d" % load
+        for _ in range(3):
+            case.group()
+
+    # matrix, ROW_LEN 4, output held: two rows issued, then MODE written
+    case.configure(mode=MODE_MATRIX, row_length=4)
+    case.sink(NEVER)
+    case.note = "matrix rows before a MODE write"
+    case.matrix_group(beats=2)
+    case.wait_accepted(case.pushed)
+    case.wait_cycles(64)
+    case.write(ADDRESS_MODE, MODE_SOFTMAX, traffic=True)
+    case.read(ADDRESS_MODE, traffic=True)
+    case.read(ADDRESS_STATUS, traffic=True)
+    case.sink(ALWAYS)
+    case.idle()
+    case.write(ADDRESS_MODE, MODE_MATRIX)
+
+    # matrix, output held until the input stops: the MODE write meets unissued beats
+    case.sink(NEVER)
+    case.note = "matrix rows held behind a refused MODE write"
+    case.matrix_group(beats=160)
+    case.wait_blocked(40)
+    case.write(ADDRESS_MODE, MODE_SOFTMAX, traffic=True, refused_by_busy=True)
+    case.read(ADDRESS_STATUS, traffic=True,
+              expected=STATUS_BUSY | STATUS_REFUSED | STATUS_FULL)
+    case.read(ADDRESS_MODE, traffic=True)
+    case.sink(ALWAYS)
+    case.idle()
+    case.read(ADDRESS_MODE)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_STATUS, STATUS_REFUSED)
+
+    # core reset while reg_ack and reg_req are high: the write is not repeated
+    case.write(ADDRESS_MODE, MODE_SOFTMAX, flags=HOLD)
+    case.core_reset(loss=False, assert_phase=90, cycles=6, release_phase=20)
+    case.wait_cycles(40)
+    case.release()
+    case.read(ADDRESS_MODE)
+    case.write(ADDRESS_ROW_LEN, 16, flags=HOLD)
+    case.core_reset(loss=False, assert_phase=10, cycles=30, release_phase=240, wait=False)
+    case.release()
+    case.wait_reset()
+    case.read(ADDRESS_ROW_LEN)
+
+    signature_section(case)
+    case.finish()
+    return case
+
+
+TESTS = {
+    "workload":     test_workload,
+    "softmax":      test_softmax,
+    "layer_norm":   test_layer_norm,
+    "row_lengths":  test_row_length,
+    "backpressure": test_backpressure,
+    "loads":        test_loads,
+    "registers":    test_registers,
+    "resets":       test_resets,
+    "specials":     test_specials,
+    "review_cases": test_review_cases,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the top testbench's programs.")
+    parser.add_argument("tests", nargs="*", help="tests to write (default: all)")
+    parser.add_argument("--output", default=str(OUTPUT), help="folder of the files")
+    arguments = parser.parse_args()
+
+    folder = Path(arguments.output)
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in arguments.tests or TESTS:
+        case = TESTS[name]()
+        case.write_files(folder)
+        print("%-12s %5d program words %5d output beats %3d segments"
+              % (name, len(case.ops), len(case.expected), len(case.segment_starts)))
+
+
+if __name__ == "__main__":
+    main()
