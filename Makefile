@@ -4,6 +4,8 @@
 # ============================================================================
 
 include tools/tools.mk
+include flow/backend.mk
+include scripts/checks.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

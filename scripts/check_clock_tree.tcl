@@ -1,0 +1,95 @@
+# ============================================================================
+# check_clock_tree.tcl
+# Insertion delay and skew from the block's clock pin
+# ============================================================================
+
+# the specification's limits, in ps
+set insertion_limit  600.0
+set tile_skew_limit  80.0
+set block_skew_limit 100.0
+
+set check_name clock_tree
+source scripts/flat_design.tcl
+
+# The limits bound the tree itself, so the constraints' derates for on-chip variation are
+# taken off and every flop is measured at the clock's rising edge.
+unset_timing_derate
+
+# ----------------------------------------------------------------------------
+# Arrival of clk at every flop
+# ----------------------------------------------------------------------------
+
+# Only flops of the core clock count; the register port's flops run on reg_clk.
+set tile_names [lmap tile $tiles { get_full_name $tile }]
+set core_pins  [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+  dict set core_pins [get_full_name $pin] 1
+}
+set clock_pins {}
+foreach pin [get_pins -of_objects $flops -filter "name == CLK"] {
+  if {[dict exists $core_pins [get_full_name $pin]]} {
+    lappend clock_pins $pin
+  }
+}
+
+set groups [dict create]
+foreach pin $clock_pins {
+  set name    [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    flat_fail "no clock arrives at $name"
+  }
+  set group [lindex [split $name /] 0]
+  if {$group ni $tile_names} {
+    set group bpe_top
+  }
+  dict lappend groups $group [list $arrival $name]
+}
+
+# ----------------------------------------------------------------------------
+# Figures and limits
+# ----------------------------------------------------------------------------
+
+proc extremes {entries} {
+  set sorted [lsort -real -index 0 $entries]
+  list [lindex $sorted 0] [lindex $sorted end]
+}
+
+set misses {}
+set all_entries {}
+set tile_entries {}
+dict for {group entries} $groups {
+  lassign [extremes $entries] earliest latest
+  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  puts [format "$check_name $corner %-18s %6d flops, insertion %6.1f to %6.1f ps, skew %5.1f ps" \
+    $group [llength $entries] [lindex $earliest 0] [lindex $latest 0] $skew]
+  if {$group ne "bpe_top"} {
+    lappend tile_entries {*}$entries
+    if {$skew > $tile_skew_limit} {
+      lappend misses [format "skew in %s %.1f ps over %.0f" $group $skew $tile_skew_limit]
+    }
+  }
+  lappend all_entries {*}$entries
+}
+
+if {[llength $tile_entries] == 0} {
+  flat_fail "no flop found inside a tile"
+}
+lassign [extremes $tile_entries] earliest latest
+set insertion [lindex $latest 0]
+puts [format "$check_name $corner insertion %.1f ps at %s" $insertion [lindex $latest 1]]
+if {$insertion > $insertion_limit} {
+  lappend misses [format "insertion delay %.1f ps over %.0f" $insertion $insertion_limit]
+}
+
+lassign [extremes $all_entries] earliest latest
+set block_skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+puts [format "$check_name $corner block skew %.1f ps, from %s to %s" $block_skew [lindex $earliest 1] [lindex $latest 1]]
+if {$block_skew > $block_skew_limit} {
+  lappend misses [format "block skew %.1f ps over %.0f" $block_skew $block_skew_limit]
+}
+
+if {[llength $misses]} {
+  flat_fail "$corner: [join $misses {, }]"
+}
+puts "PASS $check_name $corner"

@@ -1,0 +1,221 @@
+# ============================================================================
+# checks.mk
+# The project's own checks of targets that sign-off does not measure
+# ============================================================================
+
+# Included by the Makefile after tools/tools.mk, whose LAYOUT_RUN and THREADS these rules use.
+
+CHECKS_DIR := $(BUILD)/checks
+CHECKS     := check-x_after_reset check-scan_shift check-slvt_share check-clock_tree \
+              check-flat_timing check-clock_cell_drop check-tile_latency
+
+.PHONY: checks checks-rejects $(CHECKS) $(CHECKS:=-rejects)
+
+checks:         $(CHECKS)
+checks-rejects: $(CHECKS:=-rejects)
+
+$(CHECKS) $(CHECKS:=-rejects): THREADS = 2
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+json_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+
+TOP_SIM_FILES   = $(call json_list,design.json,d["files"]) tb/models/ICGx2_ASAP7_75t_L.sv \
+                  tb/models/AO22x2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+TILE_BENCH      = $(call json_list,designs/bpe_tile.json,d["files"] + d["bench"]["files"])
+MEMORY_MODELS   = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
+
+# newest layout of a level among the stages given (LEVEL stands for the level), empty if none
+newest_layout   = $(lastword $(wildcard $(foreach stage,$(subst LEVEL,$(1),$(2)),$(BUILD)/$(1)/$(stage).odb)))
+PLACED_STAGES   = 4_place 5_stitch 6_cts 7_route final/LEVEL eco/LEVEL
+STITCHED_STAGES = 5_stitch 6_cts 7_route final/LEVEL eco/LEVEL
+
+# the routed level's file of a kind (v, def, spef): the ECO's if there is one, else the final one
+routed = $(firstword $(wildcard $(BUILD)/$(1)/eco/$(1).$(2)) $(BUILD)/$(1)/final/$(1).$(2))
+
+TOP_NETLIST  ?= $(call routed,bpe_top,v)
+TILE_NETLIST ?= $(call routed,bpe_tile,v)
+TOP_SPEF     ?= $(call routed,bpe_top,spef)
+TILE_SPEF    ?= $(call routed,bpe_tile,spef)
+TOP_DEF      ?= $(call routed,bpe_top,def)
+TILE_DEF     ?= $(call routed,bpe_tile,def)
+TOP_IR       ?= $(BUILD)/signoff/bpe_top/ir
+TILE_IR      ?= $(BUILD)/signoff/bpe_tile/ir
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) stages, $(3) netlist to write from the newest of them
+define netlist_of
+	@test -n "$(call newest_layout,$(1),$(2))" || { echo "FAIL: no layout of $(1) among $(subst LEVEL,$(1),$(2))"; exit 1; }
+	@echo "$(1): netlist of $(call newest_layout,$(1),$(2))"
+	@DATABASE=$(call newest_layout,$(1),$(2)) NETLIST=$(3) $(LAYOUT_RUN) scripts/write_netlist.tcl > $(3).log 2>&1 \
+	  || { tail -5 $(3).log; echo "FAIL: no netlist written from the layout of $(1)"; exit 1; }
+endef
+
+# $(1) original, $(2) copy, $(3) sed file of the fault
+define plant
+	@mkdir -p $(dir $(2))
+	@sed -f $(3) $(1) > $(2)
+	@if cmp -s $(1) $(2); then echo "FAIL: $(3) changes nothing in $(1)"; exit 1; fi
+	@echo "planted $(notdir $(3:.sed=)) in $(2)"
+endef
+
+# Each check-NAME-rejects plants a fault from tests/cases/checks and must see the check fail
+# with its own verdict: $(1) command of the check, $(2) its log, $(3) the fault.
+define must_fail
+	@if { $(1); } > $(2) 2>&1; then tail -5 $(2); echo "FAIL: $(3) was not rejected"; exit 1; fi
+	@grep "^FAIL" $(2) > /dev/null || { tail -5 $(2); echo "FAIL: $(3) stopped the check without a verdict"; exit 1; }
+	@grep "^FAIL" $(2) | head -3
+	@echo "rejected: $(3)"
+endef
+
+# ----------------------------------------------------------------------------
+# x_after_reset: four-state run of the top and one tile from reset
+# ----------------------------------------------------------------------------
+
+XCHECK_DIR := $(CHECKS_DIR)/x_after_reset
+
+check-x_after_reset:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(TOP_SIM_FILES) tb/bpe_top_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@THREADS=$(THREADS) tools/xcheck_sim.sh $(XCHECK_DIR)/files.f bpe_top_xcheck_tb $(XCHECK_DIR)/sim.log
+	@python3 scripts/check_x_after_reset.py $(XCHECK_DIR)/sim.log
+
+check-x_after_reset-rejects:
+	@rm -rf $(XCHECK_DIR)_fault && mkdir -p $(XCHECK_DIR)_fault/rtl
+	@cp rtl/*.sv $(XCHECK_DIR)_fault/rtl/
+	$(call plant,rtl/bpe_tile.sv,$(XCHECK_DIR)_fault/rtl/bpe_tile.sv,tests/cases/checks/x_after_reset_unreset_last.sed)
+	@printf '%s\n' $(TOP_SIM_FILES) tb/bpe_top_xcheck_tb.sv | sed 's|^rtl/|$(XCHECK_DIR)_fault/rtl/|' > $(XCHECK_DIR)_fault/files.f
+	@THREADS=$(THREADS) tools/xcheck_sim.sh $(XCHECK_DIR)_fault/files.f bpe_top_xcheck_tb $(XCHECK_DIR)_fault/sim.log
+	$(call must_fail,python3 scripts/check_x_after_reset.py $(XCHECK_DIR)_fault/sim.log,$(XCHECK_DIR)_fault/check.log,res_last without reset)
+
+# ----------------------------------------------------------------------------
+# scan_shift: every chain of the tile, and of the top through its tiles
+# ----------------------------------------------------------------------------
+
+SCAN_DIR  := $(CHECKS_DIR)/scan_shift
+SCAN_SIM   = --simulate tools/xcheck_sim.sh
+TILE_SCAN  = --top bpe_tile --clock clk --hold scan_en=1 --hold rst_n=1 $(SCAN_SIM)
+TOP_SCAN   = --top bpe_top --clock scan_clk --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 --hold reg_rst_n=1 \
+             $(foreach model,$(MEMORY_MODELS),--model $(model)) $(SCAN_SIM)
+
+check-scan_shift:
+	@mkdir -p $(SCAN_DIR)
+	$(call netlist_of,bpe_tile,$(STITCHED_STAGES),$(SCAN_DIR)/bpe_tile.v)
+	$(call netlist_of,bpe_top,$(STITCHED_STAGES),$(SCAN_DIR)/bpe_top.v)
+	@python3 scripts/check_scan_shift.py $(TILE_SCAN) --netlist $(SCAN_DIR)/bpe_tile.v --work $(SCAN_DIR)/tile
+	@python3 scripts/check_scan_shift.py $(TOP_SCAN) --netlist $(SCAN_DIR)/bpe_top.v --netlist $(SCAN_DIR)/bpe_tile.v \
+	  --work $(SCAN_DIR)/top
+
+check-scan_shift-rejects:
+	@mkdir -p $(SCAN_DIR)
+	$(call netlist_of,bpe_tile,$(STITCHED_STAGES),$(SCAN_DIR)/bpe_tile.v)
+	$(call plant,$(SCAN_DIR)/bpe_tile.v,$(SCAN_DIR)_fault/cut.v,tests/cases/checks/scan_shift_cut.sed)
+	$(call must_fail,python3 scripts/check_scan_shift.py $(TILE_SCAN) --netlist $(SCAN_DIR)_fault/cut.v \
+	  --work $(SCAN_DIR)_fault/cut,$(SCAN_DIR)_fault/cut.log,a scan input tied low)
+	$(call plant,$(SCAN_DIR)/bpe_tile.v,$(SCAN_DIR)_fault/enable_low.v,tests/cases/checks/scan_shift_enable_low.sed)
+	$(call must_fail,python3 scripts/check_scan_shift.py $(TILE_SCAN) --netlist $(SCAN_DIR)_fault/enable_low.v \
+	  --work $(SCAN_DIR)_fault/enable_low,$(SCAN_DIR)_fault/enable_low.log,a scan enable tied low)
+
+# ----------------------------------------------------------------------------
+# slvt_share: SLVT cells at each level
+# ----------------------------------------------------------------------------
+
+SLVT_DIR := $(CHECKS_DIR)/slvt_share
+
+check-slvt_share:
+	@mkdir -p $(SLVT_DIR)
+	$(call netlist_of,bpe_tile,$(PLACED_STAGES),$(SLVT_DIR)/bpe_tile.v)
+	$(call netlist_of,bpe_top,$(PLACED_STAGES),$(SLVT_DIR)/bpe_top.v)
+	@python3 scripts/check_slvt_share.py $(SLVT_DIR)/bpe_tile.v $(SLVT_DIR)/bpe_top.v
+
+check-slvt_share-rejects:
+	@mkdir -p $(SLVT_DIR)
+	$(call netlist_of,bpe_tile,$(PLACED_STAGES),$(SLVT_DIR)/bpe_tile.v)
+	$(call plant,$(SLVT_DIR)/bpe_tile.v,$(SLVT_DIR)_fault/bpe_tile.v,tests/cases/checks/slvt_share_all_slvt.sed)
+	$(call must_fail,python3 scripts/check_slvt_share.py $(SLVT_DIR)_fault/bpe_tile.v,$(SLVT_DIR)_fault/check.log,every cell SLVT)
+
+# ----------------------------------------------------------------------------
+# clock_tree and flat_timing: both routed levels linked flat
+# ----------------------------------------------------------------------------
+
+FLAT_DIR := $(CHECKS_DIR)/flat
+
+# $(1) script, $(2) corner, $(3) mode, $(4) tile netlist, $(5) folder of reports
+flat_run = CORNER=$(2) MODE=$(3) TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(4) TOP_SPEF=$(TOP_SPEF) \
+           TILE_SPEF=$(TILE_SPEF) REPORTS=$(5) $(LAYOUT_RUN) $(1)
+
+# every corner and mode is run, and the check fails after all of them if any failed
+define flat_check
+	@mkdir -p $(FLAT_DIR)
+	@missed=0; \
+	for run in $(2); do \
+	  corner=$${run%/*}; mode=$${run#*/}; log=$(FLAT_DIR)/$(1).$$corner.$$mode.log; \
+	  $(call flat_run,scripts/check_$(1).tcl,$$corner,$$mode,$(TILE_NETLIST),$(FLAT_DIR)) > $$log 2>&1 || missed=1; \
+	  grep "^$(1) \|^FAIL\|^PASS" $$log || { tail -5 $$log; echo "FAIL $(1): $$corner $$mode gave no verdict"; missed=1; }; \
+	done; \
+	exit $$missed
+endef
+
+check-clock_tree:
+	$(call flat_check,clock_tree,SS/func TT/func FF/func)
+
+check-flat_timing:
+	$(call flat_check,flat_timing,SS/func FF/func SS/shift FF/shift)
+
+check-clock_tree-rejects:
+	$(call plant,$(TILE_NETLIST),$(FLAT_DIR)_fault/weak_leaf.v,tests/cases/checks/clock_tree_weak_leaf.sed)
+	$(call must_fail,$(call flat_run,scripts/check_clock_tree.tcl,FF,func,$(FLAT_DIR)_fault/weak_leaf.v,$(FLAT_DIR)_fault),\
+	  $(FLAT_DIR)_fault/clock_tree.log,a leaf clock buffer made a delay cell)
+
+check-flat_timing-rejects:
+	$(call plant,$(TILE_NETLIST),$(FLAT_DIR)_fault/slow_root.v,tests/cases/checks/flat_timing_slow_tile_root.sed)
+	$(call must_fail,$(call flat_run,scripts/check_flat_timing.tcl,FF,func,$(FLAT_DIR)_fault/slow_root.v,$(FLAT_DIR)_fault),\
+	  $(FLAT_DIR)_fault/flat_timing.log,the tile's clock root made a delay cell)
+
+# ----------------------------------------------------------------------------
+# clock_cell_drop: sign-off's drop maps of both levels, added up
+# ----------------------------------------------------------------------------
+
+DROP_DIR := $(CHECKS_DIR)/clock_cell_drop
+DROP_RUN  = python3 scripts/check_clock_cell_drop.py --top-def $(TOP_DEF) --tile-def $(TILE_DEF) --top-ir $(TOP_IR)
+
+check-clock_cell_drop:
+	@$(DROP_RUN) --tile-ir $(TILE_IR)
+
+check-clock_cell_drop-rejects:
+	$(call plant,$(TILE_IR)/VDD.voltage.csv,$(DROP_DIR)_fault/VDD.voltage.csv,tests/cases/checks/clock_cell_drop_weak_leaf.sed)
+	@cp $(TILE_IR)/VSS.voltage.csv $(DROP_DIR)_fault/
+	$(call must_fail,$(DROP_RUN) --tile-ir $(DROP_DIR)_fault,$(DROP_DIR)_fault/check.log,20 mV more at a leaf clock buffer)
+
+# ----------------------------------------------------------------------------
+# tile_latency: the tile bench's runs that measure it, and sign-off's figure
+# ----------------------------------------------------------------------------
+
+LATENCY_DIR  := $(CHECKS_DIR)/tile_latency
+LATENCY_RUNS := latency matrix softmax layer_norm mixed stalls
+
+# A failing run still writes its log, which the check then judges.
+define latency_runs
+	@mkdir -p $(2)
+	@printf '%s\n' $(1) > $(2)/files.f
+	@for run in $(LATENCY_RUNS); do \
+	  THREADS=$(THREADS) tools/xcheck_sim.sh $(2)/files.f bpe_tile_tb $(2)/$$run.log +test=$$run > /dev/null || true; \
+	done
+endef
+
+check-tile_latency:
+	$(call latency_runs,$(TILE_BENCH),$(LATENCY_DIR))
+	@python3 scripts/check_tile_latency.py $(LATENCY_RUNS:%=$(LATENCY_DIR)/%.log) $(wildcard $(BUILD)/signoff/bpe_tile/report.json)
+
+check-tile_latency-rejects:
+	@rm -rf $(LATENCY_DIR)_fault && mkdir -p $(LATENCY_DIR)_fault/rtl
+	@cp rtl/*.sv $(LATENCY_DIR)_fault/rtl/
+	$(call plant,rtl/bpe_pkg.sv,$(LATENCY_DIR)_fault/rtl/bpe_pkg.sv,tests/cases/checks/tile_latency_longer_pass2.sed)
+	$(call latency_runs,$(patsubst rtl/%,$(LATENCY_DIR)_fault/rtl/%,$(TILE_BENCH)),$(LATENCY_DIR)_fault)
+	$(call must_fail,python3 scripts/check_tile_latency.py $(LATENCY_RUNS:%=$(LATENCY_DIR)_fault/%.log),\
+	  $(LATENCY_DIR)_fault/check.log,one more stage in the elementwise path)
