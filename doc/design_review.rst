@@ -8,7 +8,8 @@ Back-Propagation Engine Design Review
 Each row is a fault of the architecture shown by a worked failing case, before design work. Rows R1 to R11 come from the
 first review and S1 to S5 from a second review of the corrected architecture. High marks a wrong result or a missed
 target, and medium a fault limited to a corner case, a test step or a size estimate. The fix is the one that the
-specification and the interface specification now state.
+specification and the interface specification now state. The last column names the testbench runs (the specification,
+section 12.2), the project's checks (section 12.3) and the run records that cover each case.
 
 .. list-table::
    :header-rows: 1
@@ -25,100 +26,101 @@ specification and the interface specification now state.
      - high
      - The top drives ``res_ready`` one cycle ahead of its own enables, so the tile's enable equals the top's. The east
        link has a ready latency of one cycle, and the top asserts that each tile's ready equals its enable.
-     - tile ``+test=stalls``, top ``+test=backpressure``
+     - tile runs stalls and stall_random, top runs backpressure and review_cases, the top's assertion that each
+       tile's ready equals its enable
    * - R2
      - A stall in the cycle after an SRAM read. The macro reads the next address at the held edge, and the held beat
        restarts with a wrong operand.
      - high
      - ``bpe_sram`` gates the macro's clock with the stage enable, so the read data stand while the stage is held.
-     - top ``+test=backpressure``
+     - top runs backpressure and review_cases (stalls after every memory read)
    * - R3
      - 1/N reaches the tile only with pass-2 beats, after C1 and C2 are formed. The first layer-norm group after a reset
        uses an unknown 1/N, and one after a change of ``ROW_LEN`` the old one.
      - high
      - S and 1/N ride ``wt_data`` in both passes and are latched with the last pass-1 beat.
-     - top ``+test=layer_norm`` and ``+test=resets``, tile ``+test=layer_norm``
+     - top runs layer_norm and resets, tile runs layer_norm and reset
    * - R4
      - ``ROW_LEN`` = 4 makes pass 1 one beat, in which one statistics macro cannot give eight values of r. Seven tiles
        use a stale or unknown r.
      - high
      - The eight values are read ahead into holding registers while the memory is idle, and layer-norm pass 1 waits
        until all are present.
-     - top ``+test=row_lengths`` and ``+test=layer_norm``
+     - top runs row_lengths and layer_norm
    * - R5
      - IR shares of 2.0% for the top and 0.4% for the tile against 2.4%. Every tile clock cell sits behind the top's
        drop and exceeds the clock-cell limit of 1.6% wherever it is placed.
      - high
      - 1.4% for the top and 0.4% for the tile, with at most 0.2% of the tile's own drop at its clock cells.
-     - IR sign-off runs at both levels, the project's clock-cell drop script
+     - IR-drop sign-off at both levels, ``check-clock_cell_drop`` (waits for the routed layout)
    * - R6
      - An elementwise unit with three BF16-by-FP32 products per element and a full FP32 product for softmax puts the
        tile at 32,000 to 38,000 cells.
      - high
      - Two fused sums per element, each with at most two BF16-by-FP32 products, and one shared multi-cycle multiplier
        for the row constants.
-     - cell counts per unit of the first synthesis
+     - run synth_first, cells by unit
    * - R7
      - A one-beat row after a longer row. The second accumulator is never restarted and adds an unknown value after
        reset or an odd-beat sum of the row before.
      - medium
      - The first beat of a row restarts both accumulators, the idle one at +0.
-     - top ``+test=row_lengths``, tile ``+test=matrix``
+     - top run row_lengths, tile runs matrix and mixed
    * - R8
      - The power virus needs every macro accessed each cycle, but matrix mode reads only the weight memories, so nine
        of twelve macros stay idle.
      - medium
      - ``CONTROL.exercise`` makes every matrix beat read each saved memory and the statistics memory, and folds the
        words into ``SIGNATURE``.
-     - top ``+test=workload``
+     - top run workload
    * - R9
      - ``rst_n`` falls just after an edge while ``s_axis_tready`` is a synchronously reset register. The producer
        completes a transfer into a slice that is being reset, and the beat vanishes.
      - medium
      - ``s_axis_tready`` and ``m_axis_tvalid`` are gated by the live core reset and rise one cycle after the logic
        leaves reset.
-     - top ``+test=resets``
+     - top run resets, the port budget of ``rst_n`` to the two outputs (specification, section 10.2)
    * - R10
      - The top's testbench reaches no signal inside the design, so it cannot time a tile's ports to measure L.
      - medium
      - The tile has its own testbench, which measures L at its ports.
-     - tile ``+test=latency``
+     - tile run latency, ``check-tile_latency``
    * - R11
      - Per-row copies of the weight broadcast and the distribution, and a FIFO sized without the extra cycle of R1, put
        the top at about 8,200 flops against 6,000.
      - medium
      - One register stage in the middle of each strip reaches every tile row, and the FIFO is sized from the round trip.
-     - cell counts of the first synthesis
+     - run synth_first, 5,597 flops at the top
    * - S1
      - A new statistics load follows words already read ahead from the old contents. The next layer-norm group uses the
        old values of r.
      - high
      - Every statistics load beat sets the row index to 0 and empties the holding registers, and the read-ahead waits
        until the load's last beat is written.
-     - top ``+test=loads`` and ``+test=review_cases``
+     - top runs loads and review_cases
    * - S2
      - A register write performed while a group's beats wait in the input slice changes the mode of data already
        accepted.
      - high
      - ``STATUS.busy`` also counts accepted beats not yet sent, and configuration writes are refused while it is 1.
-     - top ``+test=registers`` and ``+test=review_cases``
+     - top runs registers and review_cases
    * - S3
      - A core reset after the core has performed a register request but before the port acknowledges it. After the
        reset the core sees the request again and repeats it.
      - medium
      - The core's acknowledge is kept through a core reset. A performed request is not repeated, and a pending one is
        performed once after the reset.
-     - top ``+test=resets`` and ``+test=review_cases``
+     - top runs resets and review_cases
    * - S4
      - An ``opnd`` beat with valid 1 in matrix mode, or a valid on one link without ``grad_valid``. The link hands the
        beat over, but the tile never consumes it.
      - medium
      - Every link of a beat's mode is valid in the same cycle, unused links hold valid at 0, and the tile asserts both.
-     - tile ``+test=matrix`` and ``+test=stalls``, top ``+test=backpressure``
+     - the tile's link assertions and the top's ready assertion, in every run of both testbenches
    * - S5
      - A capture that pulses ``clk`` and ``reg_clk`` together samples the crossings between the domains, which no mode
        times.
      - medium
      - The clock multiplexers select ``scan_clk`` only when ``test_mode`` and ``scan_en`` are both 1, and each capture
        pulses ``clk`` or ``reg_clk``, never both.
-     - the clock multiplexer's select, the integration notes, section 5.2
+     - the select of ``bpe_clock_mux``, the integration notes, section 5.2

@@ -41,9 +41,13 @@ stays within the specification's.
 length, and each is synchronized inside the block. Either domain can be reset alone while the other keeps running. The
 outcomes are given in the interface specification, sections 5 and 6.
 
-``rst_n`` also gates ``s_axis_tready`` and ``m_axis_tvalid`` without a register, so that no stream beat crosses in a
-cycle in which it is low. For that rule to hold at the chip's stream partners, the chip drives ``rst_n`` from a
-register on ``clk``, within the input delay that the specification, section 10.2, gives for this path.
+``rst_n`` also gates ``s_axis_tready`` and ``m_axis_tvalid`` through one gate each, without a register, so that no
+stream beat crosses in a cycle in which it is low. For that rule to hold at the chip's stream partners, the chip drives
+``rst_n`` from a register on ``clk``. The block's constraints give ``rst_n`` no input delay and bound the path from its
+pin to each partner by one core period, with the partner's output delay of 590 ps, so the block takes at most 586 ps
+(the specification, section 10.2). The chip's register and its wire to the pin must fit in the slack that the block
+leaves of these 586 ps, and the chip times the path from its register to the partners as one path. At the first
+placement the block used 304 ps of the 586 ps, an estimate on placement wires.
 
 At power-up both resets are held low until both clocks run. The memories are loaded before the first row group that
 reads them, because their contents are not reset.
@@ -88,13 +92,13 @@ per cycle while both streams are ready.
 ----------
 
 The block has eight scan chains, one per tile row. Chain k runs from ``scan_in[k]`` on the west edge beside tile k,
-through the top's flops near tile k and tile k's six chains in series, to ``scan_out[k]`` on the east edge beside tile
-k. The specification, section 9.1, gives their estimated lengths, and the scan stitching reports the exact order of
-every chain. ASAP7's scan flop has only an inverted output, so each chain inverts at every flop. The reset synchronizer
-and synchronizer flops are not scanned.
+through tile k's six chains in series and the top's flops near tile k, to ``scan_out[k]`` on the east edge beside tile
+k. The specification, section 9.1, gives their lengths from the scan flop counts, and the scan stitching, which follows
+placement, reports the exact order of every chain. ASAP7's scan flop has only an inverted output, so each chain inverts
+at every flop. The reset synchronizer and synchronizer flops are not scanned.
 
-A lockup latch stands wherever a chain passes between two clock trees: into a tile, out of a tile, and between the
-register domain and the core domain. Shift therefore holds at any skew within the specification's limits.
+A lockup latch stands wherever a chain passes between two clock trees: out of a tile into the top's flops, and
+between the register domain and the core domain. Shift therefore holds at any skew within the specification's limits.
 
 5.2 Test Control
 ----------------
@@ -119,8 +123,9 @@ inside the block, and the chip holds it static within each step.
 6 Hand-off Views
 ================
 
-The Makefile builds the views below from a clean checkout. They are written for both levels, and the top's views
-reference the tile's.
+The Makefile builds the views below from a clean checkout. They are written for both levels from the routed
+databases, and the top's views reference the tile's. Until routing has run, only the tile's abstract and its timing
+model exist, written from its placed layout for the top's floorplan and placement.
 
 ==========  ================================================================  =====================================
 View        Contents                                                          Use at the chip
@@ -142,9 +147,10 @@ block's power are estimates.
 7 Power and IR Drop
 ===================
 
-The block expects the bump array of the specification, section 8.1, landing on its M9 straps, with VDD and VSS
-alternating. Its supply pins in the LEF mark the bump sites, and the chip places the block on its own bump grid so that
-they coincide. M8 and M9 over the block carry power only.
+The block expects the bump array of the specification, section 8.1, with 42 bumps at 50 um pitch in two columns of 21,
+centred on the block, landing on its M9 straps. VDD and VSS alternate along each row and each column. Each bump is a
+supply pin on M9 in the LEF, 16 um long over the strap of its net, and the chip places the block on its own bump grid
+so that they coincide. M8 and M9 over the block carry power only.
 
 The static drop limits count from the bumps. The specification, section 8.2, shares them between the top, from the
 bumps to the tiles' power pins, and each tile, from its pins to its cells, at the power of the testbench's workload run,

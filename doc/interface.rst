@@ -24,7 +24,7 @@ Port                 Width  Dir   Clock         Edge                    Descript
 ``test_mode``        1      in    static        west, middle            1 in shift and capture
 ``scan_en``          1      in    static        west, middle            1 in shift
 ``scan_in``          8      in    ``scan_clk``  west, beside tile k     bit k starts chain k
-``scan_out``         8      out   ``scan_clk``  east, beside tile k     bit k ends chain k
+``scan_out``         8      out   ``scan_clk``  east, beside tile k     bit k ends chain k, tied low in the RTL
 ``s_axis_tdata``     512    in    ``clk``       west, middle            input beat
 ``s_axis_tvalid``    1      in    ``clk``       west, middle            input beat valid
 ``s_axis_tready``    1      out   ``clk``       west, middle            input beat accepted
@@ -54,8 +54,8 @@ Port                 Width       Dir   Edge                    Description
 ``clk``              1           in    west, mid-height        core clock in ``func``, scan clock in ``shift``
 ``rst_n``            1           in    west, middle            synchronized core reset, active low, synchronous
 ``scan_en``          1           in    west, middle            test enable of the clock gates
-``scan_in``          6           in    west                    chain inputs
-``scan_out``         6           out   east                    chain outputs, tied low in the RTL
+``scan_in``          6           in    west, middle            chain inputs
+``scan_out``         6           out   east, middle            chain outputs, tied low in the RTL
 ``grad_valid``       1           in    west, middle            gradient beat valid
 ``grad_ready``       1           out   west, middle            the tile's enable
 ``grad_data``        64          in    west, middle            four BF16 gradients g
@@ -97,9 +97,10 @@ outputs that an input (``rst_n``) reaches without a register.
 2.2 West Links
 --------------
 
-A beat is consumed at a rising edge that ends a cycle with enable = 1 and ``grad_valid`` = 1. Every link that the beat's
-mode uses has its valid at 1 in exactly that cycle, and a link that the mode does not use has its valid at 0. The valids
-of each kind of beat are listed below.
+A beat is consumed at a rising edge that ends a cycle with enable = 1 and ``grad_valid`` = 1. In every cycle out of
+reset, whether or not a beat is consumed, the three valids take one of the combinations below. Every link that the
+beat's mode uses has its valid at 1 together with ``grad_valid``, and a link that the mode does not use has its valid
+at 0.
 
 ========================  ==============  ==============  ============
 Beat                      ``grad_valid``  ``opnd_valid``  ``wt_valid``
@@ -256,6 +257,9 @@ Register       Bits    Field           Meaning
 ``STATUS``     0       busy            read only, section 4.4.
 ``STATUS``     1       refused         set by a refused write, cleared by a write with bit 1 = 1.
 ``STATUS``     2       full            read only, 1 while all eight holding registers of row statistics are full.
+                                       It falls at every statistics load beat and after pass 1 of every layer-norm
+                                       group, and rises once the read-ahead has filled the eight registers again.
+                                       Section 5.1 gives its value after a core reset.
 ``SIGNATURE``  31:0    signature       memory signature (the specification, section 5.8). A write of any value
                                        clears it.
 =============  ======  ==============  ==============================================================================
@@ -291,7 +295,9 @@ beats in flight                                        lost wherever they stand,
                                                        cycle after the logic leaves reset
 registers                                              reset values (section 4.2), ``STATUS.refused`` 0
 load counters, row index q                             0
-holding registers of row statistics                    empty, read ahead again after the reset
+holding registers of row statistics                    empty, then filled by the read-ahead from whatever the
+                                                       statistics memory holds, so ``STATUS.full`` can read 1
+                                                       shortly after the reset, before any statistics load
 memory contents                                        kept
 tiles                                                  pipelines empty, ``res_valid`` 0, ``en_q`` 0, latched S, INVN and r
                                                        undefined until the next pass 1

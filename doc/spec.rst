@@ -352,28 +352,28 @@ the same gradients sent again and the same number of beats.
 ------------------------
 
 The tile has 13 register ranks from the west port registers (stage 0) to the east port registers (stage 12). The table
-gives the work of each stage in the lanes and in the elementwise unit.
+gives the work of each stage in the lanes and in the elementwise unit, as the RTL builds them.
 
-=======  ========================================================  =============================================================
+=======  ========================================================  ==========================================================
 Stage    Lanes (matrix and pass 1)                                 Elementwise unit (pass 2)
-=======  ========================================================  =============================================================
+=======  ========================================================  ==========================================================
 0        west port registers                                       west port registers
-1        significand products, exponent sums, largest exponent,    stage A products g·K and 1.0·C1, exponents, special operands
-         special operands
+1        significand products, exponent sums, largest exponent,    stage A products g·K and -1.0·C1, exponents, special
+         alignment distances, special operands                     operands
 2        alignment to the 24-bit window                            stage A alignment to the 40-bit window and signed sum
-3        signed sum of the four terms                              stage A leading-zero count and normalization
-4        normalization and rounding to FP32 (T_j)                  stage A rounding to FP32 (u or v)
-5        accumulation, first cycle                                 stage B products, exponents, special operands
-6        accumulation, second cycle, into accumulator j mod 2      stage B alignment to the 40-bit window and signed sum
-7        end-of-row addition acc0 + acc1, first cycle              stage B leading-zero count and normalization
-8        end-of-row addition, second cycle, row sum R              stage B rounding to BF16
+3        signed sum of the four terms and its magnitude            stage A normalization and rounding to FP32 (u or v)
+4        normalization and rounding to FP32 (T_j)                  stage B products, exponents, special operands
+5        accumulation, first cycle                                 stage B alignment to the 40-bit window and signed sum
+6        accumulation, second cycle, into accumulator j mod 2      stage B normalization and rounding to BF16
+7        end-of-row addition acc0 + acc1, first cycle              carried
+8        end-of-row addition, second cycle, row sum R              carried
 9        ``to_bf16``                                               carried
 10, 11   carried                                                   carried
 12       east port registers, lane or elementwise result           east port registers
-=======  ========================================================  =============================================================
+=======  ========================================================  ==========================================================
 
-K is S in softmax and r in layer norm. Stages 9 to 11 hold no logic beyond the carried result. They keep the latency
-fixed and are the reserve for timing fixes found at placement.
+K is S in softmax and r in layer norm. Stages 10 and 11 of the lanes and stages 7 to 11 of the elementwise unit hold
+only the carried result. They keep the latency fixed and are the reserve for timing fixes found in the layout.
 
 The tile latency L is 12 enabled cycles, from the edge that consumes a beat to the edge that presents its result, as
 the interface specification, section 2.3, defines. In matrix mode L counts from the row's last beat and in pass 2 from
@@ -383,32 +383,37 @@ each beat. L is the same in every mode, pass and tile.
 -----------------------------
 
 Between the last pass-1 beat of a row and its first pass-2 beat the top sends no beat for G enabled cycles (section
-5.5). The constant unit forms the row's constants in that gap. Let e be the edge that consumes the last pass-1 beat.
-The first pass-2 beat is then consumed at edge e + 17 or later, counting enabled edges, and the constants are due as
-follows.
+5.5). The constant unit forms the row's constants in that gap with one FP32 multiplier, which takes four enabled cycles
+per product. Let e be the edge that consumes the last pass-1 beat. The first pass-2 beat is then consumed at edge
+e + 17 or later, counting enabled edges. The table gives when each value is written and which stage of a pass-2 beat
+reads it.
 
-==========================  ==============================  ==================  ===========================
-Value                       Source                          Available after     Read from
-==========================  ==============================  ==================  ===========================
-S, INVN, r                  ports, with the last pass-1     edge e + 1          stage 0 of every pass-2 beat
-                            beat
-s, a, b                     lane row sums R (stage 8)       edge e + 8          constant unit
-k                           ``fp32_mul(r, INVN)``           before C1           constant unit
-C1                          ``fp32_mul(S, s)`` or           by edge e + 17      stages 0 and 1
-                            ``fp32_mul(k, a)``
-C2                          ``fp32_mul(k, b)``              by edge e + 21      stage 4
-==========================  ==============================  ==================  ===========================
+==========================  ==================================  ===============  ==================================
+Value                       Source                              Written at edge  Read by a pass-2 beat in
+==========================  ==================================  ===============  ==================================
+K (S or r)                  stage 0 of the last pass-1 beat     e + 1            stage 0
+k (layer norm)              ``fp32_mul(r, INVN)``, from e + 1   e + 4            the constant unit
+s, a, b                     lane row sums R (stage 8)           e + 8            the constant unit
+C1                          ``fp32_mul(S, s)`` or               e + 12           stages 0 and 1
+                            ``fp32_mul(k, a)``, from e + 9
+C2 (layer norm)             ``fp32_mul(k, b)``, from e + 12     e + 16           stage 3
+==========================  ==================================  ===============  ==================================
+
+Every constant is therefore written at least one enabled edge before the first pass-2 beat can reach stage 0, and the
+tile asserts that the constants are complete whenever a pass-2 beat stands in stage 0.
 
 The tile keeps one set of constants. A constant read by a pass-2 beat holds the value it had when the beat was in
-stage 0 until the beat has passed the stage that reads it. The next row's pass 1 may begin in the cycle after the last
-pass-2 beat, and its constants are written later than any stage of the row before still reads them.
+stage 0 until the beat has passed the stage that reads it, which the elementwise unit asserts. The next row's pass 1
+may begin in the cycle after the last pass-2 beat. K changes at that row's latch and C1 and C2 only after its row sums,
+so every earlier pass-2 beat has passed the stages that read them.
 
 4.6 Assertions
 --------------
 
-The tile's RTL asserts the link rules of the interface specification, section 2.2, that no pass-2 beat arrives fewer
-than G enabled cycles after the last pass-1 beat of its row, that a pass-2 row follows a pass-1 row of the same mode,
-and that ``grad_mode`` is never 3 on a valid beat. The testbenches run with these assertions.
+The tile's RTL asserts the link rules of the interface specification, section 2.2, in every cycle out of reset. It also
+asserts that no pass-2 beat arrives fewer than G enabled cycles after the last pass-1 beat of its row, that a pass-2 row
+follows a pass-1 row of the same mode, that ``grad_mode`` is never 3 on a valid beat, and that the lanes and the
+elementwise unit never present a result in the same cycle. The testbenches run with these assertions.
 
 5 Top
 =====
@@ -422,16 +427,23 @@ on the output stream ``m_axis``. The stages below are listed in the order of the
 ==================  ===========================  =================================================================
 Stage               Place                        Work
 ==================  ===========================  =================================================================
-input slice         west strip, middle           two-entry register slice beside the stream pins
-sequencer           west strip, middle           beat kind, load counters, row groups, passes, gap, read addresses
-memory read         west strip, SRAM column      weight, saved and statistics macros behind ``bpe_sram``
-distribution        west strip                   one register stage in the middle for gradients and weights,
-                                                 operand capture beside each saved memory
+input slice         west strip, middle           two-entry register slice beside the stream pins, whose oldest
+                                                 entry drives the gradients of every tile
+sequencer           west strip                   beat kind, load counters, row groups, passes, gap, read addresses
+memory read         memory column                weight, saved and statistics macros behind ``bpe_sram``, read one
+                                                 beat ahead
+distribution        west strip                   one broadcast register for the weights (or S and INVN), one
+                                                 operand register per saved memory, eight statistics holding
+                                                 registers
 tiles               tile column                  section 4
-collection          east strip, middle           one register stage for the eight results
-output FIFO         east strip, middle           results waiting for the output stage
+collection          east strip                   one register stage for the eight results
+output FIFO         east strip                   four entries, results waiting for the output stage
 output stage        east strip, middle           beside the stream pins, holds while ``m_axis_tready`` is 0
 ==================  ===========================  =================================================================
+
+The gradients therefore pass one register stage, the slice, between the input pins and the tiles' west port registers.
+The places in the table are those that the floorplan (section 6) gives the strips. Within a strip the placer places the
+registers.
 
 Reads and writes of the memories take effect in stream order. The register port and the registers are specified in the
 interface specification, section 4.
@@ -464,8 +476,10 @@ saved           ``fakeram_256x64``    8          p or x of one tile's row, up to
 statistics      ``fakeram7_256x32``   1          r of up to 256 rows, FP32
 ==============  ====================  =========  =========================================================
 
-A macro's read data changes at every clock edge. ``bpe_sram`` therefore gates the macro's clock with the stage enable,
-so the read data stand while the stage is held.
+A macro's read data changes at every clock edge. ``bpe_sram`` therefore gates the macro's clock with its access enable,
+so the read data stand while the stage that reads them is held. The sequencer reads the weight and saved memories one
+beat ahead. It starts a new read only when the word before has moved on, or after a load or a configuration write has
+emptied the read stages.
 
 5.4 Loads
 ---------
@@ -527,17 +541,26 @@ A statistics load beat marks the holding registers empty, so a word read ahead b
 5.7 Flow Control and Output
 ---------------------------
 
-One register, ``advance``, is computed from the output FIFO's free entries. Registered copies of it enable every
-pipeline register of the top. Copies one register earlier drive ``res_ready`` of every tile (section 4.2), so the tiles
-and the top stop and start at the same edge. The FIFO is sized from that round trip, so that every result produced
-after ``advance`` falls finds a free entry and the output stream runs at one beat per cycle while ``m_axis_tready`` is 1.
+One register, ``advance``, is set from the output FIFO's free entries and drives ``res_ready`` of every tile. A second
+register, ``advance`` delayed by one cycle, is the top's enable, so it equals each tile's enable (section 4.2) and the
+tiles and the top stop and start at the same edge. The sequencer sends a beat and the collection register takes a
+result only in cycles with the enable. Load beats write their memory as soon as they reach the head of the input slice
+and do not wait for the enable.
+
+The FIFO is sized from that round trip. ``advance`` falls one edge after the count that decides it, and the enables fall
+one edge later, so the collection register can still write in the deciding cycle and in the two that follow. Three
+entries of headroom hold these beats. One entry more keeps ``advance`` high in a steady stream, in which every beat
+waits one cycle in the FIFO before the output stage takes it. The FIFO therefore has four entries of 545 bits (512 data
+bits, 32 keep bits and the last flag) and grants ``advance`` while it holds at most one beat. The output stream then
+runs at one beat per cycle while ``m_axis_tready`` is 1, and the FIFO asserts that it never overflows.
 
 The output stream carries one beat for each result beat of the tiles, which arrive in lockstep. The top asserts that the
 eight ``res_valid`` agree and that each tile's west ready equals the top's enable. The output beat format is given in the
 interface specification, section 3.
 
-``s_axis_tready`` and ``m_axis_tvalid`` come from registers and are also gated by the live core reset, with the outcome
-that the interface specification, section 5.1, gives.
+``s_axis_tready`` and ``m_axis_tvalid`` come from registers and are also gated by the live core reset through one AND
+gate each, with the outcome that the interface specification, section 5.1, gives. Section 10.2 gives the budget of
+these two paths from ``rst_n``.
 
 5.8 Memory Signature
 --------------------
@@ -558,98 +581,163 @@ A core reset and an accepted write to ``SIGNATURE`` clear it to 0.
 6.1 Tile Outline
 ----------------
 
-The tile's outline is a rectangle twice as tall as wide, sized for 58% utilization, where utilization is the
-synthesized netlist's cell area over the core area, as the floorplan computes it. The core fills the outline. The width
-is the smallest multiple of 0.27 um (five 0.054 um sites) whose 2:1 outline gives at most 58%, so the height is a
-whole number of 0.27 um rows. With the estimate of the tile's cell area the sizes are derived below.
+The tile's outline is a rectangle twice as tall as wide, sized for 58% utilization. Utilization is the cell area of the
+scan netlist and the tap cells over the area of the rows. Flops become scan flops after the floorplan, so the floorplan
+counts every flop at the area of its scan twin. The core is the outline less 1.08 um on every side, and each row holds
+an endcap at both ends and a tap cell every 50 um. The width W is the smallest multiple of the 0.054 um site for which
+the core of a W x 2W outline holds the cells and taps at 58%. The table derives the outline from the first synthesis
+(section 11) and notes the run that gave each figure.
 
-=======================================  ======================
-Item                                     Value
-=======================================  ======================
-cell area (24,000 cells, estimate)       3,400 um2
-core area at 58%                         5,862 um2
-2:1 rectangle                            54.14 x 108.28 um
-outline on the grid                      54.27 x 108.54 um
-utilization                              57.7%
-=======================================  ======================
+=================================================  ================================  ==============
+Item                                               Value                             Run
+=================================================  ================================  ==============
+cell area of the synthesized netlist               4,276.3 um2                       synth_first
+cell area with 3,965 flops at their scan twin's    4,565.3 um2                       place_first
+area
+first width tried, sqrt(4,565.3 / 0.58 / 2) on     62.694 um
+the site grid
+outline                                            64.692 x 129.384 um (1,198        place_first
+                                                   sites wide)
+core                                               62.532 x 127.170 um, 471 rows     place_first
+taps and endcaps (three per row, 0.029 um2 each)   1,413 cells, 41.2 um2
+utilization, (4,565.3 + 41.2) / 7,952.2 um2        57.9%                             place_first
+utilization one site narrower (64.638 um, 470      58.1%, above the target
+rows)
+=================================================  ================================  ==============
 
-The outline is derived again by the same rule from the first synthesis (section 11) and is then frozen with the RTL.
+The outline is frozen with the RTL. The placed tile of the run place_first fills about 59% of the core, with the buffers
+that placement adds.
 
-Within the tile the lanes occupy horizontal bands, and the weight pins of lane l lie at the height of lane l's band. The
-gradient and operand pins lie in the middle of the west edge and the result pins in the middle of the east edge, all on
-M4. The clock pin lies at mid-height on the west edge.
+Data flows from the west edge to the east edge. Each lane's cells are held in an inclusive region, its band, which covers
+the west half of one third of the core, lane 0 at the south. A band is 31.27 um wide and 42.39 um tall, and lane l's
+64 weight pins stand in the middle 60% of the same third of the west edge. The elementwise and constant units have no
+region, and the placer puts them in the east half. Without the bands the placer had put lanes 0 and 2 in the north and
+lane 1 in the south, so each lane's weight port registers reached the lane over up to 60 um. The bands cost 6 ps of
+worst slack (run place_first).
+
+The tile's pins are placed on M4, at least three tracks apart, as listed below. Heights are counted from the tile's
+south edge.
+
+======  ===========================================================  ==============================================
+Edge    Ports                                                        Place
+======  ===========================================================  ==============================================
+west    ``clk``                                                      64.692 um, mid-height
+west    ``rst_n``, ``scan_en``, ``scan_in``, ``grad_*``,              middle 40%, 38.815 to 90.569 um
+        ``opnd_*``, ``wt_valid``, ``wt_ready``
+west    ``wt_data`` of lane 0, 1 and 2                               8.626 to 34.502 um, 51.754 to 77.630 um and
+                                                                     94.881 to 120.758 um
+east    ``res_*``, ``scan_out``                                      middle 40%, 38.815 to 90.569 um
+======  ===========================================================  ==============================================
 
 6.2 Block Arrangement
 ---------------------
 
-The tiles stand in one column, tile 0 at the north and tile 7 at the south, with their west edges aligned and channels
-of 6 um between them. Each tile's west edge faces the west strip, which feeds it, and its east edge faces the east
-strip, which drains it. This is the only arrangement in which every tile is fed from the west and drained to the east
-without routing across another tile.
+The tiles stand in one column, tile 0 at the north and tile 7 at the south, in orientation R0 with their west edges
+aligned and channels of 6 um between them. Each tile's west edge faces the west strip, which feeds it, and its east edge
+faces the east strip, which drains it. This is the only arrangement in which every tile is fed from the west and drained
+to the east without routing across another tile. The memories stand in one column at the west of the west strip.
 
-The top's wires that run from west to east use the channels, on M4 and M6, and leave M6 over the tiles to the tiles'
-grid. They are the five links between the scan chains of each tile (section 9.1) and, in the middle channel between
-tiles 3 and 4, fewer than 20 control and clock wires between the strips. A 6 um channel holds 125 M4 tracks and 93 M6
-tracks, so these wires do not set its width. The 6 um hold the 1 um keep-out of each tile and 4 um between them. The
-maximum is 10 um.
+The channels carry the wires across the column and hold no cells. A placement blockage covers each channel, and rows
+stop half a channel (3 um) from the north and south edges of every tile and 2.16 um from the west and east edges of every
+tile and memory. The tile's abstract obstructs M1 to M6, so the top's wires cross a tile on M7 only. The channels are
+at most 10 um. After the tiles snap to the placement grid they measure 5.98 to 6.02 um (run place_first).
 
 The block's width is made up as follows, from west to east.
 
 ===========================  ============  ===================================================================
 Region                       Width (um)    Set by
 ===========================  ============  ===================================================================
-west logic column            17.28         input slice, sequencer, register port, operand capture, and the
-                                           vertical distribution wires on M3, M5 and M7
-SRAM column with halos       18.72         ``fakeram_256x64`` width of 16.72 um and 1 um halos
-keep-out                     1.00          room for the top's wires to reach the tile's pins
-tile                         54.27         section 6.1
-keep-out                     1.00          as on the west
-east strip                   17.73         collection, output FIFO, output stage and the result wires
-block                        110.00
+core margin                  1.080         the die edge to the rows, as in the tile
+west pin room                4.320         the wires of the west pins, which cross the memory column on M6
+memory column                16.720        the width of ``fakeram_256x64`` (``fakeram7_256x32`` is 8.36 um)
+memory halo                  2.160         rows stop 2.16 um from a macro
+west logic                   15.086        15.12 um for the west strip's cells, less 0.034 um to put the tiles
+                                           on the site grid
+tile                         64.692        section 6.1
+east logic                   15.120        the east strip's cells
+core margin                  1.080         as on the west
+block                        120.258
 ===========================  ============  ===================================================================
 
-The block's height is 950 um, a whole number (19) of bump pitches. The tile column takes 8 x 108.54 + 7 x 6 = 910.32 um,
-which leaves 19.84 um at the north and south ends for the top's rows around the outer tiles. The block's area is
-0.1045 mm2.
+Each logic region includes the 2.16 um halo beside the tiles. The strips hold about 1,000 um2 (west) and 1,200 um2 (east)
+of synthesized cells, most of them in the middle 250 um beside the stream pins, which 15 um of width hold at under 35%.
+Placement added repeaters on the column's long nets, so the top's own cells grew from 2,609 um2 of scan netlist to
+about 4,740 um2 (run place_first).
 
-The distribution wires set the strips' widths. At the middle of the west strip about 510 wires run north and the same
-number south: 256 gradient bits for four tiles, 64 x ``LANES`` weight bits, 32 statistics bits and about 30 controls.
-With half the vertical tracks left to these wires (M3 at 36 nm, M5 at 48 nm and M7 at 64 nm pitch, and only M5 and M7
-over the macros), the west strip offers about 890. At the middle of the east strip about 290 result wires run each way
-against about 570 tracks.
+The block's height is made up of the tile column, its channels and the ends. The column is centred in the rows.
+
+===========================  ============  ===================================================================
+Item                         Height (um)   Computed as
+===========================  ============  ===================================================================
+tile column                  1,077.072     8 x 129.384 + 7 x 6
+rows                         1,081.620     4,006 rows of 0.27 um, the fewest that hold the column and a 2.16 um
+                                           halo at each end
+end, die edge to an outer    3.354         1.080 + (1,081.620 - 1,077.072) / 2
+tile
+block                        1,083.780     1,081.620 + 2 x 1.080
+===========================  ============  ===================================================================
+
+The block is 120.258 x 1,083.780 um, 0.1303 mm2 (run place_first).
+
+The distribution wires fit the strips. At the middle of the west strip about 510 wires run north and the same number
+south: 256 gradient bits for four tiles, 64 x ``LANES`` weight bits, 32 statistics bits and about 30 controls. With half
+the vertical tracks left to these wires (M3 at 36 nm, M5 at 48 nm and M7 at 64 nm pitch, and only M5 and M7 over the
+memories), the west side of the block offers about 1,000. At the middle of the east strip about 290 result wires run
+each way against about 480 tracks.
 
 6.3 Macros
 ----------
 
-The SRAM column stands in the west strip between the west logic column and the tiles, with every macro in orientation
-R0, so that its pins on M4 face west toward the logic. Saved memory t stands beside tile t. The weight and statistics
-memories stand beside the saved memories in the middle four tile rows, one in each row: weight memory 0 beside tile 2,
-weight memory 1 beside tile 3, weight memory 2 beside tile 4 and the statistics memory beside tile 5. The macros block
-M1 to M4, so signals cross the column on M5 to M7.
+The twelve memories stand in one column at x = 5.400 um, between the west pin room and the west logic, in orientation
+MY, so that their pins on M4 face east toward the logic and the tiles. Saved memory t stands in the row of tile t and is
+centred on it. In the middle four rows a second memory stands beside the saved memory: weight memory 0 beside tile 2,
+weight memory 1 beside tile 3, weight memory 2 beside tile 4 and the statistics memory beside tile 5. Each such pair is
+centred on its tile with 4.32 um between the two. The memories block M1 to M4, so wires cross the column on M5 to M7.
+Every macro is fixed, on the manufacturing grid, apart from the others and inside the core.
+
+The first placement put the tiles at x = 39.366 um and the macros at the heights below (run place_first). Heights are
+those of the south edges, counted from the block's south edge.
+
+======  ==============  ===================================================
+Tile    Tile (um)       Memories beside it (um)
+======  ==============  ===================================================
+0       951.072         saved 0 at 994.704
+1       815.664         saved 1 at 859.152
+2       680.304         saved 2 at 747.120, weight 0 at 700.656
+3       544.896         saved 3 at 611.568, weight 1 at 565.392
+4       409.536         saved 4 at 476.304, weight 2 at 429.840
+5       274.128         saved 5 at 340.752, statistics at 294.576
+6       138.768         saved 6 at 182.256
+7       3.360           saved 7 at 46.992
+======  ==============  ===================================================
 
 6.4 Pins and Layers
 -------------------
 
-The block's pins are placed as follows.
+The block's pins are placed on M6, which crosses the memories, at least four tracks apart, as listed below. Heights are
+counted from the block's south edge.
 
 ======  ================================================  ===============================================
 Edge    Ports                                             Place
 ======  ================================================  ===============================================
-west    input stream, register port, clocks, resets,      middle 250 um (350 to 600 um from the south
-        ``test_mode``, ``scan_en``                        edge), M4 and M6
-east    output stream                                     middle 250 um, M4 and M6
-west    ``scan_in[k]``                                    beside tile k, M4
-east    ``scan_out[k]``                                   beside tile k, M4
+west    input stream, register port, clocks, resets,      middle 250 um, 416.89 to 666.89 um
+        ``test_mode``, ``scan_en``
+east    output stream                                     middle 250 um, 416.89 to 666.89 um
+west    ``scan_in[k]``                                    within the height of tile k
+east    ``scan_out[k]``                                   within the height of tile k
 ======  ================================================  ===============================================
+
+In the run place_first the input stream's data pins stand at 482 to 614 um, the clock, reset, test and register pins at
+647 to 667 um (``clk`` at 648.144 um) and the output stream at 471 to 619 um.
 
 The routing layers of each level are listed below.
 
-=======  ======================  ===================================
-Level    Signal routing          Power
-=======  ======================  ===================================
-tile     M1 to M5                M1, M2, M5 and M6 (pins on M6)
-top      M1 to M7                M1, M2, M5 to M7, and M8 and M9
-=======  ======================  ===================================
+=======  ======================  ==============  ====================================================
+Level    Signal routing          Clock routing   Power
+=======  ======================  ==============  ====================================================
+tile     M2 to M5                M4 and M5       M1 and M2 rails, M5 and M6 straps, pins on M6
+top      M2 to M7                M4 to M7        M1 and M2 rails, M5 to M8 straps, M9 under the bumps
+=======  ======================  ==============  ====================================================
 
 7 Clock
 =======
@@ -657,10 +745,10 @@ top      M1 to M7                M1, M2, M5 to M7, and M8 and M9
 7.1 Structure
 -------------
 
-A balanced binary tree in the west strip carries ``clk`` from the root beside the clock pin, through the core clock
-multiplexer, to the clock pin of each tile and to the top's own registers in each tile row. A branch through the middle
-channel reaches the east strip. Each tile has its own tree. The register domain has a small tree of its own in the
-middle of the west strip, behind the register clock multiplexer.
+A balanced tree carries ``clk`` from the clock pin, through the core clock multiplexer, to the clock pin of each tile
+and to the top's own registers in each tile row. A branch through the middle channel reaches the east strip. Each tile
+has its own tree. The register domain has a small tree of its own behind the register clock multiplexer. The trees are
+built at the clock-tree stage, which the runs recorded so far have not reached.
 
 Pipeline registers are clock-gated in groups through the wrapper ``bpe_clock_gate``, with the stage enable and the
 stage's valid bit. The gated branches are balanced against free ones. Clock buffers and clock gates keep out of the
@@ -681,9 +769,12 @@ sum                                                550 ps
 margin to the limit of 600 ps                      50 ps
 =================================================  ==========
 
-The longest branch of the top runs 401 um from the middle of the block to the clock pin of tile 0 or tile 7. A repeated
-wire on M5 covers 100 um in 46 ps at SS, so this branch takes 184 ps of the top's 300 ps and leaves 116 ps for the
-multiplexer, the root and the local buffers.
+The clock pin stands 648 um from the south edge (run place_first), and each tile's clock pin at the middle of its west
+edge, 39.366 um from the block's west edge. The longest branch of the top therefore runs about 580 um south and 39 um
+east, about 620 um, to the clock pin of tile 7. A repeated wire on M5 covers 100 um in 46 ps at SS, so this branch takes
+about 285 ps of the top's 300 ps and leaves about 15 ps for the multiplexer, the root and the local buffers. The
+branch to tile 0 is about 410 um long. The top's share therefore has almost no margin on the southern branch, and the
+check of the clock tree (section 12.3) decides it once the tree is built.
 
 Skew is at most 80 ps between any two flops of one tile and 100 ps across the block. Flops of two tiles differ by the
 spread of the tile clock pins plus the spread within a tile, so the top's tree delivers the eight tile clock pins within
@@ -696,23 +787,38 @@ timing model.
 8.1 Bumps and Grid
 ------------------
 
-A bump array at 50 um pitch covers the block, two columns by 19 rows, with VDD and VSS alternating along each row and
-each column. Each bump is modelled as a pad-sized source on M9. The grid's layers are listed below.
+The bump array is centred on the block at 50 um pitch. It has two columns and 21 rows, 42 bumps in all, 21 for VDD and
+21 for VSS. The columns stand at x = 35.129 and 85.129 um and the rows from y = 41.89 to 1,041.89 um. A bump is VDD where
+its column and row numbers add to an even number, so VDD and VSS alternate along each row and each column. Under each
+bump column a VDD strap (to the west) and a VSS strap (to the east) run on M9, so each bump lands on the strap of its own
+net. Each bump is one supply pin on M9, as wide as its strap and as long as the 16 um pad, and sign-off feeds it at five
+points spread over the pad.
 
-=======  ============  ===============================================================================
-Layer    Direction     Use
-=======  ============  ===============================================================================
-M9       vertical      power only, under the bumps
-M8       horizontal    power only
-M7       vertical      top straps, which join each tile's M6 grid and reach the strips
-M6       horizontal    tile straps and tile power pins, top straps in the strips
-M5       vertical      tile straps, top straps in the strips and over the macros' M4 power pins
-M2       horizontal    followpins
-M1       horizontal    cell rails
-=======  ============  ===============================================================================
+The grid's layers are listed below with the straps as the flow draws them. A pair is one VDD and one VSS strap, and the
+pitch is that of the pairs. The straps on M5 to M8 start 1 um from the core's edge.
 
-The tile's M5 and M6 straps are sized to leave M2 to M5 tracks for the multiplier arrays and each lane's accumulate loop.
-The straps under each bump are sized for the SRAM column, the densest power of the top at 3 mW in 702 um2.
+=======  ==========  ===============================================================  ==========  ========  ==========
+Layer    Direction   Use                                                              Width (um)  Gap (um)  Pitch (um)
+=======  ==========  ===============================================================  ==========  ========  ==========
+M9       vertical    top, one pair under each bump column, power only                 1.600       1.000     50.0
+M8       horizontal  top, over the whole block, power only                            1.600       1.000     10.0
+M7       vertical    top, over the whole block, joining every tile's M6 pins          0.544       0.128     5.4
+M6       horizontal  tile, to its edges, where the straps are its supply pins. Top,   0.288       0.096     5.4
+                     in the strips and the channels
+M5       vertical    tile. Top, in the strips and over the memories' M4 supply pins   0.120       0.072     5.4
+M2       horizontal  both levels, along the rows                                      0.018
+M1       horizontal  both levels, cell rails along the rows                           0.018
+=======  ==========  ===============================================================  ==========  ========  ==========
+
+Vias join M1 to M2, M2 to M5 and each layer to the next one above it. Between M6 and M7 the cuts stand at 0.078 um
+pitch, both over the tiles' pins and in the strips, and between M8 and M9 at 0.114 um. The memories' M4 supply pins take
+vias from the M5 straps that cross them. The tiles obstruct M1 to M6, so the top's M5 and M6 straps stop at the tiles
+and the M7 straps cross them (run place_first).
+
+The tile's straps were sized to leave M2 to M5 tracks for the multiplier arrays and each lane's accumulate loop. A pair
+of M5 straps takes 0.31 um of every 5.4 um. At an estimated 2.5 W/mm2 the M5 straps between two M6 straps drop about
+0.3 mV and the rails about 0.1 mV, a sixth of the tile's share of 0.4% (2.8 mV at 0.7 V). The densest power of the top
+is the memory column, 3 mW per macro in 702 um2.
 
 8.2 IR-Drop Budget
 ------------------
@@ -745,28 +851,30 @@ cycle.
 ---------------
 
 Every functional flop is a scan flop. The synchronizer and reset synchronizer flops are not scanned. In the RTL the scan
-outputs are tied low, and the flow stitches the chains by placement. ASAP7's scan flop has only an inverted output, so
-the chains invert. The chain lengths below come from the flop estimates.
+outputs are tied low, ``scan_in[k]`` of the top drives the first chain of tile k, and each of the tile's chains feeds the
+next. The flow swaps in the scan flops after the floorplan and stitches the chains after placement. ASAP7's scan flop
+has only an inverted output, so the chains invert. The run place_first swapped in 3,965 scan flops in the tile and 5,589
+in the top, where the 8 flops of the two synchronizers and the two reset synchronizers stay plain. The chain lengths
+below follow from these counts.
 
 =======  ======  =======================================================  ============================
-Level    Chains  Path                                                     Length (estimate)
+Level    Chains  Path                                                     Length
 =======  ======  =======================================================  ============================
-tile     6       balanced within one flop                                 about 750 flops
-top      8       ``scan_in[k]``, the top's west flops near tile k, tile   about 5,200 flops
-                 k's six chains in series, the top's east flops near
-                 tile k, ``scan_out[k]``
+tile     6       balanced within one flop                                 660 or 661 flops
+top      8       ``scan_in[k]``, tile k's six chains in series, the       about 4,660 flops
+                 top's flops near tile k, ``scan_out[k]``
 =======  ======  =======================================================  ============================
 
 The flops of the register domain lie on the chains of the middle tile rows. Clock gates take ``scan_en`` on their test
-enable, so every gated clock runs in shift.
+enable, so every gated clock runs in shift. The stitching had not run when these figures were taken.
 
 9.2 Lockup Latches
 ------------------
 
-A lockup latch stands wherever a chain passes between two clock trees: from the top's flops into a tile, from a tile back
-to the top's flops, and between the register domain and the core domain. Each latch is placed in the top, is
-transparent while its clock is low, and takes the clock of the launching side's tree in the top. The links between a
-tile's own chains stay within the tile's tree and need no latch.
+A lockup latch stands wherever a chain passes between two clock trees: from a tile to the top's flops, and between the
+register domain and the core domain. Each latch is placed in the top, is transparent while its clock is low, and takes
+the clock of the launching side's tree in the top. The links between a tile's own chains stay within the tile's tree
+and need no latch.
 
 9.3 Capture
 -----------
@@ -804,51 +912,113 @@ it needs no timing exception.
 -----------------
 
 The ports of the block have the delays below, counted from the mean clock arrival at the registers. Every input is
-driven by a ``BUFx4_ASAP7_75t_L`` and every output is loaded with 10 fF.
+driven by a ``BUFx4_ASAP7_75t_L`` and every output is loaded with 10 fF, at both levels and in both modes.
 
-============  ==========================================  ============  ============  ============
-Clock         Ports                                       Input delay   Output delay  Left inside
-============  ==========================================  ============  ============  ============
-``clk``       ``s_axis_tdata``, ``s_axis_tvalid``,        0 to 530 ps                 about 580 ps
-              ``s_axis_tlast``, ``s_axis_tdest``,
-              ``m_axis_tready``
-``clk``       ``s_axis_tready``, ``m_axis_tdata``,                      0 to 590 ps   about 480 ps
-              ``m_axis_tkeep``, ``m_axis_tvalid``,
-              ``m_axis_tlast``
-``clk``       ``rst_n`` to ``s_axis_tready`` and          300 ps        590 ps        about 250 ps
-              ``m_axis_tvalid``
-``reg_clk``   ``reg_req``, ``reg_write``, ``reg_addr``,   0 to 4.5 ns                 about 5.4 ns
-              ``reg_wdata``
-``reg_clk``   ``reg_ack``, ``reg_rdata``                                0 to 4.5 ns   about 5.4 ns
-``scan_clk``  ``scan_in``, ``scan_out``, in shift         5 ns          5 ns          about 5 ns
-============  ==========================================  ============  ============  ============
+=======  ============  ==========================================  ============  ============  ============
+Mode     Clock         Ports                                       Input delay   Output delay  Left inside
+=======  ============  ==========================================  ============  ============  ============
+func     ``clk``       ``s_axis_tdata``, ``s_axis_tvalid``,        0 to 530 ps                 about 580 ps
+                       ``s_axis_tlast``, ``s_axis_tdest``,
+                       ``m_axis_tready``
+func     ``clk``       ``s_axis_tready``, ``m_axis_tdata``,                      0 to 590 ps   about 480 ps
+                       ``m_axis_tkeep``, ``m_axis_tvalid``,
+                       ``m_axis_tlast``
+func     ``clk``       ``scan_in``, ``scan_out``, held by case     0 to 470 ps   0 to 470 ps
+                       analysis
+func     ``reg_clk``   ``reg_req``, ``reg_write``, ``reg_addr``,   0 to 4.5 ns                 about 5.4 ns
+                       ``reg_wdata``
+func     ``reg_clk``   ``reg_ack``, ``reg_rdata``                                0 to 4.5 ns   about 5.4 ns
+shift    ``scan_clk``  every port, the resets included             0 to 4 ns     0 to 4 ns     about 5.9 ns
+=======  ============  ==========================================  ============  ============  ============
+
+In shift the tester drives and samples every port on ``scan_clk`` and keeps 40% of its period on either side. The scan
+ports keep the same 40% of the core period in func, although case analysis holds them there. The memories have a
+typical view only, so their cells take derates of 10% instead of 5%.
 
 Every stream input is captured in a register beside its pin, and every stream output leaves a register beside its pin.
 ``m_axis_tready`` holds every flop of the output stage in the same cycle, so it drives the enable of the stage's clock
-gate, which stands beside the pins. Apart from this gating path, ``rst_n`` enters only its
-synchronizer, which asserts asynchronously. ``reg_rst_n``, ``test_mode`` and ``scan_en`` are static within each mode.
+gate. ``rst_n`` enters its synchronizer, which asserts asynchronously, and gates ``s_axis_tready`` and
+``m_axis_tvalid``. ``reg_rst_n``, ``test_mode`` and ``scan_en`` are static within each mode.
 
-The tile's ports have the delays below, against its ``clk``.
+The constraints of the func mode hold the exceptions below, each with its reason written beside it.
 
-=================================================  =============  ==============  ===========
-Ports                                              Input delay    Output delay    Mode
-=================================================  =============  ==============  ===========
-west inputs, ``rst_n``, ``res_ready``              500 ps                         func
-``res_*`` outputs, ready outputs                                  500 ps          func
-``scan_in``, ``scan_out``                          5 ns           5 ns            shift
-=================================================  =============  ==============  ===========
+==============================  ===================================  =====================================================
+Paths                           Exception                            Reason
+==============================  ===================================  =====================================================
+from ``rst_n`` and              at most 1,176 ps without clock       The resets assert at any time and are released
+``reg_rst_n``                   latency, no hold check               through two-flop synchronizers. The live ``rst_n``
+                                                                     also gates ``s_axis_tready`` and ``m_axis_tvalid``.
+between ``clk`` and             at most 1,176 ps without clock       Request and acknowledge cross through two-flop
+``reg_clk``, both ways          latency, no hold check               synchronizers, and address and data stay stable for
+                                                                     the whole handshake.
+==============================  ===================================  =====================================================
 
-The 500 ps cover the top's register, up to 455 um of repeated wire from the middle of a strip to the farthest pin at
-46 ps per 100 um (209 ps), and the buffers of the fanout.
+The top has two combinational paths from a port to a port, ``rst_n`` to ``s_axis_tready`` and ``rst_n`` to
+``m_axis_tvalid``, each through one AND gate with the register that otherwise drives the output. ``rst_n`` has no input
+delay, so the first exception bounds each of these paths together with the partner's output delay of 590 ps, which
+leaves 586 ps inside the block. The chip's register that drives ``rst_n`` and its wire to the pin lie outside this
+budget (the integration notes, section 2.2). In the run place_first the later of the two, ``m_axis_tvalid``, was
+reached 304 ps after ``rst_n``, 282 ps within the budget, on estimated wires.
+
+The tile's ports have the delays below, against its ``clk``, as its constraints and its sign-off configuration give them.
+
+=============================================================  =============  ==============  ===========
+Ports                                                          Input delay    Output delay    Mode
+=============================================================  =============  ==============  ===========
+``grad_valid``, ``grad_data``, ``grad_last``, ``grad_pass``,   0 to 706 ps                    func
+``grad_mode``, ``opnd_*``, ``wt_valid``, ``wt_data``,
+``res_ready``, ``rst_n``, ``scan_in``
+``res_valid``, ``res_data``, ``res_keep``, ``res_last``,                      0 to 706 ps     func
+``scan_out``
+``grad_ready``, ``opnd_ready``, ``wt_ready``                                  0 to 235 ps     func
+every input                                                    0 to 6 ns                      shift
+every output but the ready outputs                                            0 to 6 ns       shift
+``grad_ready``, ``opnd_ready``, ``wt_ready``                                  0 to 2 ns       shift
+=============================================================  =============  ==============  ===========
+
+The top drives every west port of a tile from one register stage in the middle of its west strip and collects every
+east port in one register stage in the middle of its east strip, up to about 480 um away (half the column and the way
+into the strip). The top's part of a port path is derived below.
+
+================================================================  ==========
+Item                                                              ps
+================================================================  ==========
+clock to output of the top's register                             about 60
+480 um of repeated M5 at 46 ps per 100 um                         about 220
+5% derate                                                         about 15
+top's part of the skew, 100 ps across the block less 80 ps        20
+within a tile
+top's path                                                        about 320
+top's share, 60% of the period                                    706
+left to the tile, 1,176 - 35 - 706                                435
+================================================================  ==========
+
+The top keeps 60% of the period because its wires to the outer tiles are long. Every tile port is registered behind at
+most a buffer, with its enable on a clock gate, which needs under 150 ps of the 435 ps left. The ready outputs take 20%
+of the period (235 ps), since their reader stands beside the tile in the west strip. In the RTL only the top's assertion
+reads them, so in the top's netlist they drive no cell. The shift mode gives the same shares of the 10 ns scan period,
+6 ns and 2 ns.
+
+The tile has one combinational path from a port to a port. The three ready outputs are the enable register gated by the
+tile's ``rst_n`` through one AND gate, so that no link accepts a beat while the tile is in reset. ``rst_n`` arrives at
+706 ps and the ready outputs are due 235 ps before the next edge, which leaves 1,176 - 35 - 706 - 235 = 200 ps inside
+the tile. In the run place_first this path, through the AND gate and two buffers, met the budget by 41 ps on estimated
+wires with ideal clocks, the tile's worst slack. Through the enable ``rst_n`` also reaches every stage's clock gate
+within the tile's 435 ps.
 
 10.3 Wire Reach
 ---------------
 
 A repeated wire on M5 covers about 100 um in 46 ps at SS, so one register in the middle of a strip reaches every tile row
-within a cycle. The weight broadcast, the gradient distribution and the result collection therefore each use one
-register stage in the middle and no copies per tile row. The top's flops are then about 5,500: the input slice (1,030),
-the operand capture beside each saved memory (8 x 97), the weight broadcast (192), the statistics holding registers
-(256), the output FIFO and output stage (about 2,900), and control.
+within a cycle. The weights therefore leave one broadcast register, the gradients leave the input slice itself, and the
+results enter one collection register, with no copies per tile row. The top has 5,597 flops (run synth_first). The
+output FIFO holds 2,187 of them, the input slice 1,035, the operand, broadcast and holding registers 960, the result
+collection and the output stage 546 each, and the register port, register file and sequencer 317.
+
+In the first placement the paths from the middle of the west strip into the ports of tiles 0 and 7 missed by up to
+233 ps, because global placement had buffered their 480 um with chains of small buffers. Setup repair at placement
+rebuilt these chains and met every end, with a worst slack of +121 ps at the top (run place_first). That figure rests on
+the tile's timing model from its placed layout with ideal clocks, so it is an estimate.
 
 11 Synthesis Figures
 ====================
@@ -891,63 +1061,90 @@ sections 4 and 5. It comes before the RTL, and both testbenches check every resu
 ----------------
 
 The self-checking top-level testbench is written from this specification and the interface specification, by an author
-other than the RTL's. It reaches no signal inside the design. It has at most twelve runs, which together take under
-40 s. Its runs are listed below.
+other than the RTL's. It reaches no signal inside the design and checks every output beat and register read against the
+model. Its ten runs are listed below.
 
 =========================  =========================================================================================
 Run                        Covers
 =========================  =========================================================================================
-``+test=workload``         sustained matrix workload with random operands in all tiles and ``CONTROL.exercise`` = 1,
-                           the signature against the model, prints ``FIGURE macs_per_cycle`` from the first data beat
-                           accepted to the last result beat (at least 92 at ``LANES`` = 3), and gives the activity
-                           of the power virus
-``+test=softmax``          softmax groups against the model
-``+test=layer_norm``       layer-norm groups with a different r in every tile, the first group after each reset and
-                           after a change of ``ROW_LEN``
-``+test=row_lengths``      ``ROW_LEN`` of 4, 28 and 1024, rows of one beat after longer rows, in every mode
-``+test=backpressure``     stalls of one and many cycles on both streams at every phase, in pass 2, at a matrix row
-                           end and in the cycle after a read of each memory kind
-``+test=loads``            memory loads and their order against reads, interleaved kinds, the load counters, and a
-                           statistics load against the read-ahead
-``+test=registers``        register map, reset values, refused writes, ``STATUS.busy`` and the handshake
-``+test=resets``           each reset alone in mid-traffic, at every phase of a stream beat and of a register
-                           request, with an access in the first cycle after it ends
-``+test=specials``         zero and subnormal inputs, infinities, NaN, overflow and underflow in every mode
+``+test=workload``         sustained matrix rows of 1,024 elements with ``CONTROL.exercise`` = 1 and every memory
+                           loaded, prints ``FIGURE macs_per_cycle`` (at least 92), gives the power virus's activity
+``+test=softmax``          softmax groups of several lengths and scales, the first after reset, matrix rows between
+``+test=layer_norm``       layer-norm groups, the first after each reset and after a change of ``ROW_LEN``, the row
+                           index past 32 groups, groups after a new statistics load
+``+test=row_lengths``      ``ROW_LEN`` of 4, 28 and 1,024 in every mode, rows of one beat after longer rows
+``+test=backpressure``     stalls of both streams in many patterns, in every mode, with and without the memory check
+``+test=loads``            memory loads against reads in stream order, interleaved kinds, load counters, statistics
+                           loads against the read-ahead
+``+test=registers``        reset values, every register, refused writes, ``STATUS``, ``SIGNATURE``, writes while busy
+``+test=resets``           each reset alone in mid-traffic at many phases, with an access in the first cycle after it
+``+test=specials``         special operands, scales and results, overflow, cancellation and rounding ties
 ``+test=review_cases``     the failing cases of the design review
 =========================  =========================================================================================
 
-The tile has a testbench of its own, also written from the specification by an author other than the tile's. Its runs
-are listed below.
+The tile has a testbench of its own, also written from the specification by an author other than the tile's. It checks
+every result, the ready latency of one cycle and the latency L at the tile's ports. Its runs are listed below.
 
 =========================  =========================================================================================
 Run                        Covers
 =========================  =========================================================================================
-``+test=matrix``           matrix rows of every length, rows of one beat after longer rows
-``+test=softmax``          softmax rows against the model
-``+test=layer_norm``       layer-norm rows against the model
-``+test=stalls``           ``res_ready`` stalls of one and many cycles starting at every phase of pass 2 and at a
-                           matrix row end
-``+test=latency``          L at the tile's ports, prints ``FIGURE tile_latency``
-``+test=reset``            ``rst_n`` in mid-traffic and a beat in the first cycle after it
-``+test=specials``         special values in every mode
-``+test=workload``         the power virus's activity for the tile's own power and drop
+``+test=matrix``           matrix rows of random lengths, rows of one beat after longer rows, wide exponent spread
+``+test=softmax``          softmax rows of several lengths and gaps, different constants in every row
+``+test=layer_norm``       layer-norm rows of the same kinds
+``+test=mixed``            rows of every mode in random order, back to back
+``+test=specials``         special values and rounding ties in every mode
+``+test=stalls``           ``res_ready`` stalls of one and many cycles from every phase of a row, the gap and pass 2
+``+test=latency``          isolated rows in every mode, prints ``FIGURE tile_latency``
+``+test=reset``            ``rst_n`` in every phase of a row, while held, and a beat in the first cycle after it
+``+test=stall_random``     the rows of ``mixed`` under random stalls
+``+test=workload``         matrix rows without gaps or stalls, prints ``FIGURE tile_macs_per_cycle``, gives the
+                           tile's activity for its power and drop
 =========================  =========================================================================================
 
 12.3 Project Checks
 -------------------
 
-The project's own short scripts cover what the sign-off command does not measure. Each fails on a missing input or an
-unread report. They check the following:
+The project's own short scripts cover what the sign-off command does not measure. Each fails on a missing input, an
+unread report or an unparsed line, and each has a second target (``check-NAME-rejects``) that plants a fault and must
+see it fail. The table lists the checks by their make targets.
 
-- a scan shift simulation through every chain,
-- a four-state simulation in which no control output is unknown after reset,
-- flat timing across the hierarchy,
-- the SLVT share, at most 32% of the cells at each level,
-- insertion delay and skew (section 7.2),
-- the drop at clock cells, flat from the bumps (section 8.2),
-- the tile latency (section 4.4),
-- the floorplan rules of utilization, keep-outs, pin sides, macro orientation, chains and routing layers (sections
-  6 and 9).
+=============================  ==========================================================================  ===============
+Target                         Checks                                                                      State
+=============================  ==========================================================================  ===============
+``check-x_after_reset``        four-state simulation of the top with its tiles, in which no control        run
+                               output is unknown after reset
+``check-scan_shift``           a shift simulation through every chain of the tile, and of the top          waits for the
+                               through its tiles                                                           stitching
+``check-slvt_share``           SLVT share at most 32% of the cells at each level                           run
+``check-clock_tree``           insertion delay and skew (section 7.2) at the SS, TT and FF corners         waits for the
+                                                                                                           routed layout
+``check-flat_timing``          timing across the hierarchy, both levels linked flat, func and shift at     waits for the
+                               SS and FF                                                                   routed layout
+``check-clock_cell_drop``      the drop at clock cells, the two levels' maps added (section 8.2)           waits for the
+                                                                                                           routed layout
+``check-tile_latency``         L in every mode from six runs of the tile's testbench (section 4.4)         run
+``check-floorplan-LEVEL``      utilization, outline, keep-outs, pin sides and layers, macro orientation,   run at both
+                               channels, routing and grid layers, scan flops and chains (sections 6        levels
+                               and 9)
+=============================  ==========================================================================  ===============
+
+The checks that have run gave the results below, on the RTL and on the placed layouts of the run place_first.
+
+=============================  ==========================================================================
+Target                         Result
+=============================  ==========================================================================
+``check-x_after_reset``        61 outputs over 308 cycles, none unknown
+``check-slvt_share``           0.0% at both levels (33,891 tile cells and 33,985 top cells, none SLVT)
+``check-tile_latency``         12 cycles in every mode, in the runs latency, matrix, softmax, layer_norm,
+                               mixed and stalls
+``check-floorplan-bpe_tile``   no miss, 57.9% utilization of the scan netlist, outline 2.0 times as tall
+                               as wide, 6 chains
+``check-floorplan-bpe_top``    no miss, 12 memories in MY, 8 tiles in R0, channels of 5.98 to 6.02 um,
+                               8 chains
+=============================  ==========================================================================
+
+The clock tree and flat timing checks were also started on the build of the run place_first and failed, as they must,
+on the missing routed netlist of the top. The scan shift check needs the stitched chains.
 
 12.4 Sign-off
 -------------
