@@ -8,15 +8,20 @@ import argparse
 import random
 import sys
 import zlib
+from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from bpe_arith import (
+    BF16_MINUS_ONE,
     BF16_NAN,
     BF16_ONE,
+    BF16_SIGN,
     FP32_ONE,
     beat_from_elements,
+    float_from_fp32,
+    four_term_sum,
     fp32_from_float,
 )
 from bpe_model import (
@@ -33,6 +38,7 @@ from bpe_model import (
     DEST_SAVED,
     DEST_STATISTICS,
     DEST_WEIGHT,
+    ELEMENTS,
     MASK_32,
     MODE_LAYER_NORM,
     MODE_MATRIX,
@@ -40,6 +46,7 @@ from bpe_model import (
     STATUS_BUSY,
     STATUS_FULL,
     STATUS_REFUSED,
+    STATISTICS_GROUPS,
     TILES,
     TopModel,
 )
@@ -75,6 +82,8 @@ OP_SEGMENT     = 0x12
 # register access flags
 NO_WAIT = 1
 HOLD    = 2
+CHOOSE  = 4
+FOLLOW  = 8
 
 # flow patterns of s_axis_tvalid and m_axis_tready
 ALWAYS   = 0
@@ -141,6 +150,10 @@ def special_word(rng, share, low, high):
         else:
             elements.append(bf16(rng, low, high))
     return beat_from_elements(elements)
+
+
+def inverse(length):
+    return fp32_from_float(1.0 / length)
 
 
 # ============================================================================
@@ -246,12 +259,14 @@ class Case:
             return False
         return self.model.reg_write(address, data)
 
-    def read(self, address, mask=MASK_32, flags=0, traffic=False, expected=None):
+    def read(self, address, mask=MASK_32, flags=0, traffic=False, expected=None, alternative=0):
+        """CHOOSE: the value is expected or alternative. FOLLOW: the value agrees with that choice."""
         if not traffic:
             self.settle()
         if expected is None:
             expected = self.model.reg_read(address)
-        self.op(OP_READ, flags=flags, a=address, b=expected & mask, data=mask)
+        self.op(OP_READ, flags=flags, a=address, b=expected & mask,
+                data=((alternative & mask) << 32) | mask)
 
     def reg_sync(self):
         self.op(OP_REG_SYNC)
@@ -407,14 +422,494 @@ class Case:
 
 
 # ============================================================================
+# Corner cases in every tile, lane and element
+# ============================================================================
+
+# The arithmetic stands once in every tile, lane and element, and a fault may
+# sit in any one of them. Row r of a block gives tile t case (r + 3t) mod n, so
+# every tile meets every case of the block. A case names the element of each
+# special operand itself, and every lane holds the same weights up to the sign.
+
+BF16_PLUS_INFINITY  = 0x7F80
+BF16_MINUS_INFINITY = 0xFF80
+BF16_LARGEST        = 0x7F7F
+
+OPERAND_SPECIALS   = [0x7FC0, 0xFF81, 0x7F80, 0xFF80, 0x0000, 0x8000, 0x0001, 0x807F]
+PASS_TWO_SPECIALS  = [0x7F80, 0xFF80, 0x7FC0, 0x0001, 0x7F7F]
+WEIGHT_SPECIALS    = [0x7FC0, 0x7F80, 0xFF80, 0x0000, 0x8001, 0x7F7F]
+ROW_SCALE_SPECIALS = [0x00000000, 0x7F800000, 0x7FC00000, 0x00800000, 0x7F7FFFFF, 0x0000FFFF]
+
+
+def bf16_value(significand, power, sign=0):
+    """BF16 of (significand / 128) * 2^power, significand 128 to 255."""
+    return (sign << 15) | ((power + 127) << 7) | (significand - 128)
+
+
+def fp32_value(significand, power, sign=0):
+    """FP32 of (significand / 2^23) * 2^power, significand 2^23 to 2^24 - 1."""
+    return (sign << 31) | ((power + 127) << 23) | (significand - (1 << 23))
+
+
+def bf16_fields(x):
+    return (x >> 15) & 1, (x >> 7) & 0xFF, 0x80 | (x & 0x7F)
+
+
+def fp32_exact(x):
+    exponent = (x >> 23) & 0xFF
+    if exponent == 0:
+        return Fraction(0)
+    value = Fraction((1 << 23) | (x & 0x7FFFFF)) * Fraction(2) ** (exponent - 150)
+    return -value if x >> 31 else value
+
+
+def placements(count):
+    """Case index of every tile in every row of a block of count cases."""
+    return [[(row + 3 * tile) % count for tile in range(TILES)] for row in range(count)]
+
+
+def window_sum(gradients, weights):
+    """Z and Emax of the FOUR-TERM SUM (specification, section 3.3) of finite operands."""
+    terms = []
+    for g, w in zip(gradients, weights):
+        g_sign, g_exponent, g_significand = bf16_fields(g)
+        w_sign, w_exponent, w_significand = bf16_fields(w)
+        if g_exponent == 0 or w_exponent == 0:
+            continue
+        terms.append((g_sign ^ w_sign, g_significand * w_significand, g_exponent + w_exponent))
+    if not terms:
+        return 0, 0
+    largest = max(exponent for _, _, exponent in terms)
+    total = 0
+    for sign, product, exponent in terms:
+        shift = largest - exponent
+        aligned = (product << 8) >> shift if shift < 24 else 0
+        total += -aligned if sign else aligned
+    return total, largest
+
+
+def ordinary(rng, low=118, high=130, negative=True):
+    return [bf16(rng, low, high, negative) for _ in range(ELEMENTS)]
+
+
+# ----------------------------------------------------------------------------
+# Four-term sums
+# ----------------------------------------------------------------------------
+
+def leading_case(rng, weight, position, negative):
+    """Gradients whose sum with weight in every element has its leading one at bit position of Z."""
+    _, weight_exponent, weight_significand = bf16_fields(weight)
+    for _ in range(4000):
+        top = 149 + 127 - position - weight_exponent + rng.randint(-6, 6)
+        if position >= 24 or (position >= 22 and rng.random() < 0.5):
+            count = rng.randint(1, ELEMENTS)
+            gradients = [bf16_value(rng.randint(128, 255), top - 127, negative) for _ in range(count)]
+            gradients += [0] * (ELEMENTS - count)
+        else:
+            # two products cancel exactly and a third, shifted, is left
+            kept = rng.randint(128, 255)
+            shift = (kept * weight_significand).bit_length() + 7 - position
+            if not 0 <= shift < 24:
+                continue
+            cancelled = rng.randint(128, 255)
+            tail = 0
+            if rng.random() < 0.5:
+                tail = bf16_value(rng.randint(128, 255), top - 127 - 24 - rng.randint(0, 8), rng.getrandbits(1))
+            gradients = [bf16_value(cancelled, top - 127), bf16_value(cancelled, top - 127, 1),
+                         bf16_value(kept, top - 127 - shift, negative), tail]
+        total, _ = window_sum(gradients, [weight] * ELEMENTS)
+        if total != 0 and abs(total).bit_length() - 1 == position and (total < 0) == bool(negative):
+            rng.shuffle(gradients)
+            return gradients
+    raise AssertionError("no sum with its leading one at bit %d" % position)
+
+
+def carry_terms(weights):
+    """(significand, shift) of four terms whose Z is 2^25 - 1, so that rounding carries.
+
+    Weights of one significand in every element leave no such sum, so the last
+    two elements have significands of their own.
+    """
+    target = (1 << 25) - 1
+    significands = [bf16_fields(weight)[2] for weight in weights]
+    singles = [{}, {}]
+    for significand in range(128, 256):
+        for shift in range(24):
+            for table, weight_significand in zip(singles, significands[2:]):
+                table.setdefault(((significand * weight_significand) << 8) >> shift, (significand, shift))
+    for first in range(255, 127, -1):
+        for second in range(first, 127, -1):
+            rest = target - ((first * significands[0] + second * significands[1]) << 8)
+            for value, third in singles[0].items():
+                if rest - value in singles[1]:
+                    return [(first, 0), (second, 0), third, singles[1][rest - value]]
+    raise AssertionError("no carry pattern for weights %s" % weights)
+
+
+def carry_case(terms, weights, exponent, negative=0, short=False):
+    """The carry pattern at the biased exponent it has before rounding. short drops its last term."""
+    _, weight_exponent, _ = bf16_fields(weights[0])
+    largest = 125 + exponent - weight_exponent
+    gradients = [bf16_value(significand, largest - shift - 127, negative) for significand, shift in terms]
+    if short:
+        gradients[-1] = 0
+    return gradients
+
+
+def single_case(rng, weights, exponent, negative=0):
+    """One product whose rounded sum has the biased exponent given, the other elements zero."""
+    element = rng.randrange(ELEMENTS)
+    _, weight_exponent, weight_significand = bf16_fields(weights[element])
+    significand = rng.randint(128, 255)
+    position = (significand * weight_significand).bit_length() + 7
+    gradients = [0] * ELEMENTS
+    gradients[element] = bf16_value(significand, 149 + exponent - position - weight_exponent - 127, negative)
+    return gradients
+
+
+def matrix_block(case, weights, cases, label):
+    """One-beat matrix rows over a block of gradient cases. Lane l holds the weights times (-1)^l."""
+    lane_words = [beat_from_elements([weight ^ (BF16_SIGN if lane % 2 else 0) for weight in weights])
+                  for lane in range(case.lanes)]
+    case.load_weight([lane_words])
+    for row, placed in enumerate(placements(len(cases))):
+        case.note = "%s row %d" % (label, row)
+        case.beat(DEST_DATA, 0, join([beat_from_elements(cases[index]) for index in placed]))
+
+
+def matrix_corners(case):
+    rng = case.rng
+    case.configure(mode=MODE_MATRIX, row_length=4)
+
+    # leading one at every bit of Z, both signs, and overflow
+    wide = bf16_value(255, 0)
+    cases = [leading_case(rng, wide, position, negative)
+             for position in range(26) for negative in (0, 1)]
+    cases += [[BF16_LARGEST] * ELEMENTS, [BF16_LARGEST, BF16_LARGEST ^ BF16_SIGN, BF16_LARGEST, 0]]
+    matrix_block(case, [wide] * ELEMENTS, cases, "matrix leading one, weights 2 - 2^-7")
+
+    # unit weights: leading one, special gradients in every element, infinities, BF16 ties
+    unit = BF16_ONE
+    cases = [leading_case(rng, unit, position, negative)
+             for position in range(25) for negative in (0, 1)]
+    for special in OPERAND_SPECIALS:
+        for element in range(ELEMENTS):
+            gradients = ordinary(rng)
+            gradients[element] = special
+            cases.append(gradients)
+    for element in range(ELEMENTS):
+        opposite = ordinary(rng)
+        opposite[element] = BF16_PLUS_INFINITY
+        opposite[(element + 1) % ELEMENTS] = BF16_MINUS_INFINITY
+        same = ordinary(rng)
+        same[element] = BF16_MINUS_INFINITY
+        same[(element + 2) % ELEMENTS] = BF16_MINUS_INFINITY
+        cases += [opposite, same]
+    cases += [[BF16_LARGEST, 0x7B00, 0, 0], [BF16_LARGEST, 0x7AFF, 0, 0], [BF16_LARGEST, 0x7B01, 0, 0],
+              [BF16_LARGEST, BF16_LARGEST, 0, 0], [0x3F80, 0x3B80, 0, 0], [0x3F80, 0x3C40, 0, 0]]
+    matrix_block(case, [unit] * ELEMENTS, cases, "matrix unit weights")
+
+    # rounding carry into the next exponent, at the top and at the bottom of the range
+    for power, exponents in ((0, (253, 254)), (-100, (-1, 0, 1))):
+        weights = [bf16_value(significand, power) for significand in (255, 255, 211, 173)]
+        terms = carry_terms(weights)
+        cases = [carry_case(terms, weights, exponent, negative, short)
+                 for exponent in exponents for negative in (0, 1) for short in (False, True)]
+        cases += [single_case(rng, weights, exponent, negative)
+                  for exponent in (exponents[0] - 1,) + exponents for negative in (0, 1)]
+        matrix_block(case, weights, cases, "matrix rounding carry, weights 2^%d" % power)
+
+    # special weights in every lane and element against zero, infinite and finite gradients
+    gradient_cases = [ordinary(rng) for _ in range(3)]
+    for element in range(ELEMENTS):
+        for special in (0x0000, BF16_PLUS_INFINITY, 0x7FC0):
+            gradients = ordinary(rng)
+            gradients[element] = special
+            gradient_cases.append(gradients)
+    for special in WEIGHT_SPECIALS:
+        for slot in range(case.lanes * ELEMENTS):
+            lane, element = divmod(slot, ELEMENTS)
+            lane_words = []
+            for other in range(case.lanes):
+                elements = [bf16_value(rng.randint(128, 255), rng.randint(-3, 3), rng.getrandbits(1))
+                            for _ in range(ELEMENTS)]
+                if other == lane:
+                    elements[element] = special
+                lane_words.append(beat_from_elements(elements))
+            case.load_weight([lane_words])
+            case.note = "matrix weight %04x in lane %d element %d" % (special, lane, element)
+            placed = [(slot + 3 * tile) % len(gradient_cases) for tile in range(TILES)]
+            case.beat(DEST_DATA, 0, join([beat_from_elements(gradient_cases[index]) for index in placed]))
+
+
+# ----------------------------------------------------------------------------
+# Softmax and layer norm
+# ----------------------------------------------------------------------------
+
+def dense_values(rng, count, spread=3):
+    """FP32 values that between them set and clear every fraction bit."""
+    while True:
+        fractions = [rng.getrandbits(23) for _ in range(count)]
+        if all(0 < sum((fraction >> bit) & 1 for fraction in fractions) < count for bit in range(23)):
+            break
+    return [(rng.getrandbits(1) << 31) | ((127 + rng.randint(-spread, spread)) << 23) | fraction
+            for fraction in fractions]
+
+
+def two_pass_block(case, cases, label):
+    """One-beat groups of the configured mode over a block of cases.
+
+    A case holds the gradients g, the saved operands (p or x), the operands that
+    pass 2 reads where they differ, loaded between the passes, and r in layer norm.
+    """
+    rows = placements(len(cases))
+    for row, placed in enumerate(rows):
+        tiles = [cases[index] for index in placed]
+        if case.model.mode == MODE_LAYER_NORM and row % STATISTICS_GROUPS == 0:
+            chunk = rows[row:row + STATISTICS_GROUPS]
+            case.load_statistics([cases[index]["r"] for chunk_row in chunk for index in chunk_row])
+        case.note = "%s row %d" % (label, row)
+        case.load_saved([[beat_from_elements(tile["operand"]) for tile in tiles]])
+        first = case.beat(DEST_DATA, 0, join([beat_from_elements(tile["g"]) for tile in tiles]))
+        if any("pass_two" in tile for tile in tiles):
+            case.load_saved([[beat_from_elements(tile.get("pass_two", tile["operand"])) for tile in tiles]])
+        case.repeat(first, 1)
+
+
+def softmax_cases(rng, full):
+    def probabilities(low=112, high=126):
+        return ordinary(rng, low, high, negative=False)
+
+    cases = [{"g": ordinary(rng), "operand": probabilities()} for _ in range(3)]
+
+    # stage A cancels down to g*S*2^-d, and for d = 0 to the rounding error of C1
+    for depth in (0, 1, 2, 3, 5, 8, 12, 16, 20):
+        operand = [BF16_ONE, bf16_value(128, -depth, 1) if depth else 0, 0, 0]
+        cases.append({"g": [bf16(rng, 120, 134)] * ELEMENTS, "operand": rng.sample(operand, ELEMENTS)})
+
+    # overflow of stage A and of stage B, both stages at the bottom of the range
+    cases.append({"g": [BF16_LARGEST, BF16_LARGEST ^ BF16_SIGN, 0x7F00, BF16_ONE],
+                  "operand": [bf16_value(128, -100)] * ELEMENTS})
+    cases.append({"g": ordinary(rng, 126, 128), "operand": [BF16_LARGEST, 0x7F00, 0x7E80, 0x7F7F]})
+    cases.append({"g": [bf16_value(rng.randint(128, 255), -126 + k) for k in range(ELEMENTS)],
+                  "operand": probabilities(126, 127)})
+    cases.append({"g": ordinary(rng, 125, 127),
+                  "operand": [bf16_value(rng.randint(128, 255), -126 + k // 2) for k in range(ELEMENTS)]})
+    if not full:
+        return cases
+
+    # special p in pass 2 only, in every element, against a finite and a cancelled stage A
+    for special in PASS_TWO_SPECIALS:
+        for element in range(ELEMENTS):
+            operand = probabilities()
+            pass_two = list(operand)
+            pass_two[element] = special
+            cases.append({"g": ordinary(rng), "operand": operand, "pass_two": pass_two})
+    for rotation in range(ELEMENTS):
+        pass_two = [BF16_PLUS_INFINITY, 0x7FC0, 0x0001, BF16_MINUS_INFINITY]
+        cases.append({"g": [bf16(rng, 120, 134)] * ELEMENTS, "operand": [BF16_ONE, 0, 0, 0],
+                      "pass_two": pass_two[rotation:] + pass_two[:rotation]})
+    return cases
+
+
+def softmax_corners(case):
+    rng = case.rng
+    case.configure(mode=MODE_SOFTMAX, row_length=4)
+    scales = [0x3FC00000] + dense_values(rng, 8) + [0xC0400000]
+    for number, scale in enumerate(scales):
+        case.configure(scale=scale)
+        two_pass_block(case, softmax_cases(rng, full=number < 2), "softmax S %08x" % scale)
+
+
+def layer_norm_cases(rng, inverse_length, full):
+    def statistic():
+        return fp32(rng, 124, 130)
+
+    def activations():
+        return ordinary(rng, 122, 128)
+
+    # r for which k = r * INVN is about 2^10
+    large = fp32_from_float(min(2.0 ** 10 / abs(float_from_fp32(inverse_length)), 2.0 ** 120))
+    cases = [{"g": ordinary(rng), "operand": activations(), "r": statistic()} for _ in range(3)]
+
+    # infinite and NaN gradients in every element against x of both signs: a, b, C1 and C2 infinite
+    for element in range(ELEMENTS):
+        for special in (BF16_PLUS_INFINITY, BF16_MINUS_INFINITY, 0x7FC0):
+            g = ordinary(rng)
+            g[element] = special
+            x = [bf16(rng, 122, 128, negative=False) | (BF16_SIGN if (i + element) % 2 else 0)
+                 for i in range(ELEMENTS)]
+            cases.append({"g": g, "operand": x, "r": statistic()})
+
+    # C2 overflows while C1 stays finite, C1 overflows, stage A overflows
+    x = [bf16_value(rng.randint(128, 255), 118, i % 2) for i in range(ELEMENTS)]
+    cases.append({"g": ordinary(rng, 126, 128, negative=False), "operand": x, "r": large})
+    cases.append({"g": [bf16_value(rng.randint(128, 255), 125) for _ in range(ELEMENTS)],
+                  "operand": activations(), "r": large})
+    cases.append({"g": [BF16_LARGEST] + ordinary(rng)[1:], "operand": ordinary(rng, 120, 126), "r": 0x40800000})
+
+    # equal gradients: v is the rounding error of C1, or exactly zero where r has few bits
+    for r in (statistic(), statistic(), 0x3FC00000, 0x40A00000):
+        cases.append({"g": [bf16(rng, 120, 134)] * ELEMENTS, "operand": activations(), "r": r})
+
+    # special r, and v and y at the bottom of the range
+    for r in ROW_SCALE_SPECIALS:
+        cases.append({"g": ordinary(rng), "operand": activations(), "r": r})
+    cases.append({"g": [bf16_value(rng.randint(128, 255), -124 - k % 3, k % 2) for k in range(ELEMENTS)],
+                  "operand": activations(), "r": statistic()})
+    if not full:
+        return cases
+
+    # special x in pass 2 only, in every element
+    for special in PASS_TWO_SPECIALS:
+        for element in range(ELEMENTS):
+            operand = activations()
+            pass_two = list(operand)
+            pass_two[element] = special
+            cases.append({"g": ordinary(rng), "operand": operand, "pass_two": pass_two, "r": statistic()})
+    return cases
+
+
+def layer_norm_corners(case):
+    rng = case.rng
+    case.configure(mode=MODE_LAYER_NORM, row_length=4)
+    for number, inverse_length in enumerate([inverse(4)] + dense_values(rng, 3, spread=6)):
+        case.configure(inverse_length=inverse_length)
+        two_pass_block(case, layer_norm_cases(rng, inverse_length, full=number == 0),
+                       "layer norm INVN %08x" % inverse_length)
+
+
+def rounded_constant(rng, tail, odd):
+    """FP32 whose low 16 bits are tail, below a BF16 part of the parity odd."""
+    return fp32(rng, 120, 134) & ~0x3FFFF | (odd << 16) | tail
+
+
+def stage_a_rounding_corners(case):
+    """Stage A rounded to FP32 where the BF16 result of stage B depends on that rounding.
+
+    K ends in 0x8001 after a BF16 part of either parity, or near it, and C1 lies
+    far below its last bit, so that g*K - C1 rounds to K or to K less one unit
+    by its sticky bits alone.
+    """
+    rng = case.rng
+    tails = [(0x8001, 0), (0x8001, 1), (0x8000, 0), (0x8000, 1), (0x7FFF, 0), (0x8003, 1)]
+    signs = [[BF16_ONE] * ELEMENTS, [BF16_MINUS_ONE] * ELEMENTS, [BF16_ONE, BF16_MINUS_ONE] * 2]
+    case.configure(mode=MODE_SOFTMAX, row_length=4)
+    for tail, odd in tails:
+        scale = rounded_constant(rng, tail, odd)
+        case.configure(scale=scale)
+        cases = [{"g": g, "operand": [bf16_value(128, -power)] * ELEMENTS}
+                 for g in signs for power in (60, 40, 30)]
+        two_pass_block(case, cases, "softmax stage A rounding, S %08x" % scale)
+
+    # in layer norm r is the tile's own, so every tile meets every tail in one block
+    case.configure(mode=MODE_LAYER_NORM, inverse_length=fp32_value(1 << 23, -40))
+    cases = [{"g": g, "operand": [0] * ELEMENTS, "r": rounded_constant(rng, tail, odd)}
+             for g in signs for tail, odd in tails]
+    two_pass_block(case, cases, "layer norm stage A rounding")
+
+
+# ----------------------------------------------------------------------------
+# Accumulators
+# ----------------------------------------------------------------------------
+
+def cancelling_pairs(rng):
+    """Gradients of two beats whose sums X and Y, with unit weights, cancel to every depth.
+
+    The depth is the exponent of the larger of X and Y less that of X + Y, so
+    -1 is a carry. One pair cancels to exactly zero.
+    """
+    ones = [BF16_ONE] * ELEMENTS
+    found = {}
+    for _ in range(20000):
+        power = rng.randint(-8, 8)
+        x = [bf16_value(rng.randint(128, 255), power - 7 * i, rng.getrandbits(1) if i else 0)
+             for i in range(ELEMENTS)]
+        # -x, then one element dropped, given another significand, or the signs mixed
+        y = [element ^ BF16_SIGN for element in x]
+        index = rng.randrange(ELEMENTS)
+        kind = rng.randrange(4)
+        if kind == 1:
+            y[index] = 0
+        elif kind == 2:
+            y[index] = (y[index] & ~0x7F) | rng.getrandbits(7)
+        elif kind == 3:
+            y = [element ^ (BF16_SIGN * rng.getrandbits(1)) for element in x]
+        total = fp32_exact(four_term_sum(x, ones)) + fp32_exact(four_term_sum(y, ones))
+        if total == 0:
+            depth = "zero"
+        else:
+            larger = max(abs(fp32_exact(four_term_sum(x, ones))), abs(fp32_exact(four_term_sum(y, ones))))
+            depth = floor_log2(larger) - floor_log2(abs(total))
+        found.setdefault(depth, (x, y))
+    return found
+
+
+def floor_log2(value):
+    exponent = value.numerator.bit_length() - value.denominator.bit_length()
+    return exponent if Fraction(2) ** exponent <= value else exponent - 1
+
+
+def unit_weight_words(case, count):
+    """count weight words of 1.0 in every element, times (-1)^l in lane l."""
+    lane_words = [beat_from_elements([BF16_ONE ^ (BF16_SIGN if lane % 2 else 0)] * ELEMENTS)
+                  for lane in range(case.lanes)]
+    return [lane_words] * count
+
+
+def accumulator_corners(case):
+    rng = case.rng
+    found = cancelling_pairs(rng)
+    assert set(range(-1, 24)) <= set(found) and "zero" in found, "cancellation depths missing"
+    pairs = [found[depth] for depth in range(-1, 24)] + [found["zero"]]
+
+    # sums at the bottom of the range, which flush below 2^-126
+    for kept, removed, power in ((192, 160, -125), (192, 128, -126), (192, 128, -125), (129, 128, -126)):
+        pairs.append(([bf16_value(kept, power), 0, 0, 0], [0, bf16_value(removed, power, 1), 0, 0]))
+    pairs.append(([bf16_value(255, -126), 0, 0, 0], [0, 0, bf16_value(255, -126), 0]))
+
+    # overflow, infinities of both signs and NaN across the two beats
+    big = [bf16_value(192, 127), 0, 0, 0]
+    pairs += [(big, big), ([BF16_PLUS_INFINITY, 0, 0, 0], [BF16_MINUS_INFINITY, 0, 0, 0]),
+              ([BF16_PLUS_INFINITY, 0, 0, 0], ordinary(rng)), (ordinary(rng), [0x7FC0, 0, 0, 0])]
+
+    # the pair meets in the end-of-row sum, in accumulator 0 and in accumulator 1
+    case.load_weight(unit_weight_words(case, 4))
+    zero = [0] * ELEMENTS
+    for length, layout in ((8, (0, 1)), (12, (0, None, 1)), (16, (None, 0, None, 1))):
+        case.configure(mode=MODE_MATRIX, row_length=length)
+        for row, placed in enumerate(placements(len(pairs))):
+            case.note = "matrix len %d cancelling pair row %d" % (length, row)
+            for slot in layout:
+                case.beat(DEST_DATA, 0, join([beat_from_elements(zero if slot is None else pairs[index][slot])
+                                              for index in placed]))
+
+
+def long_row_corners(case):
+    """Rows of seven beats in every mode, each tile with a special gradient at its own beat and element."""
+    rng = case.rng
+    specials = [0x7FC0, BF16_PLUS_INFINITY, BF16_MINUS_INFINITY, 0x0001, BF16_LARGEST, 0x8000]
+    case.load_weight(case.random_weights(7))
+    case.load_saved(case.random_activations(7))
+    for mode in (MODE_MATRIX, MODE_SOFTMAX, MODE_LAYER_NORM):
+        case.configure(mode=mode, row_length=28, inverse_length=inverse(28))
+        for row in range(8):
+            beats = [[ordinary(rng) for _ in range(TILES)] for _ in range(7)]
+            for tile in range(TILES):
+                special = specials[(row + tile) % len(specials)]
+                beats[(row + 2 * tile) % 7][tile][(row + tile) % ELEMENTS] = special
+            case.note = "mode %d len 28 special row %d" % (mode, row)
+            first = len(case.ops)
+            for beat in beats:
+                case.beat(DEST_DATA, 0, join([beat_from_elements(elements) for elements in beat]))
+            if mode != MODE_MATRIX:
+                case.repeat(first, 7)
+
+
+# ============================================================================
 # Tests
 # ============================================================================
 
 SCALES = [0x3F800000, 0x3E000000, 0x40400000, 0xC0000000, 0x3F400000]
-
-
-def inverse(length):
-    return fp32_from_float(1.0 / length)
 
 
 def test_workload():
@@ -564,6 +1059,10 @@ def test_row_length():
             for group in range(3):
                 case.note = "mode %d one-beat row %d after len %d" % (mode, group, longer)
                 case.group()
+
+    # cancellation in every adder of every lane, and special gradients in long rows
+    accumulator_corners(case)
+    long_row_corners(case)
     case.finish()
     return case
 
@@ -833,6 +1332,23 @@ def test_registers():
     case.read(ADDRESS_STATUS)
     case.read(ADDRESS_SIGNATURE)
 
+    # a write raised as a long matrix group starts either applies or is refused, never both
+    case.load_weight(case.random_weights(DEPTH))
+    case.configure(mode=MODE_MATRIX, row_length=256, control=0, scale=FP32_ONE)
+    for number, delay in enumerate(range(0, 48, 3)):
+        written = 0x40490FDB ^ (number << 9)
+        case.op(OP_WRITE, flags=NO_WAIT, a=ADDRESS_SCALE, b=written)
+        if delay:
+            case.wait_cycles(delay)
+        case.note = "matrix group against a SCALE write, delay %d" % delay
+        case.group()
+        case.reg_sync()
+        case.read(ADDRESS_SCALE, flags=CHOOSE, traffic=True, expected=FP32_ONE, alternative=written)
+        case.read(ADDRESS_STATUS, mask=STATUS_REFUSED, flags=FOLLOW, traffic=True,
+                  expected=STATUS_REFUSED, alternative=0)
+        case.write(ADDRESS_STATUS, STATUS_REFUSED)
+        case.write(ADDRESS_SCALE, FP32_ONE)
+
     # STATUS.full falls while a statistics load is open
     case.load_statistics(case.random_statistics(3), last=False)
     case.idle()
@@ -1092,6 +1608,12 @@ def test_specials():
     case.note = "rounding ties"
     for tie in ties:
         case.beat(DEST_DATA, 0, join([tie] * TILES))
+
+    # corner cases in every tile, lane and element
+    matrix_corners(case)
+    softmax_corners(case)
+    layer_norm_corners(case)
+    stage_a_rounding_corners(case)
     case.finish()
     return case
 

@@ -398,8 +398,11 @@ module bpe_top_tb;
     logic [5:0]  address;
     logic [31:0] data;
     logic [31:0] expected;
+    logic [31:0] alternative;
     logic [31:0] mask;
     bit          hold;
+    bit          choose;
+    bit          follow;
     int          word;
   } access_t;
 
@@ -414,12 +417,24 @@ module bpe_top_tb;
   logic    previous_req          = 1'b0;
   int      reg_cycles_in_reset   = 0;
   bit      read_data_cleared     = 1'b0;
+  bit      outcome               = 1'b0;
 
+  // Where the order of two requests is free, a read names both outcomes.
+  // The first such read picks one and the reads that follow it must agree.
   task automatic check_read(input access_t access);
+    logic [31:0] expected;
     checked_reads++;
-    if ((reg_rdata & access.mask) !== (access.expected & access.mask))
+    expected = access.expected;
+    if (access.choose) begin
+      outcome = (reg_rdata & access.mask) === (access.alternative & access.mask);
+      if (outcome)
+        expected = access.alternative;
+    end else if (access.follow && outcome) begin
+      expected = access.alternative;
+    end
+    if ((reg_rdata & access.mask) !== (expected & access.mask))
       report_error($sformatf("read of register %02h (program word %0d): got %h expected %h mask %h",
-                             access.address, access.word, reg_rdata, access.expected, access.mask));
+                             access.address, access.word, reg_rdata, expected, access.mask));
     if (access.address == 6'h00 && reg_rdata !== access.expected)
       $display("The vectors were written for LANES %0d: run model/gen_top_cases.py again.",
                access.expected - ID_BASE);
@@ -515,14 +530,17 @@ module bpe_top_tb;
   task automatic register_access(input logic [PROGRAM_WIDTH-1:0] word, input bit write);
     access_t access;
     bit      no_wait;
-    access.write    = write;
-    access.address  = word[565:560];
-    access.data     = word[559:528];
-    access.expected = word[559:528];
-    access.mask     = word[31:0];
-    access.hold     = word[593];
-    access.word     = pc;
-    no_wait         = word[592];
+    access.write       = write;
+    access.address     = word[565:560];
+    access.data        = word[559:528];
+    access.expected    = word[559:528];
+    access.alternative = word[63:32];
+    access.mask        = word[31:0];
+    access.hold        = word[593];
+    access.choose      = word[594];
+    access.follow      = word[595];
+    access.word        = pc;
+    no_wait            = word[592];
     register_queue.push_back(access);
     if (access.hold)
       while (!register_active || !register_acknowledged) @(negedge clk);
