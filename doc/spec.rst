@@ -936,8 +936,8 @@ ports keep the same 40% of the core period in func, although case analysis holds
 typical view only, so their cells take derates of 10% instead of 5%.
 
 Every stream input is captured in a register beside its pin, and every stream output leaves a register beside its pin.
-``m_axis_tready`` holds every flop of the output stage in the same cycle, so it drives the enable of the stage's clock
-gate. ``rst_n`` enters its synchronizer, which asserts asynchronously, and gates ``s_axis_tready`` and
+While a beat is offered, a low ``m_axis_tready`` holds every flop of the output stage in the same cycle, so it drives the
+enable of the stage's clock gate. An empty output stage loads the next beat whatever ``m_axis_tready`` is. ``rst_n`` enters its synchronizer, which asserts asynchronously, and gates ``s_axis_tready`` and
 ``m_axis_tvalid``. ``reg_rst_n``, ``test_mode`` and ``scan_en`` are static within each mode.
 
 The constraints of the func mode hold the exceptions below, each with its reason written beside it.
