@@ -8,3 +8,11 @@ tile_place_bands,bpe_tile,place,0.009,0.000,0.005,,,33081,4559.6,-,lane bands; i
 tile_place_repair,bpe_tile,place,0.041,0.000,0.004,,,33891,4639.9,-,lane bands and setup repair; ideal clocks
 top_place_first,bpe_top,place,-0.233,-10.176,-0.006,,,35148,79751.6,-,no setup repair; misses on the tiles' inputs; area includes tiles and macros
 top_place_repair,bpe_top,place,0.121,0.000,-0.006,,,34005,79770.0,-,setup repair at placement; area includes tiles and macros
+tile_route_clkpin,bpe_tile,route,0.031,0.000,0.010,0,2,35901,4862.3,-,clock pin 0.048 x 0.192 um on M4 across the die edge; 2 markers left; stage stops
+tile_backend_rvt,bpe_tile,final,0.033,0.000,0.008,0,0,35314,4814.8,-,pin redrawn on a copy; RVT tree 224-250 ps; sign-off setup +0.036 hold +0.009; fails port_buffers and sdc
+tile_backend_leaf,bpe_tile,final,0.033,0.000,0.007,0,0,34925,4776.4,-,LVT tree; both modes; scan order by leaf; delay cells for hold; sign-off setup +0.035 hold +0.010 ir 0.275%; fails sdc (no timing.port)
+top_route_tile_obs,bpe_top,route,,,,0,5086,,,-,placed tile abstract with obstruction 0.024 um past the tile edge; router gave up after 4 rounds
+top_route_noise,bpe_top,route,0.082,0.000,0.005,0,0,49175,81084.3,-,routed tile LEF; 14982 buffers against crosstalk into and over the tiles
+top_backend_func,bpe_top,final,0.108,0.000,0.010,0,0,39390,80176.6,-,crosstalk cures off; functional mode only; sign-off fails shift hold -0.210 removal -0.092 and 38 slews
+top_backend_modes,bpe_top,final,0.011,0.000,0.007,0,0,36535,79656.4,-,both modes in every repair; sign-off timing passes (setup +0.001 SS hold +0.004 FF)
+top_backend_leaf,bpe_top,final,0.039,0.000,0.011,0,0,33643,79396.1,-,scan order by leaf; delay cells for hold; setup margin 25; sign-off timing passes (setup +0.049 SS hold +0.011); ir fails 1.63% at the memories

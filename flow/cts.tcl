@@ -1,0 +1,263 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, then setup and hold repair at both corners
+# ============================================================================
+
+source flow/common.tcl
+
+# ----------------------------------------------------------------------------
+# Scenes: both corners of both modes
+# ----------------------------------------------------------------------------
+
+# Scenes slow and fast time the functional mode, shift_slow and shift_fast the shift mode. A
+# hardened block is timed by the views of its routed layout, which carry its clock tree.
+proc open_scenes {stage modes} {
+  foreach corner {slow fast} {
+    set files [set ::${corner}_libs]
+    foreach master $::level_memories {
+      lappend files $::lib_dir/$master.lib
+    }
+    foreach block $::level_blocks {
+      lappend files build/$block/final/${block}_$corner.lib
+    }
+    dict set ::scene_libraries $corner $files
+  }
+  foreach file [lsort -unique [concat {*}[dict values $::scene_libraries]]] {
+    read_liberty $file
+  }
+  read_db $::build_dir/$stage.odb
+  add_modes $modes
+}
+
+proc add_modes {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    set ::SIGNOFF_MODE $mode
+    read_constraints
+    foreach corner {slow fast} {
+      define_scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}] -mode $mode \
+        -liberty [dict get $::scene_libraries $corner]
+    }
+    lappend ::modes $mode
+  }
+  set_mode func
+}
+
+# The port delays count from the registers' mean clock arrival once the tree stands. The
+# libraries' own warnings come at the first timing update, which is kept out of the read.
+proc settle_constraints {} {
+  sta::worst_slack_cmd max
+  set ::clock_tree_built 1
+  foreach mode $::modes {
+    set_mode $mode
+    set ::SIGNOFF_MODE $mode
+    read_constraints
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+proc report_scenes {stage} {
+  set file [open $::build_dir/reports/$stage.scenes w]
+  foreach scene [sta::scenes] {
+    set setup     [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+    set hold      [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    set hold_tns  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
+    set line [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+      $stage [$scene name] $setup $setup_tns $hold $hold_tns]
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
+
+# The trees are built for the functional clocks alone; the shift mode joins for the repairs.
+set modes {}
+open_scenes 5_stitch func
+
+set_dont_use [concat $layout_dont_use $level_dont_use]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# Clock wires run on M5, whose resistance is under half of the platform's estimate.
+set_wire_rc -clock -layer M5
+
+# Each memory's clock gate moves beside the memory's clock pin, so that the gated clock
+# needs no long wire and the builder balances the memory with the registers through its
+# gate. Taken off the net during the build instead, the memories were clocked 90 ps after
+# the registers; the gate's enable takes the distance now.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set memory_clock_pin clk
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $level_memories} continue
+  set iterm [$inst findITerm $memory_clock_pin]
+  foreach driver [[$iterm getNet] getITerms] {
+    set gate [$driver getInst]
+    if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      $gate setLocation [expr {[[$inst getBBox] xMax] + round(($macro_halo + 0.5) * $dbu)}] $y
+    }
+  }
+}
+detailed_placement
+
+# Skew aim under the specification's limit, which routing then eats into. LVT buffers took
+# 40 ps off the tile's insertion and 60 ps off the top's, against the builder's own choice.
+set skew_aim    [dict get {bpe_tile 40 bpe_top 60} $level]
+set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -max_skew $skew_aim -buf_list $clock_cells
+
+# ----------------------------------------------------------------------------
+# Scan order by leaf of the tree
+# ----------------------------------------------------------------------------
+
+# Within each run of flops between two other elements of a chain, the flops that share a leaf
+# of the tree now follow each other, in their order from stitching; the run's first and last
+# flops stay. Scan inputs then mostly come from a flop on the same leaf, with no skew to cover.
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# a net left without loads goes, with the buffers that drove only it
+proc remove_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]]} return
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$input ne "NULL"} {
+      remove_unloaded $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+proc mark {inst name} {
+  set property [odb::dbIntProperty_find $inst $name]
+  expr {$property eq "NULL" ? "" : [$property getValue]}
+}
+
+set runs {}
+foreach inst [$block getInsts] {
+  set run [mark $inst scan_run]
+  if {$run ne ""} {
+    dict lappend runs $run [list [mark $inst scan_position] $inst]
+  }
+}
+set relinked 0
+dict for {run members} $runs {
+  set members   [lsort -integer -index 0 $members]
+  set positions [lmap member $members { lindex $member 0 }]
+  set order     [lmap member $members { lindex $member 1 }]
+  if {[llength $order] < 3} continue
+  set leaves {}
+  foreach flop [lrange $order 1 end-1] {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  set order [list [lindex $order 0] {*}[concat {*}[dict values $leaves]] [lindex $order end]]
+  set previous NULL
+  foreach flop $order position $positions {
+    [odb::dbIntProperty_find $flop scan_position] setValue $position
+    if {$previous ne "NULL"} {
+      set source [[$previous findITerm QN] getNet]
+      set scan_input [$flop findITerm SI]
+      set old [$scan_input getNet]
+      if {$old ne $source} {
+        $scan_input disconnect
+        $scan_input connect $source
+        remove_unloaded $old
+        incr relinked
+      }
+    }
+    set previous $flop
+  }
+}
+puts "scan inputs relinked by leaf: $relinked"
+
+# one line an element of the chains, in shift order: chain, position and instance
+set elements {}
+foreach inst [$block getInsts] {
+  set chain [mark $inst scan_chain]
+  if {$chain ne ""} {
+    lappend elements [list $chain [mark $inst scan_position] [$inst getName]]
+  }
+}
+file mkdir $build_dir/reports
+set file [open $build_dir/reports/6_cts.chains.tsv w]
+puts $file "chain\tposition\tinstance"
+foreach element [lsort -integer -index 0 [lsort -integer -index 1 $elements]] {
+  puts $file [join $element \t]
+}
+close $file
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_cts -out_file $build_dir/reports/6_cts.tree.rpt
+set file [open $build_dir/reports/6_cts.clock.rpt w]
+foreach corner {slow fast} {
+  with_output_to_variable skew    { report_clock_skew -scenes $corner -digits 1 }
+  with_output_to_variable latency { report_clock_latency -scenes $corner -digits 1 }
+  puts $file "$corner\n$skew\n$latency"
+  puts "$corner\n$skew\n$latency"
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Shift mode, port budgets against the tree
+# ----------------------------------------------------------------------------
+
+add_modes shift
+settle_constraints
+estimate_parasitics -placement
+report_scenes 6_cts_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair in both modes at both corners
+# ----------------------------------------------------------------------------
+
+# Margins for the routed wires to come and for flat timing across the levels, which read
+# hold inside a block a few picoseconds worse than the block alone.
+set setup_margin 10
+set hold_margin  10
+
+# The scan enable and test mode nets are held by case analysis in the functional mode, and
+# the tree's repairs would leave them to slow down.
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+
+# Delay cells, which the list of barred cells keeps out of every other repair, serve hold:
+# at the top they took 3,705 cells where buffers took 6,339.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+
+detailed_placement
+check_placement
+check_macros
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+check_constrained $build_dir/reports/6_cts.constrained.rpt
+report_scenes 6_cts
+report_stage 6_cts
+
+save_checkpoint 6_cts
