@@ -8,7 +8,7 @@ design  = "designs/bpe_tile.json"
 
 [files]
 synth = "build/bpe_tile/synth/bpe_tile.v"
-odb   = "build/bpe_tile/final/bpe_tile.odb"
+def   = "build/bpe_tile/final/bpe_tile.def"
 gds   = "build/bpe_tile/final/bpe_tile.gds"
 
 # ----------------------------------------------------------------------------
@@ -77,5 +77,8 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # Power
 # ----------------------------------------------------------------------------
 
+# sustained matrix rows with random operands in every cycle
 [power]
 workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

@@ -3,13 +3,13 @@
 # Sign-off configuration of the back-propagation engine
 # ============================================================================
 
-include  = "signoff/bpe_top.limits.toml"
+include  = ["signoff/bpe_top.limits.toml", "signoff/bpe_top.bumps.toml"]
 design   = "design.json"
 patience = 4
 
 [files]
 synth = "build/bpe_top/synth/bpe_top.v"
-odb   = "build/bpe_top/final/bpe_top.odb"
+def   = "build/bpe_top/final/bpe_top.def"
 gds   = "build/bpe_top/final/bpe_top.gds"
 
 # ----------------------------------------------------------------------------
@@ -40,9 +40,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "bpe_tile"
-lef  = "build/bpe_tile/views/bpe_tile.lef"
+lef  = "build/bpe_tile/final/bpe_tile.lef"
 gds  = "build/bpe_tile/final/bpe_tile.gds"
-lib  = { slow = "build/bpe_tile/views/bpe_tile_slow.lib", typical = "build/bpe_tile/views/bpe_tile_typical.lib", fast = "build/bpe_tile/views/bpe_tile_fast.lib" }
+lib  = { slow = "build/bpe_tile/final/bpe_tile_slow.lib", typical = "build/bpe_tile/final/bpe_tile_typical.lib", fast = "build/bpe_tile/final/bpe_tile_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -97,5 +97,17 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 # Power
 # ----------------------------------------------------------------------------
 
+# the sustained matrix workload with every memory read each cycle, from the
+# first data beat accepted to the last result beat
 [power]
 workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"
+
+# ----------------------------------------------------------------------------
+# Committed files that the flow rebuilds
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "signoff/bpe_top.bumps.toml"
+built     = "build/bpe_top/bumps.toml"
