@@ -8,7 +8,6 @@ module bpe_output_stage
 (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                live_reset_n,
   input  logic                scan_en,
 
   // from the output FIFO
@@ -31,9 +30,9 @@ module bpe_output_stage
   logic [4*TILES-1:0]  keep;
   logic                load_clk;
 
-  // A falling core reset removes the valid at once, so no beat is handed
-  // over at the edge at which the stage is cleared
-  assign m_axis_tvalid = valid & live_reset_n;
+  // The synchronized core reset falls with rst_n, before the next edge, so no
+  // beat is handed over at the edge at which the stage is cleared
+  assign m_axis_tvalid = valid & reset_n;
   assign taken         = m_axis_tvalid & m_axis_tready;
   assign fifo_read     = fifo_valid & (~valid | taken);
 

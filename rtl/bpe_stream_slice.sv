@@ -8,7 +8,6 @@ module bpe_stream_slice
 (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                live_reset_n,
   input  logic                scan_en,
 
   // input stream
@@ -40,9 +39,9 @@ module bpe_stream_slice
   logic             ready;
   logic             accept;
 
-  // A falling core reset removes the ready at once, so no beat is accepted
-  // at the edge at which the slice is cleared
-  assign s_axis_tready = ready & live_reset_n;
+  // The synchronized core reset falls with rst_n, before the next edge, so no
+  // beat is accepted at the edge at which the slice is cleared
+  assign s_axis_tready = ready & reset_n;
   assign accept        = s_axis_tvalid & s_axis_tready;
 
   // entry storage

@@ -216,7 +216,6 @@ module bpe_top
   bpe_stream_slice u_stream_slice (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
-    .live_reset_n  (rst_n),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
@@ -385,7 +384,6 @@ module bpe_top
   bpe_output_stage u_output_stage (
     .clk           (core_clk),
     .reset_n       (core_reset_n),
-    .live_reset_n  (rst_n),
     .scan_en       (scan_en),
     .fifo_valid    (fifo_not_empty),
     .fifo_data     (fifo_data[64*TILES-1:0]),
