@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Every run is pinned to this many threads.
-THREADS ?= 6
+THREADS ?= 8
 
 # synthesis: level, output folder, threads, then the RTL files
 SYNTH_RUN     = gatesyn tools/synth.tcl

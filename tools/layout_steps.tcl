@@ -1,0 +1,71 @@
+# ============================================================================
+# layout_steps.tcl
+# Layout steps that only laypnr's own commands provide
+# ============================================================================
+
+# Sourced by flow/common.tcl. The layout scripts call these procedures by what the step does;
+# a change of the place and route tool rewrites this file alone.
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Slew, capacitance and fanout repair that also takes the nets under case analysis, so that
+# the scan enable and test mode trees meet the limits of the mode that does not hold them.
+proc repair_electrical_limits {} {
+  repair_design -case_ports
+}
+
+# Every input port keeps the buffer beside its pin through later repairs. Sign-off judges no
+# crosstalk, so the repairs leave out the cures of nets that neighbours disturb.
+proc keep_input_buffers {} {
+  set_opt_config -keep_port_buffers 1
+  set_signoff_parts -noise_cures 0
+}
+
+# Rounds of repair on extracted wires, each routed again; the last step is a route, so the
+# router's patches are still in the database that is saved.
+proc repair_after_route {rules setup_margin hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -design_args -case_ports \
+    -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+proc build_clock_tree {max_skew cells} {
+  clock_tree_synthesis -max_skew $max_skew -buf_list $cells
+}
+
+# ----------------------------------------------------------------------------
+# Routing and checks
+# ----------------------------------------------------------------------------
+
+# mends the markers left by detailed routing and returns how many remain
+proc finish_detailed_route {} {
+  finish_route
+}
+
+# opens, dead ends and rings found by tracing the metal; returns their count
+proc count_wiring_faults {} {
+  check_wiring
+}
+
+# ----------------------------------------------------------------------------
+# Extraction and output
+# ----------------------------------------------------------------------------
+
+# parasitics handed straight to the timer
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+proc write_failing_paths {file count} {
+  report_failing_paths -format tsv -max_count $count -file $file
+}
+
+# Cells stay instances of their own layouts; cells that match allow_empty may have none.
+proc write_layout_gds {file technology cell_layouts allow_empty} {
+  write_gds -tech $technology -cells $cell_layouts -allow_empty $allow_empty $file
+}
