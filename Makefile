@@ -41,7 +41,7 @@ define logged
 	@{ $(1); } > $(2) 2>&1 || { tail -40 $(2); echo "failed, see $(2)"; exit 1; }
 endef
 
-LAYOUT_SCRIPTS = flow/common.tcl flow/kit.tcl
+LAYOUT_SCRIPTS = flow/common.tcl flow/kit.tcl tools/layout_steps.tcl
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -87,10 +87,17 @@ $(BUILD)/$(1)/reports/4_place.png: $(BUILD)/$(1)/picture.sig
 	$$(call logged,LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
 	@test -s $$@ || { tail -5 $(BUILD)/$(1)/logs/picture.log; echo "no picture written"; exit 1; }
 
+$(BUILD)/$(1)/picture_final.sig: $(BUILD)/$(1)/final/$(1).gds FORCE
+	$$(call signature,$(BUILD)/$(1)/final/$(1).def flow/picture.tcl flow/kit.tcl flow/$(1).tcl,openroad)
+
+$(BUILD)/$(1)/reports/final.png: $(BUILD)/$(1)/picture_final.sig
+	$$(call logged,LEVEL=$(1) STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,$(BUILD)/$(1)/logs/picture_final.log)
+	@test -s $$@ || { tail -5 $(BUILD)/$(1)/logs/picture_final.log; echo "no picture written"; exit 1; }
+
 endef
 
 $(eval $(call level_rules,bpe_tile,$(TILE_RTL),))
-$(eval $(call level_rules,bpe_top,$(TOP_RTL),$(BUILD)/bpe_tile/views/bpe_tile.lef $(BUILD)/bpe_tile/views/bpe_tile_slow.lib flow/column.tcl flow/column_pins.tcl))
+$(eval $(call level_rules,bpe_top,$(TOP_RTL),$(BUILD)/bpe_tile/final/bpe_tile.lef $(BUILD)/bpe_tile/final/bpe_tile_slow.lib flow/column.tcl flow/column_pins.tcl))
 
 # ----------------------------------------------------------------------------
 # Tile abstract for the top
@@ -155,28 +162,30 @@ check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/1_floorplan.od
 # ----------------------------------------------------------------------------
 
 .PHONY: all ci test model-check function-tile function-top synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-place tile-abstract \
-        tile-picture top-floorplan top-pdn top-scan top-place top-picture top-bumps equivalence-tile \
-        early-tile early-top check-flow-faults versions
+        tile-picture tile-picture-final top-picture-final top-floorplan top-pdn top-scan top-place top-picture top-bumps equivalence-tile \
+        early-tile early-top check-flow-faults versions signoff
 
 all: tile-place tile-abstract tile-picture equivalence-tile top-place top-picture top-bumps \
      check-floorplan-bpe_tile check-floorplan-bpe_top
 
-synth-tile:     $(BUILD)/bpe_tile/synth/bpe_tile.v
-tile-floorplan: $(BUILD)/bpe_tile/1_floorplan.odb
-tile-pdn:       $(BUILD)/bpe_tile/2_pdn.odb
-tile-scan:      $(BUILD)/bpe_tile/3_scan.odb
-tile-place:     $(BUILD)/bpe_tile/4_place.odb
-tile-abstract:  $(BUILD)/bpe_tile/views/bpe_tile.lef
-tile-picture:   $(BUILD)/bpe_tile/reports/4_place.png
+synth-tile:         $(BUILD)/bpe_tile/synth/bpe_tile.v
+tile-floorplan:     $(BUILD)/bpe_tile/1_floorplan.odb
+tile-pdn:           $(BUILD)/bpe_tile/2_pdn.odb
+tile-scan:          $(BUILD)/bpe_tile/3_scan.odb
+tile-place:         $(BUILD)/bpe_tile/4_place.odb
+tile-abstract:      $(BUILD)/bpe_tile/views/bpe_tile.lef
+tile-picture:       $(BUILD)/bpe_tile/reports/4_place.png
+tile-picture-final: $(BUILD)/bpe_tile/reports/final.png
 equivalence-tile:   $(TILE_EQUIVALENCE)/report.json
 
-synth-top:      $(BUILD)/bpe_top/synth/bpe_top.v
-top-floorplan:  $(BUILD)/bpe_top/1_floorplan.odb
-top-pdn:        $(BUILD)/bpe_top/2_pdn.odb
-top-scan:       $(BUILD)/bpe_top/3_scan.odb
-top-place:      $(BUILD)/bpe_top/4_place.odb
-top-picture:    $(BUILD)/bpe_top/reports/4_place.png
-top-bumps:      $(BUILD)/bpe_top/bumps.toml
+synth-top:          $(BUILD)/bpe_top/synth/bpe_top.v
+top-floorplan:      $(BUILD)/bpe_top/1_floorplan.odb
+top-pdn:            $(BUILD)/bpe_top/2_pdn.odb
+top-scan:           $(BUILD)/bpe_top/3_scan.odb
+top-place:          $(BUILD)/bpe_top/4_place.odb
+top-picture:        $(BUILD)/bpe_top/reports/4_place.png
+top-picture-final:  $(BUILD)/bpe_top/reports/final.png
+top-bumps:          $(BUILD)/bpe_top/bumps.toml
 
 # sign-off's early checks on the placed tile and on the top's netlist
 early-tile: $(BUILD)/bpe_tile/4_place.odb
@@ -184,6 +193,22 @@ early-tile: $(BUILD)/bpe_tile/4_place.odb
 
 early-top: $(BUILD)/bpe_top/synth/bpe_top.v
 	signoff run signoff/bpe_top.toml --early $(BUILD)/bpe_top/synth/bpe_top.v
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS with the tile's views and the top's bump feed points, then sign-off of
+# the tile, whose run the top's check of its levels reads, of the top, and the project's own
+# checks. Every step runs even where one before it fails, so that one run lists every miss.
+SIGNOFF_ARGS ?=
+
+signoff: tile-final tile-views top-final top-bumps
+	@status=0; \
+	signoff run signoff/bpe_tile.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/bpe_top.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Tests of every landing

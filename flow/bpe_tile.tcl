@@ -39,16 +39,20 @@ set tap_distance     25
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Rails on M1 and M2, straps on M5 and M6, pins on M6 for the top's M7 straps. At 2.5 W/mm2 a
-# VDD strap on M5 every 5.4 um drops about 0.3 mV between M6 straps and the rails 0.1 mV, a
-# sixth of the tile's 0.4% (2.8 mV at 0.7 V). A strap pair takes 0.31 um of each 5.4 um of M5.
+# Rails on M1 and M2, straps on M5 and M6, pins on M6 for the top's M7 straps. With M5 straps
+# every 5.4 um, clock leaf buffers standing several abreast on one rail in the middle of the
+# tile dropped 1.9 mV (0.27%), over the 0.2% that the tile's clock cells may take. At 2.7 um
+# the drop of the placed tile halves, and a strap pair takes 0.31 um of each 2.7 um of M5.
 set grid_pin_layers  {M6}
 set grid_straps {
-  M5 {width 0.120 spacing 0.072 pitch 5.400 offset 1.000}
+  M5 {width 0.120 spacing 0.072 pitch 2.700 offset 1.000}
   M6 {width 0.288 spacing 0.096 pitch 5.400 offset 1.000}
 }
 set grid_connects    {{M1 M2} {M2 M5} {M5 M6}}
 set grid_cut_pitches {}
+
+# no macros in the placed design's drop estimate
+set macro_power      {}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -59,14 +59,19 @@ set tap_distance       25
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Strips as in the tile (M1 and M2 rails, M5 and M6 straps), M7 straps over the whole block
-# joining the tiles' M6 pins, and M8 and M9 for power alone under the bump array.
+# Strips with M1 and M2 rails and M5 and M6 straps, M7 straps over the whole block joining
+# the tiles' M6 pins, and M8 and M9 for power alone under the bump array. The bump columns
+# stand 13 to 30 um east of the memory column, the densest power of the block (3 mW in each
+# 702 um2 macro), so its current crosses to them on M8. With M8 pairs every 10 um and M9 straps
+# 1.6 um wide, sign-off read 1.59% on VDD and 1.63% on VSS at the memories, over the top's
+# 1.4%. M8 pairs every 5.4 um and M9 straps 7 um wide, which fill the 16 um pads, took the
+# placed block's drop down by 27% on VDD and 31% on VSS; both layers carry no signals.
 set grid_pin_layers  {}
 set grid_straps {
   M5 {width 0.120 spacing 0.072 pitch 5.400  offset 1.000}
   M6 {width 0.288 spacing 0.096 pitch 5.400  offset 1.000}
   M7 {width 0.544 spacing 0.128 pitch 5.400  offset 1.000}
-  M8 {width 1.600 spacing 1.000 pitch 10.000 offset 2.000}
+  M8 {width 1.600 spacing 1.000 pitch 5.400  offset 2.000}
 }
 set grid_connects    {{M1 M2} {M2 M5} {M5 M6} {M6 M7} {M7 M8} {M8 M9}}
 set grid_cut_pitches {
@@ -77,8 +82,16 @@ set grid_cut_pitches {
 # bumps: 50 um pitch, VDD and VSS alternating along rows and columns, 16 um pads on M9 straps
 set bump_pitch       50.0
 set bump_pad         16.0
-set bump_strap_width 1.600
+set bump_strap_width 7.000
 set bump_strap_gap   1.000
+
+# power of each macro in the placed design's drop estimate, in W: the memories as sign-off
+# counts them, the tile as its own sign-off run measured it
+set macro_power {
+  fakeram_256x64  3.0e-3
+  fakeram7_256x32 3.0e-3
+  bpe_tile        8.3e-3
+}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -8,8 +8,20 @@
 set low  [expr {($height - $stream_span) / 2}]
 set high [expr {($height + $stream_span) / 2}]
 
+# The input stream's pins fill the south part of the span, and the core clock enters on the
+# next free track above them, within 8 um of mid-height and so level with the middle of the
+# tile column. The clock cannot stand in the middle of the stream's group, which must be
+# contiguous on one layer.
+set layer       [[ord::get_db_tech] findLayer $pin_layer]
+set track_step  [lindex [[$block findTrackGrid $layer] getGridPatternY 0] 2]
+set slot        [expr {$pin_spacing * [microns $track_step]}]
+set stream_top  [expr {$low + ([llength [port_names {s_axis_*}]] + 2) * $slot}]
+set clock_y     [expr {max($height / 2, $stream_top)}]
+place_west_pin clk $pin_layer $clock_y
+
 # streams, registers, clocks and test controls in the middle of their edges
-group_pins $west_middle [format "left:%.3f-%.3f" $low $high]
+group_pins {s_axis_*} [format "left:%.3f-%.3f" $low $clock_y]
+group_pins $west_middle [format "left:%.3f-%.3f" $clock_y $high]
 group_pins $east_middle [format "right:%.3f-%.3f" $low $high]
 
 # chain k's scan pins beside tile k

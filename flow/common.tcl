@@ -13,6 +13,7 @@ if {[info exists ::env(BUILD_DIR)]} {
 
 source flow/kit.tcl
 source flow/$level.tcl
+source tools/layout_steps.tcl
 
 # ----------------------------------------------------------------------------
 # Views
@@ -32,11 +33,12 @@ proc read_timing_views {{corner slow}} {
   }
 }
 
-# LEF views of the level's memories and hardened blocks
+# Views of the level's memories and hardened blocks. A block is read from its routed layout's
+# views, which carry its clock tree and pins inside its edges, from the floorplan on.
 proc level_lefs {} {
   set files [lmap master $::level_memories { string cat $::lef_dir/$master.lef }]
   foreach block $::level_blocks {
-    lappend files build/$block/views/$block.lef
+    lappend files build/$block/final/$block.lef
   }
   return $files
 }
@@ -44,7 +46,7 @@ proc level_lefs {} {
 proc level_libs {{corner slow}} {
   set files [lmap master $::level_memories { string cat $::lib_dir/$master.lib }]
   foreach block $::level_blocks {
-    lappend files build/$block/views/${block}_$corner.lib
+    lappend files build/$block/final/${block}_$corner.lib
   }
   return $files
 }
@@ -62,6 +64,67 @@ proc open_checkpoint {stage {corner slow}} {
 proc save_checkpoint {stage} {
   write_db  $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
+}
+
+# ----------------------------------------------------------------------------
+# Scenes: both corners of both modes
+# ----------------------------------------------------------------------------
+
+# Scenes slow and fast time the functional mode, shift_slow and shift_fast the shift mode.
+proc open_scenes {stage modes} {
+  foreach corner {slow fast} {
+    dict set ::scene_libraries $corner [concat [set ::${corner}_libs] [level_libs $corner]]
+  }
+  foreach file [lsort -unique [concat {*}[dict values $::scene_libraries]]] {
+    read_liberty $file
+  }
+  read_db $::build_dir/$stage.odb
+  set ::modes {}
+  add_modes $modes
+}
+
+proc add_modes {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    set ::SIGNOFF_MODE $mode
+    read_constraints
+    foreach corner {slow fast} {
+      define_scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}] -mode $mode \
+        -liberty [dict get $::scene_libraries $corner]
+    }
+    lappend ::modes $mode
+  }
+  set_mode func
+}
+
+# The port delays count from the registers' mean clock arrival once the tree stands. The
+# libraries' own warnings come at the first timing update, which is kept out of the read.
+proc settle_constraints {} {
+  sta::worst_slack_cmd max
+  set ::clock_tree_built 1
+  foreach mode $::modes {
+    set_mode $mode
+    set ::SIGNOFF_MODE $mode
+    read_constraints
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+proc report_scenes {stage} {
+  file mkdir $::build_dir/reports
+  set file [open $::build_dir/reports/$stage.scenes w]
+  foreach scene [sta::scenes] {
+    set setup     [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+    set hold      [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    set hold_tns  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
+    set line [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+      $stage [$scene name] $setup $setup_tns $hold $hold_tns]
+    puts $line
+    puts $file $line
+  }
+  close $file
 }
 
 # ----------------------------------------------------------------------------
@@ -168,7 +231,7 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1                                   > $prefix.setup.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1                        > $prefix.hold.rpt
-  report_failing_paths -format tsv -max_count 200 -file $prefix.failing.tsv
+  write_failing_paths $prefix.failing.tsv 200
   set wns [expr {[sta::worst_slack_cmd max] / 1e-12 / 1000.0}]
   set tns [expr {[sta::total_negative_slack_cmd max] / 1e-12 / 1000.0}]
   set hold [expr {[sta::worst_slack_cmd min] / 1e-12 / 1000.0}]

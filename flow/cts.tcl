@@ -5,75 +5,7 @@
 
 source flow/common.tcl
 
-# ----------------------------------------------------------------------------
-# Scenes: both corners of both modes
-# ----------------------------------------------------------------------------
-
-# Scenes slow and fast time the functional mode, shift_slow and shift_fast the shift mode. A
-# hardened block is timed by the views of its routed layout, which carry its clock tree.
-proc open_scenes {stage modes} {
-  foreach corner {slow fast} {
-    set files [set ::${corner}_libs]
-    foreach master $::level_memories {
-      lappend files $::lib_dir/$master.lib
-    }
-    foreach block $::level_blocks {
-      lappend files build/$block/final/${block}_$corner.lib
-    }
-    dict set ::scene_libraries $corner $files
-  }
-  foreach file [lsort -unique [concat {*}[dict values $::scene_libraries]]] {
-    read_liberty $file
-  }
-  read_db $::build_dir/$stage.odb
-  add_modes $modes
-}
-
-proc add_modes {modes} {
-  foreach mode $modes {
-    set_mode $mode
-    set ::SIGNOFF_MODE $mode
-    read_constraints
-    foreach corner {slow fast} {
-      define_scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}] -mode $mode \
-        -liberty [dict get $::scene_libraries $corner]
-    }
-    lappend ::modes $mode
-  }
-  set_mode func
-}
-
-# The port delays count from the registers' mean clock arrival once the tree stands. The
-# libraries' own warnings come at the first timing update, which is kept out of the read.
-proc settle_constraints {} {
-  sta::worst_slack_cmd max
-  set ::clock_tree_built 1
-  foreach mode $::modes {
-    set_mode $mode
-    set ::SIGNOFF_MODE $mode
-    read_constraints
-    set_propagated_clock [all_clocks]
-  }
-  set_mode func
-}
-
-proc report_scenes {stage} {
-  set file [open $::build_dir/reports/$stage.scenes w]
-  foreach scene [sta::scenes] {
-    set setup     [expr {[sta::worst_slack_scene $scene max] * 1e9}]
-    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
-    set hold      [expr {[sta::worst_slack_scene $scene min] * 1e9}]
-    set hold_tns  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
-    set line [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
-      $stage [$scene name] $setup $setup_tns $hold $hold_tns]
-    puts $line
-    puts $file $line
-  }
-  close $file
-}
-
 # The trees are built for the functional clocks alone; the shift mode joins for the repairs.
-set modes {}
 open_scenes 5_stitch func
 
 set_dont_use [concat $layout_dont_use $level_dont_use]
@@ -109,7 +41,7 @@ detailed_placement
 # 40 ps off the tile's insertion and 60 ps off the top's, against the builder's own choice.
 set skew_aim    [dict get {bpe_tile 40 bpe_top 60} $level]
 set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -max_skew $skew_aim -buf_list $clock_cells
+build_clock_tree $skew_aim $clock_cells
 
 # ----------------------------------------------------------------------------
 # Scan order by leaf of the tree
@@ -239,7 +171,7 @@ set hold_margin  10
 
 # The scan enable and test mode nets are held by case analysis in the functional mode, and
 # the tree's repairs would leave them to slow down.
-repair_design -case_ports
+repair_electrical_limits
 repair_timing -setup -setup_margin $setup_margin
 
 # Delay cells, which the list of barred cells keeps out of every other repair, serve hold:

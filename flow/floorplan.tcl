@@ -104,8 +104,9 @@ puts [format "utilization with scan flops and taps: %.1f%%" [expr {100.0 * ($cel
 # Pins
 # ----------------------------------------------------------------------------
 
-set die    [$block getDieArea]
-set height [microns [$die dy]]
+set die     [$block getDieArea]
+set height  [microns [$die dy]]
+set grouped {}
 
 # names of the ports that match the patterns, in the order given
 proc port_names {patterns} {
@@ -120,12 +121,28 @@ proc port_names {patterns} {
   return $names
 }
 
+# A pin fixed on the west edge, on the layer's track nearest to y, one minimum-area shape long
+# and wholly inside the die.
+proc place_west_pin {name layer_name y} {
+  set layer  [[ord::get_db_tech] findLayer $layer_name]
+  set grid   [[ord::get_db_block] findTrackGrid $layer]
+  set track  [lindex [lsort -command [list nearest [expr {round($y * $::dbu)}]] [$grid getGridY]] 0]
+  set width  [microns [$layer getWidth]]
+  set length [expr {ceil([microns [microns [$layer getArea]]] / $width * 1000.0) / 1000.0}]
+  place_pin -pin_name $name -layer $layer_name -location [list [expr {$length / 2}] [microns $track]] \
+    -pin_size [list $length $width]
+  lappend ::grouped $name
+}
+
+proc nearest {target a b} {
+  expr {abs($a - $target) - abs($b - $target)}
+}
+
 proc edge_span {edge low high} {
   format "%s:%.3f-%.3f" $edge [expr {$low * $::height}] [expr {$high * $::height}]
 }
 
 # One group for each pattern, buses in bit order; a port joins the first group that names it.
-set grouped {}
 proc group_pins {patterns region} {
   foreach pattern $patterns {
     set names {}
@@ -148,9 +165,8 @@ if {[llength $level_blocks]} {
   set high [expr {0.5 + $middle_share / 2}]
 
   # clock at mid-height of the west edge, where the top's tree reaches the tile
-  place_pin -pin_name clk -layer $pin_layer -location [list 0 [expr {$height / 2}]] -pin_size {0.048 0.192}
+  place_west_pin clk $pin_layer [expr {$height / 2}]
 
-  lappend grouped clk
   group_pins $west_middle [edge_span left $low $high]
   group_pins $east_middle [edge_span right $low $high]
 

@@ -50,7 +50,7 @@ global_placement -timing_driven -density $place_density
 
 # Hold waits for the clock tree; setup is repaired here on estimated wires.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_electrical_limits
 repair_timing -setup
 detailed_placement
 check_placement
@@ -63,6 +63,26 @@ check_macros
 estimate_parasitics -placement
 check_constrained $build_dir/reports/4_place.constrained.rpt
 report_stage 4_place
+
+# ----------------------------------------------------------------------------
+# Static drop estimate
+# ----------------------------------------------------------------------------
+
+# The grid is judged on the placed design before routing, each macro at the power that
+# sign-off gives it. The platform gives M8 and M9 no resistance, so they take the extraction
+# rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_power_activity -input -activity 0.2
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+  }
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $build_dir/reports/4_place.ir_$net.csv
+}
 
 save_checkpoint 4_place
 write_verilog $build_dir/4_place.v

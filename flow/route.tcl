@@ -5,74 +5,6 @@
 
 source flow/common.tcl
 
-# ----------------------------------------------------------------------------
-# Scenes: both corners of both modes
-# ----------------------------------------------------------------------------
-
-# Scenes slow and fast time the functional mode, shift_slow and shift_fast the shift mode. A
-# hardened block is timed by the views of its routed layout, which carry its clock tree.
-proc open_scenes {stage modes} {
-  foreach corner {slow fast} {
-    set files [set ::${corner}_libs]
-    foreach master $::level_memories {
-      lappend files $::lib_dir/$master.lib
-    }
-    foreach block $::level_blocks {
-      lappend files build/$block/final/${block}_$corner.lib
-    }
-    dict set ::scene_libraries $corner $files
-  }
-  foreach file [lsort -unique [concat {*}[dict values $::scene_libraries]]] {
-    read_liberty $file
-  }
-  read_db $::build_dir/$stage.odb
-  add_modes $modes
-}
-
-proc add_modes {modes} {
-  foreach mode $modes {
-    set_mode $mode
-    set ::SIGNOFF_MODE $mode
-    read_constraints
-    foreach corner {slow fast} {
-      define_scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}] -mode $mode \
-        -liberty [dict get $::scene_libraries $corner]
-    }
-    lappend ::modes $mode
-  }
-  set_mode func
-}
-
-# The port delays count from the registers' mean clock arrival once the tree stands. The
-# libraries' own warnings come at the first timing update, which is kept out of the read.
-proc settle_constraints {} {
-  sta::worst_slack_cmd max
-  set ::clock_tree_built 1
-  foreach mode $::modes {
-    set_mode $mode
-    set ::SIGNOFF_MODE $mode
-    read_constraints
-    set_propagated_clock [all_clocks]
-  }
-  set_mode func
-}
-
-proc report_scenes {stage} {
-  set file [open $::build_dir/reports/$stage.scenes w]
-  foreach scene [sta::scenes] {
-    set setup     [expr {[sta::worst_slack_scene $scene max] * 1e9}]
-    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
-    set hold      [expr {[sta::worst_slack_scene $scene min] * 1e9}]
-    set hold_tns  [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
-    set line [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
-      $stage [$scene name] $setup $setup_tns $hold $hold_tns]
-    puts $line
-    puts $file $line
-  }
-  close $file
-}
-
-set modes {}
 open_scenes 6_cts {func shift}
 settle_constraints
 
@@ -111,7 +43,7 @@ report_scenes 7_global_route
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -case_ports
+repair_electrical_limits
 repair_timing -setup -setup_margin 5
 
 # delay cells for hold alone, as at the clock tree
@@ -133,12 +65,10 @@ report_scenes 7_global_route_repaired
 
 detailed_route -output_drc $build_dir/reports/7_route.drc.rpt -droute_end_iter 64
 
-# Repair on extracted wires, routing each round again; the last step is a route, so the
-# router's patches are still in the database that is saved. Sign-off's extraction read the
-# top's worst setup path 10 ps worse than this repair's, hence the setup margin.
-repair_routed_timing -extract_args [list -ext_model_file $rules] -design_args -case_ports \
-  -setup_margin 25 -hold_margin 5
-set markers [finish_route]
+# Sign-off's extraction read the top's worst setup path 10 ps worse than this repair's,
+# hence the setup margin.
+repair_after_route $rules 25 5
+set markers [finish_detailed_route]
 if {$markers} {
   error "$markers routing violations remain (see $build_dir/reports/7_route.drc.rpt)"
 }
@@ -151,7 +81,7 @@ save_checkpoint 7_route
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 check_constrained $build_dir/reports/7_route.constrained.rpt
 report_scenes 7_route
 report_stage 7_route

@@ -5,20 +5,7 @@
 
 source flow/common.tcl
 
-# The scan ports of a hardened block have arcs only in the views of its routed, stitched
-# layout, which replace its placed abstract here.
-set libraries $slow_libs
-foreach master $level_memories {
-  lappend libraries $lib_dir/$master.lib
-}
-foreach block $level_blocks {
-  lappend libraries build/$block/final/${block}_slow.lib
-}
-foreach library $libraries {
-  read_liberty $library
-}
-read_db $build_dir/4_place.odb
-read_constraints
+open_checkpoint 4_place
 
 set_dont_use [concat $layout_dont_use $level_dont_use]
 
@@ -393,18 +380,16 @@ foreach bterm [$block getBTerms] {
 }
 puts "input ports given a buffer: $buffered"
 
-# Later repairs keep a buffer that stands alone behind an input. Sign-off judges no
-# crosstalk, so they leave out the cures of nets that neighbours throw, which buffered
-# 15,000 nets into and over the tiles at the top.
-set_opt_config -keep_port_buffers 1
-set_signoff_parts -noise_cures 0
+# Later repairs keep these buffers, and leave out the repair of crosstalk, which sign-off
+# does not judge and which buffered 15,000 nets into and over the tiles at the top.
+keep_input_buffers
 
 # ----------------------------------------------------------------------------
 # Scan enable tree, legalization
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_electrical_limits
 detailed_placement
 check_placement
 check_macros

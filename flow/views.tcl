@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final_dir/$level.lef

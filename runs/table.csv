@@ -16,3 +16,6 @@ top_route_noise,bpe_top,route,0.082,0.000,0.005,0,0,49175,81084.3,-,routed tile 
 top_backend_func,bpe_top,final,0.108,0.000,0.010,0,0,39390,80176.6,-,crosstalk cures off; functional mode only; sign-off fails shift hold -0.210 removal -0.092 and 38 slews
 top_backend_modes,bpe_top,final,0.011,0.000,0.007,0,0,36535,79656.4,-,both modes in every repair; sign-off timing passes (setup +0.001 SS hold +0.004 FF)
 top_backend_leaf,bpe_top,final,0.039,0.000,0.011,0,0,33643,79396.1,-,scan order by leaf; delay cells for hold; setup margin 25; sign-off timing passes (setup +0.049 SS hold +0.011); ir fails 1.63% at the memories
+tile_make_final,bpe_tile,final,0.034,0.000,0.004,0,0,34713,4752.7,-,make from the committed scripts; clock pin one track wide on M4 inside the die; M5 straps every 2.7 um; sign-off slack and electrical pass (setup SS; hold FF at an input port); ir not run
+top_grid_study,bpe_top,place,0.114,0.000,-0.006,,,33815,79753.3,-,drop of the placed top by OpenROAD's analysis; M8 every 5.4 um and M9 straps 7 um wide took 10.7/13.2 mV to 7.8/9.0 mV (VDD/VSS at SS; estimate)
+top_make_final,bpe_top,final,0.072,0.000,0.011,0,0,31033,79181.5,-,make from the committed scripts with the routed tile's views; clock pin 7.9 um above mid-height; M8 every 5.4 um and M9 7 um; sign-off slack and electrical pass (setup SS; hold FF); ir estimated 1.1-1.15%; area includes tiles and macros

@@ -45,7 +45,8 @@ A first sign-off of timing failed one item:
 The stitching stage now puts a buffer beside each input pin, other than the clock, whose net
 reaches a gate (six ports; registers may still take a port directly). The second sign-off
 still named three of them: repairs in later stages had taken the buffers out again. With
-``set_opt_config -keep_port_buffers 1``, stored in the database at stitching, they stay.
+the setting that keeps port buffers (``keep_input_buffers`` in the tool layer), stored in the
+database at stitching, they stay.
 
 Clock tree
 ----------

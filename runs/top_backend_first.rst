@@ -14,7 +14,7 @@ The tile's obstruction
 ----------------------
 
 The first detailed route of the top did not converge: 5,656 markers after the first round and
-5,086 after four, when the router gave up (DRT-9910). All of them lay within 1 um west of the
+5,086 after four, when the router gave up. All of them lay within 1 um west of the
 tiles' west edges, on M2 to M4:
 
 .. code-block:: text
@@ -81,8 +81,8 @@ Buffering over the tiles
 ------------------------
 
 Repair on global routes inserted 14,982 buffers, of which it named 15,169 nets as reaching
-into or passing over the tiles and needing sharper edges (RSZ-9972). That is a cure against
-crosstalk that sign-off does not judge; ``set_signoff_parts -noise_cures 0`` leaves it out, and
+into or passing over the tiles and needing sharper edges. That is a cure against crosstalk
+that sign-off does not judge; the tool layer's ``keep_input_buffers`` now leaves it out, and
 the top went from 49,175 to 39,390 cells with setup slack rising from +0.082 to +0.108 ns.
 
 Shift mode
