@@ -800,12 +800,13 @@ pitch is that of the pairs. The straps on M5 to M8 start 1 um from the core's ed
 =======  ==========  ===============================================================  ==========  ========  ==========
 Layer    Direction   Use                                                              Width (um)  Gap (um)  Pitch (um)
 =======  ==========  ===============================================================  ==========  ========  ==========
-M9       vertical    top, one pair under each bump column, power only                 1.600       1.000     50.0
-M8       horizontal  top, over the whole block, power only                            1.600       1.000     10.0
+M9       vertical    top, one pair under each bump column, power only                 7.000       1.000     50.0
+M8       horizontal  top, over the whole block, power only                            1.600       1.000     5.4
 M7       vertical    top, over the whole block, joining every tile's M6 pins          0.544       0.128     5.4
 M6       horizontal  tile, to its edges, where the straps are its supply pins. Top,   0.288       0.096     5.4
                      in the strips and the channels
-M5       vertical    tile. Top, in the strips and over the memories' M4 supply pins   0.120       0.072     5.4
+M5       vertical    tile at 2.7 um pitch. Top, in the strips and over the memories'   0.120       0.072     5.4
+                     M4 supply pins
 M2       horizontal  both levels, along the rows                                      0.018
 M1       horizontal  both levels, cell rails along the rows                           0.018
 =======  ==========  ===============================================================  ==========  ========  ==========
@@ -816,8 +817,11 @@ vias from the M5 straps that cross them. The tiles obstruct M1 to M6, so the top
 and the M7 straps cross them (run place_first).
 
 The tile's straps were sized to leave M2 to M5 tracks for the multiplier arrays and each lane's accumulate loop. A pair
-of M5 straps takes 0.31 um of every 5.4 um. At an estimated 2.5 W/mm2 the M5 straps between two M6 straps drop about
-0.3 mV and the rails about 0.1 mV, a sixth of the tile's share of 0.4% (2.8 mV at 0.7 V). The densest power of the top
+of M5 straps takes 0.31 um of every 2.7 um. The first layout had the M5 pairs at 5.4 um, and its worst drop at a clock
+buffer in the tile's centre was 0.27% against the clock cells' share of 0.2%. Halving the pitch brought the estimated
+drop at that buffer to about 0.1% (runs tile_make_final). The top's M8 pairs every 5.4 um and its 7 um M9 straps,
+which fill the 16 um pads, brought the memory column's estimated drop from about 1.6% to about 1.15% (run
+top_make_final). Neither layer carries signals, so M2 to M7 lose no tracks. The densest power of the top
 is the memory column, 3 mW per macro in 702 um2.
 
 8.2 IR-Drop Budget

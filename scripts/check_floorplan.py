@@ -379,7 +379,7 @@ def main():
 
     lefs = tcl_list(settings["cell_lefs"])
     lefs += [os.path.join(settings["lef_dir"], m + ".lef") for m in tcl_list(settings.get("level_memories", ""))]
-    lefs += ["build/%s/views/%s.lef" % (b, b) for b in tcl_list(settings.get("level_blocks", ""))]
+    lefs += ["build/%s/final/%s.lef" % (b, b) for b in tcl_list(settings.get("level_blocks", ""))]
     sizes, classes = read_lef_sizes(lefs)
 
     layout = read_def(args.def_path or "build/%s/4_place.def" % level)

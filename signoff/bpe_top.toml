@@ -77,6 +77,16 @@ from     = ["u_register_port.access_write", "u_register_port.access_address", "u
 gated_by = ["u_register_file.u_request_sync.second_stage", "u_register_port.u_acknowledge_sync.second_stage"]
 reason   = "address, write data and read data stay stable while the handshake that qualifies them is high"
 
+# A chain that holds register-domain flops enters its tile from a lockup
+# latch on reg_clk. The tile takes scan_in only in shift mode, when both
+# domains run on scan_clk.
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["scan_lockup_*"]
+to     = ["g_tile[*].u_tile.scan_in"]
+reason = "scan path, used only in shift mode, where both domains are clocked by scan_clk"
+
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
@@ -88,10 +98,16 @@ reason = "each reset asserts asynchronously and is released through its own two-
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "bpe_tile/scan_in[0]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched after the floorplan"
+reason = "scan flops are swapped in and chains stitched after the floorplan; each tile's first chain then starts at the lockup latch after the top's part of the chain, not at the top's scan_in pin, and the tile reads it only with scan_en at 1"
+
+# lockup latches where a chain passes between the top's clock tree and a tile's
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while the clock is low"
 
 # ----------------------------------------------------------------------------
 # Power
