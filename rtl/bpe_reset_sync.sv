@@ -1,6 +1,6 @@
 // ============================================================================
 // bpe_reset_sync.sv
-// Reset synchronizer, asynchronous assert and synchronous release
+// Reset synchronizer with a test-mode bypass
 // ============================================================================
 
 module bpe_reset_sync (
@@ -12,6 +12,7 @@ module bpe_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic functional;
 
   always_ff @(posedge clk or negedge reset_n_in) begin
     if (!reset_n_in) begin
@@ -23,7 +24,17 @@ module bpe_reset_sync (
     end
   end
 
-  // In test mode the tester controls the reset port directly
-  assign reset_n_out = test_mode ? reset_n_in : second_stage;
+  assign functional = ~test_mode;
+
+  // In test mode the tester controls the reset port directly. The bypass is
+  // one kit cell, so that synthesis cannot fold the raw reset into a
+  // consensus term that would reach the logic with test_mode at 0.
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (second_stage),
+    .A2 (functional),
+    .B1 (reset_n_in),
+    .B2 (test_mode),
+    .Y  (reset_n_out)
+  );
 
 endmodule
