@@ -558,8 +558,11 @@ The output stream carries one beat for each result beat of the tiles, which arri
 eight ``res_valid`` agree and that each tile's west ready equals the top's enable. The output beat format is given in the
 interface specification, section 3.
 
-``s_axis_tready`` and ``m_axis_tvalid`` come from registers and are also gated by the live core reset through one AND
-gate each, with the outcome that the interface specification, section 5.1, gives. Section 10.2 gives the budget of
+``s_axis_tready`` and ``m_axis_tvalid`` come from registers and are also gated by the synchronized core reset through
+one AND gate each, with the outcome that the interface specification, section 5.1, gives. The synchronizer clears its
+flops asynchronously, so the gate closes in the cycle in which ``rst_n`` falls. The raw ``rst_n`` reaches no logic but
+the synchronizer and, in test mode, its bypass, which is one AND-OR cell so that synthesis cannot merge it into the
+logic behind it. Section 10.2 gives the budget of
 these two paths from ``rst_n``.
 
 5.8 Memory Signature
@@ -950,19 +953,21 @@ The constraints of the func mode hold the exceptions below, each with its reason
 Paths                           Exception                            Reason
 ==============================  ===================================  =====================================================
 from ``rst_n`` and              at most 1,176 ps without clock       The resets assert at any time and are released
-``reg_rst_n``                   latency, no hold check               through two-flop synchronizers. The live ``rst_n``
-                                                                     also gates ``s_axis_tready`` and ``m_axis_tvalid``.
+``reg_rst_n``                   latency, no hold check               through two-flop synchronizers, whose output also
+                                                                     gates ``s_axis_tready`` and ``m_axis_tvalid``.
 between ``clk`` and             at most 1,176 ps without clock       Request and acknowledge cross through two-flop
 ``reg_clk``, both ways          latency, no hold check               synchronizers, and address and data stay stable for
                                                                      the whole handshake.
 ==============================  ===================================  =====================================================
 
 The top has two combinational paths from a port to a port, ``rst_n`` to ``s_axis_tready`` and ``rst_n`` to
-``m_axis_tvalid``, each through one AND gate with the register that otherwise drives the output. ``rst_n`` has no input
+``m_axis_tvalid``, each through the core reset synchronizer's asynchronous clear, its bypass cell and one AND gate with
+the register that otherwise drives the output. ``rst_n`` has no input
 delay, so the first exception bounds each of these paths together with the partner's output delay of 590 ps, which
 leaves 586 ps inside the block. The chip's register that drives ``rst_n`` and its wire to the pin lie outside this
 budget (the integration notes, section 2.2). In the run place_first the later of the two, ``m_axis_tvalid``, was
-reached 304 ps after ``rst_n``, 282 ps within the budget, on estimated wires.
+reached 304 ps after ``rst_n``, 282 ps within the budget, on estimated wires, before the gate took the synchronized
+reset.
 
 The tile's ports have the delays below, against its ``clk``, as its constraints and its sign-off configuration give them.
 
