@@ -163,7 +163,7 @@ check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/1_floorplan.od
 
 .PHONY: all ci test model-check function-tile function-top synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-place tile-abstract \
         tile-picture tile-picture-final top-picture-final top-floorplan top-pdn top-scan top-place top-picture top-bumps equivalence-tile \
-        early-tile early-top check-flow-faults versions signoff
+        early-tile early-top check-flow-faults versions signoff pictures
 
 all: tile-place tile-abstract tile-picture equivalence-tile top-place top-picture top-bumps \
      check-floorplan-bpe_tile check-floorplan-bpe_top
@@ -207,8 +207,14 @@ signoff: tile-final tile-views top-final top-bumps
 	@status=0; \
 	signoff run signoff/bpe_tile.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/bpe_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan-bpe_tile check-floorplan-bpe_top || status=1; \
+	$(MAKE) --no-print-directory ir-maps pictures || status=1; \
 	exit $$status
+
+# The routed layouts' pictures, copied where the README shows them
+pictures: tile-picture-final top-picture-final
+	cp $(BUILD)/bpe_tile/reports/final.png doc/images/bpe_tile.png
+	cp $(BUILD)/bpe_top/reports/final.png doc/images/bpe_top.png
 
 # ----------------------------------------------------------------------------
 # Tests of every landing
@@ -218,12 +224,12 @@ signoff: tile-final tile-views top-final top-bumps
 model-check:
 	python3 model/test_model.py
 
-# each level's bench on the RTL, and mutants against the benches
+# each level's bench on the RTL, coverage, and mutants against the benches
 function-tile:
-	signoff run signoff/bpe_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bpe_tile.function
+	signoff run signoff/bpe_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bpe_tile.function
 
 function-top:
-	signoff run signoff/bpe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bpe_top.function
+	signoff run signoff/bpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bpe_top.function
 
 test: model-check function-tile function-top ci
 

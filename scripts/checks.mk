@@ -12,7 +12,7 @@ CHECKS     := check-x_after_reset check-scan_shift check-slvt_share check-clock_
 .PHONY: checks checks-rejects $(CHECKS) $(CHECKS:=-rejects)
 
 checks:         $(CHECKS)
-checks-rejects: $(CHECKS:=-rejects)
+checks-rejects: $(CHECKS:=-rejects) ir-maps-rejects
 
 $(CHECKS) $(CHECKS:=-rejects): THREADS = 2
 
@@ -169,7 +169,7 @@ check-flat_timing:
 
 check-clock_tree-rejects:
 	$(call plant,$(TILE_NETLIST),$(FLAT_DIR)_fault/weak_leaf.v,tests/cases/checks/clock_tree_weak_leaf.sed)
-	$(call must_fail,$(call flat_run,scripts/check_clock_tree.tcl,FF,func,$(FLAT_DIR)_fault/weak_leaf.v,$(FLAT_DIR)_fault),\
+	$(call must_fail,$(call flat_run,scripts/check_clock_tree.tcl,SS,func,$(FLAT_DIR)_fault/weak_leaf.v,$(FLAT_DIR)_fault),\
 	  $(FLAT_DIR)_fault/clock_tree.log,a leaf clock buffer made a delay cell)
 
 check-flat_timing-rejects:
@@ -219,3 +219,25 @@ check-tile_latency-rejects:
 	$(call latency_runs,$(patsubst rtl/%,$(LATENCY_DIR)_fault/rtl/%,$(TILE_BENCH)),$(LATENCY_DIR)_fault)
 	$(call must_fail,python3 scripts/check_tile_latency.py $(LATENCY_RUNS:%=$(LATENCY_DIR)_fault/%.log),\
 	  $(LATENCY_DIR)_fault/check.log,one more stage in the elementwise path)
+
+# ----------------------------------------------------------------------------
+# ir-maps: sign-off's static drop of both rails, drawn for the README
+# ----------------------------------------------------------------------------
+
+IR_MAP_DIR := $(BUILD)/irmap
+
+.PHONY: ir-maps ir-maps-rejects
+
+# The Makefile's shell runs with pipefail, so a failing map stops the rule through tee.
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR) doc/images
+	@python3 scripts/ir_map.py --def $(BUILD)/bpe_tile/final/bpe_tile.def --ir $(TILE_IR) --bin 1 --out doc/images \
+	  | tee $(IR_MAP_DIR)/bpe_tile.log
+	@python3 scripts/ir_map.py --def $(BUILD)/bpe_top/final/bpe_top.def --ir $(TOP_IR) --bin 2 --out doc/images \
+	  | tee $(IR_MAP_DIR)/bpe_top.log
+
+ir-maps-rejects:
+	$(call plant,$(TILE_IR)/VDD.voltage.csv,$(IR_MAP_DIR)_fault/VDD.voltage.csv,tests/cases/checks/ir_map_overshoot.sed)
+	@cp $(TILE_IR)/VSS.voltage.csv $(IR_MAP_DIR)_fault/
+	$(call must_fail,python3 scripts/ir_map.py --def $(TILE_DEF) --ir $(IR_MAP_DIR)_fault --bin 1 --out $(IR_MAP_DIR)_fault,\
+	  $(IR_MAP_DIR)_fault/check.log,a VDD pin above the supply)
