@@ -1067,6 +1067,73 @@ def test_row_length():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Configuration changes while the tiles are held
+# ----------------------------------------------------------------------------
+
+# From an idle unit with the output held, the tiles consume 19 beats that each
+# give a result before the enable falls: the output stage takes the first
+# result, the third is written to the FIFO 14 enabled edges after its beat,
+# and the enable falls two cycles after the FIFO holds two.
+HELD_RESULT_BEATS = 19
+
+
+def held_change(case, label, writes, outputs):
+    """Groups of the configured mode that end at the 19th result beat, then one group after writes.
+
+    The last beat leaves the input empty, so the writes are accepted while the
+    tiles are held, and the next group's first beat follows the last one at the
+    next enabled edge. The output then passes outputs beats and is held again,
+    which stops the tiles again a fixed number of enabled edges later.
+    """
+    if case.model.mode == MODE_MATRIX:
+        assert case.beats_per_row() == 1, "%s: matrix rows must be one beat" % label
+        groups = HELD_RESULT_BEATS
+    else:
+        assert case.beats_per_row() == HELD_RESULT_BEATS, "%s: pass 2 must be 19 beats" % label
+        groups = 1
+    case.idle()
+    base = len(case.expected)
+    case.sink(NEVER)
+    case.note = "%s, before the writes" % label
+    for _ in range(groups):
+        case.group()
+    case.wait_accepted(case.pushed)
+    for address, value in writes:
+        assert case.write(address, value, traffic=True), "%s: write refused" % label
+    case.note = "%s, after the writes" % label
+    case.group()
+    case.wait_cycles(8)
+    case.sink(ALWAYS)
+    case.wait_output(base + outputs)
+    case.sink(NEVER)
+    case.wait_cycles(40)
+    case.sink(ALWAYS)
+    case.idle()
+
+
+def held_change_section(case):
+    # A one-beat row, then a row of two beats: the lanes are held with the last
+    # one-beat row in their accumulation stage and the longer row's first beat
+    # right behind it. The row of two beats before leaves accumulator 1 filled.
+    for outputs in (4, 5, 6):
+        case.configure(mode=MODE_MATRIX, row_length=8)
+        case.note = "matrix len 8 before held one-beat rows, %d outputs" % outputs
+        case.group()
+        case.configure(row_length=4)
+        held_change(case, "one-beat rows then len 8, %d outputs" % outputs,
+                    [(ADDRESS_ROW_LEN, 8)], outputs)
+
+    # The last pass-2 result, then a matrix result: the tiles are held with
+    # the two results in their last two stages.
+    length = 4 * HELD_RESULT_BEATS
+    for mode in (MODE_SOFTMAX, MODE_LAYER_NORM):
+        for outputs in (11, 12, 13):
+            case.configure(mode=mode, row_length=length, inverse_length=inverse(length))
+            held_change(case, "mode %d len %d then matrix, %d outputs" % (mode, length, outputs),
+                        [(ADDRESS_MODE, MODE_MATRIX), (ADDRESS_ROW_LEN, 4)], outputs)
+
+
 def test_backpressure():
     case = Case("backpressure")
     case.load_weight(case.random_weights(64))
@@ -1127,6 +1194,9 @@ def test_backpressure():
                     case.group(random_last=True)
             case.sink(ALWAYS)
             case.source(ALWAYS)
+
+    # MODE or ROW_LEN written while the tiles are held between two groups
+    held_change_section(case)
     case.finish()
     return case
 
