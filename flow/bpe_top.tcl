@@ -66,6 +66,9 @@ set tap_distance       25
 # 1.6 um wide, sign-off read 1.59% on VDD and 1.63% on VSS at the memories, over the top's
 # 1.4%. M8 pairs every 5.4 um and M9 straps 7 um wide, which fill the 16 um pads, took the
 # placed block's drop down by 27% on VDD and 31% on VSS; both layers carry no signals.
+# M9 is at most 2 um wide, so each net's strap under a bump column is three straps of 2 um,
+# 1.2 um apart, and the pad joins them. The grid generator drops a strap 1.0 um from its
+# neighbour, which the rules allow for long wide M9 edges.
 set grid_pin_layers  {}
 set grid_straps {
   M5 {width 0.120 spacing 0.072 pitch 5.400  offset 1.000}
@@ -82,8 +85,9 @@ set grid_cut_pitches {
 # bumps: 50 um pitch, VDD and VSS alternating along rows and columns, 16 um pads on M9 straps
 set bump_pitch       50.0
 set bump_pad         16.0
-set bump_strap_width 7.000
-set bump_strap_gap   1.000
+set bump_strap_width 2.000
+set bump_strap_count 3
+set bump_strap_gap   1.200
 
 # power of each macro in the placed design's drop estimate, in W: the memories as sign-off
 # counts them, the tile as its own sign-off run measured it

@@ -4,8 +4,8 @@
 # ============================================================================
 
 # Bumps stand at bump_pitch in rows and columns centered on the die, VDD and VSS alternating
-# along both. Each column has a VDD and a VSS strap on M9, VDD to the west, so a bump lands
-# on the strap of its own net.
+# along both. Each column has VDD straps on M9 to the west and VSS straps to the east, so a
+# bump lands on the straps of its own net.
 proc bump_array {width height pitch} {
   set columns [expr {max(1, int(floor($width / $pitch)))}]
   set rows    [expr {max(1, int(floor($height / $pitch)))}]
@@ -21,29 +21,35 @@ proc bump_array {width height pitch} {
   return $bumps
 }
 
-# centre of the M9 strap of a net under a bump column at x
-proc bump_strap_x {net x strap_width} {
-  set offset [expr {($strap_width + $::bump_strap_gap) / 2}]
-  expr {$net eq "VDD" ? $x - $offset : $x + $offset}
+# centres of the M9 straps of a net under a bump column at x, nearest the column first
+proc bump_straps {net x} {
+  set straps {}
+  for {set strap 0} {$strap < $::bump_strap_count} {incr strap} {
+    set offset [expr {$::bump_strap_gap / 2 + $::bump_strap_width / 2 + $strap * ($::bump_strap_width + $::bump_strap_gap)}]
+    lappend straps [expr {$net eq "VDD" ? $x - $offset : $x + $offset}]
+  }
+  return $straps
 }
 
-# Feed points for sign-off: five points on the bump's strap, spread over the pad.
-proc bump_sources {width height pitch pad strap_width} {
+# Feed points for sign-off: five points on each of the bump's straps, spread over the pad.
+proc bump_sources {width height pitch pad} {
   set sources {VDD {} VSS {}}
   foreach bump [bump_array $width $height $pitch] {
     lassign $bump net x y
-    set strap [bump_strap_x $net $x $strap_width]
-    for {set point -2} {$point <= 2} {incr point} {
-      dict lappend sources $net [list M9 [format %.3f $strap] [format %.3f [expr {$y + $point * $pad / 5}]]]
+    foreach strap [bump_straps $net $x] {
+      for {set point -2} {$point <= 2} {incr point} {
+        dict lappend sources $net [list M9 [format %.3f $strap] [format %.3f [expr {$y + $point * $pad / 5}]]]
+      }
     }
   }
   return $sources
 }
 
-# One supply pin on M9 under each bump, over the strap of its net, as long as the pad.
-proc add_bump_pins {block width height pitch pad strap_width} {
+# Supply pins on M9 under each bump, one over each strap of its net, as long as the pad.
+proc add_bump_pins {block width height pitch pad} {
   set dbu   [[$block getTech] getDbUnitsPerMicron]
   set layer [[$block getTech] findLayer M9]
+  set half  [expr {$::bump_strap_width / 2}]
   foreach net {VDD VSS} {
     set supply [$block findNet $net]
     set terms($net) [$block findBTerm $net]
@@ -56,11 +62,12 @@ proc add_bump_pins {block width height pitch pad strap_width} {
   }
   foreach bump [bump_array $width $height $pitch] {
     lassign $bump net x y
-    set strap [bump_strap_x $net $x $strap_width]
-    set pin [odb::dbBPin_create $terms($net)]
-    odb::dbBox_create $pin $layer \
-      [expr {round(($strap - $strap_width / 2) * $dbu)}] [expr {round(($y - $pad / 2) * $dbu)}] \
-      [expr {round(($strap + $strap_width / 2) * $dbu)}] [expr {round(($y + $pad / 2) * $dbu)}]
-    $pin setPlacementStatus FIRM
+    foreach strap [bump_straps $net $x] {
+      set pin [odb::dbBPin_create $terms($net)]
+      odb::dbBox_create $pin $layer \
+        [expr {round(($strap - $half) * $dbu)}] [expr {round(($y - $pad / 2) * $dbu)}] \
+        [expr {round(($strap + $half) * $dbu)}] [expr {round(($y + $pad / 2) * $dbu)}]
+      $pin setPlacementStatus FIRM
+    }
   }
 }

@@ -41,13 +41,14 @@ dict for {layer strap} $grid_straps {
     -offset [dict get $strap offset] {*}$extend
 }
 
-# M9 straps in pairs under the bump columns
+# M9 straps under the bump columns, the VDD group west of the VSS group
 if {[info exists bump_pitch]} {
   source flow/bumps.tcl
-  set first  [lindex [bump_array $width $height $bump_pitch] 0]
-  set centre [bump_strap_x VDD [lindex $first 1] $bump_strap_width]
+  set column [lindex [bump_array $width $height $bump_pitch] 0 1]
+  set first  [lindex [bump_straps VDD $column] end]
+  set nets   [concat [lrepeat $bump_strap_count VDD] [lrepeat $bump_strap_count VSS]]
   add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_gap -pitch $bump_pitch \
-    -offset [expr {$centre - [[$block getCoreArea] xMin] / double($dbu)}] -starts_with POWER
+    -offset [expr {$first - [[$block getCoreArea] xMin] / double($dbu)}] -nets $nets
 }
 
 foreach pair $grid_connects {
@@ -70,7 +71,7 @@ pdngen
 
 # the top's supply pins are its bumps
 if {[info exists bump_pitch]} {
-  add_bump_pins $block $width $height $bump_pitch $bump_pad $bump_strap_width
+  add_bump_pins $block $width $height $bump_pitch $bump_pad
 }
 
 check_supplies
