@@ -3,6 +3,10 @@
 # Synthesis, layout and checks of the tile and the top
 # ============================================================================
 
+# OpenROAD-flow-scripts' flow folder, which holds the ASAP7 platform
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
