@@ -66,9 +66,9 @@ set tap_distance       25
 # 1.6 um wide, sign-off read 1.59% on VDD and 1.63% on VSS at the memories, over the top's
 # 1.4%. M8 pairs every 5.4 um and M9 straps 7 um wide, which fill the 16 um pads, took the
 # placed block's drop down by 27% on VDD and 31% on VSS; both layers carry no signals.
-# M9 is at most 2 um wide, so each net's strap under a bump column is three straps of 2 um,
-# 1.2 um apart, and the pad joins them. The grid generator drops a strap 1.0 um from its
-# neighbour, which the rules allow for long wide M9 edges.
+# M9 is at most 2 um wide, so each bump column has three VDD and three VSS straps of 2 um in
+# turn, 1.2 um apart, and a pad joins the straps of its net. The array has as many columns and
+# rows as fit a whole pad inside the die, which gives a third column over the memories.
 set grid_pin_layers  {}
 set grid_straps {
   M5 {width 0.120 spacing 0.072 pitch 5.400  offset 1.000}

@@ -4,11 +4,11 @@
 # ============================================================================
 
 # Bumps stand at bump_pitch in rows and columns centered on the die, VDD and VSS alternating
-# along both. Each column has VDD straps on M9 to the west and VSS straps to the east, so a
-# bump lands on the straps of its own net.
+# along both. Each column has VDD and VSS straps on M9 in turn, so a bump lands on the
+# straps of its own net.
 proc bump_array {width height pitch} {
-  set columns [expr {max(1, int(floor($width / $pitch)))}]
-  set rows    [expr {max(1, int(floor($height / $pitch)))}]
+  set columns [expr {max(1, int(floor(($width - $::bump_pad) / $pitch)) + 1)}]
+  set rows    [expr {max(1, int(floor(($height - $::bump_pad) / $pitch)) + 1)}]
   set x0      [expr {($width - ($columns - 1) * $pitch) / 2}]
   set y0      [expr {($height - ($rows - 1) * $pitch) / 2}]
   set bumps {}
@@ -21,14 +21,26 @@ proc bump_array {width height pitch} {
   return $bumps
 }
 
-# centres of the M9 straps of a net under a bump column at x, nearest the column first
-proc bump_straps {net x} {
+# Straps under a bump column at x, west to east, VDD and VSS in turn: {net centre} pairs
+proc bump_column_straps {x} {
+  set count  [expr {2 * $::bump_strap_count}]
+  set step   [expr {$::bump_strap_width + $::bump_strap_gap}]
   set straps {}
-  for {set strap 0} {$strap < $::bump_strap_count} {incr strap} {
-    set offset [expr {$::bump_strap_gap / 2 + $::bump_strap_width / 2 + $strap * ($::bump_strap_width + $::bump_strap_gap)}]
-    lappend straps [expr {$net eq "VDD" ? $x - $offset : $x + $offset}]
+  for {set strap 0} {$strap < $count} {incr strap} {
+    lappend straps [list [expr {$strap % 2 ? "VSS" : "VDD"}] [expr {$x + ($strap - ($count - 1) / 2.0) * $step}]]
   }
   return $straps
+}
+
+# centres of the M9 straps of a net under a bump column at x
+proc bump_straps {net x} {
+  set centres {}
+  foreach strap [bump_column_straps $x] {
+    if {[lindex $strap 0] eq $net} {
+      lappend centres [lindex $strap 1]
+    }
+  }
+  return $centres
 }
 
 # Feed points for sign-off: five points on each of the bump's straps, spread over the pad.

@@ -45,8 +45,9 @@ dict for {layer strap} $grid_straps {
 if {[info exists bump_pitch]} {
   source flow/bumps.tcl
   set column [lindex [bump_array $width $height $bump_pitch] 0 1]
-  set first  [lindex [bump_straps VDD $column] end]
-  set nets   [concat [lrepeat $bump_strap_count VDD] [lrepeat $bump_strap_count VSS]]
+  set straps [bump_column_straps $column]
+  set first  [lindex $straps 0 1]
+  set nets   [lmap strap $straps { lindex $strap 0 }]
   add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_gap -pitch $bump_pitch \
     -offset [expr {$first - [[$block getCoreArea] xMin] / double($dbu)}] -nets $nets
 }
