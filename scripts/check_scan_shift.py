@@ -249,7 +249,7 @@ def trace(modules, top, index):
                 flops.append(path)
                 inversions += pin == "QN"
                 bit = connections["SI"][0]
-            elif master.startswith("INV"):
+            elif master.startswith(("INV", "CKINV")):
                 inversions += 1
                 bit = connections["A"][0]
             elif master.startswith(("BUF", "HB")):
