@@ -60,15 +60,14 @@ set tap_distance       25
 # ----------------------------------------------------------------------------
 
 # Strips with M1 and M2 rails and M5 and M6 straps, M7 straps over the whole block joining
-# the tiles' M6 pins, and M8 and M9 for power alone under the bump array. The bump columns
-# stand 13 to 30 um east of the memory column, the densest power of the block (3 mW in each
-# 702 um2 macro), so its current crosses to them on M8. With M8 pairs every 10 um and M9 straps
-# 1.6 um wide, sign-off read 1.59% on VDD and 1.63% on VSS at the memories, over the top's
-# 1.4%. M8 pairs every 5.4 um and M9 straps 7 um wide, which fill the 16 um pads, took the
-# placed block's drop down by 27% on VDD and 31% on VSS; both layers carry no signals.
-# M9 is at most 2 um wide, so each bump column has three VDD and three VSS straps of 2 um in
-# turn, 1.2 um apart, and a pad joins the straps of its net. The array has as many columns and
-# rows as fit a whole pad inside the die, which gives a third column over the memories.
+# the tiles' M6 pins, and M8 and M9 for power alone under the bump array; neither carries
+# signals. The memory column is the densest power of the block (3 mW in each 702 um2 macro).
+# With two bump columns 13 to 30 um east of it, M8 pairs every 10 um and M9 straps 1.6 um
+# wide, sign-off read 1.59% on VDD and 1.63% on VSS at the memories, over the top's 1.4%, and
+# M8 pairs every 5.4 um were needed. M9 is at most 2 um wide, so each bump column has three
+# VDD and three VSS straps of 2 um in turn, 1.2 um apart, and a pad joins the straps of its
+# net. The array has as many columns and rows as fit a whole pad inside the die, which puts
+# a third column over the memories.
 set grid_pin_layers  {}
 set grid_straps {
   M5 {width 0.120 spacing 0.072 pitch 5.400  offset 1.000}

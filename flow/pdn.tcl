@@ -41,7 +41,7 @@ dict for {layer strap} $grid_straps {
     -offset [dict get $strap offset] {*}$extend
 }
 
-# M9 straps under the bump columns, the VDD group west of the VSS group
+# M9 straps under the bump columns, VDD and VSS in turn
 if {[info exists bump_pitch]} {
   source flow/bumps.tcl
   set column [lindex [bump_array $width $height $bump_pitch] 0 1]
