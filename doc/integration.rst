@@ -147,10 +147,10 @@ block's power are estimates.
 7 Power and IR Drop
 ===================
 
-The block expects the bump array of the specification, section 8.1, with 42 bumps at 50 um pitch in two columns of 21,
-centred on the block, landing on its M9 straps. VDD and VSS alternate along each row and each column. Each bump is a
-supply pin on M9 in the LEF, 16 um long over the strap of its net, and the chip places the block on its own bump grid
-so that they coincide. M8 and M9 over the block carry power only.
+The block expects the bump array of the specification, section 8.1, with 66 bumps at 50 um pitch in three columns of
+22, centred on the block, landing on its M9 straps. VDD and VSS alternate along each row and each column. Each bump is
+three supply pins on M9 in the LEF, 16 um long over the three straps of its net, which its pad must join, and the chip
+places the block on its own bump grid so that they coincide. M8 and M9 over the block carry power only.
 
 The static drop limits count from the bumps. The specification, section 8.2, shares them between the top, from the
 bumps to the tiles' power pins, and each tile, from its pins to its cells, at the power of the testbench's workload run,

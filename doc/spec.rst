@@ -731,7 +731,9 @@ east    ``scan_out[k]``                                   within the height of t
 ======  ================================================  ===============================================
 
 In the run place_first the input stream's data pins stand at 482 to 614 um, the clock, reset, test and register pins at
-647 to 667 um (``clk`` at 648.144 um) and the output stream at 471 to 619 um.
+647 to 667 um (``clk`` at 648.144 um) and the output stream at 471 to 619 um. Since the run top_make_final ``clk``
+is fixed at 549.776 um, between the input stream's pins to the south and the other west pins to the north, 7.9 um above
+mid-height, so the tree reaches the northern and southern tiles over trunks of equal length.
 
 The routing layers of each level are listed below.
 
@@ -784,26 +786,34 @@ spread of the tile clock pins plus the spread within a tile, so the top's tree d
 20 ps of each other. The top's own registers are balanced to the tiles' flops by the tile's insertion delay from its
 timing model.
 
+On the routed layouts (run checks_final, SS) the tile's clock reaches its registers 162 ps after its clock pin (run
+signoff_tile_final), and a tile's flops see the clock 391 to 458 ps after the block's pin, so the top's part is at most
+296 ps of its 300. The tiles' clock pins lie 42 ps apart rather than the intended 20 ps, and the block's skew is
+66.5 ps against its limit of 100 ps. The clock pin moved to 549.8 um from the south edge in the run top_make_final,
+which shortened the southern branch.
+
 8 Power
 =======
 
 8.1 Bumps and Grid
 ------------------
 
-The bump array is centred on the block at 50 um pitch. It has two columns and 21 rows, 42 bumps in all, 21 for VDD and
-21 for VSS. The columns stand at x = 35.129 and 85.129 um and the rows from y = 41.89 to 1,041.89 um. A bump is VDD where
-its column and row numbers add to an even number, so VDD and VSS alternate along each row and each column. Under each
-bump column a VDD strap (to the west) and a VSS strap (to the east) run on M9, so each bump lands on the strap of its own
-net. Each bump is one supply pin on M9, as wide as its strap and as long as the 16 um pad, and sign-off feeds it at five
-points spread over the pad.
+The bump array is centred on the block at 50 um pitch, with as many columns and rows as fit a whole 16 um pad inside
+the die. It has three columns and 22 rows, 66 bumps in all, 33 for VDD and 33 for VSS. The columns stand at
+x = 10.129, 60.129 and 110.129 um, the first over the memory column, and the rows from y = 16.89 to 1,066.89 um. A bump
+is VDD where its column and row numbers add to an even number, so VDD and VSS alternate along each row and each column.
+Under each bump column six straps run on M9, VDD and VSS in turn from the west, so each bump lands on the three straps
+of its own net and its pad joins them. Each bump is three supply pins on M9, one over each strap of its net and as long
+as the pad, and sign-off feeds each pin at five points spread over the pad.
 
 The grid's layers are listed below with the straps as the flow draws them. A pair is one VDD and one VSS strap, and the
-pitch is that of the pairs. The straps on M5 to M8 start 1 um from the core's edge.
+pitch is that of the pairs (on M9, of the groups of six). The straps on M5 to M8 start 1 um from the core's edge.
 
 =======  ==========  ===============================================================  ==========  ========  ==========
 Layer    Direction   Use                                                              Width (um)  Gap (um)  Pitch (um)
 =======  ==========  ===============================================================  ==========  ========  ==========
-M9       vertical    top, one pair under each bump column, power only                 7.000       1.000     50.0
+M9       vertical    top, six straps under each bump column, VDD and VSS in turn,     2.000       1.200     50.0
+                     power only
 M8       horizontal  top, over the whole block, power only                            1.600       1.000     5.4
 M7       vertical    top, over the whole block, joining every tile's M6 pins          0.544       0.128     5.4
 M6       horizontal  tile, to its edges, where the straps are its supply pins. Top,   0.288       0.096     5.4
@@ -822,9 +832,12 @@ and the M7 straps cross them (run place_first).
 The tile's straps were sized to leave M2 to M5 tracks for the multiplier arrays and each lane's accumulate loop. A pair
 of M5 straps takes 0.31 um of every 2.7 um. The first layout had the M5 pairs at 5.4 um, and its worst drop at a clock
 buffer in the tile's centre was 0.27% against the clock cells' share of 0.2%. Halving the pitch brought the estimated
-drop at that buffer to about 0.1% (runs tile_make_final). The top's M8 pairs every 5.4 um and its 7 um M9 straps,
-which fill the 16 um pads, brought the memory column's estimated drop from about 1.6% to about 1.15% (run
-top_make_final). Neither layer carries signals, so M2 to M7 lose no tracks. The densest power of the top
+drop at that buffer to about 0.1% (runs tile_make_final). The top's M8 pairs every 5.4 um and M9 straps 7 um wide,
+which filled the 16 um pads, brought the memory column's estimated drop from about 1.6% to about 1.15% (run
+top_make_final). M9 is at most 2 um wide by the kit's rules, so each 7 um strap became three straps of 2 um, 1.2 um
+apart (run top_m9_split), which left no margin on VSS at the west edge. A third bump column over the memories and
+straps of both nets on either side of each column then took the placed top's estimated drop from 8.5 to 5.9 mV on VDD
+and from 9.7 to 7.2 mV on VSS (run top_bumps_three). Neither layer carries signals, so M2 to M7 lose no tracks. The densest power of the top
 is the memory column, 3 mW per macro in 702 um2.
 
 8.2 IR-Drop Budget
@@ -850,6 +863,10 @@ Every tile clock cell sits behind the top's drop at the tile's pins, so its flat
 meets the clock-cell limit. The top's own clock cells see at most the top share. The sum of the shares leaves 0.6%
 of the per-rail limit as margin. The macros carry no power in their models, so each counts 3 mW, as if accessed in every
 cycle.
+
+Sign-off measured 0.161% (VDD) and 0.159% (VSS) in the tile (run signoff_tile_final) and 1.008% and 0.890% in the top
+(run signoff_top_final). The flat drop at a tile's clock cells is at most 0.421%, and at the top's own clock cells
+0.945% (run checks_final).
 
 9 Test
 ======
@@ -1082,7 +1099,9 @@ Run                        Covers
 ``+test=layer_norm``       layer-norm groups, the first after each reset and after a change of ``ROW_LEN``, the row
                            index past 32 groups, groups after a new statistics load
 ``+test=row_lengths``      ``ROW_LEN`` of 4, 28 and 1,024 in every mode, rows of one beat after longer rows
-``+test=backpressure``     stalls of both streams in many patterns, in every mode, with and without the memory check
+``+test=backpressure``     stalls of both streams in many patterns, in every mode, with and without the memory check,
+                           and ``MODE`` or ``ROW_LEN`` written while the output holds the tiles between two groups,
+                           which then meet inside the held tiles
 ``+test=loads``            memory loads against reads in stream order, interleaved kinds, load counters, statistics
                            loads against the read-ahead
 ``+test=registers``        reset values, every register, refused writes, ``STATUS``, ``SIGNATURE``, writes while busy
@@ -1110,6 +1129,31 @@ Run                        Covers
                            tile's activity for its power and drop
 =========================  =========================================================================================
 
+Sign-off's mutation check runs 30 mutants of any kind and 20 of the control logic against each level's testbench. The
+mutants that survive the last runs (signoff_tile_final, signoff_top_final) are listed below. Each is equivalent at its
+level, so no test can catch it.
+
+==========  =========================================  ===================================================================
+Level       Mutant                                     Why no output changes
+==========  =========================================  ===================================================================
+tile, top   stage A of the elementwise unit flushes    A stage-A result with exponent field 0 goes only to stage B of the
+            no result whose rounded exponent is        same element, which takes any FP32 operand with exponent 0 as zero
+            exactly 0                                  (section 3.2), whatever its sign and fraction.
+tile, top   stage A's leading-zero count sees          Both stage-A terms lie in [2^30, 2^32) before alignment, so a
+            magnitude bit 4 as 1                       stage-A sum is zero, a multiple of 128 or at least 2^30. The count
+                                                       never meets a leading one in the low seven bits.
+tile        the constant unit's k register also        k is read only by the layer-norm C1 and C2 products, and every
+            loads the C2 product                       layer-norm latch forms k again before the row sums arrive.
+tile        the constant unit's mode register loads    While the tile is held, the latch and mode inputs come from held
+            while the tile is held                     registers, so the register takes early the value that it takes
+                                                       in the next enabled cycle, and no enabled logic reads it before.
+==========  =========================================  ===================================================================
+
+The backpressure cases that caught the top's two other control mutants (a lane's one-beat flag and a tile's result
+keep, each loaded while the tiles are held) depend on 19 beats entering the tiles between the output's hold and the
+fall of the enable. If a change of the flow control let more beats in, the run would still pass but would no longer
+meet the two groups inside the held tiles. This weakness is not guarded by an assertion.
+
 12.3 Project Checks
 -------------------
 
@@ -1117,43 +1161,51 @@ The project's own short scripts cover what the sign-off command does not measure
 unread report or an unparsed line, and each has a second target (``check-NAME-rejects``) that plants a fault and must
 see it fail. The table lists the checks by their make targets.
 
-=============================  ==========================================================================  ===============
-Target                         Checks                                                                      State
-=============================  ==========================================================================  ===============
-``check-x_after_reset``        four-state simulation of the top with its tiles, in which no control        run
+=============================  ==========================================================================
+Target                         Checks
+=============================  ==========================================================================
+``check-x_after_reset``        four-state simulation of the top with its tiles, in which no control
                                output is unknown after reset
-``check-scan_shift``           a shift simulation through every chain of the tile, and of the top          waits for the
-                               through its tiles                                                           stitching
-``check-slvt_share``           SLVT share at most 32% of the cells at each level                           run
-``check-clock_tree``           insertion delay and skew (section 7.2) at the SS, TT and FF corners         waits for the
-                                                                                                           routed layout
-``check-flat_timing``          timing across the hierarchy, both levels linked flat, func and shift at     waits for the
-                               SS and FF                                                                   routed layout
-``check-clock_cell_drop``      the drop at clock cells, the two levels' maps added (section 8.2)           waits for the
-                                                                                                           routed layout
-``check-tile_latency``         L in every mode from six runs of the tile's testbench (section 4.4)         run
-``check-floorplan-LEVEL``      utilization, outline, keep-outs, pin sides and layers, macro orientation,   run at both
-                               channels, routing and grid layers, scan flops and chains (sections 6        levels
+``check-scan_shift``           a shift simulation through every chain of the routed tile, and of the
+                               routed top through its tiles, with no bit lost or flipped
+``check-slvt_share``           SLVT share at most 32% of the cells at each level
+``check-clock_tree``           insertion delay and skew (section 7.2) at the SS, TT and FF corners
+``check-flat_timing``          timing across the hierarchy, both routed levels linked flat with their
+                               parasitics, func and shift at SS and FF
+``check-clock_cell_drop``      the drop at clock cells, the two levels' maps added (section 8.2)
+``check-tile_latency``         L in every mode from six runs of the tile's testbench (section 4.4)
+``check-floorplan-LEVEL``      utilization, outline, keep-outs, pin sides and layers, macro orientation,
+                               channels, routing and grid layers, scan flops and chains (sections 6
                                and 9)
-=============================  ==========================================================================  ===============
+=============================  ==========================================================================
 
-The checks that have run gave the results below, on the RTL and on the placed layouts of the run place_first.
+The checks gave the results below on the RTL and on the routed layouts of the runs signoff_tile_final and
+signoff_top_final (``make checks``, ``make check-floorplan-bpe_tile check-floorplan-bpe_top``). Every check also ran its
+``-rejects`` target, and each planted fault was rejected.
 
 =============================  ==========================================================================
-Target                         Result
+Target                         Result (run checks_final)
 =============================  ==========================================================================
-``check-x_after_reset``        61 outputs over 308 cycles, none unknown
-``check-slvt_share``           0.0% at both levels (33,891 tile cells and 33,985 top cells, none SLVT)
+``check-x_after_reset``        61 control outputs over 308 cycles after reset, none unknown
+``check-scan_shift``           tile: 6 chains of 660 to 661 flops; top: 8 chains of 4,663 to 4,664 flops
+                               through the tiles; no bit lost or flipped
+``check-slvt_share``           0.0% at both levels (34,713 tile cells and 31,100 top cells, none SLVT)
+``check-clock_tree``           insertion at most 457.7 ps, skew within a tile at most 24.7 ps and across
+                               the block 66.5 ps at SS; 351.0, 18.8 and 57.8 ps at TT; 291.3, 17.1 and
+                               54.8 ps at FF; the top's own flops within 31.3 ps
+``check-flat_timing``          func: setup +25.6 ps and hold +27.0 ps at SS, setup +331.9 ps and hold
+                               +10.2 ps at FF; shift: setup +1,354.2 ps and hold +27.0 ps at SS, hold
+                               +7.3 ps at FF; no negative slack
+``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.421% (VDD) and 0.403% (VSS), of
+                               which the tile's own grid 0.161% and 0.159%; the top's clock cells at most
+                               0.945% and 0.808%; limit 1.6% flat and 0.2% in the tile
 ``check-tile_latency``         12 cycles in every mode, in the runs latency, matrix, softmax, layer_norm,
-                               mixed and stalls
-``check-floorplan-bpe_tile``   no miss, 57.9% utilization of the scan netlist, outline 2.0 times as tall
-                               as wide, 6 chains
+                               mixed and stalls, and in sign-off's figure
+``check-floorplan-bpe_tile``   no miss, 57.9% utilization of the scan netlist (59.2% placed), outline 2.0
+                               times as tall as wide, 6 chains
 ``check-floorplan-bpe_top``    no miss, 12 memories in MY, 8 tiles in R0, channels of 5.98 to 6.02 um,
                                8 chains
 =============================  ==========================================================================
-
-The clock tree and flat timing checks were also started on the build of the run place_first and failed, as they must,
-on the missing routed netlist of the top. The scan shift check needs the stitched chains.
 
 12.4 Sign-off
 -------------
@@ -1164,6 +1216,17 @@ every timing exception has a written reason beside it. ``make signoff`` rebuilds
 and runs the command and the project's checks. Each miss stands in ``signoff/pending`` with its figure until it is
 fixed. The design is signed off when one such run gives SIGNOFF PASS at both levels and the project's checks pass.
 
-Continuous integration runs, on every change, the sign-off checks of the lock, the design and the testbenches, the flow
-through global placement of each level with the equivalence check of its netlist against the RTL, and the early sign-off
-checks of each level on its placed design.
+Continuous integration (``make test``) runs, on every change, the reference model's own checks, the sign-off checks of
+the lock, the design, the testbenches, coverage and mutants at both levels, the tile's flow through placement with its
+floorplan rules and the equivalence check of its placed netlist against the RTL, the top's floorplan, the planted faults
+of the flow's own checks, and the early sign-off checks of both levels. The routed layouts and the whole sign-off are
+rebuilt by ``make signoff``, which takes longer than a change's test.
+
+12.5 RTL Freeze
+---------------
+
+The RTL is frozen as it stands after the change that builds the reset synchronizer's test bypass from one kit cell,
+the last change that the whole sign-off of both levels called for. A later change to ``rtl/`` needs a reason from a
+sign-off or check report, a review finding or a failing test, and each such change is listed here with its reason.
+
+No change has been made since the freeze.

@@ -19,3 +19,10 @@ top_backend_leaf,bpe_top,final,0.039,0.000,0.011,0,0,33643,79396.1,-,scan order 
 tile_make_final,bpe_tile,final,0.034,0.000,0.004,0,0,34713,4752.7,-,make from the committed scripts; clock pin one track wide on M4 inside the die; M5 straps every 2.7 um; sign-off slack and electrical pass (setup SS; hold FF at an input port); ir not run
 top_grid_study,bpe_top,place,0.114,0.000,-0.006,,,33815,79753.3,-,drop of the placed top by OpenROAD's analysis; M8 every 5.4 um and M9 straps 7 um wide took 10.7/13.2 mV to 7.8/9.0 mV (VDD/VSS at SS; estimate)
 top_make_final,bpe_top,final,0.072,0.000,0.011,0,0,31033,79181.5,-,make from the committed scripts with the routed tile's views; clock pin 7.9 um above mid-height; M8 every 5.4 um and M9 7 um; sign-off slack and electrical pass (setup SS; hold FF); ir estimated 1.1-1.15%; area includes tiles and macros
+signoff_tile_final,bpe_tile,signoff,0.034,0.000,0.004,0,0,34713,4752.7,990037e,whole sign-off PASS from a clean build; hold at FF; ir 0.161% VDD 0.159% VSS; 8.57 mW
+signoff_top_m9_wide,bpe_top,signoff,0.107,0.000,0.008,0,4,,4039.0,990037e,whole sign-off FAIL on drc only: M9.W.5 on the 7 um M9 straps; ir 1.089% VDD 1.148% VSS; area of the top's own cells
+top_m9_split,bpe_top,final,0.114,0.000,0.011,0,,31374,79459.9,8db5841,three 2 um M9 straps a net 1.2 um apart under each of 2 bump columns; placed drop estimate 8.48 / 9.71 mV
+signoff_top_m9_split,bpe_top,signoff,,,,,,,,8db5841,stopped in drc; ir passed with 1.208% VDD and 1.400% VSS (limit 1.4) read from its drop maps
+top_bumps_three,bpe_top,final,0.117,0.000,0.010,0,,31120,79420.4,cb415ab,three bump columns of 22; VDD and VSS straps in turn; placed drop estimate 5.89 / 7.17 mV
+signoff_top_final,bpe_top,signoff,0.112,0.000,0.010,0,0,31100,4383.8,1b9ba2c,whole sign-off PASS; ir 1.008% VDD 0.890% VSS; 153.5 mW; area of the top's own cells
+checks_final,both,checks,0.026,0.000,0.007,,,,,1b9ba2c,project checks on the routed layouts pass; flat timing setup SS func and hold FF shift; insertion 457.7 ps; block skew 66.5 ps; clock-cell drop 0.421%
