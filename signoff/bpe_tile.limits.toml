@@ -34,3 +34,8 @@ ir_drop_pct = 0.4
 [[goal]]
 figure = "bench_tile_latency"
 max = 13
+
+# outline frozen with the RTL: 64.692 x 129.384 um, twice as tall as wide at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8371

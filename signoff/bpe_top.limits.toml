@@ -66,3 +66,8 @@ macro_mw.fakeram7_256x32 = 3.0
 figure = "bench_macs_per_cycle"
 min = 92.0
 
+
+# outline frozen with the RTL: 120.258 x 1,083.780 um, the tile column with its strips and 6 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 130334
