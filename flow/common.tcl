@@ -222,6 +222,92 @@ proc check_supplies {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pins of hardened blocks
+# ----------------------------------------------------------------------------
+
+# A block's flops see its clock pin's arrival plus its own tree, which takes longer the
+# slower the edge at the pin, by the max_clock_tree_path curve of its slow model. Each pin
+# whose flops come over 7 ps before the latest block's gets up to a given number of buffers
+# in front of it, and the cell that drives it is sized to come nearest the latest.
+set block_clock_pin clk
+set block_clock_lag 7.0
+set block_clock_buffer BUFx4f_ASAP7_75t_L
+set block_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                       BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+proc block_tree_curve {model} {
+  set file [open $model]
+  set text [read $file]
+  close $file
+  set arc {pin\("clk"\).*?timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}
+  if {![regexp $arc $text -> template values]} {
+    error "$model: no max_clock_tree_path on the clock pin"
+  }
+  set index [format {lu_table_template\(%s\) \{[^\}]*?index_1\("([^"]*)"\)} $template]
+  if {![regexp $index $text -> slews]} {
+    error "$model: no index for $template"
+  }
+  lmap slew [split $slews ,] value [split $values ,] { list $slew $value }
+}
+
+proc block_flop_arrival {pin curve} {
+  set slew    [get_property $pin slew_max_rise]
+  set arrival [get_property $pin arrival_max_rise]
+  set previous {}
+  foreach point $curve {
+    lassign $point x y
+    if {$slew <= $x} {
+      if {$previous eq ""} {
+        return [expr {$arrival + $y}]
+      }
+      lassign $previous x0 y0
+      return [expr {$arrival + $y0 + ($y - $y0) * ($slew - $x0) / ($x - $x0)}]
+    }
+    set previous $point
+  }
+  expr {$arrival + [lindex $curve end 1]}
+}
+
+proc size_clock_driver {pin curve target} {
+  set net    [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set best {}
+  foreach size $::block_clock_sizes {
+    replace_cell $driver $size
+    set error [expr {abs($target - [block_flop_arrival $pin $curve])}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $size $error]
+    }
+  }
+  replace_cell $driver [lindex $best 0]
+}
+
+proc balance_block_clocks {buffers} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach block_name $::level_blocks {
+    set curve  [block_tree_curve build/$block_name/final/${block_name}_slow.lib]
+    set pins   [lmap inst [get_cells -filter "ref_name == $block_name" *] { get_pins [get_full_name $inst]/$::block_clock_pin }]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { block_flop_arrival $pin $curve }]]
+    foreach pin $pins {
+      set before [get_property $pin arrival_max_rise]
+      for {set stage 1} {$stage <= $buffers && $latest - [block_flop_arrival $pin $curve] > $::block_clock_lag} {incr stage} {
+        lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+        insert_buffer -buffer_cell $::block_clock_buffer -load_pins $pin -location [list [expr {$x / $dbu - 2.0}] [expr {$y / $dbu}]] \
+          -buffer_name block_clock_delay -net_name block_clock_delay
+        estimate_parasitics -placement
+        size_clock_driver $pin $curve $latest
+      }
+      if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+        size_clock_driver $pin $curve $latest
+      }
+      puts [format "%s: pin %.1f -> %.1f ps, flops %.1f ps, latest %.1f ps" [get_full_name $pin] $before \
+        [get_property $pin arrival_max_rise] [block_flop_arrival $pin $curve] $latest]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 

@@ -44,6 +44,19 @@ set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16
 build_clock_tree $skew_aim $clock_cells
 
 # ----------------------------------------------------------------------------
+# Tile clock pins
+# ----------------------------------------------------------------------------
+
+# The builder left the tiles' clock pins 40 ps apart at SS, the far tiles last, and the tiles'
+# flops see that spread in full. Each early pin gets up to three buffers in front of it.
+if {[llength $level_blocks]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  balance_block_clocks 3
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # Scan order by leaf of the tree
 # ----------------------------------------------------------------------------
 

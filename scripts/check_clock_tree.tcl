@@ -75,6 +75,30 @@ dict for {group entries} $groups {
 if {[llength $tile_entries] == 0} {
   flat_fail "no flop found inside a tile"
 }
+
+# tile clock pins, the top's part of the tree
+set pin_arrivals {}
+foreach tile $tiles {
+  set pin [get_pins [get_full_name $tile]/clk]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    flat_fail "no clock arrives at [get_full_name $pin]"
+  }
+  lappend pin_arrivals [list $arrival [get_full_name $pin]]
+}
+lassign [extremes $pin_arrivals] earliest latest
+set tile_starts {}
+dict for {group entries} $groups {
+  if {$group ne "bpe_top"} {
+    lappend tile_starts [lindex [extremes $entries] 0]
+  }
+}
+lassign [extremes $tile_starts] first last
+puts [format "$check_name $corner tiles' earliest flops %.1f to %.1f ps, spread %.1f ps" \
+  [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}]]
+puts [format "$check_name $corner tile clock pins %.1f to %.1f ps, spread %.1f ps, earliest %s, latest %s" \
+  [lindex $earliest 0] [lindex $latest 0] [expr {[lindex $latest 0] - [lindex $earliest 0]}] \
+  [lindex $earliest 1] [lindex $latest 1]]
 lassign [extremes $tile_entries] earliest latest
 set insertion [lindex $latest 0]
 puts [format "$check_name $corner insertion %.1f ps at %s" $insertion [lindex $latest 1]]
