@@ -91,17 +91,34 @@ $(BUILD)/$(1)/reports/4_place.png: $(BUILD)/$(1)/picture.sig
 	$$(call logged,LEVEL=$(1) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,$(BUILD)/$(1)/logs/picture.log)
 	@test -s $$@ || { tail -5 $(BUILD)/$(1)/logs/picture.log; echo "no picture written"; exit 1; }
 
-$(BUILD)/$(1)/picture_final.sig: $(BUILD)/$(1)/final/$(1).gds FORCE
-	$$(call signature,$(BUILD)/$(1)/final/$(1).def flow/picture.tcl flow/kit.tcl flow/$(1).tcl,openroad)
-
-$(BUILD)/$(1)/reports/final.png: $(BUILD)/$(1)/picture_final.sig
-	$$(call logged,LEVEL=$(1) STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,$(BUILD)/$(1)/logs/picture_final.log)
-	@test -s $$@ || { tail -5 $(BUILD)/$(1)/logs/picture_final.log; echo "no picture written"; exit 1; }
-
 endef
 
 $(eval $(call level_rules,bpe_tile,$(TILE_RTL),))
 $(eval $(call level_rules,bpe_top,$(TOP_RTL),$(BUILD)/bpe_tile/final/bpe_tile.lef $(BUILD)/bpe_tile/final/bpe_tile_slow.lib flow/column.tcl flow/column_pins.tcl))
+
+# ----------------------------------------------------------------------------
+# Pictures of the routed levels
+# ----------------------------------------------------------------------------
+
+$(BUILD)/bpe_tile/picture_final.sig: $(BUILD)/bpe_tile/final/bpe_tile.gds FORCE
+	$(call signature,$(BUILD)/bpe_tile/final/bpe_tile.def flow/picture.tcl flow/kit.tcl flow/bpe_tile.tcl,openroad)
+
+$(BUILD)/bpe_tile/reports/final.png: $(BUILD)/bpe_tile/picture_final.sig
+	$(call logged,LEVEL=bpe_tile STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,$(BUILD)/bpe_tile/logs/picture_final.log)
+	@test -s $@ || { tail -5 $(BUILD)/bpe_tile/logs/picture_final.log; echo "no picture written"; exit 1; }
+
+# The top's column is drawn lying down, with the tile's cells inside each tile, so that its
+# tiles and memories have room for their names.
+TOP_PICTURE = python3 scripts/top_picture.py --def $(BUILD)/bpe_top/final/bpe_top.def \
+              --tile-def $(BUILD)/bpe_tile/final/bpe_tile.def
+
+$(BUILD)/bpe_top/picture_final.sig: $(BUILD)/bpe_top/final/bpe_top.gds $(BUILD)/bpe_tile/final/bpe_tile.gds FORCE
+	$(call signature,$(BUILD)/bpe_top/final/bpe_top.def $(BUILD)/bpe_tile/final/bpe_tile.def scripts/top_picture.py flow/kit.tcl flow/bpe_top.tcl,$(TOP_PICTURE))
+
+$(BUILD)/bpe_top/reports/final.png: $(BUILD)/bpe_top/picture_final.sig
+	@mkdir -p $(@D)
+	$(call logged,$(TOP_PICTURE) --out $@,$(BUILD)/bpe_top/logs/picture_final.log)
+	@test -s $@ || { tail -5 $(BUILD)/bpe_top/logs/picture_final.log; echo "no picture written"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Tile abstract for the top
