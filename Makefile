@@ -229,8 +229,22 @@ signoff: tile-final tile-views top-final top-bumps
 	signoff run signoff/bpe_tile.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/bpe_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan-bpe_tile check-floorplan-bpe_top || status=1; \
-	$(MAKE) --no-print-directory ir-maps pictures || status=1; \
+	$(MAKE) --no-print-directory ir-maps pictures cell-breakdown || status=1; \
 	exit $$status
+
+# Routed cells of each level by the step that made them
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+.PHONY: cell-breakdown
+cell-breakdown: $(BUILD)/bpe_tile/final/bpe_tile.gds $(BUILD)/bpe_top/final/bpe_top.gds
+	python3 scripts/cell_breakdown.py $(BUILD)/bpe_tile/final/bpe_tile.v $(BUILD)/bpe_tile/final/bpe_tile.def \
+	  $(KIT_LEFS) | tee $(BUILD)/bpe_tile/reports/cells_by_kind.txt
+	python3 scripts/cell_breakdown.py $(BUILD)/bpe_top/final/bpe_top.v $(BUILD)/bpe_top/final/bpe_top.def \
+	  $(KIT_LEFS) $(BUILD)/bpe_tile/final/bpe_tile.lef | tee $(BUILD)/bpe_top/reports/cells_by_kind.txt
 
 # The routed layouts' pictures, copied where the README shows them
 pictures: tile-picture-final top-picture-final
