@@ -226,18 +226,22 @@ check-tile_latency-rejects:
 
 IR_MAP_DIR := $(BUILD)/irmap
 
+# the commit of the checkout, marked when files differ from it
+COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+
 .PHONY: ir-maps ir-maps-rejects
 
 # The Makefile's shell runs with pipefail, so a failing map stops the rule through tee.
 ir-maps:
 	@mkdir -p $(IR_MAP_DIR) doc/images
 	@python3 scripts/ir_map.py --def $(BUILD)/bpe_tile/final/bpe_tile.def --ir $(TILE_IR) --bin 1 --out doc/images \
-	  | tee $(IR_MAP_DIR)/bpe_tile.log
+	  --report $(TILE_IR)/../report.json --commit $(COMMIT) --data $(IR_MAP_DIR) | tee $(IR_MAP_DIR)/bpe_tile.log
 	@python3 scripts/ir_map.py --def $(BUILD)/bpe_top/final/bpe_top.def --ir $(TOP_IR) --bin 2 --out doc/images \
-	  | tee $(IR_MAP_DIR)/bpe_top.log
+	  --report $(TOP_IR)/../report.json --commit $(COMMIT) --data $(IR_MAP_DIR) | tee $(IR_MAP_DIR)/bpe_top.log
 
 ir-maps-rejects:
 	$(call plant,$(TILE_IR)/VDD.voltage.csv,$(IR_MAP_DIR)_fault/VDD.voltage.csv,tests/cases/checks/ir_map_overshoot.sed)
 	@cp $(TILE_IR)/VSS.voltage.csv $(IR_MAP_DIR)_fault/
-	$(call must_fail,python3 scripts/ir_map.py --def $(TILE_DEF) --ir $(IR_MAP_DIR)_fault --bin 1 --out $(IR_MAP_DIR)_fault,\
+	$(call must_fail,python3 scripts/ir_map.py --def $(TILE_DEF) --ir $(IR_MAP_DIR)_fault --bin 1 --out $(IR_MAP_DIR)_fault \
+	  --report $(TILE_IR)/../report.json --commit $(COMMIT) --data $(IR_MAP_DIR)_fault,\
 	  $(IR_MAP_DIR)_fault/check.log,a VDD pin above the supply)
