@@ -39,7 +39,9 @@ detailed_placement
 
 # Skew aim under the specification's limit, which routing then eats into. LVT buffers took
 # 40 ps off the tile's insertion and 60 ps off the top's, against the builder's own choice.
-set skew_aim    [dict get {bpe_tile 40 bpe_top 60} $level]
+# At the top an aim of 60 ps let the builder spend 39 ps between the tiles' clock pins on
+# timing; at 30 ps they stay within the 20 ps that the block's skew budget gives them.
+set skew_aim    [dict get {bpe_tile 40 bpe_top 30} $level]
 set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 build_clock_tree $skew_aim $clock_cells
 
@@ -47,8 +49,8 @@ build_clock_tree $skew_aim $clock_cells
 # Tile clock pins
 # ----------------------------------------------------------------------------
 
-# The builder left the tiles' clock pins 40 ps apart at SS, the far tiles last, and the tiles'
-# flops see that spread in full. Each early pin gets up to three buffers in front of it.
+# The builder leaves the tiles' clock pins up to 22 ps apart at SS, and the tiles' flops see
+# that spread in full. Each early pin gets up to three buffers in front of it.
 if {[llength $level_blocks]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
