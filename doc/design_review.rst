@@ -52,7 +52,8 @@ section 12.2), the project's checks (section 12.3) and the run records that cove
        drop and exceeds the clock-cell limit of 1.6% wherever it is placed.
      - high
      - 1.4% for the top and 0.4% for the tile, with at most 0.2% of the tile's own drop at its clock cells.
-     - IR-drop sign-off at both levels, ``check-clock_cell_drop`` (waits for the routed layout)
+     - IR-drop sign-off at both levels (runs signoff_tile_final and signoff_top_final), ``check-clock_cell_drop``
+       (run checks_final)
    * - R6
      - An elementwise unit with three BF16-by-FP32 products per element and a full FP32 product for softmax puts the
        tile at 32,000 to 38,000 cells.
@@ -123,4 +124,4 @@ section 12.2), the project's checks (section 12.3) and the run records that cove
      - medium
      - The clock multiplexers select ``scan_clk`` only when ``test_mode`` and ``scan_en`` are both 1, and each capture
        pulses ``clk`` or ``reg_clk``, never both.
-     - the select of ``bpe_clock_mux``, the integration notes, section 5.2
+     - the select of ``bpe_clock_mux``, the integration notes, section 8.2

@@ -586,10 +586,10 @@ A core reset and an accepted write to ``SIGNATURE`` clear it to 0.
 
 The tile's outline is a rectangle twice as tall as wide, sized for 58% utilization. Utilization is the cell area of the
 scan netlist and the tap cells over the area of the rows. Flops become scan flops after the floorplan, so the floorplan
-counts every flop at the area of its scan twin. The core is the outline less 1.08 um on every side, and each row holds
-an endcap at both ends and a tap cell every 50 um. The width W is the smallest multiple of the 0.054 um site for which
-the core of a W x 2W outline holds the cells and taps at 58%. The table derives the outline from the first synthesis
-(section 11) and notes the run that gave each figure.
+counts every flop at the area of its scan twin. The core is the outline less 1.08 um on every side, cut down to whole
+rows, and each row holds an endcap at both ends and a tap cell every 50 um. The width W is the smallest multiple of the
+0.054 um site for which the core of a W x 2W outline holds the cells and taps at 58%. The table derives the outline
+from the first synthesis (section 11) and notes the run that gave each figure.
 
 =================================================  ================================  ==============
 Item                                               Value                             Run
@@ -624,7 +624,7 @@ south edge.
 ======  ===========================================================  ==============================================
 Edge    Ports                                                        Place
 ======  ===========================================================  ==============================================
-west    ``clk``                                                      64.692 um, mid-height
+west    ``clk``                                                      64.668 um, the M4 track nearest mid-height
 west    ``rst_n``, ``scan_en``, ``scan_in``, ``grad_*``,              middle 40%, 38.815 to 90.569 um
         ``opnd_*``, ``wt_valid``, ``wt_ready``
 west    ``wt_data`` of lane 0, 1 and 2                               8.626 to 34.502 um, 51.754 to 77.630 um and
@@ -730,10 +730,12 @@ west    ``scan_in[k]``                                    within the height of t
 east    ``scan_out[k]``                                   within the height of tile k
 ======  ================================================  ===============================================
 
-In the run place_first the input stream's data pins stand at 482 to 614 um, the clock, reset, test and register pins at
-647 to 667 um (``clk`` at 648.144 um) and the output stream at 471 to 619 um. Since the run top_make_final ``clk``
-is fixed at 549.776 um, between the input stream's pins to the south and the other west pins to the north, 7.9 um above
-mid-height, so the tree reaches the northern and southern tiles over trunks of equal length.
+In the routed block (run signoff_top_final) the input stream's pins stand at 417.5 to 549.6 um, ``scan_en`` at
+570.1 um, the other clock, reset and test pins at 631.2 to 633.0 um and the register port at 638.4 to 656.8 um. The
+output stream stands at 465.4 to 613.3 um. The first placement (run place_first) had put ``clk`` at 648.144 um among the
+register pins. Since the run top_make_final ``clk`` is fixed at 549.776 um, between the input stream's pins to the south
+and the other west pins to the north, 7.9 um above mid-height, so the tree reaches the northern and southern tiles over
+trunks of equal length.
 
 The routing layers of each level are listed below.
 
@@ -753,11 +755,12 @@ top      M2 to M7                M4 to M7        M1 and M2 rails, M5 to M8 strap
 A balanced tree carries ``clk`` from the clock pin, through the core clock multiplexer, to the clock pin of each tile
 and to the top's own registers in each tile row. A branch through the middle channel reaches the east strip. Each tile
 has its own tree. The register domain has a small tree of its own behind the register clock multiplexer. The trees are
-built at the clock-tree stage, which the runs recorded so far have not reached.
+built at the clock-tree stage from LVT buffers, and section 7.2 gives what they measure on the routed layouts.
 
 Pipeline registers are clock-gated in groups through the wrapper ``bpe_clock_gate``, with the stage enable and the
-stage's valid bit. The gated branches are balanced against free ones. Clock buffers and clock gates keep out of the
-multiplier arrays, where the IR drop is largest (section 8).
+stage's valid bit. The gated branches are balanced against free ones. No clock buffer stands in the lanes' bands,
+which hold the multiplier arrays, but the lanes' own 30 clock gates do. The tile's worst drop on either rail is at a
+clock buffer just east of the bands (run signoff_tile_final).
 
 7.2 Insertion Delay and Skew
 ----------------------------
@@ -774,23 +777,40 @@ sum                                                550 ps
 margin to the limit of 600 ps                      50 ps
 =================================================  ==========
 
-The clock pin stands 648 um from the south edge (run place_first), and each tile's clock pin at the middle of its west
-edge, 39.366 um from the block's west edge. The longest branch of the top therefore runs about 580 um south and 39 um
-east, about 620 um, to the clock pin of tile 7. A repeated wire on M5 covers 100 um in 46 ps at SS, so this branch takes
-about 285 ps of the top's 300 ps and leaves about 15 ps for the multiplexer, the root and the local buffers. The
-branch to tile 0 is about 410 um long. The top's share therefore has almost no margin on the southern branch, and the
-check of the clock tree (section 12.3) decides it once the tree is built.
+The block's clock pin stands 549.776 um from the south edge, 7.9 um above mid-height (section 6.4), and each tile's
+clock pin at the middle of its west edge, 39.366 um from the block's west edge. The branches to tile 0 at the north and
+tile 7 at the south are therefore the longest, about 505 and 520 um. A repeated wire on M5 covers 100 um in 46 ps at
+SS, so these branches take about 240 ps of the top's 300 ps.
 
 Skew is at most 80 ps between any two flops of one tile and 100 ps across the block. Flops of two tiles differ by the
-spread of the tile clock pins plus the spread within a tile, so the top's tree delivers the eight tile clock pins within
-20 ps of each other. The top's own registers are balanced to the tiles' flops by the tile's insertion delay from its
-timing model.
+spread of the tiles' clock arrival plus the spread within a tile, so the top's tree delivers the eight tile clock pins
+within 20 ps of each other. A tile's own tree takes longer the slower the edge at its clock pin. At SS its timing model
+gives 170.9 ps at a 10 ps edge and 178.2 ps at a 40 ps edge, so equal arrival at the pins alone does not align the
+tiles' flops. The tree is built for an aim of 30 ps of skew. The flow then puts buffers in front of each early tile pin
+and sizes the cell that drives it, until the tile's flops, by the pin's arrival and the model's curve, come within
+7 ps of the latest tile's. The top's own registers are balanced to the tiles' flops through the same model.
 
-On the routed layouts (run checks_final, SS) the tile's clock reaches its registers 162 ps after its clock pin (run
-signoff_tile_final), and a tile's flops see the clock 391 to 458 ps after the block's pin, so the top's part is at most
-296 ps of its 300. The tiles' clock pins lie 42 ps apart rather than the intended 20 ps, and the block's skew is
-66.5 ps against its limit of 100 ps. The clock pin moved to 549.8 um from the south edge in the run top_make_final,
-which shortened the southern branch.
+The table compares the routed block before this balancing (run checks_final) and after it (run checks_balanced). The
+figures are flat, with the parasitics of both levels and without derates, in picoseconds.
+
+==================================================  ========  ========  ========  ========  ========  ========
+Figure                                              SS        SS        TT        TT        FF        FF
+                                                    before    after     before    after     before    after
+==================================================  ========  ========  ========  ========  ========  ========
+insertion, block pin to the latest tile flop        457.7     468.5     351.0     354.7     291.3     291.4
+latest tile clock pin, the top's part               276.3     296.2     215.3     226.2     180.0     186.4
+spread of the tile clock pins                       38.9      13.4      37.1      9.4       35.0      7.0
+spread of the tiles' earliest flops                 41.9      10.1      39.0      7.3       37.7      5.7
+skew within a tile                                  24.7      24.7      18.8      18.9      17.1      17.1
+skew of the top's own registers                     28.4      22.7      29.2      20.4      31.3      21.9
+block skew                                          66.5      34.8      57.8      26.2      54.8      24.0
+==================================================  ========  ========  ========  ========  ========  ========
+
+Before, the tree had been built for an aim of 60 ps, and the builder spent most of it between the tiles. Tiles 3 to 5
+beside the clock pin saw the clock 39 ps before tiles 0 and 7 at the column's ends. The balancing costs 11 ps of
+insertion at SS, which brings the top's part to 296 ps of its 300 ps. The flow's setup slack at SS fell from 0.117 to
+0.033 ns, because the builder no longer skews registers for timing, and the top's own cells fell from 31,100 to 30,413.
+The tile's clock reaches its flops 151 to 172 ps after its clock pin at SS, within its 250 ps.
 
 8 Power
 =======
@@ -807,7 +827,8 @@ of its own net and its pad joins them. Each bump is three supply pins on M9, one
 as the pad, and sign-off feeds each pin at five points spread over the pad.
 
 The grid's layers are listed below with the straps as the flow draws them. A pair is one VDD and one VSS strap, and the
-pitch is that of the pairs (on M9, of the groups of six). The straps on M5 to M8 start 1 um from the core's edge.
+pitch is that of the pairs (on M9, of the groups of six). The straps on M5 to M7 start 1 um from the core's edge and
+those on M8 2 um.
 
 =======  ==========  ===============================================================  ==========  ========  ==========
 Layer    Direction   Use                                                              Width (um)  Gap (um)  Pitch (um)
@@ -832,13 +853,13 @@ and the M7 straps cross them (run place_first).
 The tile's straps were sized to leave M2 to M5 tracks for the multiplier arrays and each lane's accumulate loop. A pair
 of M5 straps takes 0.31 um of every 2.7 um. The first layout had the M5 pairs at 5.4 um, and its worst drop at a clock
 buffer in the tile's centre was 0.27% against the clock cells' share of 0.2%. Halving the pitch brought the estimated
-drop at that buffer to about 0.1% (runs tile_make_final). The top's M8 pairs every 5.4 um and M9 straps 7 um wide,
+drop at that buffer to about 0.1% (run tile_make_final). The top's M8 pairs every 5.4 um and M9 straps 7 um wide,
 which filled the 16 um pads, brought the memory column's estimated drop from about 1.6% to about 1.15% (run
 top_make_final). M9 is at most 2 um wide by the kit's rules, so each 7 um strap became three straps of 2 um, 1.2 um
 apart (run top_m9_split), which left no margin on VSS at the west edge. A third bump column over the memories and
 straps of both nets on either side of each column then took the placed top's estimated drop from 8.5 to 5.9 mV on VDD
 and from 9.7 to 7.2 mV on VSS (run top_bumps_three). Neither layer carries signals, so M2 to M7 lose no tracks. The densest power of the top
-is the memory column, 3 mW per macro in 702 um2.
+is the memory column, where sign-off counts about 5.4 mW per macro in 702 um2 (section 8.2).
 
 8.2 IR-Drop Budget
 ------------------
@@ -861,8 +882,8 @@ tile clock cells, tile's own part                                     0.2%
 
 Every tile clock cell sits behind the top's drop at the tile's pins, so its flat drop is 1.4% + 0.2% = 1.6%, which
 meets the clock-cell limit. The top's own clock cells see at most the top share. The sum of the shares leaves 0.6%
-of the per-rail limit as margin. The macros carry no power in their models, so each counts 3 mW, as if accessed in every
-cycle.
+of the per-rail limit as margin. The macros' models carry only a placeholder power, so sign-off counts 3 mW for each,
+as if accessed in every cycle, on top of what its model gives (about 2.4 mW at the workload, run signoff_top_final).
 
 Sign-off measured 0.161% (VDD) and 0.159% (VSS) in the tile (run signoff_tile_final) and 1.008% and 0.890% in the top
 (run signoff_top_final). The flat drop at a tile's clock cells is at most 0.421%, and at the top's own clock cells
@@ -879,24 +900,25 @@ outputs are tied low, ``scan_in[k]`` of the top drives the first chain of tile k
 next. The flow swaps in the scan flops after the floorplan and stitches the chains after placement. ASAP7's scan flop
 has only an inverted output, so the chains invert. The run place_first swapped in 3,965 scan flops in the tile and 5,589
 in the top, where the 8 flops of the two synchronizers and the two reset synchronizers stay plain. The chain lengths
-below follow from these counts.
+below are those of the routed layouts (run checks_final).
 
 =======  ======  =======================================================  ============================
 Level    Chains  Path                                                     Length
 =======  ======  =======================================================  ============================
 tile     6       balanced within one flop                                 660 or 661 flops
-top      8       ``scan_in[k]``, tile k's six chains in series, the       about 4,660 flops
-                 top's flops near tile k, ``scan_out[k]``
+top      8       ``scan_in[k]``, the k-th eighth of the top's flops       4,663 or 4,664 flops
+                 counted from the north, tile k's six chains in series,
+                 ``scan_out[k]``
 =======  ======  =======================================================  ============================
 
-The flops of the register domain lie on the chains of the middle tile rows. Clock gates take ``scan_en`` on their test
-enable, so every gated clock runs in shift. The stitching had not run when these figures were taken.
+The flops of the register domain lie on chains 0 and 1, after the core flops of their eighth. Clock gates take
+``scan_en`` on their test enable, so every gated clock runs in shift.
 
 9.2 Lockup Latches
 ------------------
 
-A lockup latch stands wherever a chain passes between two clock trees: from a tile to the top's flops, and between the
-register domain and the core domain. Each latch is placed in the top, is transparent while its clock is low, and takes
+A lockup latch stands wherever a chain passes between two clock trees: from the top's flops into a tile, and from the
+core domain into the register domain. Each latch is placed in the top, is transparent while its clock is low, and takes
 the clock of the launching side's tree in the top. The links between a tile's own chains stay within the tile's tree
 and need no latch.
 
@@ -982,7 +1004,7 @@ The top has two combinational paths from a port to a port, ``rst_n`` to ``s_axis
 the register that otherwise drives the output. ``rst_n`` has no input
 delay, so the first exception bounds each of these paths together with the partner's output delay of 590 ps, which
 leaves 586 ps inside the block. The chip's register that drives ``rst_n`` and its wire to the pin lie outside this
-budget (the integration notes, section 2.2). In the run place_first the later of the two, ``m_axis_tvalid``, was
+budget (the integration notes, section 4). In the run place_first the later of the two, ``m_axis_tvalid``, was
 reached 304 ps after ``rst_n``, 282 ps within the budget, on estimated wires, before the gate took the synchronized
 reset.
 
@@ -1046,8 +1068,11 @@ In the first placement the paths from the middle of the west strip into the port
 rebuilt these chains and met every end, with a worst slack of +121 ps at the top (run place_first). That figure rests on
 the tile's timing model from its placed layout with ideal clocks, so it is an estimate.
 
-11 Synthesis Figures
-====================
+11 Cell Figures
+===============
+
+11.1 First Synthesis
+--------------------
 
 The cell counts of the first synthesis decide ``LANES`` and the outline. They come from the run synth_first (SS corner,
 LVT and RVT cells, scan flops not yet swapped in, the tile a black box at the top). The table holds the estimates and the
@@ -1073,6 +1098,48 @@ the elementwise unit alone is as large as the three lanes together. Its eight 8x
 most of it. Sharing the lanes' idle multipliers in pass 2 is the remedy that the plan allows, and it is not built.
 The tile stays within the specification's ceiling of 48,000 cells, and the outline of section 6.1 is drawn from this
 netlist.
+
+11.2 Placed Cells
+-----------------
+
+The planned size of about 206,000 cells is a count of placed cells. The routed layouts hold the figures below, without
+tap and endcap cells, which the table gives apart. The top's synthesized figure is that of the netlist that was signed
+off, whose top keeps 11,420 of the first synthesis's 11,876 cells. The specification's ceilings of 48,000 (tile) and
+28,000 (top's own logic) bound the synthesized cells.
+
+===========================  ===============  ===============  ================  ======================
+Level                        Synthesized      Placed           Taps, endcaps     Run
+===========================  ===============  ===============  ================  ======================
+tile                         33,227           34,713           1,415             signoff_tile_final
+top's own logic              11,420           30,413           21,214            signoff_top_balanced
+block (8 tiles and the top)  277,236          308,117          32,534            
+===========================  ===============  ===============  ================  ======================
+
+The block therefore holds about 308,000 placed cells, 50% more than planned. The tile accounts for 90% of them. It
+exceeds its estimate of 24,000 by 45% once placed, for the reason of section 11.1, and gains only 4.5% in layout. The
+top's own logic is 2.2 times its estimate once placed, and the table below gives its cells by the step that made them
+(``make cell-breakdown``, run signoff_top_balanced).
+
+===========================  ========  =======  ==========
+Kind                         Cells     Share    Area (um2)
+===========================  ========  =======  ==========
+synthesized logic            11,081    36.4%    2,571.4
+timing repair (repeaters)    13,378    44.0%    1,077.2
+design-rule repair           649       2.1%     54.7
+hold buffers                 4,898     16.1%    338.6
+clock tree                   350       1.2%     83.2
+port buffers                 44        0.1%     3.4
+scan lockup latches          10        0.0%     2.3
+ties                         3         0.0%     0.1
+sum                          30,413    100%     4,130.9
+===========================  ========  =======  ==========
+
+The largest part, the repeaters of timing repair, follows from the floorplan. The top's logic lies in two strips of
+15 um along the 1,084 um column, with the stream pins in the middle, so its links run to tiles and memories up to
+540 um away. 7,584 of the 13,378 repeaters sit on links that span more than 200 um, and 3,267 on links that span more
+than 500 um. Most hold buffers (4,104 of 4,898) sit on links shorter than 50 um between neighbouring registers. A narrower column with shorter links would need another arrangement of the
+tiles, which the frozen outline fixes. The planned size is therefore restated as about 308,000 placed cells, with no
+cell added to reach it and no function removed.
 
 12 Verification and Sign-off
 ============================
@@ -1221,6 +1288,33 @@ the lock, the design, the testbenches, coverage and mutants at both levels, the 
 floorplan rules and the equivalence check of its placed netlist against the RTL, the top's floorplan, the planted faults
 of the flow's own checks, and the early sign-off checks of both levels. The routed layouts and the whole sign-off are
 rebuilt by ``make signoff``, which takes longer than a change's test.
+
+Sign-off's RTL check compares the routed tile with its RTL register by register. In the run signoff_tile_final it
+proved 11,492 of the 11,968 compare points. The other 476 rest on 64 random runs of 20,000 cycles, which found no
+difference. Each of them is the next state of a register that a product or a lane's four-term signed sum loads. The
+low bits of each product have small cones and are proved. The undecided bits are listed below.
+
+=========================================  ===================================  ======
+Registers                                  Bits undecided                       Points
+=========================================  ===================================  ======
+lane products, stage 1 (12 of 8 x 8)       4 to 15 of each product              144
+lane sum magnitude and sign, stage 3       magnitude 1 to 25, sign, per lane    78
+elementwise mantissa products (8 x 24)     4 to 31, in each of 8 stages         224
+constant unit, partial product             3 to 31                              29
+row sum of lane 0                          27                                   1
+=========================================  ===================================  ======
+
+Synthesis builds every product from radix-4 digits in one carry-save tree, and it builds a lane's signed sum and its
+negation as one carry network under a select. The check's reference expands the RTL's operators into array multipliers
+and separate adders. The two forms share few internal signals, and the check's bounded search leaves such outputs
+undecided. Synthesis merged, copied, moved and renamed none of these registers. All 3,965 registers keep their RTL
+names, and sign-off's check of the routed netlist against the synthesized one proved all 3,965 next states. No
+synthesis setting changes the arithmetic's form. With the rewrites that are hardest to prove left out, synthesis built
+the same products and 475 points stayed undecided (run equiv_probe_provable), and an area goal or a 3 ns period gave
+the same forms. The open points are therefore a limit of the check's prover on restructured arithmetic, and the
+project changes no setting for them. The project's own equivalence check (``make equivalence-tile``) proves the placed
+netlist equal to the RTL with every register free, in about 30 s, with or without the hints that synthesis writes (run
+equiv_probe_no_hints).
 
 12.5 RTL Freeze
 ---------------

@@ -26,3 +26,4 @@ signoff_top_m9_split,bpe_top,signoff,,,,,,,,8db5841,stopped in drc; ir passed wi
 top_bumps_three,bpe_top,final,0.117,0.000,0.010,0,,31120,79420.4,cb415ab,three bump columns of 22; VDD and VSS straps in turn; placed drop estimate 5.89 / 7.17 mV
 signoff_top_final,bpe_top,signoff,0.112,0.000,0.010,0,0,31100,4383.8,1b9ba2c,whole sign-off PASS; ir 1.008% VDD 0.890% VSS; 153.5 mW; area of the top's own cells
 checks_final,both,checks,0.026,0.000,0.007,,,,,1b9ba2c,project checks on the routed layouts pass; flat timing setup SS func and hold FF shift; insertion 457.7 ps; block skew 66.5 ps; clock-cell drop 0.421%
+equiv_probe_provable,bpe_tile,final,0.036,0.000,,,,35363,4789.5,665dacb,synthesis without the rewrites hardest to prove; sign-off RTL check alone leaves 475 of 11968 points undecided (476 with the committed settings)
