@@ -5,17 +5,63 @@ Back-Propagation Engine Integration Notes
 1 Design
 ========
 
-``bpe_top`` is a hardened block that computes the error gradients of a transformer layer's backward pass beside one
-tensor-core cluster, and the chip carries 32 copies. Each takes a 512-bit AXI4-Stream input on its west edge, gives a
-512-bit AXI4-Stream output on its east edge, and is configured through a four-phase register port. The block contains
-eight hardened ``bpe_tile`` partitions and twelve SRAM macros. Its outline is derived in the specification, section 6.2,
-and its ports are listed in the interface specification, section 1.1. The chip sees only the top's ports.
+``bpe_top`` is a hardened block that computes the error gradients of a transformer layer's backward pass. The chip
+places 32 copies, one beside each tensor-core cluster. Each copy takes a 512-bit AXI4-Stream input on its west edge,
+gives a 512-bit AXI4-Stream output on its east edge, and is configured through a four-phase register port. The block
+contains eight hardened ``bpe_tile`` partitions and twelve SRAM macros. Its outline of 120.258 x 1,083.780 um is derived
+in the specification, section 6.2, and its ports are listed in the interface specification, section 1.1. The chip sees
+only the top's ports.
 
-2 Clocks and Resets
-===================
+Both levels gave SIGNOFF PASS (runs signoff_tile_final and signoff_top_balanced), and the project's own checks passed
+on the same routed layouts (run checks_balanced). Every figure below names its run.
 
-2.1 Clocks
-----------
+2 Hand-off Views
+================
+
+2.1 Files
+---------
+
+``make handoff`` writes the views of both levels from the routed layouts into ``build/handoff/<level>/``, where the
+level is ``bpe_top`` or ``bpe_tile``. The top's files are listed below. The tile's have the same names with
+``bpe_tile`` in place of ``bpe_top``.
+
+=====================  =================  =====  ============================================  ===================
+File                   Corner             Mode   Contents                                      Use at the chip
+=====================  =================  =====  ============================================  ===================
+``bpe_top.gds``        all                all    layout of the block with the eight tiles      assembly, DRC, LVS
+                                                 merged, the memories as empty cells
+``bpe_top.lef``        all                all    abstract with the outline, the signal pins    floorplan, routing
+                                                 on M6, obstructions of the layers in use and
+                                                 the supply pins at the bumps on M9
+``bpe_top_SS.lib``     SS, 0.63 V, 100 C  func   timing model of the ports                     setup
+``bpe_top_TT.lib``     TT, 0.70 V, 25 C   func   timing model of the ports                     typical timing
+``bpe_top_FF.lib``     FF, 0.77 V, 0 C    func   timing model of the ports                     hold
+``bpe_top.v``          all                all    routed netlist without fillers, which         simulation,
+                                                 instantiates ``bpe_tile`` and the memories    equivalence
+``bpe_top_SS.spef``    SS, maximum RC     all    extracted parasitics of the top's own nets    flat timing
+``bpe_top_TT.spef``    TT, nominal RC     all    extracted parasitics of the top's own nets    flat timing
+``bpe_top_FF.spef``    FF, minimum RC     all    extracted parasitics of the top's own nets    flat timing
+``bpe_top_func.sdc``   all                func   clocks, port budgets and exceptions with      timing of the ports
+                                                 their reasons
+``bpe_top_shift.sdc``  all                shift  the scan shift clock and its port budgets     timing of the ports
+=====================  =================  =====  ============================================  ===================
+
+The tile's abstract has its signal pins on M4 and its supply pins on its M5 and M6 straps, and it obstructs M1 to M6.
+The top's GDS already holds the tiles' layout. The chip needs the tile's views only to time across the hierarchy, with
+the netlists and parasitics of both levels, and to trace into a tile.
+
+2.2 Manifest and Read-back
+--------------------------
+
+``build/handoff/manifest.tsv`` lists every file of both levels with its level, corner, mode and the commit that it was
+built from. ``make handoff-readback`` reads the views back and compares them with the sign-off runs of their level.
+The figures in these notes come from the layouts of commit 4919a27, which the sign-off runs judged.
+
+3 Clocks
+========
+
+3.1 Sources
+-----------
 
 The block has three clock inputs, whose periods the specification, section 2.2, gives. The chip provides them as
 follows.
@@ -29,43 +75,78 @@ Clock         Source at the chip                               Relation
                                                                are both 1
 ============  ===============================================  ================================================
 
-The block's Liberty model holds the insertion delay from the ``clk`` pin to the port registers, and the port budgets
-count from the mean clock arrival at those registers (the specification, section 10.2). The chip's tree therefore
-balances the block's ``clk`` pin as it would a register's clock pin with that latency. The chip's clock uncertainty
-stays within the specification's.
+3.2 Latency
+-----------
 
-2.2 Resets
-----------
+The port budgets of section 4 count from the mean clock arrival at the block's port registers (the specification,
+section 10.2). The chip's tree therefore balances the block's ``clk`` pin as it would a register's clock pin with that
+latency, so that the stream partners' registers and the block's port registers see the same edge. The latencies from
+each clock pin at each corner are listed below, in picoseconds.
 
-``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each may be asserted at any time and for any
-length, and each is synchronized inside the block. Either domain can be reset alone while the other keeps running. The
-outcomes are given in the interface specification, sections 5 and 6.
+======================================================================  ==============  ==============  ==============
+Latency from the block's clock pin (run)                                SS              TT              FF
+======================================================================  ==============  ==============  ==============
+``clk``, mean at the 1,591 port registers (signoff_top_balanced)        453.6           347.3           287.4
+``clk``, the top's own registers (checks_balanced)                      438.7 to 461.4  331.7 to 352.1  270.6 to 292.5
+``clk``, the tiles' registers (checks_balanced)                         433.8 to 468.5  328.5 to 354.7  268.6 to 291.4
+``reg_clk``, mean at the 73 port registers (signoff_top_balanced)       231.8           173.8           141.0
+``scan_clk`` in shift, mean at port registers (signoff_top_balanced)    531.2           405.5           334.4
+======================================================================  ==============  ==============  ==============
+
+Every port register of ``clk`` lies within 11.2 ps of the mean at each corner (run signoff_top_balanced). The chip's own
+clock uncertainty stays within the specification's 35 ps for setup and 8 ps for hold.
+
+4 Port Budgets
+==============
+
+The budgets below hold at the block's pins, counted from the mean clock arrival at the port registers. They stand in
+the block's constraints and in its sign-off configuration. An input or output delay is the time that the chip's path
+outside the pin may take, and the block keeps the rest of the period. Every input is driven by a ``BUFx4_ASAP7_75t_L``
+and every output is loaded with 10 fF, in both modes.
+
+=====  ============  ==================================================  ==============  ==============
+Mode   Clock         Ports                                               Input delay     Output delay
+=====  ============  ==================================================  ==============  ==============
+func   ``clk``       ``s_axis_tdata``, ``s_axis_tvalid``,                0 to 530 ps
+                     ``s_axis_tlast``, ``s_axis_tdest``,
+                     ``m_axis_tready``
+func   ``clk``       ``s_axis_tready``, ``m_axis_tdata``,                                0 to 590 ps
+                     ``m_axis_tkeep``, ``m_axis_tvalid``,
+                     ``m_axis_tlast``
+func   ``clk``       ``scan_in``, ``scan_en``, ``test_mode``, held by    0 to 470 ps
+                     case analysis
+func   ``clk``       ``scan_out``, held by case analysis                                 0 to 470 ps
+func   ``reg_clk``   ``reg_req``, ``reg_write``, ``reg_addr``,           0 to 4.5 ns
+                     ``reg_wdata``
+func   ``reg_clk``   ``reg_ack``, ``reg_rdata``                                          0 to 4.5 ns
+func   none          ``rst_n``, ``reg_rst_n``, at most 1,176 ps to any   none
+                     endpoint, no hold check
+shift  ``scan_clk``  every stream, register and scan port and both       0 to 4 ns       0 to 4 ns
+                     resets, with ``test_mode`` and ``scan_en`` at 1
+=====  ============  ==================================================  ==============  ==============
 
 ``rst_n`` also gates ``s_axis_tready`` and ``m_axis_tvalid`` through one gate each, without a register, so that no
 stream beat crosses in a cycle in which it is low. For that rule to hold at the chip's stream partners, the chip drives
 ``rst_n`` from a register on ``clk``. The block's constraints give ``rst_n`` no input delay and bound the path from its
-pin to each partner by one core period, with the partner's output delay of 590 ps, so the block takes at most 586 ps
-(the specification, section 10.2). The chip's register and its wire to the pin must fit in the slack that the block
-leaves of these 586 ps, and the chip times the path from its register to the partners as one path. At the first
-placement the block used 304 ps of the 586 ps, an estimate on placement wires.
+pin to each output by one core period, together with the partner's output delay of 590 ps, which leaves the block at
+most 586 ps (the specification, section 10.2). The chip's register and its wire to the pin must fit in the slack that
+the block leaves of these 586 ps, and the chip times the path from its register through the block to the partners as one
+path. In the run signoff_top_balanced no path to either output, from ``rst_n`` or from a register, had less than 84.7 ps of
+slack at SS.
 
-At power-up both resets are held low until both clocks run. The memories are loaded before the first row group that
-reads them, because their contents are not reset.
-
-3 Register Port
+5 Register Port
 ===============
 
 The chip's register master follows the four-phase handshake of the interface specification, section 4.1. All six
-signals are timed by ``reg_clk`` with the delays of the specification, section 10.2. The time from ``reg_req`` to
-``reg_ack`` spans a few cycles of both clocks and is not fixed, so the master waits for ``reg_ack`` and never counts
-cycles.
+signals are timed by ``reg_clk`` with the delays of section 4. The time from ``reg_req`` to ``reg_ack`` spans a few
+cycles of both clocks and is not fixed, so the master waits for ``reg_ack`` and never counts cycles.
 
 The master writes the configuration only while ``STATUS.busy`` is 0. A write performed while busy, or with an invalid
 value, is acknowledged but refused and sets ``STATUS.refused``. The master therefore reads ``STATUS`` after a
 configuration sequence and clears ``STATUS.refused`` by writing 1 to it. ``INV_LEN`` holds 1 / ``ROW_LEN`` for layer
 norm, and the master writes it together with ``ROW_LEN``.
 
-4 Streams
+6 Streams
 =========
 
 Both streams follow AXI4-Stream with these signals only: ``tdata``, ``tvalid``, ``tready`` and ``tlast`` on both,
@@ -82,77 +163,201 @@ The producer keeps the following rules:
   counted from the last statistics load.
 - Each row group is complete. A softmax or layer-norm group carries its gradients twice, once per pass.
 
-The consumer may hold ``m_axis_tready`` low for any number of cycles. In matrix mode the block sustains one input beat
-per cycle while both streams are ready.
+The consumer may hold ``m_axis_tready`` low for any number of cycles. In matrix mode the block takes one input beat per
+cycle while both streams are ready, and the top testbench's workload run sustained 94.74 of the 96 multiply-accumulates
+per cycle (run signoff_top_balanced).
 
-5 Scan and Test
+7 Power
+=======
+
+7.1 Bumps and Supply Pins
+-------------------------
+
+The block expects the bump array of the specification, section 8.1. It is centred on the block at 50 um pitch and has
+three columns of 22 rows, 66 bumps in all, 33 on each net, with VDD and VSS alternating along each row and each column.
+In the routed block (run signoff_top_balanced) the bumps stand at the places below, counted from the block's south-west
+corner, with n from 0 to 10.
+
+========  ==========  ============================  ============================
+Column    x (um)      VDD bumps, y (um)             VSS bumps, y (um)
+========  ==========  ============================  ============================
+0         10.129      16.89 + 100 n                 66.89 + 100 n
+1         60.129      66.89 + 100 n                 16.89 + 100 n
+2         110.129     16.89 + 100 n                 66.89 + 100 n
+========  ==========  ============================  ============================
+
+Under each column six straps 2 um wide run on M9, VDD and VSS in turn from the west, 3.2 um apart, from 4.88 to
+1,081.08 um. Each bump is three supply pins on M9 in the LEF, one over each strap of its net, 2 um wide and as long as
+the 16 um pad. The pins stand at the offsets below from the column's centre, and the pad of a bump must join its three
+pins.
+
+=======  ==========================================  ==========
+Net      Strap and pin centres from the column (um)  Pins
+=======  ==========================================  ==========
+VDD      -8.0, -1.6, +4.8                            99
+VSS      -4.8, +1.6, +8.0                            99
+=======  ==========================================  ==========
+
+The chip places each copy on its own bump grid so that these sites coincide with bumps of the same net. M8 and M9 over
+the block carry power only, and no signal of the chip may cross the block above M7. Sign-off fed each supply pin at
+five points spread over the pad, 495 points on each net (run signoff_top_balanced).
+
+7.2 IR-Drop Shares
+------------------
+
+The specification's limits are a static drop of 3% per rail at 1.25 times the power-virus power and 2% at every clock
+buffer and clock gate. The power virus is the testbench's workload run, and the drop scales with current, so at the
+workload's power the limits are 2.4% and 1.6%. The drops of the two levels add, and the specification, section 8.2,
+shares the limits between the top, from the bumps to the tiles' power pins, and each tile, from its pins to its cells.
+The table gives, at the workload's power and in percent of 0.7 V, the shares, the drops measured with ideal supplies at
+the bumps, and what each leaves to the chip ahead of the bumps.
+
+==================================================  ================  ================  ==================
+Item                                                Per rail          At clock cells    Run
+==================================================  ================  ================  ==================
+limit                                               2.4%              1.6%
+top's share                                         1.4%              1.4%
+tile's share                                        0.4%              0.2%
+left to the chip by the shares                      0.6%              none
+top alone, VDD / VSS                                1.076% / 0.886%                     signoff_top_balanced
+tile alone, VDD / VSS                               0.161% / 0.159%                     signoff_tile_final
+flat at a tile's clock cells, VDD / VSS                               0.418% / 0.401%   checks_balanced
+flat at the top's own clock cells, VDD / VSS                          1.071% / 0.804%   checks_balanced
+left to the chip by the measured drops, VDD / VSS   1.163% / 1.355%   0.529% / 0.796%
+==================================================  ================  ================  ==================
+
+The per-rail figure left by the measured drops adds the worst drop of each level, although the two worst points lie
+apart, and is therefore a lower bound. The shares take the whole clock-cell limit, and on the shares alone the chip may
+add nothing ahead of the bumps. On the measured drops the top's own clock cells bind. The package and the bumps may then
+drop at most 0.529% (3.7 mV) on VDD and 0.796% (5.6 mV) on VSS at the workload's power, and 1.25 times as much at 1.25
+times that power. These drops rest on the memories' power of section 7.3 and are estimates.
+
+7.3 Power at the Workload
+-------------------------
+
+Sign-off measured the power below at TT in the func mode, with the activity of the top testbench's workload run from
+1,296.54 to 2,820.64 ns. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+====================================================================  ==========  ==================
+Part                                                                  Power (mW)  Run
+====================================================================  ==========  ==================
+eight tiles, 8.57 mW each                                             68.6        signoff_tile_final
+twelve memories, 3 mW each as the sign-off configuration counts them  36.0        signoff_top_balanced
+twelve memories, the placeholder power of their models                28.9        signoff_top_balanced
+the top's own cells                                                   18.6        signoff_top_balanced
+block                                                                 152.0       signoff_top_balanced
+====================================================================  ==========  ==================
+
+At 0.7 V the block therefore draws about 217 mA at the workload, and the 32 copies about 4.87 W.
+
+8 Scan and Test
 ===============
 
-5.1 Chains
+8.1 Chains
 ----------
 
-The block has eight scan chains, one per tile row. Chain k runs from ``scan_in[k]`` on the west edge beside tile k,
-through tile k's six chains in series and the top's flops near tile k, to ``scan_out[k]`` on the east edge beside tile
-k. The specification, section 9.1, gives their lengths from the scan flop counts, and the scan stitching, which follows
-placement, reports the exact order of every chain. ASAP7's scan flop has only an inverted output, so each chain inverts
-at every flop. The reset synchronizer and synchronizer flops are not scanned.
+The block has eight scan chains, one per tile row. Chain k runs from ``scan_in[k]`` on the west edge through the k-th
+eighth of the top's scan flops, counted from the north, then through a lockup latch into tile k's six chains in series,
+and from the tile's last chain to ``scan_out[k]`` on the east edge. Chains 0 and 1 also carry the flops of the register
+domain, after the core flops of their eighth and behind a lockup latch of their own. The chains of the routed block are
+listed below, with the pin heights from the block's south edge (run signoff_top_balanced) and the flops, latches and
+inversions that the shift check traced (run checks_balanced).
 
-A lockup latch stands wherever a chain passes between two clock trees: out of a tile into the top's flops, and
-between the register domain and the core domain. Shift therefore holds at any skew within the specification's limits.
+=====  =================  ==================  =======  ==============  ==========
+Chain  ``scan_in`` (um)   ``scan_out`` (um)   Flops    Lockup latches  Inversions
+=====  =================  ==================  =======  ==============  ==========
+0      1,040.848          951.248             4,663    2               4,701
+1      905.424            826.320             4,664    2               4,704
+2      770.000            680.400             4,663    1               4,695
+3      634.576            613.584             4,664    1               4,698
+4      417.232            465.104             4,664    1               4,692
+5      363.728            403.152             4,663    1               4,689
+6      228.560            257.488             4,664    1               4,728
+7      93.136             132.560             4,664    1               4,696
+=====  =================  ==================  =======  ==============  ==========
 
-5.2 Test Control
-----------------
+ASAP7's scan flop has only an inverted output, so each chain inverts at every flop, and a chain with an odd count of
+inversions delivers the complement of the bit shifted in. The reset synchronizer and synchronizer flops are not scanned.
+A full load takes 4,664 cycles of ``scan_clk``, 46.6 us at 100 MHz. The clock-tree stage writes the order of every
+element to ``build/bpe_top/reports/6_cts.chains.tsv``. A shift simulation of the routed block through every chain lost
+and flipped no bit, and flat timing of the shift mode met hold by 10.3 ps at FF (run checks_balanced).
 
-The table lists the settings of the test inputs.
+8.2 Test Protocol
+-----------------
 
-===============  =============  ===========  =========================================================
-Step             ``test_mode``  ``scan_en``  Clocks
-===============  =============  ===========  =========================================================
-functional       0              0            ``clk`` and ``reg_clk``
-shift            1              1            ``scan_clk`` reaches every scanned flop of both domains
-capture          1              0            one pulse of ``clk`` or of ``reg_clk``, never both
-===============  =============  ===========  =========================================================
+The table lists the settings of the test inputs in each step.
+
+==========  =============  ===========  ================================================  =====================
+Step        ``test_mode``  ``scan_en``  Clocks                                            Resets
+==========  =============  ===========  ================================================  =====================
+functional  0              0            ``clk`` and ``reg_clk``                           through synchronizers
+shift       1              1            ``scan_clk`` reaches every scanned flop of both   held at 1
+                                        domains
+capture     1              0            one pulse of ``clk`` or of ``reg_clk``, never     act directly
+                                        both
+==========  =============  ===========  ================================================  =====================
 
 The clock multiplexers select ``scan_clk`` only when ``test_mode`` and ``scan_en`` are both 1. Clock gates take
-``scan_en`` on their test enable. The crossings between the core and register domains are not timed in any mode, so a
-capture that pulses both clocks gives undefined values, and the pattern generator is told that the two clocks never
-capture together. With ``test_mode`` = 1 the reset synchronizers are bypassed and the reset ports act directly, so the
-tester holds ``rst_n`` and ``reg_rst_n`` at 1 during shift. ``scan_en`` reaches every scanned flop through a buffer tree
-inside the block, and the chip holds it static within each step.
+``scan_en`` on their test enable, and every gated clock runs in shift. The lockup latches let shift hold at any skew
+between the trees within the specification's limits. The crossings between the core and register domains are not timed
+in any mode, so a capture that pulses both clocks gives undefined values, and the pattern generator is told that the
+two clocks never capture together. With ``test_mode`` = 1 the reset synchronizers are bypassed and the reset ports act
+directly, so the tester holds ``rst_n`` and ``reg_rst_n`` at 1 during shift. ``scan_en`` reaches every scanned flop
+through a buffer tree inside the block, and the chip holds it and ``test_mode`` static within each step.
 
-6 Hand-off Views
-================
+9 Resets
+========
 
-The Makefile builds the views below from a clean checkout. They are written for both levels from the routed
-databases, and the top's views reference the tile's. Until routing has run, only the tile's abstract and its timing
-model exist, written from its placed layout for the top's floorplan and placement.
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each may be asserted at any time and for any
+length, and each is synchronized inside the block. Either domain can be reset alone while the other keeps running. The
+outcomes are given in the interface specification, sections 5 and 6. At power-up the chip takes the block out of reset
+in the order below.
 
-==========  ================================================================  =====================================
-View        Contents                                                          Use at the chip
-==========  ================================================================  =====================================
-GDS         layout of the top with the tiles and macros merged, and of the    assembly, DRC and LVS
-            tile alone
-LEF         abstract with outline, pins, routing obstructions up to M7,       floorplan and routing
-            and supply pins at the bump sites on M9
-Liberty     timing model of the ports at the slow and fast corners, in the    chip timing
-            ``func`` and ``shift`` modes
-netlist     routed Verilog of the top and of the tile                         simulation and equivalence
-SPEF        extracted parasitics of each level                                flat timing across the hierarchy
-SDC         constraints of the top by mode, ``func`` and ``shift``            port budgets and the chip's timing
-==========  ================================================================  =====================================
+=====  ==============================================================================================================
+Step   Action
+=====  ==============================================================================================================
+1      Hold ``rst_n`` and ``reg_rst_n`` at 0, and ``test_mode`` and ``scan_en`` at 0, until ``clk`` and ``reg_clk``
+       run.
+2      Release ``reg_rst_n`` and ``rst_n`` in either order, ``rst_n`` from the chip's register on ``clk`` (section
+       4). The core leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises, and ``s_axis_tready``
+       rises no earlier than the third. A register request made before then waits until the core leaves reset.
+3      Write the configuration through the register port while ``STATUS.busy`` is 0, then check ``STATUS.refused``.
+4      Load the weight, saved-value and statistics memories, whose contents are not reset.
+5      Send the row groups that read them.
+=====  ==============================================================================================================
 
-The SRAM macros have typical timing views only and carry no power in their models, so timing through them and the
-block's power are estimates.
+A later core reset alone keeps the memories' contents but returns the registers to their reset values. The chip then
+writes the configuration again before the next row group (the interface specification, section 5.1).
 
-7 Power and IR Drop
-===================
+10 Limits of the Views
+======================
 
-The block expects the bump array of the specification, section 8.1, with 66 bumps at 50 um pitch in three columns of
-22, centred on the block, landing on its M9 straps. VDD and VSS alternate along each row and each column. Each bump is
-three supply pins on M9 in the LEF, 16 um long over the three straps of its net, which its pad must join, and the chip
-places the block on its own bump grid so that they coincide. M8 and M9 over the block carry power only.
+The views rest on the checks that sign-off could make with this kit and these memory models. What they leave out or
+estimate is listed below.
 
-The static drop limits count from the bumps. The specification, section 8.2, shares them between the top, from the
-bumps to the tiles' power pins, and each tile, from its pins to its cells, at the power of the testbench's workload run,
-which is the power virus. The drops of the two levels add, and the tile's clock cells keep their own part. Any drop
-ahead of the bumps, in the package and the bumps themselves, is outside these shares and is budgeted by the chip.
+================  =======================================================================  ======================
+Item              What is left out or estimated                                            Run
+================  =======================================================================  ======================
+memory timing     The SRAM macros have typical timing views only, derated by 10% instead   signoff_top_balanced
+                  of 5%. Every path through a memory is an estimate.
+memory power      The models carry a placeholder power, and sign-off adds 3 mW a macro.    signoff_top_balanced
+                  The block's power and drop are estimates.
+memory layout     The macros have no layout. The top's GDS holds them as empty cells, DRC  signoff_top_balanced
+                  and LVS take them as their LEF pins, and the chip merges the real
+                  memories' layouts.
+DRC               The deck ran on a drawn sample of windows, 36 of the tile's 91 and 284   signoff_tile_final,
+                  of the top's 1,417, and judges no rule that stock blocks also break.     signoff_top_balanced
+LVS               The kit has no LVS deck. Sign-off traced the metal and vias to the       signoff_tile_final,
+                  cells' pins without extracting devices, and the top's LVS traced each    signoff_top_balanced
+                  tile to its pins only.
+antennas          The kit has no antenna rules, and no antenna check was made.             signoff_tile_final,
+                                                                                           signoff_top_balanced
+equivalence       The tile's netlist is not fully proved equal to its RTL. 476 of its      signoff_tile_final,
+                  11,968 compare points rest on 64 random runs of 20,000 cycles (the       checks_balanced
+                  specification, section 12.4). Both levels were compared with
+                  ``scan_en`` = 0, and the scan path rests on the shift simulation.
+power and drop    The activity has no glitches, and the drop is static, with ideal         signoff_top_balanced
+                  supplies at the bumps. Dynamic drop was not analysed.
+Liberty views     The timing models hold the ``func`` mode. The shift mode is timed by
+                  the ``shift`` constraints with the netlists and parasitics.
+================  =======================================================================  ======================

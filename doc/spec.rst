@@ -730,7 +730,7 @@ west    ``scan_in[k]``                                    within the height of t
 east    ``scan_out[k]``                                   within the height of tile k
 ======  ================================================  ===============================================
 
-In the routed block (run signoff_top_final) the input stream's pins stand at 417.5 to 549.6 um, ``scan_en`` at
+In the routed block (run signoff_top_balanced) the input stream's pins stand at 417.5 to 549.6 um, ``scan_en`` at
 570.1 um, the other clock, reset and test pins at 631.2 to 633.0 um and the register port at 638.4 to 656.8 um. The
 output stream stands at 465.4 to 613.3 um. The first placement (run place_first) had put ``clk`` at 648.144 um among the
 register pins. Since the run top_make_final ``clk`` is fixed at 549.776 um, between the input stream's pins to the south
@@ -883,11 +883,11 @@ tile clock cells, tile's own part                                     0.2%
 Every tile clock cell sits behind the top's drop at the tile's pins, so its flat drop is 1.4% + 0.2% = 1.6%, which
 meets the clock-cell limit. The top's own clock cells see at most the top share. The sum of the shares leaves 0.6%
 of the per-rail limit as margin. The macros' models carry only a placeholder power, so sign-off counts 3 mW for each,
-as if accessed in every cycle, on top of what its model gives (about 2.4 mW at the workload, run signoff_top_final).
+as if accessed in every cycle, on top of what its model gives (about 2.4 mW at the workload, run signoff_top_balanced).
 
-Sign-off measured 0.161% (VDD) and 0.159% (VSS) in the tile (run signoff_tile_final) and 1.008% and 0.890% in the top
-(run signoff_top_final). The flat drop at a tile's clock cells is at most 0.421%, and at the top's own clock cells
-0.945% (run checks_final).
+Sign-off measured 0.161% (VDD) and 0.159% (VSS) in the tile (run signoff_tile_final) and 1.076% and 0.886% in the top
+(run signoff_top_balanced). The flat drop at a tile's clock cells is at most 0.418%, and at the top's own clock cells
+1.071%, at the clock gate of a weight memory (run checks_balanced).
 
 9 Test
 ======
@@ -900,7 +900,7 @@ outputs are tied low, ``scan_in[k]`` of the top drives the first chain of tile k
 next. The flow swaps in the scan flops after the floorplan and stitches the chains after placement. ASAP7's scan flop
 has only an inverted output, so the chains invert. The run place_first swapped in 3,965 scan flops in the tile and 5,589
 in the top, where the 8 flops of the two synchronizers and the two reset synchronizers stay plain. The chain lengths
-below are those of the routed layouts (run checks_final).
+below are those of the routed layouts (run checks_balanced).
 
 =======  ======  =======================================================  ============================
 Level    Chains  Path                                                     Length
@@ -1197,7 +1197,7 @@ Run                        Covers
 =========================  =========================================================================================
 
 Sign-off's mutation check runs 30 mutants of any kind and 20 of the control logic against each level's testbench. The
-mutants that survive the last runs (signoff_tile_final, signoff_top_final) are listed below. Each is equivalent at its
+mutants that survive the last runs (signoff_tile_final, signoff_top_balanced) are listed below. Each is equivalent at its
 level, so no test can catch it.
 
 ==========  =========================================  ===================================================================
@@ -1247,25 +1247,25 @@ Target                         Checks
 =============================  ==========================================================================
 
 The checks gave the results below on the RTL and on the routed layouts of the runs signoff_tile_final and
-signoff_top_final (``make checks``, ``make check-floorplan-bpe_tile check-floorplan-bpe_top``). Every check also ran its
+signoff_top_balanced (``make checks``, ``make check-floorplan-bpe_tile check-floorplan-bpe_top``). Every check also ran its
 ``-rejects`` target, and each planted fault was rejected.
 
 =============================  ==========================================================================
-Target                         Result (run checks_final)
+Target                         Result (run checks_balanced)
 =============================  ==========================================================================
 ``check-x_after_reset``        61 control outputs over 308 cycles after reset, none unknown
 ``check-scan_shift``           tile: 6 chains of 660 to 661 flops; top: 8 chains of 4,663 to 4,664 flops
                                through the tiles; no bit lost or flipped
-``check-slvt_share``           0.0% at both levels (34,713 tile cells and 31,100 top cells, none SLVT)
-``check-clock_tree``           insertion at most 457.7 ps, skew within a tile at most 24.7 ps and across
-                               the block 66.5 ps at SS; 351.0, 18.8 and 57.8 ps at TT; 291.3, 17.1 and
-                               54.8 ps at FF; the top's own flops within 31.3 ps
-``check-flat_timing``          func: setup +25.6 ps and hold +27.0 ps at SS, setup +331.9 ps and hold
-                               +10.2 ps at FF; shift: setup +1,354.2 ps and hold +27.0 ps at SS, hold
-                               +7.3 ps at FF; no negative slack
-``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.421% (VDD) and 0.403% (VSS), of
+``check-slvt_share``           0.0% at both levels (34,713 tile cells and 30,413 top cells, none SLVT)
+``check-clock_tree``           insertion at most 468.5 ps, skew within a tile at most 24.7 ps and across
+                               the block 34.8 ps at SS; 354.7, 18.9 and 26.2 ps at TT; 291.4, 17.1 and
+                               24.0 ps at FF; tile clock pins within 13.4, 9.4 and 7.0 ps
+``check-flat_timing``          func: setup +25.6 ps and hold +27.0 ps at SS, setup +279.9 ps and hold
+                               +10.3 ps at FF; shift: setup +1,151.7 ps and hold +27.0 ps at SS, hold
+                               +10.3 ps at FF; no negative slack
+``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.418% (VDD) and 0.401% (VSS), of
                                which the tile's own grid 0.161% and 0.159%; the top's clock cells at most
-                               0.945% and 0.808%; limit 1.6% flat and 0.2% in the tile
+                               1.071% and 0.804%; limit 1.6% flat and 0.2% in the tile
 ``check-tile_latency``         12 cycles in every mode, in the runs latency, matrix, softmax, layer_norm,
                                mixed and stalls, and in sign-off's figure
 ``check-floorplan-bpe_tile``   no miss, 57.9% utilization of the scan netlist (59.2% placed), outline 2.0

@@ -18,16 +18,16 @@ bpe_tile,wire_length_um,158238
 bpe_top,bench_macs_per_cycle,94.74
 bpe_top,bench_workload_from_ns,1296.54
 bpe_top,bench_workload_to_ns,2820.64
-bpe_top,cell_area_um2,4383.75
+bpe_top,cell_area_um2,4130.88
 bpe_top,core_area_um2,127737
 bpe_top,die_area_um2,130333
 bpe_top,excepted_endpoints,372
 bpe_top,exceptions,10
-bpe_top,hold_slack_ns,0.010275
+bpe_top,hold_slack_ns,0.012251
 bpe_top,max_delays_ns,1.176
 bpe_top,period_ns,1.176
-bpe_top,power_mw,153.463
-bpe_top,setup_slack_ns,0.112355
+bpe_top,power_mw,152.038
+bpe_top,setup_slack_ns,0.046553
 bpe_top,synth_cells,11420
 bpe_top,timed_endpoints,31272
-bpe_top,wire_length_um,821316
+bpe_top,wire_length_um,818243

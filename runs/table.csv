@@ -27,3 +27,8 @@ top_bumps_three,bpe_top,final,0.117,0.000,0.010,0,,31120,79420.4,cb415ab,three b
 signoff_top_final,bpe_top,signoff,0.112,0.000,0.010,0,0,31100,4383.8,1b9ba2c,whole sign-off PASS; ir 1.008% VDD 0.890% VSS; 153.5 mW; area of the top's own cells
 checks_final,both,checks,0.026,0.000,0.007,,,,,1b9ba2c,project checks on the routed layouts pass; flat timing setup SS func and hold FF shift; insertion 457.7 ps; block skew 66.5 ps; clock-cell drop 0.421%
 equiv_probe_provable,bpe_tile,final,0.036,0.000,,,,35363,4789.5,665dacb,synthesis without the rewrites hardest to prove; sign-off RTL check alone leaves 475 of 11968 points undecided (476 with the committed settings)
+top_balance_aim60,bpe_top,final,0.082,0.000,0.010,,0,30852,79426.5,-,tree aimed at 60 ps then early tile pins delayed; flat at SS: tile pins 23.0 ps apart; tiles' earliest flops 12.9 ps; block skew 53.1 ps; area includes tiles and macros
+top_balance_global_route,bpe_top,final,0.077,0.000,0.010,,0,30852,79426.2,-,as top_balance_aim60 and the tile pins' drivers sized again on global routes; flat at SS: tiles' earliest flops 23.1 ps apart; block skew 65.2 ps; dropped
+top_balance_aim30,bpe_top,final,0.033,0.000,0.012,,0,30433,79167.5,4919a27,tree aimed at 30 ps then early tile pins delayed; flat at SS / TT / FF: tile pins 13.4 / 9.4 / 7.0 ps apart; block skew 34.8 / 26.2 / 24.0 ps; area includes tiles and macros
+signoff_top_balanced,bpe_top,signoff,0.047,0.000,0.012,0,0,30413,4130.9,4919a27,whole sign-off PASS with --record; ir 1.076% VDD 0.886% VSS; 152.0 mW; area of the top's own cells
+checks_balanced,both,checks,0.026,0.000,0.010,,,,,4919a27,project checks on the routed layouts pass and every planted fault is rejected; flat timing setup SS func and hold FF; insertion 468.5 ps; block skew 34.8 ps; clock-cell drop 1.071%
