@@ -10,6 +10,7 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -184,7 +185,8 @@ check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/1_floorplan.od
 
 .PHONY: all ci test model-check function-tile function-top synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-place tile-abstract \
         tile-picture tile-picture-final top-picture-final top-floorplan top-pdn top-scan top-place top-picture top-bumps equivalence-tile \
-        early-tile early-top check-flow-faults versions signoff pictures
+        early-tile early-top check-flow-faults versions signoff pictures \
+        handoff handoff-readback handoff-readback-rejects
 
 all: tile-place tile-abstract tile-picture equivalence-tile top-place top-picture top-bumps \
      check-floorplan-bpe_tile check-floorplan-bpe_top
@@ -220,8 +222,9 @@ early-top: $(BUILD)/bpe_top/synth/bpe_top.v
 # ----------------------------------------------------------------------------
 
 # Both levels to GDS with the tile's views and the top's bump feed points, then sign-off of
-# the tile, whose run the top's check of its levels reads, of the top, and the project's own
-# checks. Every step runs even where one before it fails, so that one run lists every miss.
+# the tile, whose run the top's check of its levels reads, of the top, the project's own
+# checks, the drop maps and pictures, and the hand-off views read back against sign-off.
+# Every step runs even where one before it fails, so that one run lists every miss.
 SIGNOFF_ARGS ?=
 
 signoff: tile-final tile-views top-final top-bumps
@@ -230,6 +233,7 @@ signoff: tile-final tile-views top-final top-bumps
 	signoff run signoff/bpe_top.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan-bpe_tile check-floorplan-bpe_top || status=1; \
 	$(MAKE) --no-print-directory ir-maps pictures cell-breakdown || status=1; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	exit $$status
 
 # Routed cells of each level by the step that made them
