@@ -37,8 +37,8 @@ routed = $(firstword $(wildcard $(BUILD)/$(1)/eco/$(1).$(2)) $(BUILD)/$(1)/final
 
 TOP_NETLIST  ?= $(call routed,bpe_top,v)
 TILE_NETLIST ?= $(call routed,bpe_tile,v)
-TOP_SPEF     ?= $(call routed,bpe_top,spef)
-TILE_SPEF    ?= $(call routed,bpe_tile,spef)
+TOP_SPEF     ?= $(BUILD)/signoff/bpe_top/parasitics/CORNER.spef
+TILE_SPEF    ?= $(BUILD)/signoff/bpe_tile/parasitics/CORNER.spef
 TOP_DEF      ?= $(call routed,bpe_top,def)
 TILE_DEF     ?= $(call routed,bpe_tile,def)
 TOP_IR       ?= $(BUILD)/signoff/bpe_top/ir
@@ -146,8 +146,10 @@ check-slvt_share-rejects:
 FLAT_DIR := $(CHECKS_DIR)/flat
 
 # $(1) script, $(2) corner, $(3) mode, $(4) tile netlist, $(5) folder of reports
-flat_run = CORNER=$(2) MODE=$(3) TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(4) TOP_SPEF=$(TOP_SPEF) \
-           TILE_SPEF=$(TILE_SPEF) REPORTS=$(5) $(LAYOUT_RUN) $(1)
+# Both levels take sign-off's parasitics of the corner (CORNER in the path stands for it), which
+# read setup at SS 7 ps apart from the layout tool's own extraction.
+flat_run = CORNER=$(2) MODE=$(3) TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(4) TOP_SPEF=$(subst CORNER,$(2),$(TOP_SPEF)) \
+           TILE_SPEF=$(subst CORNER,$(2),$(TILE_SPEF)) REPORTS=$(5) $(LAYOUT_RUN) $(1)
 
 # every corner and mode is run, and the check fails after all of them if any failed
 define flat_check
