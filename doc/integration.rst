@@ -87,8 +87,8 @@ each clock pin at each corner are listed below, in picoseconds.
 Latency from the block's clock pin (run)                                SS              TT              FF
 ======================================================================  ==============  ==============  ==============
 ``clk``, mean at the 1,591 port registers (signoff_top_balanced)        453.6           347.3           287.4
-``clk``, the top's own registers (checks_balanced)                      438.7 to 461.4  331.7 to 352.1  270.6 to 292.5
-``clk``, the tiles' registers (checks_balanced)                         433.8 to 468.5  328.5 to 354.7  268.6 to 291.4
+``clk``, the top's own registers (checks_balanced)                      453.7 to 475.1  346.4 to 365.8  282.1 to 303.7
+``clk``, the tiles' registers (checks_balanced)                         444.8 to 478.6  338.2 to 366.9  277.4 to 304.7
 ``reg_clk``, mean at the 73 port registers (signoff_top_balanced)       231.8           173.8           141.0
 ``scan_clk`` in shift, mean at port registers (signoff_top_balanced)    531.2           405.5           334.4
 ======================================================================  ==============  ==============  ==============
@@ -280,7 +280,7 @@ ASAP7's scan flop has only an inverted output, so each chain inverts at every fl
 inversions delivers the complement of the bit shifted in. The reset synchronizer and synchronizer flops are not scanned.
 A full load takes 4,664 cycles of ``scan_clk``, 46.6 us at 100 MHz. The clock-tree stage writes the order of every
 element to ``build/bpe_top/reports/6_cts.chains.tsv``. A shift simulation of the routed block through every chain lost
-and flipped no bit, and flat timing of the shift mode met hold by 10.3 ps at FF (run checks_balanced).
+and flipped no bit, and flat timing of the shift mode met hold by 9.8 ps at FF (run checks_balanced).
 
 8.2 Test Protocol
 -----------------

@@ -771,8 +771,8 @@ the levels as follows.
 =================================================  ==========
 Part                                               Budget
 =================================================  ==========
-top, block pin to the tile's clock pin             300 ps
-tile, tile clock pin to any flop                   250 ps
+top, block pin to the tile's clock pin             320 ps
+tile, tile clock pin to any flop                   230 ps
 sum                                                550 ps
 margin to the limit of 600 ps                      50 ps
 =================================================  ==========
@@ -780,7 +780,8 @@ margin to the limit of 600 ps                      50 ps
 The block's clock pin stands 549.776 um from the south edge, 7.9 um above mid-height (section 6.4), and each tile's
 clock pin at the middle of its west edge, 39.366 um from the block's west edge. The branches to tile 0 at the north and
 tile 7 at the south are therefore the longest, about 505 and 520 um. A repeated wire on M5 covers 100 um in 46 ps at
-SS, so these branches take about 240 ps of the top's 300 ps.
+SS, so these branches take about 240 ps, and the multiplexer, the root and the buffers that balance the nearer tiles
+take the rest of the top's share.
 
 Skew is at most 80 ps between any two flops of one tile and 100 ps across the block. Flops of two tiles differ by the
 spread of the tiles' clock arrival plus the spread within a tile, so the top's tree delivers the eight tile clock pins
@@ -790,27 +791,30 @@ tiles' flops. The tree is built for an aim of 30 ps of skew. The flow then puts 
 and sizes the cell that drives it, until the tile's flops, by the pin's arrival and the model's curve, come within
 7 ps of the latest tile's. The top's own registers are balanced to the tiles' flops through the same model.
 
-The table compares the routed block before this balancing (run checks_final) and after it (run checks_balanced). The
-figures are flat, with the parasitics of both levels and without derates, in picoseconds.
+The table compares the routed block before this balancing (commit 1b9ba2c, rebuilt) and after it (run
+checks_balanced). The figures are flat, with sign-off's parasitics of both levels and without derates, in
+picoseconds.
 
 ==================================================  ========  ========  ========  ========  ========  ========
 Figure                                              SS        SS        TT        TT        FF        FF
                                                     before    after     before    after     before    after
 ==================================================  ========  ========  ========  ========  ========  ========
-insertion, block pin to the latest tile flop        457.7     468.5     351.0     354.7     291.3     291.4
-latest tile clock pin, the top's part               276.3     296.2     215.3     226.2     180.0     186.4
-spread of the tile clock pins                       38.9      13.4      37.1      9.4       35.0      7.0
-spread of the tiles' earliest flops                 41.9      10.1      39.0      7.3       37.7      5.7
-skew within a tile                                  24.7      24.7      18.8      18.9      17.1      17.1
-skew of the top's own registers                     28.4      22.7      29.2      20.4      31.3      21.9
-block skew                                          66.5      34.8      57.8      26.2      54.8      24.0
+insertion, block pin to the latest tile flop        472.2     478.6     365.2     366.9     305.2     304.7
+latest tile clock pin, the top's part               291.2     306.6     229.5     237.8     193.6     199.2
+spread of the tile clock pins                       47.0      12.4      44.7      10.9      42.2      10.5
+spread of the tiles' earliest flops                 50.3      9.7       46.9      10.0      45.5      10.2
+skew within a tile                                  24.1      24.1      18.7      18.7      17.2      17.2
+skew of the top's own registers                     38.4      21.4      38.3      19.5      40.8      21.6
+block skew                                          74.3      33.7      65.6      28.7      62.7      27.3
 ==================================================  ========  ========  ========  ========  ========  ========
 
 Before, the tree had been built for an aim of 60 ps, and the builder spent most of it between the tiles. Tiles 3 to 5
-beside the clock pin saw the clock 39 ps before tiles 0 and 7 at the column's ends. The balancing costs 11 ps of
-insertion at SS, which brings the top's part to 296 ps of its 300 ps. The flow's setup slack at SS fell from 0.117 to
-0.033 ns, because the builder no longer skews registers for timing, and the top's own cells fell from 31,100 to 30,413.
-The tile's clock reaches its flops 151 to 172 ps after its clock pin at SS, within its 250 ps.
+beside the clock pin saw the clock 47 ps before tile 7 at the south end. The balancing brings the early tiles up to the
+latest, so it costs 6 ps of insertion and 15 ps of the top's part at SS. The top's part, 307 ps, is why the shares
+stand at 320 ps and 230 ps rather than 300 ps and 250 ps. The tile's own tree takes about 150 to 172 ps at SS, well within
+its share, and the sum stays 121 ps under the limit. The flow's setup slack at SS fell from 0.117 to 0.033 ns,
+because the builder no longer skews registers for timing, and the top's own cells fell from 31,100 to 30,413
+(runs/clock_balance.rst).
 
 8 Power
 =======
@@ -1257,12 +1261,12 @@ Target                         Result (run checks_balanced)
 ``check-scan_shift``           tile: 6 chains of 660 to 661 flops; top: 8 chains of 4,663 to 4,664 flops
                                through the tiles; no bit lost or flipped
 ``check-slvt_share``           0.0% at both levels (34,713 tile cells and 30,413 top cells, none SLVT)
-``check-clock_tree``           insertion at most 468.5 ps, skew within a tile at most 24.7 ps and across
-                               the block 34.8 ps at SS; 354.7, 18.9 and 26.2 ps at TT; 291.4, 17.1 and
-                               24.0 ps at FF; tile clock pins within 13.4, 9.4 and 7.0 ps
-``check-flat_timing``          func: setup +25.6 ps and hold +27.0 ps at SS, setup +279.9 ps and hold
-                               +10.3 ps at FF; shift: setup +1,151.7 ps and hold +27.0 ps at SS, hold
-                               +10.3 ps at FF; no negative slack
+``check-clock_tree``           insertion at most 478.6 ps, skew within a tile at most 24.1 ps and across
+                               the block 33.7 ps at SS; 366.9, 18.7 and 28.7 ps at TT; 304.7, 17.2 and
+                               27.3 ps at FF; tile clock pins within 12.4, 10.9 and 10.5 ps
+``check-flat_timing``          func: setup +33.0 ps and hold +26.2 ps at SS, setup +273.7 ps and hold
+                               +9.8 ps at FF; shift: setup +1,146.6 ps and hold +26.2 ps at SS, hold
+                               +9.8 ps at FF; no negative slack
 ``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.418% (VDD) and 0.401% (VSS), of
                                which the tile's own grid 0.161% and 0.159%; the top's clock cells at most
                                1.071% and 0.804%; limit 1.6% flat and 0.2% in the tile

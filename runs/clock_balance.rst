@@ -31,7 +31,8 @@ Runs
 ----
 
 Each run rebuilt the top from its scan-stitched placement with the committed tile views, at 8
-threads. The figures are flat at SS; the last row gives TT and FF too.
+threads. The figures are flat at SS on the layout tool's own extraction, which the flat checks
+read at the time; the last rows give TT and FF too.
 
 =========================  ===========  ================  ==========  ===========  =============
 Run                        Tile pins    Tiles' earliest   Block skew  Insertion    Flow setup SS
@@ -62,3 +63,10 @@ FF, and the project's checks passed (run checks_balanced). The cost is 11 ps of 
 which leaves the top's part at 296 ps of its 300 ps, and 84 ps of the flow's setup slack at SS,
 which the builder had gained by skewing registers. Flat timing kept setup +25.6 ps at SS and
 hold +10.3 ps at FF. The top's own cells fell from 31,100 to 30,413, 4,898 of them hold buffers.
+
+The flat checks then moved to sign-off's parasitics, which read the top's clock wires slower.
+On them, with commit 1b9ba2c's layout rebuilt and extracted the same way, the tile clock pins
+go from 47.0 to 12.4 ps apart at SS and the block skew from 74.3 to 33.7 ps, and the top's part
+of the insertion rises from 291.2 to 306.6 ps. That is 7 ps over the top's share of 300 ps, so
+the specification (section 7.2) moves 20 ps of the split from the tile, whose own tree takes at
+most 172 ps of its 250 ps, to the top. The total of 478.6 ps stays under the limit of 600 ps.

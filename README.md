@@ -14,66 +14,90 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Signed off at both levels.** The tile and the top each gave SIGNOFF PASS in a whole run of the sign-off command
-from a clean build (runs signoff_tile_final and signoff_top_final), and every project check passes on the routed
-layouts (run checks_final). Nothing stands in `signoff/pending`.
+**Signed off at both levels.** The tile and the top each give SIGNOFF PASS in a whole run of the sign-off command
+(runs signoff_tile_final and signoff_top_balanced), and every project check passes on the routed layouts and rejects
+its planted fault (run checks_balanced). Nothing stands in `signoff/pending`. The RTL is frozen (specification,
+section 12.5).
 
-The RTL is frozen (specification, section 12.5). A change to `rtl/` now needs a reason from a report, a review
-finding or a failing test.
-
-The figures below come from commit 1b9ba2c, built by the targets of `make signoff`. Each names its run: sign-off runs and
-flow runs are rows of `runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and the
-project's checks by their make targets.
+The figures below come from the layouts of commit 4919a27, built by the targets of `make signoff`; the tile's layout
+is byte for byte the one of commit 1b9ba2c that signoff_tile_final judged. Each figure names its run: sign-off runs
+and flow runs are rows of `runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and
+the project's checks by their make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup slack at SS, both modes | at least 0 | tile +0.034 ns, top +0.112 ns; TNS 0 | signoff_tile_final, signoff_top_final |
-| hold slack at FF, both modes | at least 0 | tile +0.004 ns, top +0.010 ns; TNS 0 | signoff_tile_final, signoff_top_final |
-| flat timing across the hierarchy, SS and FF | at least 0 | setup +25.6 ps at SS; hold +10.2 ps (func) and +7.3 ps (shift) at FF | `make check-flat_timing` |
-| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 1.008% / 0.890%, tile 0.161% / 0.159% (VDD / VSS) | signoff_top_final, signoff_tile_final |
-| flat drop at clock buffers and gates | at most 1.6% | 0.421% (VDD) and 0.403% (VSS) in a tile, 0.945% at the top's own | `make check-clock_cell_drop` |
-| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 457.7, 24.7 and 66.5 ps at SS | `make check-clock_tree` |
-| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_final, signoff_top_final |
-| power at the workload | | tile 8.57 mW, block 153.5 mW | signoff_tile_final, signoff_top_final |
+| setup slack at SS, both modes | at least 0 | tile +0.034 ns, top +0.047 ns; TNS 0 | signoff_tile_final, signoff_top_balanced |
+| hold slack at FF, both modes | at least 0 | tile +0.004 ns, top +0.012 ns; TNS 0 | signoff_tile_final, signoff_top_balanced |
+| flat timing across the hierarchy, SS and FF | at least 0 | setup +33.0 ps at SS, hold +9.8 ps at FF, both modes | `make check-flat_timing` |
+| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 1.076% / 0.886%, tile 0.161% / 0.159% (VDD / VSS) | signoff_top_balanced, signoff_tile_final |
+| flat drop at clock buffers and gates | at most 1.6% | 0.418% (VDD) and 0.401% (VSS) in a tile, 1.071% at the top's own | `make check-clock_cell_drop` |
+| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 478.6, 24.1 and 33.7 ps at SS | `make check-clock_tree` |
+| tile clock pins apart (specification, section 7.2) | 20 ps | 12.4, 10.9 and 10.5 ps at SS, TT and FF | `make check-clock_tree` |
+| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_final, signoff_top_balanced |
+| die area (outline frozen with the RTL) | tile 8,371 um2, top 130,334 um2 | 8,370.1 and 130,333.2 um2 | signoff_tile_final, signoff_top_balanced |
+| power at the workload | | tile 8.57 mW, block 152.0 mW | signoff_tile_final, signoff_top_balanced |
 | tile latency, fixed in every mode | at most 13 cycles | 12 | tile bench `+test=latency`, `make check-tile_latency` |
 | sustained multiply-accumulates per cycle | at least 92 | 94.74 | top bench `+test=workload` |
-| tile cells | at most 48,000 (estimate 24,000) | 33,227 synthesized, 34,713 routed | synth_first, signoff_tile_final |
-| top's own cells | at most 28,000 (estimate 14,000) | 11,420 synthesized, 31,100 routed | signoff_top_final |
-| block cells | about 206,000 | 277,692 synthesized (`LANES` = 3, specification, section 11) | synth_first |
+| tile cells | synthesized at most 48,000 (estimate 24,000) | 33,227 synthesized, 34,713 placed | synth_first, signoff_tile_final |
+| top's own cells | synthesized at most 28,000 (estimate 14,000) | 11,420 synthesized, 30,413 placed | signoff_top_balanced |
+| block cells | about 206,000 placed | 308,117 placed, 277,236 synthesized (specification, section 11.2) | signoff_tile_final, signoff_top_balanced |
 | SLVT share at each level | at most 32% | 0% | `make check-slvt_share` |
 | tile outline | 2:1 at 58% | 64.692 x 129.384 um, 57.9% | `make check-floorplan-bpe_tile` |
 | block outline, channels | channels at most 10 um | 120.258 x 1,083.780 um, 5.98 to 6.02 um | `make check-floorplan-bpe_top` |
 | scan chains, shift at gate level | no lost or flipped bit | tile 6 chains of 660 to 661, top 8 of 4,663 to 4,664 | `make check-scan_shift` |
 | no control output unknown after reset | none | none of 61 over 308 cycles | `make check-x_after_reset` |
-| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_final, signoff_top_final |
-| mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `make function-tile` |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | `make function-top` |
+| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_final, signoff_top_balanced |
+| mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_final |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_top_balanced |
 
-What stays open or was judged only in part:
+What stays open, estimated or judged only in part:
 
-- The equivalence of the tile's netlist with its RTL is not a full proof: sign-off rests 476 of 11,968 compare points
-  (magnitude registers of the lanes' product sums) on 20,000 random cycles.
+- Sign-off's RTL check leaves 476 of the tile's 11,968 compare points undecided and tests them on 64 random runs of
+  20,000 cycles. They are registers loaded by products and by the lanes' signed sums, whose restructured arithmetic
+  its prover cannot match to the RTL; no register is merged, moved or renamed (specification, section 12.4). The
+  project's own equivalence check proves the placed netlist.
 - Sign-off's DRC runs on a drawn sample of windows (36 of the tile's 91, 284 of the top's 1,417) and takes the
   memories as their LEF pins. The kit has no LVS deck, so LVS traces the metal to the cells' pins without extracting
   devices, and it has no antenna rules.
+- The memories have typical-only timing views and placeholder power, so every path through a memory, the block's
+  power and its drop are estimates.
+- The block holds 308,117 placed cells against the plan's 206,000. The tile exceeds its estimate because its
+  elementwise unit is as large as its three lanes, and the top's repeaters on the long links of the 1,084 um column
+  are 44% of its cells (specification, section 11.2).
 - Two mutants at each level survive and are equivalent at their level (specification, section 12.2). The
   backpressure cases that catch two of the top's control mutants depend on the number of beats that enter the held
   tiles, and no assertion guards that number.
-- The block has 277,692 synthesized cells against the estimate of 206,000, because the elementwise unit is as large
-  as the three lanes. Sharing the lanes' multipliers in pass 2 is not built.
-- The tiles' clock pins lie 42 ps apart against the intended 20 ps. Block skew (66.5 ps) meets its 100 ps limit.
-- Hold at FF has a few picoseconds of margin: +4 ps at the tile's input port `grad_data[34]`, +7.3 ps in flat
-  timing of the shift mode.
+- Hold at FF has a few picoseconds of margin: +4 ps at the tile's input port `grad_data[34]`, +9.8 ps in flat
+  timing.
 
-Drop maps of both rails under the power virus, the worst drop of each 1 um (tile) or 2 um (top) bin, from no drop
-(blue) to the map's worst (red):
+Drop maps of both rails under the power virus (the workload run `+test=workload`, at the power above), the worst drop
+of each 1 um (tile) or 2 um (top) bin, from no drop (blue) to the map's worst (red). `make ir-maps` draws them and
+writes the binned data beside them in the build folder:
 
 | Tile VDD | Tile VSS | Top VDD | Top VSS |
 |---|---|---|---|
 | ![](doc/images/ir_bpe_tile_VDD.png) | ![](doc/images/ir_bpe_tile_VSS.png) | ![](doc/images/ir_bpe_top_VDD.png) | ![](doc/images/ir_bpe_top_VSS.png) |
-| up to 1.13 mV | up to 1.11 mV | up to 7.06 mV | up to 6.23 mV |
+| 0 to 1.13 mV | 0 to 1.11 mV | 0 to 7.53 mV | 0 to 6.20 mV |
 
 The routed tile is in `doc/images/bpe_tile.png`.
+
+## Hand-off views
+
+`make handoff` writes the views of both levels from the final layouts under `build/handoff/LEVEL/`, with a manifest
+`build/handoff/manifest.tsv` that lists each file's level, kind, corner, mode, checksum and commit. They are not
+committed. The integration notes (section 2) describe each file.
+
+| View | Files of each level |
+|---|---|
+| layout | `LEVEL.gds` |
+| abstract | `LEVEL.lef` |
+| timing model | `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib`, each written with only that corner's libraries |
+| netlist | `LEVEL.v`, the final layout's |
+| parasitics | `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` |
+| constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, each standing alone |
+
+`make handoff-readback` reads the views back in a timing session per corner and compares them with sign-off's
+figures; `make handoff-readback-rejects` plants a wrong view and must see it fail.
 
 ## Use
 
