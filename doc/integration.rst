@@ -36,11 +36,11 @@ File                   Corner             Mode   Contents                       
 ``bpe_top_SS.lib``     SS, 0.63 V, 100 C  func   timing model of the ports                     setup
 ``bpe_top_TT.lib``     TT, 0.70 V, 25 C   func   timing model of the ports                     typical timing
 ``bpe_top_FF.lib``     FF, 0.77 V, 0 C    func   timing model of the ports                     hold
-``bpe_top.v``          all                all    routed netlist without fillers, which         simulation,
-                                                 instantiates ``bpe_tile`` and the memories    equivalence
-``bpe_top_SS.spef``    SS, maximum RC     all    extracted parasitics of the top's own nets    flat timing
-``bpe_top_TT.spef``    TT, nominal RC     all    extracted parasitics of the top's own nets    flat timing
-``bpe_top_FF.spef``    FF, minimum RC     all    extracted parasitics of the top's own nets    flat timing
+``bpe_top.v``          all                all    routed netlist without fill and tap cells,    simulation,
+                                                 which instantiates the tiles and memories     equivalence
+``bpe_top_SS.spef``    SS                 all    extracted parasitics of the top's own nets    flat timing
+``bpe_top_TT.spef``    TT                 all    extracted parasitics of the top's own nets    flat timing
+``bpe_top_FF.spef``    FF                 all    extracted parasitics of the top's own nets    flat timing
 ``bpe_top_func.sdc``   all                func   clocks, port budgets and exceptions with      timing of the ports
                                                  their reasons
 ``bpe_top_shift.sdc``  all                shift  the scan shift clock and its port budgets     timing of the ports
@@ -50,11 +50,42 @@ The tile's abstract has its signal pins on M4 and its supply pins on its M5 and 
 The top's GDS already holds the tiles' layout. The chip needs the tile's views only to time across the hierarchy, with
 the netlists and parasitics of both levels, and to trace into a tile.
 
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction, made by the
+extractor that sign-off runs. There is no maximum or minimum RC corner, and the corners differ only in their cell
+libraries. The timing models hold the ``func`` mode, each written in a session of its own with only that corner's
+libraries, from the constraints without driving cells. Each SDC stands alone: it names its clocks, port delays,
+driving cells, loads and exceptions with their reasons, and counts the port delays from the clock pin of a port
+register (``-reference_pin``), chosen at SS and FF together.
+
+The kit's integrated clock gates carry a ``when`` condition on their clock arc. With ``scan_en`` held at 1 in the shift
+mode, OpenSTA then passes no clock through them, and the shift SDC's reference register sits behind such a gate, so
+OpenSTA with the stock libraries times no port path in shift. The read-back therefore reads copies of the sequential
+libraries without that condition, as sign-off does. A timer that counts an output delay from the reference register's
+early clock arrival instead of its late one reads the same SDC about 17 ps more pessimistically at SS.
+
 2.2 Manifest and Read-back
 --------------------------
 
-``build/handoff/manifest.tsv`` lists every file of both levels with its level, corner, mode and the commit that it was
-built from. ``make handoff-readback`` reads the views back and compares them with the sign-off runs of their level.
+``build/handoff/manifest.tsv`` lists every file of both levels with its level, kind, corner, mode, checksum and the
+commit that it was built from. ``make handoff-readback`` reads the views back in OpenSTA, one session per corner and
+mode, and compares them with the sign-off runs of their level. The table gives the largest differences (run
+handoff_balanced).
+
+================================================================  ============================  ==================
+Comparison                                                        Items                         Largest difference
+================================================================  ============================  ==================
+top's netlist, SPEF and SDC against sign-off, SS and FF           worst setup and hold, both    0.5 ps
+                                                                  modes
+tile's netlist, SPEF and SDC against sign-off, SS and FF          worst setup and hold, both    0.8 ps
+                                                                  modes
+top's Liberty model against flat timing of its ports, SS and FF   2,374 port checks a corner    1.2 ps
+LEF pins against the final DEF                                    1,194 top and 450 tile pins   none
+================================================================  ============================  ==================
+
+The model's setup checks on ``rst_n`` and ``reg_rst_n`` cannot be compared with flat timing, whose bound on them
+ignores clock latency, and are listed by the read-back without a verdict. ``make handoff-readback-rejects`` gives the
+read-back a tile model of the wrong corner, the top's SS model as its FF one and a LEF pin on the wrong layer, and
+each is rejected.
 The figures in these notes come from the layouts of commit 4919a27, which the sign-off runs judged.
 
 3 Clocks

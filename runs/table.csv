@@ -32,3 +32,4 @@ top_balance_global_route,bpe_top,final,0.077,0.000,0.010,,0,30852,79426.2,-,as t
 top_balance_aim30,bpe_top,final,0.033,0.000,0.012,,0,30433,79167.5,4919a27,tree aimed at 30 ps then early tile pins delayed; flat at SS / TT / FF: tile pins 13.4 / 9.4 / 7.0 ps apart; block skew 34.8 / 26.2 / 24.0 ps; area includes tiles and macros
 signoff_top_balanced,bpe_top,signoff,0.047,0.000,0.012,0,0,30413,4130.9,4919a27,whole sign-off PASS with --record; ir 1.076% VDD 0.886% VSS; 152.0 mW; area of the top's own cells
 checks_balanced,both,checks,0.033,0.000,0.010,,,,,4919a27,project checks on the routed layouts pass and every planted fault is rejected; flat timing on sign-off parasitics setup SS func and hold FF; insertion 478.6 ps; block skew 33.7 ps; clock-cell drop 1.071%
+handoff_balanced,both,handoff,,,,,,,,4919a27,hand-off views read back in OpenSTA against sign-off: top within 0.5 ps and tile within 0.8 ps at SS and FF in both modes; top model within 1.2 ps of flat port timing; LEF pins equal the DEF; three planted views rejected
