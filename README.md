@@ -101,17 +101,23 @@ figures; `make handoff-readback-rejects` plants a wrong view and must see it fai
 
 ## Use
 
-The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the tools
-named in `tools/README.rst`, OpenROAD, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`
-(default `/opt/orfs/flow`). `.ci/run` installs the packages that CI needs and runs the test command, which took 13 minutes in a clean clone
-on this machine's 15 cores.
+The project needs the installed sign-off command `signoff` (only its SIGNOFF PASS counts as signed off), the
+synthesis, layout, simulation and equivalence tools named in `tools/README.rst` (everything that names them lives in
+`tools/`), OpenROAD with OpenSTA, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME` (default `/opt/orfs/flow`). `.ci/run` installs the packages that CI needs and runs the test command,
+which took 13 minutes in a clean clone on this machine's 15 cores (commit 038bb4b).
 
     make test            # the test command: model checks, both benches with coverage and mutants,
                          # the tile's flow to placement with its checks, the early sign-off of both levels
-    make signoff         # both levels to GDS, the whole sign-off of each, the project's checks and pictures
+    make signoff         # both levels to GDS, the whole sign-off of each, the project's checks, drop maps,
+                         # pictures, cells by kind, and the hand-off views read back against sign-off
     make tile-final      # one level to GDS; each stage keeps its database under build/LEVEL/
     make top-final
     make checks          # the project's own checks; checks-rejects plants a fault in each and must see it fail
+    make handoff         # the hand-off views of both levels from the final layouts, with their manifest
+    make handoff-readback
+    make ir-maps         # drop maps from the last sign-off, as pictures and data
+    make cell-breakdown  # each level's routed cells by the step that made them
 
 `build/` is a link to a cache folder outside the checkout, made by hand. Every result is rebuilt from committed
 files, and a stage runs again when the content of its inputs changes.
