@@ -33,3 +33,4 @@ top_balance_aim30,bpe_top,final,0.033,0.000,0.012,,0,30433,79167.5,4919a27,tree 
 signoff_top_balanced,bpe_top,signoff,0.047,0.000,0.012,0,0,30413,4130.9,4919a27,whole sign-off PASS with --record; ir 1.076% VDD 0.886% VSS; 152.0 mW; area of the top's own cells
 checks_balanced,both,checks,0.033,0.000,0.010,,,,,4919a27,project checks on the routed layouts pass and every planted fault is rejected; flat timing on sign-off parasitics setup SS func and hold FF; insertion 478.6 ps; block skew 33.7 ps; clock-cell drop 1.071%
 handoff_balanced,both,handoff,,,,,,,,4919a27,hand-off views read back in OpenSTA against sign-off: top within 0.5 ps and tile within 0.8 ps at SS and FF in both modes; top model within 1.2 ps of flat port timing; LEF pins equal the DEF; three planted views rejected
+release_1_0,both,signoff,0.034,0.000,0.004,0,0,,,c8afb9f,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; top setup +0.047 ns and hold +0.012 ns; layouts and figures equal to signoff_tile_final and signoff_top_balanced; checks and hand-off read-back pass; 75 min

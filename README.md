@@ -14,15 +14,15 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Signed off at both levels.** The tile and the top each give SIGNOFF PASS in a whole run of the sign-off command
-(runs signoff_tile_final and signoff_top_balanced), and every project check passes on the routed layouts and rejects
-its planted fault (run checks_balanced). Nothing stands in `signoff/pending`. The RTL is frozen (specification,
-section 12.5).
+**Release 1.0 is commit c8afb9f, signed off at both levels.** From a fresh clone of that commit with an empty build
+folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release bars at the tile and at the top, with
+nothing open, and every project check and the hand-off read-back passed (run release_1_0, `runs/release_1_0.rst`).
+Nothing stands in `signoff/pending`. The RTL is frozen (specification, section 12.5).
 
-The figures below come from the layouts of commit 4919a27, built by the targets of `make signoff`; the tile's layout
-is byte for byte the one of commit 1b9ba2c that signoff_tile_final judged. Each figure names its run: sign-off runs
-and flow runs are rows of `runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and
-the project's checks by their make targets.
+The figures below come from the layouts of commit 4919a27, which release_1_0 rebuilt byte for byte at commit c8afb9f
+and judged with the same figures; the tile's layout is also the one of commit 1b9ba2c that signoff_tile_final judged.
+Each figure names its run: sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`, bench
+figures name the run by its plusarg, and the project's checks by their make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -105,7 +105,8 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst` (everything that names them lives in
 `tools/`), OpenROAD with OpenSTA, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (default `/opt/orfs/flow`). `.ci/run` installs the packages that CI needs and runs the test command,
-which took 13 minutes in a clean clone on this machine's 15 cores (commit 038bb4b).
+which took 17 minutes in a clean clone on this machine's 15 cores while a whole sign-off shared them (commit
+c8afb9f).
 
     make test            # the test command: model checks, both benches with coverage and mutants,
                          # the tile's flow to placement with its checks, the early sign-off of both levels
