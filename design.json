@@ -9,6 +9,7 @@
     "rtl/bpe_fused_sum.sv",
     "rtl/bpe_fp32_mul.sv",
     "rtl/bpe_elementwise.sv",
+    "rtl/bpe_result_delay.sv",
     "rtl/bpe_constant_unit.sv",
     "rtl/bpe_tile.sv",
     "rtl/bpe_clock_mux.sv",

@@ -7,13 +7,16 @@ module bpe_fused_sum #(
   parameter  bit BF16_RESULT  = 1'b0,
   parameter  bit HELD_SECOND  = 1'b0,
   parameter  bit UNIT_SECOND  = 1'b0,
-  localparam int RESULT_WIDTH = BF16_RESULT ? 16 : 32
+  parameter  bit SHARED_FIRST = 1'b0,
+  localparam int RESULT_WIDTH = BF16_RESULT ? 16 : 32,
+  localparam int STAGES       = SHARED_FIRST ? 4 : 3
 ) (
   input  logic                    clk,
   input  logic                    scan_en,
-  input  logic [2:0]              stage_enable,
+  input  logic [STAGES-1:0]       stage_enable,
   input  logic [15:0]             term0_bf16,
   input  logic [31:0]             term0_fp32,
+  input  logic [47:0]             term0_partials,
   input  logic [15:0]             term1_bf16,
   input  logic [31:0]             term1_fp32,
   output logic [RESULT_WIDTH-1:0] result
@@ -62,9 +65,9 @@ module bpe_fused_sum #(
   // Stage clocks
   // ==========================================================================
 
-  logic [3:1] stage_clk;
+  logic [STAGES:1] stage_clk;
 
-  for (genvar s = 1; s <= 3; s++) begin : g_stage_gate
+  for (genvar s = 1; s <= STAGES; s++) begin : g_stage_gate
     bpe_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_enable[s-1]),
@@ -74,13 +77,32 @@ module bpe_fused_sum #(
   end
 
   // ==========================================================================
-  // Stage 1: products, exponents, special values
+  // Products, exponents, special values
   // ==========================================================================
+
+  // A shared first term keeps only the sign, exponent and a nonzero fraction
+  // of its BF16 operand at stage 1, and its classes and exponents follow in
+  // stage 2 beside the sum of the byte products. Its FP32 operand is then
+  // read in stages 0 and 1.
+  localparam int CONTROL_STAGE = SHARED_FIRST ? 2 : 1;
 
   logic [15:0] term_bf16 [2];
   logic [31:0] term_fp32 [2];
 
-  assign term_bf16[0] = term0_bf16;
+  if (SHARED_FIRST) begin : g_shared_operand
+    logic [8:0] sign_exponent_q;
+    logic       fraction_nonzero_q;
+
+    always_ff @(posedge stage_clk[1]) begin
+      sign_exponent_q    <= term0_bf16[15:7];
+      fraction_nonzero_q <= |term0_bf16[6:0];
+    end
+
+    assign term_bf16[0] = {sign_exponent_q, 6'd0, fraction_nonzero_q};
+  end else begin : g_operand
+    assign term_bf16[0] = term0_bf16;
+  end
+
   assign term_bf16[1] = term1_bf16;
   assign term_fp32[0] = term0_fp32;
   assign term_fp32[1] = term1_fp32;
@@ -122,6 +144,8 @@ module bpe_fused_sum #(
     // exact product of the significands
     if (k == 1 && UNIT_SECOND) begin : g_unit
       assign term_mantissa[k] = {2'b01, term_fp32[k][22:0], 7'd0};
+    end else if (k == 0 && SHARED_FIRST) begin : g_shared
+      assign term_mantissa[k] = '0;
     end else begin : g_product
       assign term_mantissa[k] = {24'd0, 1'b1, term_bf16[k][6:0]} * {8'd0, 1'b1, term_fp32[k][22:0]};
     end
@@ -169,7 +193,10 @@ module bpe_fused_sum #(
   // out of the window instead.
   assign shift        = (smaller_zero || exponent_gap > 9'(WINDOW)) ? 6'(WINDOW) : exponent_gap[5:0];
 
-  // stage 1 registers
+  // Registers ahead of the alignment. A shared first term gets its significand
+  // product in stage 2, from three byte products that stand in registers outside
+  // at stage 1. Only a held second term can go with it, since the second term is
+  // read in the alignment stage.
   logic [31:0] mantissa_0_q;
   logic        sign_0_q;
   logic [8:0]  exponent_max_1_q;
@@ -178,8 +205,7 @@ module bpe_fused_sum #(
   logic [1:0]  class_1_q;
   logic        infinity_sign_1_q;
 
-  always_ff @(posedge stage_clk[1]) begin
-    mantissa_0_q      <= term_mantissa[0];
+  always_ff @(posedge stage_clk[CONTROL_STAGE]) begin
     sign_0_q          <= term_sign[0];
     exponent_max_1_q  <= exponent_max;
     shift_q           <= shift;
@@ -188,7 +214,23 @@ module bpe_fused_sum #(
     infinity_sign_1_q <= infinity_sign;
   end
 
-  // A held second term is stable for a whole row, so stage 2 reads it from the inputs.
+  if (SHARED_FIRST) begin : g_partials
+    logic [31:0] partial_sum;
+
+    assign partial_sum = 32'(term0_partials[15:0])
+                       + {8'd0, term0_partials[31:16], 8'd0}
+                       + {term0_partials[47:32], 16'd0};
+
+    always_ff @(posedge stage_clk[2]) begin
+      mantissa_0_q <= partial_sum;
+    end
+  end else begin : g_product_register
+    always_ff @(posedge stage_clk[1]) begin
+      mantissa_0_q <= term_mantissa[0];
+    end
+  end
+
+  // A held second term is stable for a whole row, so the alignment stage reads it from the inputs.
   logic [31:0] mantissa_1;
   logic        sign_1;
 
@@ -220,39 +262,43 @@ module bpe_fused_sum #(
   end
 
   // ==========================================================================
-  // Stage 2: alignment in the 40-bit window and signed sum
+  // Alignment in the 40-bit window and signed sum
   // ==========================================================================
 
   logic [31:0]          larger;
   logic [31:0]          smaller;
   logic                 larger_sign;
   logic                 subtract;
-  logic [WINDOW-1:0]    aligned;
+  logic [2*WINDOW-1:0]  shifted;
+  logic [SUM_WIDTH-1:0] addend;
   logic [SUM_WIDTH-1:0] larger_window;
-  logic [SUM_WIDTH-1:0] total;
+  logic [SUM_WIDTH-1:0] partial;
   logic [SUM_WIDTH-1:0] difference;
-  logic [SUM_WIDTH-1:0] reverse;
   logic [SUM_WIDTH-1:0] magnitude;
   logic                 sum_sign;
 
-  // bits shifted below the window are dropped
   assign larger        = swap_q ? mantissa_1 : mantissa_0_q;
   assign smaller       = swap_q ? mantissa_0_q : mantissa_1;
   assign larger_sign   = swap_q ? sign_1 : sign_0_q;
   assign subtract      = sign_0_q ^ sign_1;
-  assign aligned       = {smaller, 8'h00} >> shift_q;
   assign larger_window = {1'b0, larger, 8'h00};
-  assign total         = larger_window + SUM_WIDTH'(aligned);
-  assign difference    = larger_window - SUM_WIDTH'(aligned);
-  assign reverse       = SUM_WIDTH'(aligned) - larger_window;
+
+  // Bits shifted below the window are dropped. A subtracted term is inverted
+  // ahead of the shift, with ones shifted in, which keeps the inversion off the
+  // late path; one adder then gives the sum or larger - smaller - 1, another
+  // larger - smaller, and a negative difference is the inverse of the first.
+  assign shifted    = {{WINDOW{subtract}}, {smaller, 8'h00} ^ {WINDOW{subtract}}} >> shift_q;
+  assign addend     = {subtract, shifted[WINDOW-1:0]};
+  assign partial    = larger_window + addend;
+  assign difference = larger_window + addend + SUM_WIDTH'(1);
 
   // magnitude and sign
   always_comb begin
     if (!subtract) begin
-      magnitude = total;
+      magnitude = partial;
       sum_sign  = larger_sign;
     end else if (difference[SUM_WIDTH-1]) begin
-      magnitude = reverse;
+      magnitude = ~partial;
       sum_sign  = !larger_sign;
     end else begin
       magnitude = difference;
@@ -260,13 +306,13 @@ module bpe_fused_sum #(
     end
   end
 
-  // stage 2 registers
+  // alignment stage registers
   logic [SUM_WIDTH-1:0] magnitude_q;
   logic                 sign_2_q;
   logic [8:0]           exponent_max_2_q;
   logic [1:0]           class_2_q;
 
-  always_ff @(posedge stage_clk[2]) begin
+  always_ff @(posedge stage_clk[STAGES-1]) begin
     magnitude_q      <= magnitude;
     sign_2_q         <= (class_1_q == CLASS_INF) ? infinity_sign_1_q : sum_sign;
     exponent_max_2_q <= exponent_max_1_q;
@@ -274,7 +320,7 @@ module bpe_fused_sum #(
   end
 
   // ==========================================================================
-  // Stage 3: normalization, rounding to nearest even, overflow and flush
+  // Normalization, rounding to nearest even, overflow and flush
   // ==========================================================================
 
   logic [5:0]                leading;
@@ -326,7 +372,7 @@ module bpe_fused_sum #(
     endcase
   end
 
-  always_ff @(posedge stage_clk[3]) begin
+  always_ff @(posedge stage_clk[STAGES]) begin
     result <= stage3_result;
   end
 

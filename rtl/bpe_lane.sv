@@ -17,11 +17,16 @@ module bpe_lane (
   input  logic [63:0] gradient,
   input  logic [63:0] operand,
 
+  // pass-2 beat, whose products take a byte of the elementwise unit's operand
+  input  logic        share,
+  input  logic [7:0]  share_operand,
+  output logic [63:0] products,
+
   // FP32 row sum of a pass-1 row
   output logic        sum_valid,
   output logic [31:0] sum,
 
-  // BF16 row result of a matrix row
+  // BF16 row result of a matrix row, before the result delay line
   output logic        result_valid,
   output logic [15:0] result
 );
@@ -40,17 +45,20 @@ module bpe_lane (
   bpe_product_sum #(
     .TAG_WIDTH (3)
   ) u_product_sum (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (enable),
-    .scan_en   (scan_en),
-    .in_valid  (in_valid),
-    .in_tag    ({in_first, in_last, in_matrix}),
-    .a         (gradient),
-    .b         (operand),
-    .out_valid (term_valid),
-    .out_tag   (term_tag),
-    .sum       (term)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (enable),
+    .scan_en       (scan_en),
+    .in_valid      (in_valid),
+    .in_tag        ({in_first, in_last, in_matrix}),
+    .a             (gradient),
+    .b             (operand),
+    .share         (share),
+    .share_operand (share_operand),
+    .products      (products),
+    .out_valid     (term_valid),
+    .out_tag       (term_tag),
+    .sum           (term)
   );
 
   assign {term_first, term_last, term_matrix} = term_tag;
@@ -221,54 +229,18 @@ module bpe_lane (
   assign sum       = sum_8_q;
 
   // ==========================================================================
-  // Stages 9 to 11: rounding to BF16 and the row result
+  // Rounding to BF16 for stage 9
   // ==========================================================================
 
   // A NaN sum is always the canonical one, and a carry out of the fraction
   // moves into the exponent, which gives infinity at the top.
-  logic        sum_nan;
-  logic        round_up;
-  logic [15:0] rounded;
+  logic sum_nan;
+  logic round_up;
 
   assign sum_nan  = (sum_8_q[30:23] == 8'hFF) & (sum_8_q[22:0] != 23'd0);
   assign round_up = sum_8_q[15] & ((sum_8_q[14:0] != 15'd0) | sum_8_q[16]);
-  assign rounded  = sum_nan ? 16'h7FC0 : sum_8_q[31:16] + {15'd0, round_up};
 
-  // Stages 10 and 11 only carry the result, to give the tile its fixed latency.
-  logic        valid_9_q;
-  logic        valid_10_q;
-  logic        valid_11_q;
-  logic        clk_result;
-  logic [15:0] result_9_q;
-  logic [15:0] result_10_q;
-  logic [15:0] result_11_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_9_q  <= 1'b0;
-      valid_10_q <= 1'b0;
-      valid_11_q <= 1'b0;
-    end else if (enable) begin
-      valid_9_q  <= valid_8_q & matrix_8_q;
-      valid_10_q <= valid_9_q;
-      valid_11_q <= valid_10_q;
-    end
-  end
-
-  bpe_clock_gate u_gate_result (
-    .clk         (clk),
-    .enable      (enable & ((valid_8_q & matrix_8_q) | valid_9_q | valid_10_q)),
-    .test_enable (scan_en),
-    .gated_clk   (clk_result)
-  );
-
-  always_ff @(posedge clk_result) begin
-    result_9_q  <= rounded;
-    result_10_q <= result_9_q;
-    result_11_q <= result_10_q;
-  end
-
-  assign result_valid = valid_11_q;
-  assign result       = result_11_q;
+  assign result_valid = valid_8_q & matrix_8_q;
+  assign result       = sum_nan ? 16'h7FC0 : sum_8_q[31:16] + {15'd0, round_up};
 
 endmodule

@@ -10,6 +10,9 @@ package bpe_pkg;
   localparam int TILES        = 8;
   localparam int ELEMENTS     = 4;
 
+  // lanes that form the byte products of pass 2's first stage
+  localparam int SHARED_LANES = (LANES < 3) ? LANES : 3;
+
   // timing of a row
   localparam int TILE_LATENCY = 12;
   localparam int PASS_GAP     = 16;

@@ -14,6 +14,9 @@ module bpe_product_sum #(
   input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic [63:0]          a,
   input  logic [63:0]          b,
+  input  logic                 share,
+  input  logic [7:0]           share_operand,
+  output logic [63:0]          products,
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
   output logic [31:0]          sum
@@ -48,6 +51,7 @@ module bpe_product_sum #(
 
   // stage clock gates
   logic clk_1;
+  logic clk_product;
   logic clk_2;
   logic clk_3;
   logic clk_4;
@@ -57,6 +61,13 @@ module bpe_product_sum #(
     .enable      (enable & in_valid),
     .test_enable (scan_en),
     .gated_clk   (clk_1)
+  );
+
+  bpe_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (enable & (in_valid | share)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_product)
   );
 
   bpe_clock_gate u_gate_2 (
@@ -108,7 +119,11 @@ module bpe_product_sum #(
     assign operand_nan[k]   = ((a_exponent == 8'hFF) & (a[16*k+6:16*k] != 7'd0))
                             | ((b_exponent == 8'hFF) & (b[16*k+6:16*k] != 7'd0));
 
-    assign product[k]      = {1'b1, a[16*k+6:16*k]} * {1'b1, b[16*k+6:16*k]};
+    // A pass-2 beat multiplies by a byte of the elementwise unit's FP32 operand.
+    logic [7:0] b_significand;
+
+    assign b_significand   = share ? share_operand : {1'b1, b[16*k+6:16*k]};
+    assign product[k]      = {1'b1, a[16*k+6:16*k]} * b_significand;
     assign exponent_sum[k] = term_zero[k] ? 9'd0 : {1'b0, a_exponent} + {1'b0, b_exponent};
   end
 
@@ -153,8 +168,11 @@ module bpe_product_sum #(
   logic                 infinite_sign_1_q;
   logic [TAG_WIDTH-1:0] tag_1_q;
 
+  always_ff @(posedge clk_product) begin
+    product_1_q <= product;
+  end
+
   always_ff @(posedge clk_1) begin
-    product_1_q       <= product;
     distance_1_q      <= distance;
     exponent_max_1_q  <= exponent_max;
     sign_1_q          <= term_sign;
@@ -164,8 +182,15 @@ module bpe_product_sum #(
     tag_1_q           <= in_tag;
   end
 
+  for (genvar k = 0; k < TERMS; k++) begin : g_products
+    assign products[16*k +: 16] = product_1_q[k];
+  end
+
+  share_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !(in_valid && share));
+
   // ==========================================================================
-  // Stage 2: alignment to a 24-bit window
+  // Stage 2: alignment to a 24-bit window and signed sum
   // ==========================================================================
 
   logic [23:0] aligned [TERMS];
@@ -174,18 +199,28 @@ module bpe_product_sum #(
     assign aligned[k] = {product_1_q[k], 8'd0} >> distance_1_q[k];
   end
 
-  logic [23:0]          aligned_2_q [TERMS];
+  // Negative terms enter inverted, and the count of negative terms adds the missing ones.
+  logic [26:0] inverted_term [TERMS];
+  logic [2:0]  negative_count;
+  logic [26:0] total;
+
+  for (genvar k = 0; k < TERMS; k++) begin : g_signed
+    assign inverted_term[k] = {27{sign_1_q[k]}} ^ {3'd0, aligned[k]};
+  end
+
+  assign negative_count = {2'd0, sign_1_q[0]} + {2'd0, sign_1_q[1]} + {2'd0, sign_1_q[2]} + {2'd0, sign_1_q[3]};
+  assign total          = inverted_term[0] + inverted_term[1] + inverted_term[2] + inverted_term[3] + {24'd0, negative_count};
+
+  logic [26:0]          total_2_q;
   logic [8:0]           exponent_max_2_q;
-  logic [TERMS-1:0]     sign_2_q;
   logic                 nan_2_q;
   logic                 infinite_2_q;
   logic                 infinite_sign_2_q;
   logic [TAG_WIDTH-1:0] tag_2_q;
 
   always_ff @(posedge clk_2) begin
-    aligned_2_q       <= aligned;
+    total_2_q         <= total;
     exponent_max_2_q  <= exponent_max_1_q;
-    sign_2_q          <= sign_1_q;
     nan_2_q           <= nan_1_q;
     infinite_2_q      <= infinite_1_q;
     infinite_sign_2_q <= infinite_sign_1_q;
@@ -193,22 +228,12 @@ module bpe_product_sum #(
   end
 
   // ==========================================================================
-  // Stage 3: signed sum and its magnitude
+  // Stage 3: magnitude
   // ==========================================================================
 
-  // Negative terms enter inverted, and the count of negative terms adds the missing ones.
-  logic [26:0] inverted_term [TERMS];
-  logic [2:0]  negative_count;
-  logic [26:0] total;
   logic [25:0] magnitude;
 
-  for (genvar k = 0; k < TERMS; k++) begin : g_signed
-    assign inverted_term[k] = {27{sign_2_q[k]}} ^ {3'd0, aligned_2_q[k]};
-  end
-
-  assign negative_count = {2'd0, sign_2_q[0]} + {2'd0, sign_2_q[1]} + {2'd0, sign_2_q[2]} + {2'd0, sign_2_q[3]};
-  assign total          = inverted_term[0] + inverted_term[1] + inverted_term[2] + inverted_term[3] + {24'd0, negative_count};
-  assign magnitude      = total[26] ? 26'(27'd0 - total) : total[25:0];
+  assign magnitude = total_2_q[26] ? 26'(27'd0 - total_2_q) : total_2_q[25:0];
 
   logic [25:0]          magnitude_3_q;
   logic                 sign_3_q;
@@ -220,7 +245,7 @@ module bpe_product_sum #(
 
   always_ff @(posedge clk_3) begin
     magnitude_3_q     <= magnitude;
-    sign_3_q          <= total[26];
+    sign_3_q          <= total_2_q[26];
     exponent_max_3_q  <= exponent_max_2_q;
     nan_3_q           <= nan_2_q;
     infinite_3_q      <= infinite_2_q;

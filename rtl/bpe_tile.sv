@@ -39,7 +39,8 @@ module bpe_tile
   output logic                   res_last
 );
 
-  localparam logic [63:0] BF16_ONES = {4{16'h3F80}};
+  localparam logic [63:0] BF16_ONES    = {4{16'h3F80}};
+  localparam int          RESULT_DELAY = 3;
 
   // Scan chains are stitched by the flow, so scan_in has no load here.
   logic unused_scan_in;
@@ -159,15 +160,21 @@ module bpe_tile
 
   // Matrix rows use every lane with its weights. Pass 1 of softmax uses lane 0
   // for the sum of g*p, and pass 1 of layer norm lane 0 for the sum of g and
-  // lane 1 for the sum of g*x.
-  logic [LANES-1:0] lane_sum_valid;
-  logic [31:0]      lane_sum [LANES];
-  logic [LANES-1:0] lane_result_valid;
-  logic [15:0]      lane_result [LANES];
+  // lane 1 for the sum of g*x. In pass 2, lane l's multipliers form the products
+  // of g_i and byte l of m(K) for the elementwise unit.
+  logic [31:0]                factor;
+  logic [LANES-1:0]           lane_sum_valid;
+  logic [31:0]                lane_sum [LANES];
+  logic [LANES-1:0]           lane_result_valid;
+  logic [15:0]                lane_result [LANES];
+  logic [64*SHARED_LANES-1:0] lane_products;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic        lane_valid;
     logic [63:0] lane_operand;
+    logic        share;
+    logic [7:0]  share_operand;
+    logic [63:0] products;
 
     if (l == 0) begin : g_sums
       assign lane_valid   = pass_one;
@@ -180,21 +187,33 @@ module bpe_tile
       assign lane_operand = weight_q[64*l+63:64*l];
     end
 
+    if (l < SHARED_LANES) begin : g_share
+      assign share         = pass_two;
+      assign share_operand = (l == 2) ? {1'b1, factor[22:16]} : factor[8*l +: 8];
+      assign lane_products[64*l +: 64] = products;
+    end else begin : g_no_share
+      assign share         = 1'b0;
+      assign share_operand = 8'd0;
+    end
+
     bpe_lane u_lane (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .enable       (enable),
-      .scan_en      (scan_en),
-      .in_valid     (lane_valid),
-      .in_first     (first_q),
-      .in_last      (last_q),
-      .in_matrix    (matrix),
-      .gradient     (gradient_q),
-      .operand      (lane_operand),
-      .sum_valid    (lane_sum_valid[l]),
-      .sum          (lane_sum[l]),
-      .result_valid (lane_result_valid[l]),
-      .result       (lane_result[l])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .enable        (enable),
+      .scan_en       (scan_en),
+      .in_valid      (lane_valid),
+      .in_first      (first_q),
+      .in_last       (last_q),
+      .in_matrix     (matrix),
+      .gradient      (gradient_q),
+      .operand       (lane_operand),
+      .share         (share),
+      .share_operand (share_operand),
+      .products      (products),
+      .sum_valid     (lane_sum_valid[l]),
+      .sum           (lane_sum[l]),
+      .result_valid  (lane_result_valid[l]),
+      .result        (lane_result[l])
     );
   end
 
@@ -202,7 +221,6 @@ module bpe_tile
   // Row constants and elementwise unit
   // ==========================================================================
 
-  logic [31:0] factor;
   logic [31:0] offset;
   logic [31:0] slope;
   logic        constants_ready;
@@ -230,31 +248,38 @@ module bpe_tile
   logic [63:0] elementwise_data;
   logic        elementwise_last;
 
-  bpe_elementwise u_elementwise (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (enable),
-    .scan_en   (scan_en),
-    .in_valid  (pass_two),
-    .mode      (mode_q),
-    .last      (last_q),
-    .gradient  (gradient_q),
-    .operand   (operand_q),
-    .factor    (factor),
-    .offset    (offset),
-    .slope     (slope),
-    .out_valid (elementwise_valid),
-    .out_data  (elementwise_data),
-    .out_last  (elementwise_last)
+  bpe_elementwise #(
+    .LAST_STAGE (TILE_LATENCY - 1 - RESULT_DELAY)
+  ) u_elementwise (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (enable),
+    .scan_en       (scan_en),
+    .in_valid      (pass_two),
+    .mode          (mode_q),
+    .last          (last_q),
+    .gradient      (gradient_q),
+    .operand       (operand_q),
+    .factor        (factor),
+    .offset        (offset),
+    .slope         (slope),
+    .lane_products (lane_products),
+    .out_valid     (elementwise_valid),
+    .out_data      (elementwise_data),
+    .out_last      (elementwise_last)
   );
 
   // ==========================================================================
-  // East port register
+  // Result delay line
   // ==========================================================================
 
-  logic        east_valid;
+  // The lanes and the elementwise unit never present a result in the same
+  // cycle, so one delay line carries both to the tile latency.
   logic [63:0] lane_data;
-  logic [63:0] east_data;
+  logic        delayed_lane_valid;
+  logic        delayed_elementwise_valid;
+  logic [63:0] delayed_data;
+  logic        delayed_last;
 
   always_comb begin
     lane_data = '0;
@@ -263,8 +288,31 @@ module bpe_tile
     end
   end
 
-  assign east_valid = lane_result_valid[0] | elementwise_valid;
-  assign east_data  = elementwise_valid ? elementwise_data : lane_data;
+  bpe_result_delay #(
+    .STAGES (RESULT_DELAY)
+  ) u_result_delay (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .enable                (enable),
+    .scan_en               (scan_en),
+    .lane_valid            (lane_result_valid[0]),
+    .lane_data             (lane_data),
+    .elementwise_valid     (elementwise_valid),
+    .elementwise_data      (elementwise_data),
+    .elementwise_last      (elementwise_last),
+    .out_lane_valid        (delayed_lane_valid),
+    .out_elementwise_valid (delayed_elementwise_valid),
+    .out_data              (delayed_data),
+    .out_last              (delayed_last)
+  );
+
+  // ==========================================================================
+  // East port register
+  // ==========================================================================
+
+  logic east_valid;
+
+  assign east_valid = delayed_lane_valid | delayed_elementwise_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -274,8 +322,8 @@ module bpe_tile
     end else if (enable) begin
       res_valid <= east_valid;
       if (east_valid) begin
-        res_keep <= elementwise_valid ? 4'b1111 : 4'((1 << LANES) - 1);
-        res_last <= elementwise_valid ? elementwise_last : 1'b1;
+        res_keep <= delayed_elementwise_valid ? 4'b1111 : 4'((1 << LANES) - 1);
+        res_last <= delayed_elementwise_valid ? delayed_last : 1'b1;
       end
     end
   end
@@ -290,7 +338,7 @@ module bpe_tile
   );
 
   always_ff @(posedge clk_east) begin
-    res_data <= east_data;
+    res_data <= delayed_data;
   end
 
   // ==========================================================================
