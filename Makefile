@@ -10,6 +10,7 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/lanes.mk
 include flow/handoff.mk
 
 SHELL       := /bin/bash
