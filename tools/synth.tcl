@@ -48,7 +48,12 @@ read_sdc -read_dir /opt/signoff constraints/$level.sdc
 # Build and reports
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out_dir/stages
+# A level that asks for the longer search (level_synthesis_effort) trades run time for area.
+set effort medium
+if {[info exists level_synthesis_effort]} {
+  set effort $level_synthesis_effort
+}
+synthesize -effort $effort -stages $out_dir/stages
 
 report_results                 > $out_dir/results.rpt
 stat                           > $out_dir/cells_by_module.rpt
