@@ -14,6 +14,9 @@ set level_blackboxes {}
 # SLVT stays out until a path needs it (at most 32% of the cells may be SLVT)
 set level_dont_use   {*_ASAP7_75t_SL}
 
+# the longer search for area, which the tile's cell-area target needs
+set level_synthesis_effort high
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
