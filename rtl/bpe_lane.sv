@@ -19,6 +19,7 @@ module bpe_lane (
 
   // pass-2 beat, whose products take a byte of the elementwise unit's operand
   input  logic        share,
+  input  logic        share_select,
   input  logic [7:0]  share_operand,
   output logic [63:0] products,
 
@@ -54,6 +55,7 @@ module bpe_lane (
     .a             (gradient),
     .b             (operand),
     .share         (share),
+    .share_select  (share_select),
     .share_operand (share_operand),
     .products      (products),
     .out_valid     (term_valid),

@@ -15,6 +15,7 @@ module bpe_product_sum #(
   input  logic [63:0]          a,
   input  logic [63:0]          b,
   input  logic                 share,
+  input  logic                 share_select,
   input  logic [7:0]           share_operand,
   output logic [63:0]          products,
   output logic                 out_valid,
@@ -122,7 +123,7 @@ module bpe_product_sum #(
     // A pass-2 beat multiplies by a byte of the elementwise unit's FP32 operand.
     logic [7:0] b_significand;
 
-    assign b_significand   = share ? share_operand : {1'b1, b[16*k+6:16*k]};
+    assign b_significand   = share_select ? share_operand : {1'b1, b[16*k+6:16*k]};
     assign product[k]      = {1'b1, a[16*k+6:16*k]} * b_significand;
     assign exponent_sum[k] = term_zero[k] ? 9'd0 : {1'b0, a_exponent} + {1'b0, b_exponent};
   end
@@ -187,7 +188,7 @@ module bpe_product_sum #(
   end
 
   share_alone : assert property (@(posedge clk) disable iff (!rst_n)
-    !(in_valid && share));
+    !(in_valid && share_select) && !(share && !share_select));
 
   // ==========================================================================
   // Stage 2: alignment to a 24-bit window and signed sum

@@ -115,21 +115,25 @@ module bpe_tile
     .gated_clk   (clk_weight)
   );
 
-  logic [63:0]         gradient_q;
-  logic                first_q;
-  logic                last_q;
-  logic                pass_q;
-  logic [1:0]          mode_q;
-  logic [63:0]         operand_q;
-  logic [31:0]         row_scale_q;
-  logic [64*LANES-1:0] weight_q;
+  logic [63:0]             gradient_q;
+  logic                    first_q;
+  logic                    last_q;
+  logic                    pass_q;
+  logic [1:0]              mode_q;
+  logic [63:0]             operand_q;
+  logic [31:0]             row_scale_q;
+  logic [64*LANES-1:0]     weight_q;
+  logic [SHARED_LANES-1:0] lane_pass_q;
 
+  // Each lane has its own copy of the pass bit, which selects its multipliers'
+  // operand at the start of stage 1.
   always_ff @(posedge clk_gradient) begin
-    gradient_q <= grad_data;
-    first_q    <= row_start_q;
-    last_q     <= grad_last;
-    pass_q     <= grad_pass;
-    mode_q     <= grad_mode;
+    gradient_q  <= grad_data;
+    first_q     <= row_start_q;
+    last_q      <= grad_last;
+    pass_q      <= grad_pass;
+    mode_q      <= grad_mode;
+    lane_pass_q <= {SHARED_LANES{grad_pass}};
   end
 
   always_ff @(posedge clk_operand) begin
@@ -173,6 +177,7 @@ module bpe_tile
     logic        lane_valid;
     logic [63:0] lane_operand;
     logic        share;
+    logic        share_select;
     logic [7:0]  share_operand;
     logic [63:0] products;
 
@@ -189,10 +194,12 @@ module bpe_tile
 
     if (l < SHARED_LANES) begin : g_share
       assign share         = pass_two;
+      assign share_select  = lane_pass_q[l];
       assign share_operand = (l == 2) ? {1'b1, factor[22:16]} : factor[8*l +: 8];
       assign lane_products[64*l +: 64] = products;
     end else begin : g_no_share
       assign share         = 1'b0;
+      assign share_select  = 1'b0;
       assign share_operand = 8'd0;
     end
 
@@ -208,6 +215,7 @@ module bpe_tile
       .gradient      (gradient_q),
       .operand       (lane_operand),
       .share         (share),
+      .share_select  (share_select),
       .share_operand (share_operand),
       .products      (products),
       .sum_valid     (lane_sum_valid[l]),
