@@ -74,6 +74,11 @@ set unscanned_modules {bpe_sync bpe_reset_sync}
 set lane_pattern     {g_lane\[%d\].u_lane/}
 set lane_band_width  0.50
 
+# Stage A reads 192 bits of byte products from the three lanes' stage-1 registers in one
+# stage, and lanes 0 and 2 lie about 42 um apart, so its cells stand level with lane 1.
+set stage_a_pattern  {u_elementwise/g_element\[%d\].u_stage_a/}
+set stage_a_band     1
+
 set signal_layers    M2-M5
 set clock_layers     M4-M5
 set place_density    0.64

@@ -38,6 +38,31 @@ if {[info exists lane_pattern]} {
   }
 }
 
+# stage A of each element east of the bands, in the height of one band
+if {[info exists stage_a_pattern]} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set lanes  [expr {[llength [get_ports wt_data[*]]] / 64}]
+  set region [odb::dbRegion_create $block stage_a]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$core xMin] + round($lane_band_width * [$core dx])}] \
+    [expr {[$core yMin] + $stage_a_band * [$core dy] / $lanes}] [$core xMax] \
+    [expr {[$core yMin] + ($stage_a_band + 1) * [$core dy] / $lanes}]
+  set elements [expr {[llength [get_ports res_data[*]]] / 16}]
+  set prefixes [lmap element [lsearch -all [lrepeat $elements x] x] { format $stage_a_pattern $element }]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach prefix $prefixes {
+      if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "stage A: $members cells east of band $stage_a_band"
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
