@@ -179,6 +179,12 @@ check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/1_floorplan.od
 	@if python3 scripts/check_floorplan.py bpe_tile --def $(BUILD)/bpe_tile/faults/pin_moved.def > $(BUILD)/bpe_tile/faults/pin_moved.log; \
 	  then echo "not caught: pin moved to the west edge"; exit 1; \
 	  else echo "caught pin_moved: $$(grep -m1 MISS $(BUILD)/bpe_tile/faults/pin_moved.log)"; fi
+	$(call plant,$(BUILD)/bpe_top/1_floorplan.def,$(BUILD)/bpe_tile/faults/narrow_block.def,tests/cases/checks/floorplan_narrow_block.sed)
+	@python3 scripts/check_floorplan.py bpe_top --def $(BUILD)/bpe_tile/faults/narrow_block.def \
+	  --scan-def $(BUILD)/bpe_top/1_floorplan.def > $(BUILD)/bpe_tile/faults/narrow_block.log 2>&1 || true
+	@grep -q "^MISS  block .* wide" $(BUILD)/bpe_tile/faults/narrow_block.log \
+	  || { tail -5 $(BUILD)/bpe_tile/faults/narrow_block.log; echo "not caught: block narrowed below three bump columns"; exit 1; }
+	@echo "caught narrow_block: $$(grep -m1 '^MISS  block' $(BUILD)/bpe_tile/faults/narrow_block.log)"
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -30,6 +30,9 @@ set block_orientation  R0
 # the stream pins, which 15 um of width hold at under 35%.
 set core_margin        1.08
 set pin_climb          4.32
+
+# Three bump columns at 50 um pitch need 2 x 50 um plus a pad and its clearance from the edges.
+set block_width_min    116.0
 set west_logic         15.12
 set east_logic         15.12
 set memory_orientation MY

@@ -17,6 +17,11 @@ set memory_width  [microns [[$db findMaster fakeram_256x64] getWidth]]
 set memory_x      [expr {$core_margin + $pin_climb}]
 set tile_x        [snap [expr {$memory_x + $memory_width + $macro_halo + $west_logic}] $site_width]
 set width         [snap [expr {$tile_x + $tile_width + $east_logic + $core_margin}] $site_width]
+
+# A narrow tile widens the east strip up to the block's least width.
+if {$width < $block_width_min} {
+  set width [expr {ceil($block_width_min / $site_width - 1e-6) * $site_width}]
+}
 set column_height [expr {$tile_count * $tile_height + ($tile_count - 1) * $channel}]
 set rows          [expr {int(ceil(($column_height + 2 * $macro_halo) / $row_height))}]
 set height        [expr {2 * $core_margin + $rows * $row_height}]

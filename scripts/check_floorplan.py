@@ -16,6 +16,7 @@ SETTINGS = [
     "signal_layers", "scan_chains", "site_width", "row_height",
     "unscanned_modules", "level_memories", "level_blocks", "memory_orientation",
     "block_orientation", "macro_halo", "channel_max", "stream_span", "lef_dir", "cell_lefs",
+    "block_width_min",
 ]
 
 
@@ -234,8 +235,10 @@ def check_level(level, layout, scan_layout, settings, limits, sizes, classes, fi
         check_tile_pins(layout, settings, findings)
     print("placed utilization %.1f%%" % (100 * placed))
 
-    # pins on their layer and side
+    # pins on their layer and side, and room for the bump columns
     if level == "bpe_top":
+        least = float(settings["block_width_min"])
+        findings.check(width >= least - 1e-6, "block %.3f um wide (at least %.3f)" % (width, least))
         check_top(layout, settings, sizes, classes, findings)
 
 
