@@ -337,3 +337,24 @@ proc report_stage {stage} {
   puts [format "%s: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, %d cells, %.1f um2" \
     $stage $wns $tns $hold $cells $area]
 }
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The rules file has no via resistance, so each cut layer takes the kit's value per cut from
+# its RC settings, which are in kilohms, as sign-off's extraction does.
+proc set_kit_via_resistance {} {
+  set settings [open $::platform_dir/setRC.tcl]
+  set vias 0
+  foreach line [split [read $settings] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      incr vias
+    }
+  }
+  close $settings
+  if {!$vias} {
+    error "$::platform_dir/setRC.tcl gives no via resistance"
+  }
+}

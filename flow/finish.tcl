@@ -72,6 +72,7 @@ write_layout_gds $final_dir/$level.gds $platform_dir/KLayout/asap7.lyt $cell_lay
 
 # The one set of RC rules serves every scene; each scene reads the file on its own, since
 # one read for several left the fast corner's hold a few picoseconds off sign-off's.
+set_kit_via_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/$level.spef
 foreach scene [sta::scenes] {

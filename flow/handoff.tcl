@@ -36,20 +36,7 @@ if {$step eq "parasitics"} {
   }
   read_def $final_dir/$level.def
 
-  # The rules file has no via resistance, so each cut layer takes the kit's value per cut
-  # from its RC settings, which are in kilohms.
-  set settings [open $platform_dir/setRC.tcl]
-  set vias 0
-  foreach line [split [read $settings] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kilohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-      incr vias
-    }
-  }
-  close $settings
-  if {!$vias} {
-    error "$platform_dir/setRC.tcl gives no via resistance"
-  }
+  set_kit_via_resistance
 
   # ASAP7 has one set of rules, so the one extraction stands for every corner.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -81,6 +81,7 @@ save_checkpoint 7_route
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
+set_kit_via_resistance
 extract_for_timing $rules
 check_constrained $build_dir/reports/7_route.constrained.rpt
 report_scenes 7_route

@@ -31,7 +31,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-extract_for_timing $platform_dir/rcx_patterns.rules
+# the final stage's extraction, with the kit's via resistance, as sign-off extracts
+read_spef $final_dir/$level.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final_dir/$level.lef
