@@ -165,7 +165,7 @@ check-floorplan-%: $(BUILD)/%/4_place.odb
 # Each check of the flow and of the floorplan script must stop on a planted fault.
 TILE_FAULTS := unmatched_constraint unconstrained_endpoint unconnected_supply
 
-check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/1_floorplan.odb
+check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/2_pdn.odb
 	@mkdir -p $(BUILD)/bpe_tile/faults
 	@for fault in $(TILE_FAULTS); do \
 	  FAULT=$$fault LEVEL=bpe_tile $(LAYOUT_RUN) tests/cases/flow_faults.tcl > $(BUILD)/bpe_tile/faults/$$fault.log 2>&1 \
@@ -179,9 +179,10 @@ check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/1_floorplan.od
 	@if python3 scripts/check_floorplan.py bpe_tile --def $(BUILD)/bpe_tile/faults/pin_moved.def > $(BUILD)/bpe_tile/faults/pin_moved.log; \
 	  then echo "not caught: pin moved to the west edge"; exit 1; \
 	  else echo "caught pin_moved: $$(grep -m1 MISS $(BUILD)/bpe_tile/faults/pin_moved.log)"; fi
-	$(call plant,$(BUILD)/bpe_top/1_floorplan.def,$(BUILD)/bpe_tile/faults/narrow_block.def,tests/cases/checks/floorplan_narrow_block.sed)
-	@python3 scripts/check_floorplan.py bpe_top --def $(BUILD)/bpe_tile/faults/narrow_block.def \
-	  --scan-def $(BUILD)/bpe_top/1_floorplan.def > $(BUILD)/bpe_tile/faults/narrow_block.log 2>&1 || true
+	$(call plant,$(BUILD)/bpe_top/2_pdn.def,$(BUILD)/bpe_tile/faults/narrow_block.def,tests/cases/checks/floorplan_narrow_block.sed)
+	@if python3 scripts/check_floorplan.py bpe_top --def $(BUILD)/bpe_tile/faults/narrow_block.def \
+	  --scan-def $(BUILD)/bpe_top/2_pdn.def > $(BUILD)/bpe_tile/faults/narrow_block.log 2>&1; \
+	  then echo "not caught: block narrowed below three bump columns"; exit 1; fi
 	@grep -q "^MISS  block .* wide" $(BUILD)/bpe_tile/faults/narrow_block.log \
 	  || { tail -5 $(BUILD)/bpe_tile/faults/narrow_block.log; echo "not caught: block narrowed below three bump columns"; exit 1; }
 	@echo "caught narrow_block: $$(grep -m1 '^MISS  block' $(BUILD)/bpe_tile/faults/narrow_block.log)"

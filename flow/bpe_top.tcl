@@ -31,8 +31,10 @@ set block_orientation  R0
 set core_margin        1.08
 set pin_climb          4.32
 
-# Three bump columns at 50 um pitch need 2 x 50 um plus a pad and its clearance from the edges.
-set block_width_min    116.0
+# Three bump columns at 50 um pitch need 2 x 50 um plus a pad (116 um). The outer columns'
+# six M9 straps span 6 x 2 um + 5 x 1.2 um = 18 um and must stay inside the core, so the
+# block is at least 2 x 50 + 18 + 2 x 1.08 = 120.16 um wide.
+set block_width_min    120.16
 set west_logic         15.12
 set east_logic         15.12
 set memory_orientation MY

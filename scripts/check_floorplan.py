@@ -194,6 +194,11 @@ def check_level(level, layout, scan_layout, settings, limits, sizes, classes, fi
     width, height = right - left, top - bottom
     print("%s: die %.3f x %.3f um" % (level, width, height))
 
+    # room for three bump columns and their straps
+    if level == "bpe_top":
+        least = float(settings["block_width_min"])
+        findings.check(width >= least - 1e-6, "block %.3f um wide (at least %.3f)" % (width, least))
+
     # routing and grid layers
     top_layer = limits["routing"]["top_layer"]
     supply_layer = limits["routing"]["top_supply_layer"]
@@ -235,10 +240,8 @@ def check_level(level, layout, scan_layout, settings, limits, sizes, classes, fi
         check_tile_pins(layout, settings, findings)
     print("placed utilization %.1f%%" % (100 * placed))
 
-    # pins on their layer and side, and room for the bump columns
+    # pins on their layer and side
     if level == "bpe_top":
-        least = float(settings["block_width_min"])
-        findings.check(width >= least - 1e-6, "block %.3f um wide (at least %.3f)" % (width, least))
         check_top(layout, settings, sizes, classes, findings)
 
 
