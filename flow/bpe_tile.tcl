@@ -75,9 +75,12 @@ set lane_pattern     {g_lane\[%d\].u_lane/}
 set lane_band_width  0.50
 
 # Stage A reads 192 bits of byte products from the three lanes' stage-1 registers in one
-# stage, and lanes 0 and 2 lie about 42 um apart, so its cells stand level with lane 1.
+# stage, and lanes 0 and 2 lie about 42 um apart, so its cells stand level with lane 1: x0 y0
+# x1 y1 of its region as shares of the core. With the region against the bands, the lanes'
+# clock leaf buffers had no room beside lane 1 and stood abreast at the region's corners,
+# where the drop on VSS reached 0.33%; a tenth of the core's width stays free beside the bands.
 set stage_a_pattern  {u_elementwise/g_element\[%d\].u_stage_a/}
-set stage_a_band     1
+set stage_a_region   {0.60 0.25 1.00 0.75}
 
 set signal_layers    M2-M5
 set clock_layers     M4-M5

@@ -38,16 +38,16 @@ if {[info exists lane_pattern]} {
   }
 }
 
-# stage A of each element east of the bands, in the height of one band
+# stage A of each element east of the bands, level with the middle lane
 if {[info exists stage_a_pattern]} {
   set block  [ord::get_db_block]
   set core   [$block getCoreArea]
-  set lanes  [expr {[llength [get_ports wt_data[*]]] / 64}]
   set region [odb::dbRegion_create $block stage_a]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {[$core xMin] + round($lane_band_width * [$core dx])}] \
-    [expr {[$core yMin] + $stage_a_band * [$core dy] / $lanes}] [$core xMax] \
-    [expr {[$core yMin] + ($stage_a_band + 1) * [$core dy] / $lanes}]
+  lassign $stage_a_region x0 y0 x1 y1
+  odb::dbBox_create $region \
+    [expr {[$core xMin] + round($x0 * [$core dx])}] [expr {[$core yMin] + round($y0 * [$core dy])}] \
+    [expr {[$core xMin] + round($x1 * [$core dx])}] [expr {[$core yMin] + round($y1 * [$core dy])}]
   set elements [expr {[llength [get_ports res_data[*]]] / 16}]
   set prefixes [lmap element [lsearch -all [lrepeat $elements x] x] { format $stage_a_pattern $element }]
   set members 0
@@ -60,7 +60,7 @@ if {[info exists stage_a_pattern]} {
       }
     }
   }
-  puts "stage A: $members cells east of band $stage_a_band"
+  puts "stage A: $members cells in its region"
 }
 
 # ----------------------------------------------------------------------------
