@@ -6,10 +6,12 @@ Back-Propagation Engine Design Review
 ==========
 
 Each row is a fault of the architecture shown by a worked failing case, before design work. Rows R1 to R11 come from the
-first review and S1 to S5 from a second review of the corrected architecture. High marks a wrong result or a missed
-target, and medium a fault limited to a corner case, a test step or a size estimate. The fix is the one that the
-specification and the interface specification now state. The last column names the testbench runs (the specification,
-section 12.2), the project's checks (section 12.3) and the run records that cover each case.
+first review and S1 to S5 from a second review of the corrected architecture. A third review, of the release 1.1 change
+that moves stage A's products onto the lanes' multipliers and redraws the tile and the top, gives A1 to A3. High marks a
+wrong result or a missed target, and medium a fault limited to a corner case, a test step or a size estimate. The fix
+is the one that the specification and the interface specification now state, and for A1 to A3 also the one that the
+RTL and the layout scripts now build. The last column names the testbench runs (the specification, section 12.2), the
+project's checks (section 12.3) and the run records that cover each case.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,33 @@ section 12.2), the project's checks (section 12.3) and the run records that cove
      - The clock multiplexers select ``scan_clk`` only when ``test_mode`` and ``scan_en`` are both 1, and each capture
        pulses ``clk`` or ``reg_clk``, never both.
      - the select of ``bpe_clock_mux``, the integration notes, section 8.2
+   * - A1
+     - A tile 13% smaller, 1,119 sites wide (60.426 um). The block, 55.566 um wider than the tile, is then 115.99 um
+       wide, which holds two bump columns instead of three. Two columns had given 9.7 mV of VSS drop against the
+       9.8 mV that the top's 1.4% of the 0.7 V supply allows, which leaves no margin.
+     - high
+     - The block stays at least 116 um wide, and the east strip takes up what the tile loses. The outer columns'
+       M9 straps span 18 um and stay inside the core, so the layout holds the block at least 120.16 um wide.
+     - the top's floorplan check (``scripts/check_floorplan.py``, block at least 120.16 um wide, with the planted
+       narrow block of ``check-flow-faults``), the top's IR-drop sign-off (run signoff_top_1_1)
+   * - A2
+     - Stage A's three byte products need a 3:2 row and a 32-bit carry-propagate addition ahead of the 40-bit
+       alignment and sum in stage 2, and cannot stay in carry-save form, because the window's floor does not
+       distribute over the two vectors (floor(2/2) = 1, floor(1/2) + floor(1/2) = 0). An extra rank of about 280
+       flops, less one carried rank of about 70, adds about 80 flops to the tile instead of saving 128.
+     - medium
+     - Stage A on the lanes is synthesized on trial at SS before the outline is drawn, and the gain is stated with
+       the stage split that the trial gives (stage A in stages 1 to 4, specification, section 4.4). The rest of
+       the 10% area cut comes from the merged result delay line and from area mapping where the paths have slack.
+     - the synthesis trial's per-unit table and paths (run synth_trial_1_1, in the area recovery run record), the
+       tile's sign-off timing (run signoff_tile_1_1)
+   * - A3
+     - The tile's worst drop, 0.161%, is at a clock buffer, whose limit inside the tile is 0.2%, so a 20% smaller
+       outline gives 0.201%. Stage A reads the lanes' product registers, which change on every matrix beat of the
+       power virus.
+     - medium
+     - Stage A's 192 inputs are held at zero unless a pass-2 beat stands in stage 1, and the tile's clock cells stay
+       out of the lanes' bands.
+     - the AND gates that hold stage A's inputs at zero (the tile's RTL), the tile's IR-drop sign-off (run
+       signoff_tile_1_1), ``check-clock_cell_drop`` (run checks_1_1), the tile's workload power against
+       release 1.0's 8.57 mW (run signoff_tile_1_1)

@@ -254,7 +254,8 @@ slice of ``wt_data``. The tile uses these values:
 - S = ``wt_data[31:0]``, INVN = ``wt_data[63:32]`` and r = ``opnd_scale``, latched with the last beat of pass 1.
 
 The operands of each lane in matrix mode and pass 1 are listed below. Lanes not named in a pass compute nothing that is
-seen.
+seen. In pass 2 no lane sums or accumulates, and the lanes' multipliers only form parts of stage A's products (section
+4.1).
 
 ====================  ==================================  ============================
 Mode and pass         Lane products                       Row sums
@@ -312,13 +313,32 @@ outputs (the interface specification, section 2.1). The tile contains the units 
 Unit                 Work
 ===================  =======================================================================================
 lane (x ``LANES``)   four 8 x 8 significand products, FOUR-TERM SUM, two interleaved FP32 accumulators,
-                     end-of-row addition and ``to_bf16``
-elementwise unit     four elements per cycle in pass 2, stage A and stage B of section 3.5
+                     end-of-row addition and ``to_bf16``, and in pass 2 (lanes 0 to 2) stage A's byte products
+elementwise unit     four elements per cycle in pass 2, stage A and stage B of section 3.5, stage A from the
+                     byte products and stage B with one 8 x 24 multiplier per element
 constant unit        one shared FP32 multiplier that forms k, C1 and C2 over several cycles in the gap G
+result delay line    stages 9 to 11 of every result, from the lanes and from the elementwise unit
 tile control         enable, stage valid bits, mode and pass, latched S, INVN and r, port registers, assertions
 ===================  =======================================================================================
 
-The lanes' multipliers are idle in pass 2. The elementwise unit does not depend on ``LANES``.
+In pass 2 the lanes' multipliers form the significand products of stage A. The 24-bit significand m(K) = 1.f of K (S
+in softmax, r in layer norm) is split into three bytes. Byte 2 is {1, f[22:16]}, byte 1 is f[15:8] and byte 0 is
+f[7:0]. For a pass-2 beat, multiplier i of lane l forms the 16-bit product P_l,i of m(g_i) and byte l of m(K), in place
+of m(g_i) x m(w_l,i). Stage A adds the three byte products of element i, P_0,i + 2^8·P_1,i + 2^16·P_2,i, which is the
+exact significand product m(g_i)·m(K) of its first term (section 3.3). The elementwise unit classes K as zero, infinity
+or NaN from K itself, so a zero byte of m(K) changes no result.
+
+Only the multipliers' weight-side operand is switched. Its select is the lane's own copy of the beat's pass bit in the
+west port registers, so it follows the beat itself and never a state of the tile. A pass-2 beat loads only the lanes'
+stage-1 product registers. The lanes' valid bits stay 0 for it, so their alignment, sums and accumulators never see it,
+and a matrix or pass-1 beat right behind it finds its own operands.
+
+With ``LANES`` below 3 the elementwise unit forms the missing byte products with 8 x 8 multipliers of its own, which it
+registers at stage 1 as the lanes do. Lanes above 3 take no part in pass 2. The package names the number of lanes that
+form byte products ``SHARED_LANES``, the smaller of ``LANES`` and 3.
+
+The lanes and the elementwise unit never present a result in the same cycle (section 4.6), so one result delay line
+carries the results of both from stage 9 to the east port registers (section 4.4).
 
 4.2 Links and Enable
 --------------------
@@ -358,22 +378,34 @@ gives the work of each stage in the lanes and in the elementwise unit, as the RT
 Stage    Lanes (matrix and pass 1)                                 Elementwise unit (pass 2)
 =======  ========================================================  ==========================================================
 0        west port registers                                       west port registers
-1        significand products, exponent sums, largest exponent,    stage A products g·K and -1.0·C1, exponents, special
-         alignment distances, special operands                     operands
-2        alignment to the 24-bit window                            stage A alignment to the 40-bit window and signed sum
-3        signed sum of the four terms and its magnitude            stage A normalization and rounding to FP32 (u or v)
-4        normalization and rounding to FP32 (T_j)                  stage B products, exponents, special operands
-5        accumulation, first cycle                                 stage B alignment to the 40-bit window and signed sum
-6        accumulation, second cycle, into accumulator j mod 2      stage B normalization and rounding to BF16
-7        end-of-row addition acc0 + acc1, first cycle              carried
+1        significand products, exponent sums, largest exponent,    stage A byte products of g_i and m(K) in the lanes'
+         alignment distances, special operands                     product registers, sign, exponent and a nonzero-fraction
+                                                                   bit of g_i
+2        alignment to the 24-bit window and signed sum of the      stage A sum of the byte products, exponents and special
+         four terms                                                operands of g·K and -1.0·C1
+3        magnitude of the sum                                      stage A alignment to the 40-bit window and signed sum
+4        normalization and rounding to FP32 (T_j)                  stage A normalization and rounding to FP32 (u or v)
+5        accumulation, first cycle                                 stage B products, exponents, special operands
+6        accumulation, second cycle, into accumulator j mod 2      stage B alignment to the 40-bit window and signed sum
+7        end-of-row addition acc0 + acc1, first cycle              stage B normalization and rounding to BF16
 8        end-of-row addition, second cycle, row sum R              carried
-9        ``to_bf16``                                               carried
-10, 11   carried                                                   carried
+9        ``to_bf16`` into the result delay line                    result delay line
+10, 11   result delay line                                         result delay line
 12       east port registers, lane or elementwise result           east port registers
 =======  ========================================================  ==========================================================
 
-K is S in softmax and r in layer norm. Stages 10 and 11 of the lanes and stages 7 to 11 of the elementwise unit hold
-only the carried result. They keep the latency fixed and are the reserve for timing fixes found in the layout.
+K is S in softmax and r in layer norm. The lanes' stage-1 product registers have a clock gate of their own, which opens
+for a lane beat and for a pass-2 beat. These registers change on every matrix and pass-1 beat, so stage A reads its 192
+bits of byte products through AND gates that hold them at zero unless a pass-2 beat stands in stage 1. A beat right
+behind a pass-2 beat loads the product registers at the edge at which stage A takes the pass-2 beat's sum into its
+stage-2 registers. With ``LANES`` below 3 the missing byte products stand in the elementwise unit's own stage-1
+registers.
+
+The results of the lanes and of the elementwise unit enter one result delay line at stage 9. Each of its stages holds
+one 64-bit result, the last flag of a pass-2 beat and a valid bit for each kind of result, and the east port registers
+form ``res_keep`` and ``res_last`` from these valid bits. Stage 8 of the elementwise unit and stages 10 and 11 of both
+paths hold only the carried result, and so does stage 9 for an elementwise result. They keep the latency fixed and are
+the reserve for timing fixes found in the layout.
 
 The tile latency L is 12 enabled cycles, from the edge that consumes a beat to the edge that presents its result, as
 the interface specification, section 2.3, defines. In matrix mode L counts from the row's last beat and in pass 2 from
@@ -391,21 +423,27 @@ reads it.
 ==========================  ==================================  ===============  ==================================
 Value                       Source                              Written at edge  Read by a pass-2 beat in
 ==========================  ==================================  ===============  ==================================
-K (S or r)                  stage 0 of the last pass-1 beat     e + 1            stage 0
+K (S or r)                  stage 0 of the last pass-1 beat     e + 1            stages 0 and 1
 k (layer norm)              ``fp32_mul(r, INVN)``, from e + 1   e + 4            the constant unit
 s, a, b                     lane row sums R (stage 8)           e + 8            the constant unit
-C1                          ``fp32_mul(S, s)`` or               e + 12           stages 0 and 1
+C1                          ``fp32_mul(S, s)`` or               e + 12           stages 1 and 2
                             ``fp32_mul(k, a)``, from e + 9
-C2 (layer norm)             ``fp32_mul(k, b)``, from e + 12     e + 16           stage 3
+C2 (layer norm)             ``fp32_mul(k, b)``, from e + 12     e + 16           stage 4
 ==========================  ==================================  ===============  ==================================
 
 Every constant is therefore written at least one enabled edge before the first pass-2 beat can reach stage 0, and the
 tile asserts that the constants are complete whenever a pass-2 beat stands in stage 0.
 
-The tile keeps one set of constants. A constant read by a pass-2 beat holds the value it had when the beat was in
-stage 0 until the beat has passed the stage that reads it, which the elementwise unit asserts. The next row's pass 1
-may begin in the cycle after the last pass-2 beat. K changes at that row's latch and C1 and C2 only after its row sums,
-so every earlier pass-2 beat has passed the stages that read them.
+The tile keeps one set of constants. The lanes' multipliers read the bytes of m(K) in stage 0, and stage A reads K again
+in stage 1 for the class and exponent of g·K. Stage A reads C1 in stage 1 for the class and exponent of -1.0·C1 and in
+stage 2, where its significand is aligned and added. Stage B reads C2 in stage 4 for the product of -x_i and C2. A
+constant read by a pass-2 beat holds the value it had when the beat was in stage 0 until the beat has passed the last
+stage that reads it, which the elementwise unit asserts for K, C1 and C2 (section 4.6).
+
+The next row's pass 1 may begin in the cycle after the last pass-2 beat. K changes at that row's latch, one enabled
+edge after its last pass-1 beat is consumed. For a row of one beat this is the edge at which the last pass-2 beat
+leaves stage 1, so that beat has read K in both stages. C1 and C2 change only after the row sums, so every earlier
+pass-2 beat has passed the stages that read them.
 
 4.6 Assertions
 --------------
@@ -413,7 +451,22 @@ so every earlier pass-2 beat has passed the stages that read them.
 The tile's RTL asserts the link rules of the interface specification, section 2.2, in every cycle out of reset. It also
 asserts that no pass-2 beat arrives fewer than G enabled cycles after the last pass-1 beat of its row, that a pass-2 row
 follows a pass-1 row of the same mode, that ``grad_mode`` is never 3 on a valid beat, and that the lanes and the
-elementwise unit never present a result in the same cycle. The testbenches run with these assertions.
+elementwise unit never present a result in the same cycle. The units of the tile assert the rules below.
+
+=================  ================  ===========================================================================
+Assertion          Unit              Rule
+=================  ================  ===========================================================================
+``share_alone``    product sum of    a lane beat never comes with the pass-2 operand select, and a pass-2 beat in
+                   lanes 0 to 2      stage 0 always does
+``factor_held``    elementwise unit  K does not change at the end of a cycle with a pass-2 beat in stage 0, so
+                                     the beat reads one K in stages 0 and 1
+``offset_held``    elementwise unit  C1 does not change at the end of a cycle with a pass-2 beat in stage 0 or 1
+``slope_held``     elementwise unit  C2 does not change at the end of a cycle with a pass-2 beat in stages 0 to 3
+``one_result``     result delay      no lane result and elementwise result enter in the same cycle, since each
+                   line              stage holds one result
+=================  ================  ===========================================================================
+
+The testbenches run with these assertions.
 
 5 Top
 =====
