@@ -61,11 +61,14 @@ $(eval $(call backend_rules,bpe_top,$(TILE_VIEWS),$(BUILD)/bpe_tile/final/bpe_ti
 # Views of the routed tile
 # ----------------------------------------------------------------------------
 
-# Each corner in a run of its own, with only that corner's libraries.
+# Each corner in a run of its own, with only that corner's libraries. The views are timed on
+# the final DEF's extraction in OpenROAD, as the hand-off's and sign-off's parasitics are; the
+# layout tool's own extraction gave the tile 10% more wire capacitance.
 $(BUILD)/bpe_tile/views.sig: $(BUILD)/bpe_tile/final/bpe_tile.odb FORCE
-	$(call signature,$(filter-out FORCE,$^) $(LAYOUT_SCRIPTS) flow/bpe_tile.tcl flow/views.tcl constraints/bpe_tile.sdc,$(LAYOUT_RUN))
+	$(call signature,$(filter-out FORCE,$^) $(BUILD)/bpe_tile/final/bpe_tile.def $(LAYOUT_SCRIPTS) flow/bpe_tile.tcl flow/views.tcl flow/handoff.tcl constraints/bpe_tile.sdc,$(LAYOUT_RUN) $(EXTRACT_RUN))
 
 $(BUILD)/bpe_tile/final/bpe_tile.lef: $(BUILD)/bpe_tile/views.sig
+	$(call logged,STEP=parasitics LEVEL=bpe_tile HANDOFF=$(BUILD)/bpe_tile/final/parasitics $(EXTRACT_RUN) flow/handoff.tcl,$(BUILD)/bpe_tile/logs/views_parasitics.log)
 	$(call logged,LEVEL=bpe_tile CORNER=slow $(LAYOUT_RUN) flow/views.tcl,$(BUILD)/bpe_tile/logs/views_slow.log)
 	$(call logged,LEVEL=bpe_tile CORNER=typical $(LAYOUT_RUN) flow/views.tcl,$(BUILD)/bpe_tile/logs/views_typical.log)
 	$(call logged,LEVEL=bpe_tile CORNER=fast $(LAYOUT_RUN) flow/views.tcl,$(BUILD)/bpe_tile/logs/views_fast.log)

@@ -125,7 +125,7 @@ HANDOFF_VIEWS   := $(foreach entry,$(HANDOFF_ENTRIES),$(lastword $(subst :, ,$(e
 
 HANDOFF_NOTE_gds               := copy of the final GDS
 HANDOFF_NOTE_lef               := abstract of the final layout
-HANDOFF_NOTE_liberty_bpe_tile  := copy of the view that the flow wrote and sign-off read, timed on the layout tool extraction; func mode; one corner a session without driving cells
+HANDOFF_NOTE_liberty_bpe_tile  := copy of the view that the flow wrote and sign-off read, timed on the hand-off parasitics; func mode; one corner a session without driving cells
 HANDOFF_NOTE_liberty_bpe_top   := func mode; one corner a session without driving cells; timed on the hand-off parasitics with the tile view of the same corner
 HANDOFF_NOTE_netlist           := final layout without fill and tap cells
 HANDOFF_NOTE_spef              := ASAP7 has one RC rule set, so SS, TT and FF hold the same extraction (no maximum or minimum RC)
@@ -154,10 +154,11 @@ $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_DIR)/manifest.sig
 readback_run = CHECK=$(1) $(2) HANDOFF=$(3) WORK=$(3)/readback $(READBACK_RUN) scripts/check_handoff.tcl
 
 # Every run goes ahead, and the target fails after all of them if any failed: each level's
-# timing at SS and FF in both modes against its sign-off, the top's model against its flat
-# port figures at SS and FF, and each level's LEF pins against its final DEF.
+# timing at SS and FF in both modes against its sign-off, each level's model against its flat
+# port figures at SS and FF, and each level's LEF pins against its final DEF. The tile's model
+# is the one that the top's layout and sign-off read.
 READBACK_RUNS := $(foreach level,bpe_top bpe_tile,$(foreach corner,SS FF,$(foreach mode,$(HANDOFF_MODES),$(level)/timing/$(corner)/$(mode)))) \
-                 $(foreach corner,SS FF,bpe_top/ports/$(corner)/func bpe_top/model/$(corner)/func) \
+                 $(foreach level,bpe_top bpe_tile,$(foreach corner,SS FF,$(level)/ports/$(corner)/func $(level)/model/$(corner)/func)) \
                  bpe_tile/pins/-/- bpe_top/pins/-/-
 
 handoff-readback: handoff

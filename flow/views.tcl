@@ -31,8 +31,8 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# the final stage's extraction, with the kit's via resistance, as sign-off extracts
-read_spef $final_dir/$level.spef
+# the final DEF's extraction in OpenROAD, which is sign-off's (backend.mk)
+read_spef $final_dir/parasitics/${level}_TT.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final_dir/$level.lef
