@@ -8,12 +8,13 @@ Back-Propagation Engine Integration Notes
 ``bpe_top`` is a hardened block that computes the error gradients of a transformer layer's backward pass. The chip
 places 32 copies, one beside each tensor-core cluster. Each copy takes a 512-bit AXI4-Stream input on its west edge,
 gives a 512-bit AXI4-Stream output on its east edge, and is configured through a four-phase register port. The block
-contains eight hardened ``bpe_tile`` partitions and twelve SRAM macros. Its outline of 120.258 x 1,083.780 um is derived
+contains eight hardened ``bpe_tile`` partitions and twelve SRAM macros. Its outline of 120.204 x 1,031.940 um is derived
 in the specification, section 6.2, and its ports are listed in the interface specification, section 1.1. The chip sees
-only the top's ports.
+only the top's ports. Each tile is 61.452 x 122.904 um (the specification, section 6.1).
 
-Both levels gave SIGNOFF PASS (runs signoff_tile_final and signoff_top_balanced), and the project's own checks passed
-on the same routed layouts (run checks_balanced). Every figure below names its run.
+These notes describe release 1.1, whose tile was redrawn for area and whose top was redrawn around the smaller tile.
+Both levels gave SIGNOFF PASS (runs signoff_tile_1_1 and signoff_top_1_1), and the project's own checks passed on the
+same routed layouts (run checks_1_1). Every figure below names its run.
 
 2 Hand-off Views
 ================
@@ -46,9 +47,17 @@ File                   Corner             Mode   Contents                       
 ``bpe_top_shift.sdc``  all                shift  the scan shift clock and its port budgets     timing of the ports
 =====================  =================  =====  ============================================  ===================
 
-The tile's abstract has its signal pins on M4 and its supply pins on its M5 and M6 straps, and it obstructs M1 to M6.
-The top's GDS already holds the tiles' layout. The chip needs the tile's views only to time across the hierarchy, with
-the netlists and parasitics of both levels, and to trace into a tile.
+The tile's abstract is 61.452 x 122.904 um, with its 450 signal pins on M4 along the west and east edges (the
+specification, section 6.1) and its supply pins on its M5 and M6 straps, and it obstructs M1 to M6. The top's GDS
+already holds the tiles' layout. The chip needs the tile's views only to time across the hierarchy, with the netlists
+and parasitics of both levels, and to trace into a tile.
+
+The tile's timing models are timed on the parasitics that sign-off extracts. The flow extracts the tile's final DEF in
+OpenROAD, as the hand-off does, and that extraction equals sign-off's net for net, with 27.29 pF of wire capacitance.
+The layout tool's own extraction had given 29.98 pF, and a model timed on it differed from flat timing on sign-off's
+parasitics by up to 6.6 ps (setup at ``scan_in[0]``, SS). The model of the routed tile of release 1.1, built at commit
+a8d152e, is within 0.8 ps (SS) and 0.6 ps (FF) of the tile's flat timing at all 894 port checks, and the read-back of
+section 2.2 repeats the comparison. The top's layout and sign-off read the same model.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction, made by the
 extractor that sign-off runs. There is no maximum or minimum RC corner, and the corners differ only in their cell
@@ -61,32 +70,41 @@ The kit's integrated clock gates carry a ``when`` condition on their clock arc. 
 mode, OpenSTA then passes no clock through them, and the shift SDC's reference register sits behind such a gate, so
 OpenSTA with the stock libraries times no port path in shift. The read-back therefore reads copies of the sequential
 libraries without that condition, as sign-off does. A timer that counts an output delay from the reference register's
-early clock arrival instead of its late one reads the same SDC about 17 ps more pessimistically at SS.
+early clock arrival instead of its late one reads the same SDC more pessimistically, by the difference between the two
+arrivals.
 
 2.2 Manifest and Read-back
 --------------------------
 
 ``build/handoff/manifest.tsv`` lists every file of both levels with its level, kind, corner, mode, checksum and the
 commit that it was built from. ``make handoff-readback`` reads the views back in OpenSTA, one session per corner and
-mode, and compares them with the sign-off runs of their level. The table gives the largest differences (run
-handoff_balanced).
+mode, and compares them with the sign-off runs of their level. Each level's Liberty model is also compared with the
+flat timing of its ports. The table gives the largest differences (run handoff_1_1).
 
-================================================================  ============================  ==================
+================================================================  ============================  ========================
 Comparison                                                        Items                         Largest difference
-================================================================  ============================  ==================
-top's netlist, SPEF and SDC against sign-off, SS and FF           worst setup and hold, both    0.5 ps
+================================================================  ============================  ========================
+top's netlist, SPEF and SDC against sign-off, SS and FF           worst setup and hold, both    0.8 ps
                                                                   modes
-tile's netlist, SPEF and SDC against sign-off, SS and FF          worst setup and hold, both    0.8 ps
+tile's netlist, SPEF and SDC against sign-off, SS and FF          worst setup and hold, both    1.1 ps
                                                                   modes
-top's Liberty model against flat timing of its ports, SS and FF   2,374 port checks a corner    1.2 ps
+top's Liberty model against flat port timing, SS and FF           2,374 port checks a corner    1.4 ps (SS), 4.2 ps (FF)
+tile's Liberty model against flat port timing, SS and FF          894 port checks a corner      0.8 ps (SS), 0.6 ps (FF)
 LEF pins against the final DEF                                    1,194 top and 450 tile pins   none
-================================================================  ============================  ==================
+================================================================  ============================  ========================
 
-The model's setup checks on ``rst_n`` and ``reg_rst_n`` cannot be compared with flat timing, whose bound on them
-ignores clock latency, and are listed by the read-back without a verdict. ``make handoff-readback-rejects`` gives the
-read-back a tile model of the wrong corner, the top's SS model as its FF one and a LEF pin on the wrong layer, and
-each is rejected.
-The figures in these notes come from the layouts of commit 4919a27, which the sign-off runs judged.
+The top's views differ most from sign-off in the setup slack of the func mode at SS, 66.3 ps against 65.5 ps, and the
+tile's in the hold slack at SS, 30.4 ps against 31.5 ps. The top's model differs most from flat timing at the hold check
+of ``s_axis_tvalid`` at FF, and the tile's at the hold check of ``res_keep[1]``. Every comparison passed (run
+handoff_1_1).
+
+The model's setup checks on ``rst_n`` and ``reg_rst_n`` cannot be compared with flat timing, whose bound on them ignores
+clock latency, and are listed by the read-back without a verdict. ``make handoff-readback-rejects`` gives the read-back
+a tile model of the wrong corner, the top's SS model as its FF one and a LEF pin on the wrong layer, each of which it
+must reject. The manifest of the run handoff_1_1 gives commit 507782f for all 22 views, marked as built from a working
+tree whose documents and run records of release 1.1 were not yet committed. The GDS of both levels and the tile's
+abstract and timing models in the manifest carry the same checksums as the files that the sign-off runs of release 1.1
+read.
 
 3 Clocks
 ========
@@ -114,18 +132,21 @@ section 10.2). The chip's tree therefore balances the block's ``clk`` pin as it 
 latency, so that the stream partners' registers and the block's port registers see the same edge. The latencies from
 each clock pin at each corner are listed below, in picoseconds.
 
-======================================================================  ==============  ==============  ==============
-Latency from the block's clock pin (run)                                SS              TT              FF
-======================================================================  ==============  ==============  ==============
-``clk``, mean at the 1,591 port registers (signoff_top_balanced)        453.6           347.3           287.4
-``clk``, the top's own registers (checks_balanced)                      453.7 to 475.1  346.4 to 365.8  282.1 to 303.7
-``clk``, the tiles' registers (checks_balanced)                         444.8 to 478.6  338.2 to 366.9  277.4 to 304.7
-``reg_clk``, mean at the 73 port registers (signoff_top_balanced)       231.8           173.8           141.0
-``scan_clk`` in shift, mean at port registers (signoff_top_balanced)    531.2           405.5           334.4
-======================================================================  ==============  ==============  ==============
+=====================================================================  ==============  ==============  ==============
+Latency from the block's clock pin (run)                               SS              TT              FF
+=====================================================================  ==============  ==============  ==============
+``clk``, mean at the 1,589 port registers (signoff_top_1_1)            418.1           315.7           258.7
+``clk``, the top's own registers (checks_1_1)                          414.6 to 441.5  309.9 to 337.4  251.2 to 278.8
+``clk``, the tiles' registers (checks_1_1)                             410.4 to 463.7  306.1 to 356.2  247.4 to 300.6
+``reg_clk``, mean at the 73 port registers (signoff_top_1_1)           276.3           212.3           175.2
+``scan_clk`` in shift, mean at 1,875 port registers (signoff_top_1_1)  485.5           366.1           299.1
+=====================================================================  ==============  ==============  ==============
 
-Every port register of ``clk`` lies within 11.2 ps of the mean at each corner (run signoff_top_balanced). The chip's own
-clock uncertainty stays within the specification's 35 ps for setup and 8 ps for hold.
+The means at the port registers are those of sign-off's clock check, on which the port budgets rest. The ranges over all
+registers come from the project's clock-tree check, which times both levels flat with sign-off's parasitics and without
+derates. Every port register of ``clk`` lies within 15.0 ps of the mean at each corner, 14.2 ps at SS, 15.0 ps at TT and
+14.9 ps at FF (run signoff_top_1_1). The chip's own clock uncertainty stays within the specification's 35 ps for setup
+and 8 ps for hold.
 
 4 Port Budgets
 ==============
@@ -162,8 +183,8 @@ stream beat crosses in a cycle in which it is low. For that rule to hold at the 
 pin to each output by one core period, together with the partner's output delay of 590 ps, which leaves the block at
 most 586 ps (the specification, section 10.2). The chip's register and its wire to the pin must fit in the slack that
 the block leaves of these 586 ps, and the chip times the path from its register through the block to the partners as one
-path. In the run signoff_top_balanced no path to either output, from ``rst_n`` or from a register, had less than 84.7 ps of
-slack at SS.
+path. In the run signoff_top_1_1 no path to either output, from ``rst_n`` or from a register, had less than
+122.8 ps of slack at SS.
 
 5 Register Port
 ===============
@@ -195,8 +216,8 @@ The producer keeps the following rules:
 - Each row group is complete. A softmax or layer-norm group carries its gradients twice, once per pass.
 
 The consumer may hold ``m_axis_tready`` low for any number of cycles. In matrix mode the block takes one input beat per
-cycle while both streams are ready, and the top testbench's workload run sustained 94.74 of the 96 multiply-accumulates
-per cycle (run signoff_top_balanced).
+cycle while both streams are ready, and the top testbench's workload run sustained 94.74 of the 96
+multiply-accumulates per cycle (run signoff_top_1_1).
 
 7 Power
 =======
@@ -205,33 +226,34 @@ per cycle (run signoff_top_balanced).
 -------------------------
 
 The block expects the bump array of the specification, section 8.1. It is centred on the block at 50 um pitch and has
-three columns of 22 rows, 66 bumps in all, 33 on each net, with VDD and VSS alternating along each row and each column.
-In the routed block (run signoff_top_balanced) the bumps stand at the places below, counted from the block's south-west
-corner, with n from 0 to 10.
+three columns of 21 rows, 63 bumps in all, 32 on VDD and 31 on VSS, with VDD and VSS alternating along each row and
+each column. In the routed block (run signoff_top_1_1) the bumps stand at the places below, counted from the block's
+south-west corner. The rows at 15.97 + 100 n run from n = 0 to 10 and those at 65.97 + 100 n from n = 0 to 9.
 
 ========  ==========  ============================  ============================
 Column    x (um)      VDD bumps, y (um)             VSS bumps, y (um)
 ========  ==========  ============================  ============================
-0         10.129      16.89 + 100 n                 66.89 + 100 n
-1         60.129      66.89 + 100 n                 16.89 + 100 n
-2         110.129     16.89 + 100 n                 66.89 + 100 n
+0         10.102      15.97 + 100 n, 11 bumps       65.97 + 100 n, 10 bumps
+1         60.102      65.97 + 100 n, 10 bumps       15.97 + 100 n, 11 bumps
+2         110.102     15.97 + 100 n, 11 bumps       65.97 + 100 n, 10 bumps
 ========  ==========  ============================  ============================
 
-Under each column six straps 2 um wide run on M9, VDD and VSS in turn from the west, 3.2 um apart, from 4.88 to
-1,081.08 um. Each bump is three supply pins on M9 in the LEF, one over each strap of its net, 2 um wide and as long as
-the 16 um pad. The pins stand at the offsets below from the column's centre, and the pad of a bump must join its three
-pins.
+Release 1.0's taller block had 22 rows, 66 bumps, at other places, so a chip floorplan drawn for release 1.0 must take
+the new sites. Under each column six straps 2 um wide run on M9, VDD and VSS in turn from the west, 3.2 um apart. Each
+bump is three supply pins on M9 in the LEF, one over each strap of its net, 2 um wide and as long as the 16 um pad. The
+pins stand at the offsets below from the column's centre, and the pad of a bump must join its three pins.
 
 =======  ==========================================  ==========
 Net      Strap and pin centres from the column (um)  Pins
 =======  ==========================================  ==========
-VDD      -8.0, -1.6, +4.8                            99
-VSS      -4.8, +1.6, +8.0                            99
+VDD      -8.0, -1.6, +4.8                            96
+VSS      -4.8, +1.6, +8.0                            93
 =======  ==========================================  ==========
 
 The chip places each copy on its own bump grid so that these sites coincide with bumps of the same net. M8 and M9 over
-the block carry power only, and no signal of the chip may cross the block above M7. Sign-off fed each supply pin at
-five points spread over the pad, 495 points on each net (run signoff_top_balanced).
+the block carry power only, and no signal of the chip may cross the block above M7. Sign-off feeds each supply pin at
+five points spread over the pad, 480 points on VDD and 465 on VSS, as the top's bump configuration lists them (run
+signoff_top_1_1).
 
 7.2 IR-Drop Shares
 ------------------
@@ -243,43 +265,49 @@ shares the limits between the top, from the bumps to the tiles' power pins, and 
 The table gives, at the workload's power and in percent of 0.7 V, the shares, the drops measured with ideal supplies at
 the bumps, and what each leaves to the chip ahead of the bumps.
 
-==================================================  ================  ================  ==================
-Item                                                Per rail          At clock cells    Run
-==================================================  ================  ================  ==================
-limit                                               2.4%              1.6%
-top's share                                         1.4%              1.4%
-tile's share                                        0.4%              0.2%
-left to the chip by the shares                      0.6%              none
-top alone, VDD / VSS                                1.076% / 0.886%                     signoff_top_balanced
-tile alone, VDD / VSS                               0.161% / 0.159%                     signoff_tile_final
-flat at a tile's clock cells, VDD / VSS                               0.418% / 0.401%   checks_balanced
-flat at the top's own clock cells, VDD / VSS                          1.071% / 0.804%   checks_balanced
-left to the chip by the measured drops, VDD / VSS   1.163% / 1.355%   0.529% / 0.796%
-==================================================  ================  ================  ==================
+==================================================  ====================  ====================  ================
+Item                                                Per rail              At clock cells        Run
+==================================================  ====================  ====================  ================
+limit                                               2.4%                  1.6%
+top's share                                         1.4%                  1.4%
+tile's share                                        0.4%                  0.2%
+left to the chip by the shares                      0.6%                  none
+top alone, VDD / VSS                                0.975% / 0.924%                             signoff_top_1_1
+tile alone, VDD / VSS                               0.162% / 0.172%                             signoff_tile_1_1
+flat at a tile's clock cells, VDD / VSS                                   0.376% / 0.390%       checks_1_1
+flat at the top's own clock cells, VDD / VSS                              0.955% / 0.924%       checks_1_1
+left to the chip by the measured drops, VDD / VSS   1.263% / 1.304%       0.645% / 0.676%
+==================================================  ====================  ====================  ================
 
-The per-rail figure left by the measured drops adds the worst drop of each level, although the two worst points lie
-apart, and is therefore a lower bound. The shares take the whole clock-cell limit, and on the shares alone the chip may
-add nothing ahead of the bumps. On the measured drops the top's own clock cells bind. The package and the bumps may then
-drop at most 0.529% (3.7 mV) on VDD and 0.796% (5.6 mV) on VSS at the workload's power, and 1.25 times as much at 1.25
-times that power. These drops rest on the memories' power of section 7.3 and are estimates.
+The tile's worst drop on both rails is at a clock leaf buffer (1.13 mV on VDD and 1.20 mV on VSS, run signoff_tile_1_1),
+so it is also the tile's drop at its clock cells, within the tile's 0.2%. The per-rail figure left by the measured drops
+adds the worst drop of each level, although the two worst points lie apart, and is therefore a lower bound. The shares
+take the whole clock-cell limit, and on the shares alone the chip may add nothing ahead of the bumps. On the measured
+drops the top's own clock cells bind, at the clock gate of weight memory 2 on VDD and at a clock leaf buffer of the
+input slice on VSS (run checks_1_1). The package and the bumps may then drop at most 0.645% (4.5 mV) on VDD and 0.676%
+(4.7 mV) on VSS at the workload's power, and 1.25 times as much at 1.25 times that power. These drops rest on the
+memories' power of section 7.3 and are estimates.
 
 7.3 Power at the Workload
 -------------------------
 
-Sign-off measured the power below at TT in the func mode, with the activity of the top testbench's workload run from
-1,296.54 to 2,820.64 ns. The activity comes from a simulation without cell delays, so glitch power is left out.
+Sign-off measured the power below at TT in the func mode. The tile's figure comes from the activity of the tile
+testbench's workload run, and the top's from the top testbench's workload run from 1,296.54 to 2,820.64 ns. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
-====================================================================  ==========  ==================
-Part                                                                  Power (mW)  Run
-====================================================================  ==========  ==================
-eight tiles, 8.57 mW each                                             68.6        signoff_tile_final
-twelve memories, 3 mW each as the sign-off configuration counts them  36.0        signoff_top_balanced
-twelve memories, the placeholder power of their models                28.9        signoff_top_balanced
-the top's own cells                                                   18.6        signoff_top_balanced
-block                                                                 152.0       signoff_top_balanced
-====================================================================  ==========  ==================
+====================================================================  =======================  ==================
+Part                                                                  Power (mW)               Run
+====================================================================  =======================  ==================
+eight tiles, 7.84 mW each                                             62.7                     signoff_tile_1_1
+twelve memories, 3 mW each as the sign-off configuration counts them  36.0                     signoff_top_1_1
+twelve memories, the placeholder power of their models                28.8                     signoff_top_1_1
+the top's own cells                                                   18.2                     signoff_top_1_1
+block                                                                 145.8                    signoff_top_1_1
+====================================================================  =======================  ==================
 
-At 0.7 V the block therefore draws about 217 mA at the workload, and the 32 copies about 4.87 W.
+The tile's power fell from 8.57 mW in release 1.0 (run signoff_tile_final) to 7.84 mW, of which the clock takes 1.27 mW
+(run signoff_tile_1_1). The block's power fell from 152.0 mW (run signoff_top_balanced) to 145.8 mW. At 0.7 V the block
+draws about 208 mA at the workload, and the 32 copies about 4.66 W.
 
 8 Scan and Test
 ===============
@@ -290,28 +318,31 @@ At 0.7 V the block therefore draws about 217 mA at the workload, and the 32 copi
 The block has eight scan chains, one per tile row. Chain k runs from ``scan_in[k]`` on the west edge through the k-th
 eighth of the top's scan flops, counted from the north, then through a lockup latch into tile k's six chains in series,
 and from the tile's last chain to ``scan_out[k]`` on the east edge. Chains 0 and 1 also carry the flops of the register
-domain, after the core flops of their eighth and behind a lockup latch of their own. The chains of the routed block are
-listed below, with the pin heights from the block's south edge (run signoff_top_balanced) and the flops, latches and
-inversions that the shift check traced (run checks_balanced).
+domain, after the core flops of their eighth and behind a lockup latch of their own. Each tile adds 3,624 flops in six
+chains of 604 (the specification, section 9.1). The pins of chain k stand within the height of tile k. In the routed
+block the ``scan_in`` pins stand from 88.528 um (chain 7) to 990.928 um (chain 0) above the block's south edge, and the
+``scan_out`` pins from 126.160 um (chain 7) to 905.936 um (chain 0) (run signoff_top_1_1). The chains are listed below
+with the flops, latches and inversions that the shift check traced (run checks_1_1).
 
-=====  =================  ==================  =======  ==============  ==========
-Chain  ``scan_in`` (um)   ``scan_out`` (um)   Flops    Lockup latches  Inversions
-=====  =================  ==================  =======  ==============  ==========
-0      1,040.848          951.248             4,663    2               4,701
-1      905.424            826.320             4,664    2               4,704
-2      770.000            680.400             4,663    1               4,695
-3      634.576            613.584             4,664    1               4,698
-4      417.232            465.104             4,664    1               4,692
-5      363.728            403.152             4,663    1               4,689
-6      228.560            257.488             4,664    1               4,728
-7      93.136             132.560             4,664    1               4,696
-=====  =================  ==================  =======  ==============  ==========
+=====  ================  =================  ========  ==============  ==========
+Chain  Input             Output             Flops     Lockup latches  Inversions
+=====  ================  =================  ========  ==============  ==========
+0      ``scan_in[0]``    ``scan_out[0]``    4,322     2               4,382
+1      ``scan_in[1]``    ``scan_out[1]``    4,323     2               4,359
+2      ``scan_in[2]``    ``scan_out[2]``    4,322     1               4,356
+3      ``scan_in[3]``    ``scan_out[3]``    4,323     1               4,349
+4      ``scan_in[4]``    ``scan_out[4]``    4,323     1               4,349
+5      ``scan_in[5]``    ``scan_out[5]``    4,322     1               4,348
+6      ``scan_in[6]``    ``scan_out[6]``    4,323     1               4,425
+7      ``scan_in[7]``    ``scan_out[7]``    4,323     1               4,369
+=====  ================  =================  ========  ==============  ==========
 
 ASAP7's scan flop has only an inverted output, so each chain inverts at every flop, and a chain with an odd count of
-inversions delivers the complement of the bit shifted in. The reset synchronizer and synchronizer flops are not scanned.
-A full load takes 4,664 cycles of ``scan_clk``, 46.6 us at 100 MHz. The clock-tree stage writes the order of every
-element to ``build/bpe_top/reports/6_cts.chains.tsv``. A shift simulation of the routed block through every chain lost
-and flipped no bit, and flat timing of the shift mode met hold by 9.8 ps at FF (run checks_balanced).
+inversions delivers the complement of the bit shifted in, as chains 1, 3, 4, 6 and 7 do. The reset synchronizer and
+synchronizer flops are not scanned. A full load takes 4,323 cycles of ``scan_clk``, 43.2 us at 100 MHz. The clock-tree
+stage writes the order of every element to ``build/bpe_top/reports/6_cts.chains.tsv``. The shift simulation of the
+routed block through every chain lost and flipped no bit, and flat timing of the shift mode met setup by 1,501.1 ps and
+hold by 34.6 ps at SS and setup by 1,722.0 ps and hold by 11.1 ps at FF (run checks_1_1).
 
 8.2 Test Protocol
 -----------------
@@ -369,26 +400,26 @@ estimate is listed below.
 ================  =======================================================================  ======================
 Item              What is left out or estimated                                            Run
 ================  =======================================================================  ======================
-memory timing     The SRAM macros have typical timing views only, derated by 10% instead   signoff_top_balanced
+memory timing     The SRAM macros have typical timing views only, derated by 10% instead   signoff_top_1_1
                   of 5%. Every path through a memory is an estimate.
-memory power      The models carry a placeholder power, and sign-off adds 3 mW a macro.    signoff_top_balanced
+memory power      The models carry a placeholder power, and sign-off adds 3 mW a macro.    signoff_top_1_1
                   The block's power and drop are estimates.
-memory layout     The macros have no layout. The top's GDS holds them as empty cells, DRC  signoff_top_balanced
+memory layout     The macros have no layout. The top's GDS holds them as empty cells, DRC  signoff_top_1_1
                   and LVS take them as their LEF pins, and the chip merges the real
                   memories' layouts.
-DRC               The deck ran on a drawn sample of windows, 36 of the tile's 91 and 284   signoff_tile_final,
-                  of the top's 1,417, and judges no rule that stock blocks also break.     signoff_top_balanced
-LVS               The kit has no LVS deck. Sign-off traced the metal and vias to the       signoff_tile_final,
-                  cells' pins without extracting devices, and the top's LVS traced each    signoff_top_balanced
+DRC               The deck ran on a drawn sample of windows, 36 of the tile's 91 and 271   signoff_tile_1_1,
+                  of the top's 1,352, and judges no rule that stock blocks also break.     signoff_top_1_1
+LVS               The kit has no LVS deck. Sign-off traced the metal and vias to the       signoff_tile_1_1,
+                  cells' pins without extracting devices, and the top's LVS traced each    signoff_top_1_1
                   tile to its pins only.
-antennas          The kit has no antenna rules, and no antenna check was made.             signoff_tile_final,
-                                                                                           signoff_top_balanced
-equivalence       The tile's netlist is not fully proved equal to its RTL. 476 of its      signoff_tile_final,
-                  11,968 compare points rest on 64 random runs of 20,000 cycles (the       checks_balanced
+antennas          The kit has no antenna rules, and no antenna check was made.             signoff_tile_1_1,
+                                                                                           signoff_top_1_1
+equivalence       The tile's netlist is not fully proved equal to its RTL. 368 of its      signoff_tile_1_1
+                  10,945 compare points rest on 64 random runs of 20,000 cycles (the
                   specification, section 12.4). Both levels were compared with
                   ``scan_en`` = 0, and the scan path rests on the shift simulation.
-power and drop    The activity has no glitches, and the drop is static, with ideal         signoff_top_balanced
-                  supplies at the bumps. Dynamic drop was not analysed.
+power and drop    The activity has no glitches, and the drop is static, with ideal         signoff_tile_1_1,
+                  supplies at the bumps. Dynamic drop was not analysed.                    signoff_top_1_1
 Liberty views     The timing models hold the ``func`` mode. The shift mode is timed by
                   the ``shift`` constraints with the netlists and parasitics.
 ================  =======================================================================  ======================

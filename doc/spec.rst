@@ -642,48 +642,69 @@ scan netlist and the tap cells over the area of the rows. Flops become scan flop
 counts every flop at the area of its scan twin. The core is the outline less 1.08 um on every side, cut down to whole
 rows, and each row holds an endcap at both ends and a tap cell every 50 um. The width W is the smallest multiple of the
 0.054 um site for which the core of a W x 2W outline holds the cells and taps at 58%. The table derives the outline
-from the first synthesis (section 11) and notes the run that gave each figure.
+from the synthesized netlist of release 1.1 (section 11.1) and notes the run that gave each figure.
 
-=================================================  ================================  ==============
+=================================================  ================================  ================
 Item                                               Value                             Run
-=================================================  ================================  ==============
-cell area of the synthesized netlist               4,276.3 um2                       synth_first
-cell area with 3,965 flops at their scan twin's    4,565.3 um2                       place_first
+=================================================  ================================  ================
+cell area of the synthesized netlist               3,847.2 um2                       synth_trial_1_1
+cell area with 3,624 flops at their scan twin's    4,111.3 um2                       synth_trial_1_1
 area
-first width tried, sqrt(4,565.3 / 0.58 / 2) on     62.694 um
+first width tried, sqrt(4,111.3 / 0.58 / 2) on     59.508 um                         signoff_tile_1_1
 the site grid
-outline                                            64.692 x 129.384 um (1,198        place_first
+outline                                            61.452 x 122.904 um (1,138        signoff_tile_1_1
                                                    sites wide)
-core                                               62.532 x 127.170 um, 471 rows     place_first
-taps and endcaps (three per row, 0.029 um2 each)   1,413 cells, 41.2 um2
-utilization, (4,565.3 + 41.2) / 7,952.2 um2        57.9%                             place_first
-utilization one site narrower (64.638 um, 470      58.1%, above the target
+core                                               59.292 x 120.690 um, 447 rows     signoff_tile_1_1
+taps and endcaps (three per row, 0.029 um2 each)   1,341 cells, 39.1 um2             signoff_tile_1_1
+utilization, (4,111.3 + 39.1) / 7,155.95 um2       58.0%                             signoff_tile_1_1
+utilization one site narrower (61.398 um, 446      58.2%, above the target           signoff_tile_1_1
 rows)
-=================================================  ================================  ==============
+=================================================  ================================  ================
 
-The outline is frozen with the RTL. The placed tile of the run place_first fills about 59% of the core, with the buffers
-that placement adds.
+The outline is drawn again by this rule from every netlist that changes the RTL, and it is frozen with the RTL (section
+12.5). The die of 7,552.7 um2 is 9.8% smaller than release 1.0's outline of 64.692 x 129.384 um (8,370.1 um2), and stays
+within the locked die-area goal of 8,371 um2. The routed tile holds 1,343 tap and endcap cells (39.2 um2), two more than
+the rule's count. The floorplan check measures 59.4% utilization after placement, and sign-off reports 61.0% for the
+routed tile, whose cells take 4,323.3 um2 with the taps (run signoff_tile_1_1).
 
 Data flows from the west edge to the east edge. Each lane's cells are held in an inclusive region, its band, which covers
-the west half of one third of the core, lane 0 at the south. A band is 31.27 um wide and 42.39 um tall, and lane l's
-64 weight pins stand in the middle 60% of the same third of the west edge. The elementwise and constant units have no
-region, and the placer puts them in the east half. Without the bands the placer had put lanes 0 and 2 in the north and
-lane 1 in the south, so each lane's weight port registers reached the lane over up to 60 um. The bands cost 6 ps of
-worst slack (run place_first).
+the west half of one third of the core, lane 0 at the south. A band is 29.646 um wide and 40.230 um tall, so the bands'
+east edge stands 30.726 um from the tile's west edge. Lane l's 64 weight pins stand in the middle 60% of the same third
+of the west edge. In release 1.0, without the bands, the placer had put lanes 0 and 2 in the north and lane 1 in the
+south, so each lane's weight port registers reached the lane over up to 60 um. The bands cost 6 ps of worst slack
+(run place_first).
 
-The tile's pins are placed on M4, at least three tracks apart, as listed below. Heights are counted from the tile's
-south edge.
+Stage A of the elementwise unit reads the 192 bits of byte products from the three lanes' stage-1 registers in one stage
+(section 4.4), and lanes 0 and 2 lie about 42 um apart. Stage A's cells are therefore held in a second inclusive region,
+level with lane 1, which spans 60% to 100% of the core's width and 25% to 75% of its height (x = 36.66 to 60.37 um, y =
+31.25 to 91.60 um) and holds 5,627 cells. The region leaves a column of about 6 um free between itself and the bands.
+When the region stood against the bands in the first placement of release 1.1, the lanes' clock leaf buffers stood
+abreast at its corners, and the drop there reached 0.279% on VDD and 0.332% on VSS, over the 0.2% that the tile's clock
+cells may take (runs/area_recovery.rst). With the free column the tile's worst drop is 0.162% on VDD and 0.172% on VSS,
+at a clock leaf buffer in that column beside band 1 (section 8.2). Stage B, the constant unit and the result delay line
+have no region. No clock buffer stands in a band: all 249 clock buffers of the routed tile stand at x = 30.726 um or
+more (run signoff_tile_1_1).
 
-======  ===========================================================  ==============================================
-Edge    Ports                                                        Place
-======  ===========================================================  ==============================================
-west    ``clk``                                                      64.668 um, the M4 track nearest mid-height
-west    ``rst_n``, ``scan_en``, ``scan_in``, ``grad_*``,              middle 40%, 38.815 to 90.569 um
-        ``opnd_*``, ``wt_valid``, ``wt_ready``
-west    ``wt_data`` of lane 0, 1 and 2                               8.626 to 34.502 um, 51.754 to 77.630 um and
-                                                                     94.881 to 120.758 um
-east    ``res_*``, ``scan_out``                                      middle 40%, 38.815 to 90.569 um
-======  ===========================================================  ==============================================
+The tile's 450 pins are placed on M4, at least three tracks apart, as listed below. Heights are counted from the tile's
+south edge. The last column gives the span that each group takes in the routed tile (run signoff_tile_1_1).
+
+======  ==============================================  ======================================  ======================
+Edge    Ports                                           Place                                   Pins placed (um)
+======  ==============================================  ======================================  ======================
+west    ``clk``                                         the M4 track nearest mid-height         61.452
+west    ``rst_n``, ``scan_en``, ``scan_in``,            middle 40%, 36.871 to 86.033 um         38.604 to 85.980
+        ``grad_*``, ``opnd_*``, ``wt_valid``,
+        ``wt_ready``
+west    ``wt_data`` of lane 0                           middle 60% of the south third, 8.194    23.628 to 32.700
+                                                        to 32.774 um
+west    ``wt_data`` of lane 1                           middle 60% of the middle third, 49.162  49.260 to 58.332
+                                                        to 73.742 um
+west    ``wt_data`` of lane 2                           middle 60% of the north third, 90.130   90.156 to 99.228
+                                                        to 114.710 um
+east    ``res_*``, ``scan_out``                         middle 40%, 36.871 to 86.033 um         36.876 to 47.820
+======  ==============================================  ======================================  ======================
+
+The floorplan check finds no miss in the tile (section 12.3).
 
 6.2 Block Arrangement
 ---------------------
@@ -696,9 +717,15 @@ to the east without routing across another tile. The memories stand in one colum
 The channels carry the wires across the column and hold no cells. A placement blockage covers each channel, and rows
 stop half a channel (3 um) from the north and south edges of every tile and 2.16 um from the west and east edges of every
 tile and memory. The tile's abstract obstructs M1 to M6, so the top's wires cross a tile on M7 only. The channels are
-at most 10 um. After the tiles snap to the placement grid they measure 5.98 to 6.02 um (run place_first).
+at most 10 um. After the tiles snap to the placement grid they measure 5.98 to 6.02 um (run signoff_top_1_1).
 
-The block's width is made up as follows, from west to east.
+The block must be at least 120.16 um wide. Three bump columns at 50 um pitch (section 8.1) stand 100 um apart from the
+first to the last, and the six M9 straps under each outer column, 2 um wide and 1.2 um apart, span 18 um that must lie
+inside the core. The least width is therefore 2 x 50 + 18 + 2 x 1.08 = 120.16 um. Two bump columns would fit a narrower
+block, but with two columns the placed top's estimated drop on VSS was 9.7 mV against the 9.8 mV that the top's share
+of 1.4% allows (run top_m9_split), so the third column stays. The block's width is made up as follows, from west to
+east. With the tile of release 1.1 and an east strip of 15.12 um the regions would add up to 117.018 um, so the east
+strip takes up the difference to the least width, rounded up to the site grid (2,226 sites).
 
 ===========================  ============  ===================================================================
 Region                       Width (um)    Set by
@@ -709,31 +736,35 @@ memory column                16.720        the width of ``fakeram_256x64`` (``fa
 memory halo                  2.160         rows stop 2.16 um from a macro
 west logic                   15.086        15.12 um for the west strip's cells, less 0.034 um to put the tiles
                                            on the site grid
-tile                         64.692        section 6.1
-east logic                   15.120        the east strip's cells
+tile                         61.452        section 6.1
+east logic                   18.306        15.120 um for the east strip's cells and 3.186 um to reach the least
+                                           width
 core margin                  1.080         as on the west
-block                        120.258
+block                        120.204       the least width of 120.16 um on the site grid
 ===========================  ============  ===================================================================
 
-Each logic region includes the 2.16 um halo beside the tiles. The strips hold about 1,000 um2 (west) and 1,200 um2 (east)
-of synthesized cells, most of them in the middle 250 um beside the stream pins, which 15 um of width hold at under 35%.
-Placement added repeaters on the column's long nets, so the top's own cells grew from 2,609 um2 of scan netlist to
-about 4,740 um2 (run place_first).
+The tiles' west edges therefore stand at x = 39.366 um, as in release 1.0, and the extra width lies in the east strip.
+Each logic region includes the 2.16 um halo beside the tiles. The strips hold about 1,000 um2 (west) and 1,200 um2
+(east) of synthesized cells, most of them in the middle 250 um beside the stream pins, which 15 um of width hold at
+under 35%. In release 1.0 placement added repeaters on the column's long nets, so the top's own cells grew from
+2,609 um2 of scan netlist to about 4,740 um2 (run place_first).
 
 The block's height is made up of the tile column, its channels and the ends. The column is centred in the rows.
 
 ===========================  ============  ===================================================================
 Item                         Height (um)   Computed as
 ===========================  ============  ===================================================================
-tile column                  1,077.072     8 x 129.384 + 7 x 6
-rows                         1,081.620     4,006 rows of 0.27 um, the fewest that hold the column and a 2.16 um
+tile column                  1,025.232     8 x 122.904 + 7 x 6
+rows                         1,029.780     3,814 rows of 0.27 um, the fewest that hold the column and a 2.16 um
                                            halo at each end
-end, die edge to an outer    3.354         1.080 + (1,081.620 - 1,077.072) / 2
+end, die edge to an outer    3.354         1.080 + (1,029.780 - 1,025.232) / 2
 tile
-block                        1,083.780     1,081.620 + 2 x 1.080
+block                        1,031.940     1,029.780 + 2 x 1.080
 ===========================  ============  ===================================================================
 
-The block is 120.258 x 1,083.780 um, 0.1303 mm2 (run place_first).
+The block is 120.204 x 1,031.940 um, 124,043.3 um2 or 0.1240 mm2 (run signoff_top_1_1). It is 4.8% smaller than release
+1.0's 120.258 x 1,083.780 um (130,333.2 um2) and stays within the locked die-area goal of 130,334 um2. The column is
+51.84 um shorter than release 1.0's, 6.48 um for each tile.
 
 The distribution wires fit the strips. At the middle of the west strip about 510 wires run north and the same number
 south: 256 gradient bits for four tiles, 64 x ``LANES`` weight bits, 32 statistics bits and about 30 controls. With half
@@ -748,24 +779,25 @@ The twelve memories stand in one column at x = 5.400 um, between the west pin ro
 MY, so that their pins on M4 face east toward the logic and the tiles. Saved memory t stands in the row of tile t and is
 centred on it. In the middle four rows a second memory stands beside the saved memory: weight memory 0 beside tile 2,
 weight memory 1 beside tile 3, weight memory 2 beside tile 4 and the statistics memory beside tile 5. Each such pair is
-centred on its tile with 4.32 um between the two. The memories block M1 to M4, so wires cross the column on M5 to M7.
+centred on its tile with about 4.3 um between the two. The memories block M1 to M4, so wires cross the column on M5 to M7.
 Every macro is fixed, on the manufacturing grid, apart from the others and inside the core.
 
-The first placement put the tiles at x = 39.366 um and the macros at the heights below (run place_first). Heights are
-those of the south edges, counted from the block's south edge.
+The routed block places the tiles at x = 39.366 um and the tiles and macros at the heights below (run
+signoff_top_1_1). Heights are those of the south edges, counted from the block's south edge. The two memories of a
+pair stand 4.416 um apart beside tiles 2 and 4 and 4.176 um apart beside tiles 3 and 5.
 
-======  ==============  ===================================================
-Tile    Tile (um)       Memories beside it (um)
-======  ==============  ===================================================
-0       951.072         saved 0 at 994.704
-1       815.664         saved 1 at 859.152
-2       680.304         saved 2 at 747.120, weight 0 at 700.656
-3       544.896         saved 3 at 611.568, weight 1 at 565.392
-4       409.536         saved 4 at 476.304, weight 2 at 429.840
-5       274.128         saved 5 at 340.752, statistics at 294.576
-6       138.768         saved 6 at 182.256
-7       3.360           saved 7 at 46.992
-======  ==============  ===================================================
+======  ==================================  ===================================================
+Tile    Tile (um)                           Memories beside it (um)
+======  ==================================  ===================================================
+0       905.712                             saved 0 at 946.080
+1       776.784                             saved 1 at 817.056
+2       647.904                             saved 2 at 711.456, weight 0 at 665.040
+3       518.976                             saved 3 at 582.432, weight 1 at 536.256
+4       390.096                             saved 4 at 453.600, weight 2 at 407.184
+5       261.168                             saved 5 at 324.576, statistics at 278.400
+6       132.288                             saved 6 at 172.560
+7       3.360                               saved 7 at 43.776
+======  ==================================  ===================================================
 
 6.4 Pins and Layers
 -------------------
@@ -776,19 +808,19 @@ counted from the block's south edge.
 ======  ================================================  ===============================================
 Edge    Ports                                             Place
 ======  ================================================  ===============================================
-west    input stream, register port, clocks, resets,      middle 250 um, 416.89 to 666.89 um
+west    input stream, register port, clocks, resets,      middle 250 um, 390.97 to 640.97 um
         ``test_mode``, ``scan_en``
-east    output stream                                     middle 250 um, 416.89 to 666.89 um
+east    output stream                                     middle 250 um, 390.97 to 640.97 um
 west    ``scan_in[k]``                                    within the height of tile k
 east    ``scan_out[k]``                                   within the height of tile k
 ======  ================================================  ===============================================
 
-In the routed block (run signoff_top_balanced) the input stream's pins stand at 417.5 to 549.6 um, ``scan_en`` at
-570.1 um, the other clock, reset and test pins at 631.2 to 633.0 um and the register port at 638.4 to 656.8 um. The
-output stream stands at 465.4 to 613.3 um. The first placement (run place_first) had put ``clk`` at 648.144 um among the
-register pins. Since the run top_make_final ``clk`` is fixed at 549.776 um, between the input stream's pins to the south
-and the other west pins to the north, 7.9 um above mid-height, so the tree reaches the northern and southern tiles over
-trunks of equal length.
+The input stream's pins fill the south part of the west span, and ``clk`` is fixed on the next free M6 track above them,
+within 8 um of mid-height, so the tree reaches the northern and southern tiles over trunks of equal length. The other
+west pins stand above ``clk``. In the routed block (run signoff_top_1_1) the input stream's pins stand at
+391.632 to 523.728 um, ``clk`` at 523.856 um, ``scan_en`` at 546.000 um, the other clock, reset and test pins at
+617.168 to 618.448 um and the register port at 622.288 to 640.720 um. The output stream stands at 429.008 to
+576.976 um. Mid-height is at 515.970 um, so ``clk`` stands 7.9 um above it.
 
 The routing layers of each level are listed below.
 
@@ -812,8 +844,8 @@ built at the clock-tree stage from LVT buffers, and section 7.2 gives what they 
 
 Pipeline registers are clock-gated in groups through the wrapper ``bpe_clock_gate``, with the stage enable and the
 stage's valid bit. The gated branches are balanced against free ones. No clock buffer stands in the lanes' bands,
-which hold the multiplier arrays, but the lanes' own 30 clock gates do. The tile's worst drop on either rail is at a
-clock buffer just east of the bands (run signoff_tile_final).
+which hold the multiplier arrays, but the lanes' own 30 clock gates do. The tile's worst drop on both rails is at a
+clock leaf buffer just east of the bands, in the free column beside band 1 (run signoff_tile_1_1).
 
 7.2 Insertion Delay and Skew
 ----------------------------
@@ -830,44 +862,53 @@ sum                                                550 ps
 margin to the limit of 600 ps                      50 ps
 =================================================  ==========
 
-The block's clock pin stands 549.776 um from the south edge, 7.9 um above mid-height (section 6.4), and each tile's
-clock pin at the middle of its west edge, 39.366 um from the block's west edge. The branches to tile 0 at the north and
-tile 7 at the south are therefore the longest, about 505 and 520 um. A repeated wire on M5 covers 100 um in 46 ps at
-SS, so these branches take about 240 ps, and the multiplexer, the root and the buffers that balance the nearer tiles
+The block's clock pin stands 523.856 um from the south edge, 7.9 um above mid-height (section 6.4), and each tile's
+clock pin at the middle of its west edge, 39.366 um from the block's west edge (run signoff_top_1_1). The branches to
+tile 0 at the north and tile 7 at the south are therefore the longest, about 483 and 498 um, against about 505 and
+520 um in release 1.0, whose column was 51.84 um longer (section 6.2). A repeated wire on M5 covers 100 um in 46 ps at
+SS, so these branches take about 230 ps, and the multiplexer, the root and the buffers that balance the nearer tiles
 take the rest of the top's share.
 
 Skew is at most 80 ps between any two flops of one tile and 100 ps across the block. Flops of two tiles differ by the
 spread of the tiles' clock arrival plus the spread within a tile, so the top's tree delivers the eight tile clock pins
-within 20 ps of each other. A tile's own tree takes longer the slower the edge at its clock pin. At SS its timing model
-gives 170.9 ps at a 10 ps edge and 178.2 ps at a 40 ps edge, so equal arrival at the pins alone does not align the
-tiles' flops. The tree is built for an aim of 30 ps of skew. The flow then puts buffers in front of each early tile pin
-and sizes the cell that drives it, until the tile's flops, by the pin's arrival and the model's curve, come within
-7 ps of the latest tile's. The top's own registers are balanced to the tiles' flops through the same model.
+within 20 ps of each other. A tile's own tree takes longer the slower the edge at its clock pin. At SS release 1.0's
+tile model gave 170.9 ps at a 10 ps edge and 178.2 ps at a 40 ps edge, so equal arrival at the pins alone does not align
+the tiles' flops. The tree is built for an aim of 30 ps of skew. The flow then puts buffers in front of each early tile
+pin and sizes the cell that drives it, until the tile's flops, by the pin's arrival and the model's curve, come
+within 7 ps of the latest tile's. The top's own registers are balanced to the tiles' flops through the same model.
 
-The table compares the routed block before this balancing (commit 1b9ba2c, rebuilt) and after it (run
-checks_balanced). The figures are flat, with sign-off's parasitics of both levels and without derates, in
-picoseconds.
+The table gives the routed block of release 1.0 before this balancing (commit 1b9ba2c, rebuilt, column "before"),
+release 1.0 after it (run checks_balanced, column "1.0") and release 1.1 (run checks_1_1, column "1.1"). The figures
+are flat, with sign-off's parasitics of both levels and without derates, in picoseconds.
 
-==================================================  ========  ========  ========  ========  ========  ========
-Figure                                              SS        SS        TT        TT        FF        FF
-                                                    before    after     before    after     before    after
-==================================================  ========  ========  ========  ========  ========  ========
-insertion, block pin to the latest tile flop        472.2     478.6     365.2     366.9     305.2     304.7
-latest tile clock pin, the top's part               291.2     306.6     229.5     237.8     193.6     199.2
-spread of the tile clock pins                       47.0      12.4      44.7      10.9      42.2      10.5
-spread of the tiles' earliest flops                 50.3      9.7       46.9      10.0      45.5      10.2
-skew within a tile                                  24.1      24.1      18.7      18.7      17.2      17.2
-skew of the top's own registers                     38.4      21.4      38.3      19.5      40.8      21.6
-block skew                                          74.3      33.7      65.6      28.7      62.7      27.3
-==================================================  ========  ========  ========  ========  ========  ========
+============================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Figure                                        SS      SS      SS      TT      TT      TT      FF      FF      FF
+                                              before  1.0     1.1     before  1.0     1.1     before  1.0     1.1
+============================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+insertion, block pin to the latest tile flop  472.2   478.6   463.7   365.2   366.9   356.2   305.2   304.7   300.6
+latest tile clock pin, the top's part         291.2   306.6   291.2   229.5   237.8   221.8   193.6   199.2   186.0
+spread of the tile clock pins                 47.0    12.4    18.7    44.7    10.9    17.2    42.2    10.5    19.6
+spread of the tiles' earliest flops           50.3    9.7     15.8    46.9    10.0    15.3    45.5    10.2    18.5
+skew within a tile                            24.1    24.1    37.5    18.7    18.7    34.8    17.2    17.2    34.6
+skew of the top's own registers               38.4    21.4    26.9    38.3    19.5    27.5    40.8    21.6    27.6
+block skew                                    74.3    33.7    53.3    65.6    28.7    50.1    62.7    27.3    53.1
+============================================  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
-Before, the tree had been built for an aim of 60 ps, and the builder spent most of it between the tiles. Tiles 3 to 5
-beside the clock pin saw the clock 47 ps before tile 7 at the south end. The balancing brings the early tiles up to the
-latest, so it costs 6 ps of insertion and 15 ps of the top's part at SS. The top's part, 307 ps, is why the shares
-stand at 320 ps and 230 ps rather than 300 ps and 250 ps. The tile's own tree takes about 150 to 172 ps at SS, well within
-its share, and the sum stays 121 ps under the limit. The flow's setup slack at SS fell from 0.117 to 0.033 ns,
-because the builder no longer skews registers for timing, and the top's own cells fell from 31,100 to 30,413
-(runs/clock_balance.rst).
+Before the balancing, the tree had been built for an aim of 60 ps, and the builder spent most of it between the tiles.
+Tiles 3 to 5 beside the clock pin saw the clock 47 ps before tile 7 at the south end. The balancing brings the early
+tiles up to the latest, so in release 1.0 it cost 6 ps of insertion and 15 ps of the top's part at SS. The top's part,
+307 ps, is why the shares stand at 320 ps and 230 ps rather than 300 ps and 250 ps. The tile's own tree of release 1.0
+took about 150 to 172 ps at SS, and the sum stayed 121 ps under the limit. The flow's setup slack at SS fell from 0.117
+to 0.033 ns, because the builder no longer skews registers for timing, and the top's own cells fell from 31,100 to
+30,413 (runs/clock_balance.rst).
+
+In release 1.1 the top reaches the latest tile clock pin in 291.2 ps at SS, within its 320 ps. The tile's own tree
+takes about 135 to 175 ps at SS in tiles 1 and 4, whose pins see the clock latest and earliest, within its 230 ps. The
+insertion is at most 463.7 ps at SS, 136 ps under the limit. The tile clock pins lie within 18.7 ps of each other at
+SS, 17.2 ps at TT and 19.6 ps at FF, and the tiles' earliest flops within 15.8 ps at SS, more than the 7 ps that the
+flow aims at through the model. The redrawn tile has 37.5 ps of skew within it at SS, and the block 53.3 ps, within the
+limits of 80 and 100 ps (run checks_1_1). The tile alone reaches its port registers on average 160.5 ps after its
+clock pin at SS, 119.3 ps at TT and 96.0 ps at FF, with 34.7 ps of skew (run signoff_tile_1_1).
 
 8 Power
 =======
@@ -875,13 +916,14 @@ because the builder no longer skews registers for timing, and the top's own cell
 8.1 Bumps and Grid
 ------------------
 
-The bump array is centred on the block at 50 um pitch, with as many columns and rows as fit a whole 16 um pad inside
-the die. It has three columns and 22 rows, 66 bumps in all, 33 for VDD and 33 for VSS. The columns stand at
-x = 10.129, 60.129 and 110.129 um, the first over the memory column, and the rows from y = 16.89 to 1,066.89 um. A bump
-is VDD where its column and row numbers add to an even number, so VDD and VSS alternate along each row and each column.
-Under each bump column six straps run on M9, VDD and VSS in turn from the west, so each bump lands on the three straps
-of its own net and its pad joins them. Each bump is three supply pins on M9, one over each strap of its net and as long
-as the pad, and sign-off feeds each pin at five points spread over the pad.
+The bump array is centred on the block at 50 um pitch, with as many columns and rows as fit a whole 16 um pad inside the
+die. On the block of release 1.1 it has three columns and 21 rows, 63 bumps in all, 32 for VDD and 31 for VSS (run
+signoff_top_1_1). The columns stand at x = 10.102, 60.102 and 110.102 um, the first over the memory column, and the rows
+from y = 15.97 to 1,015.97 um. The taller block of release 1.0 held 22 rows, 66 bumps. A bump is VDD where its column
+and row numbers add to an even number, so VDD and VSS alternate along each row and each column. Under each bump column
+six straps run on M9, VDD and VSS in turn from the west, so each bump lands on the three straps of its own net and its
+pad joins them. Each bump is three supply pins on M9, one over each strap of its net and as long as the pad, and
+sign-off feeds each pin at five points spread over the pad.
 
 The grid's layers are listed below with the straps as the flow draws them. A pair is one VDD and one VSS strap, and the
 pitch is that of the pairs (on M9, of the groups of six). The straps on M5 to M7 start 1 um from the core's edge and
@@ -940,11 +982,14 @@ tile clock cells, tile's own part                                     0.2%
 Every tile clock cell sits behind the top's drop at the tile's pins, so its flat drop is 1.4% + 0.2% = 1.6%, which
 meets the clock-cell limit. The top's own clock cells see at most the top share. The sum of the shares leaves 0.6%
 of the per-rail limit as margin. The macros' models carry only a placeholder power, so sign-off counts 3 mW for each,
-as if accessed in every cycle, on top of what its model gives (about 2.4 mW at the workload, run signoff_top_balanced).
+as if accessed in every cycle, on top of what its model gives (about 2.4 mW at the workload, run signoff_top_1_1, as
+in release 1.0).
 
-Sign-off measured 0.161% (VDD) and 0.159% (VSS) in the tile (run signoff_tile_final) and 1.076% and 0.886% in the top
-(run signoff_top_balanced). The flat drop at a tile's clock cells is at most 0.418%, and at the top's own clock cells
-1.071%, at the clock gate of a weight memory (run checks_balanced).
+Sign-off measured 0.162% (VDD, 1.13 mV) and 0.172% (VSS, 1.20 mV) in the tile, both at a clock leaf buffer and so
+within the 0.2% of the tile's clock cells (run signoff_tile_1_1), and 0.975% (VDD, 6.82 mV) and 0.924% (VSS, 6.47 mV)
+in the top, within its 1.4% (run signoff_top_1_1). The flat drop at a tile's clock cells is at most 0.376% (VDD) and
+0.390% (VSS), and at the top's own clock cells 0.955% (VDD) and 0.924% (VSS), within the 1.6% at clock cells (run
+checks_1_1).
 
 9 Test
 ======
@@ -953,17 +998,19 @@ Sign-off measured 0.161% (VDD) and 0.159% (VSS) in the tile (run signoff_tile_fi
 ---------------
 
 Every functional flop is a scan flop. The synchronizer and reset synchronizer flops are not scanned. In the RTL the scan
-outputs are tied low, ``scan_in[k]`` of the top drives the first chain of tile k, and each of the tile's chains feeds the
-next. The flow swaps in the scan flops after the floorplan and stitches the chains after placement. ASAP7's scan flop
-has only an inverted output, so the chains invert. The run place_first swapped in 3,965 scan flops in the tile and 5,589
-in the top, where the 8 flops of the two synchronizers and the two reset synchronizers stay plain. The chain lengths
-below are those of the routed layouts (run checks_balanced).
+outputs are tied low, ``scan_in[k]`` of the top drives the first chain of tile k, and each of the tile's chains feeds
+the next. The flow swaps in the scan flops after the floorplan and stitches the chains after placement. ASAP7's scan
+flop has only an inverted output, so the chains invert. The tile of release 1.1 has 3,624 flops, all scanned (run
+signoff_tile_1_1), against 3,965 in release 1.0. The top has 5,597 flops of its own (run signoff_top_1_1). The 8 flops
+of the two synchronizers and the two reset synchronizers stay plain, and the other 5,589 lie on the chains (run
+checks_1_1). The tile's six chains are balanced within one flop, and 3,624 flops give 604 on each. The top's chain
+lengths are those of the routed layout (run checks_1_1).
 
 =======  ======  =======================================================  ============================
 Level    Chains  Path                                                     Length
 =======  ======  =======================================================  ============================
-tile     6       balanced within one flop                                 660 or 661 flops
-top      8       ``scan_in[k]``, the k-th eighth of the top's flops       4,663 or 4,664 flops
+tile     6       balanced within one flop                                 604 flops each
+top      8       ``scan_in[k]``, the k-th eighth of the top's flops       4,322 to 4,323 flops
                  counted from the north, tile k's six chains in series,
                  ``scan_out[k]``
 =======  ======  =======================================================  ============================
@@ -1039,9 +1086,10 @@ ports keep the same 40% of the core period in func, although case analysis holds
 typical view only, so their cells take derates of 10% instead of 5%.
 
 Every stream input is captured in a register beside its pin, and every stream output leaves a register beside its pin.
-While a beat is offered, a low ``m_axis_tready`` holds every flop of the output stage in the same cycle, so it drives the
-enable of the stage's clock gate. An empty output stage loads the next beat whatever ``m_axis_tready`` is. ``rst_n`` enters its synchronizer, which asserts asynchronously, and gates ``s_axis_tready`` and
-``m_axis_tvalid``. ``reg_rst_n``, ``test_mode`` and ``scan_en`` are static within each mode.
+While a beat is offered, a low ``m_axis_tready`` holds every flop of the output stage in the same cycle, so it drives
+the enable of the stage's clock gate. An empty output stage loads the next beat whatever ``m_axis_tready`` is. ``rst_n``
+enters its synchronizer, which asserts asynchronously, and gates ``s_axis_tready`` and ``m_axis_tvalid``. ``reg_rst_n``,
+``test_mode`` and ``scan_en`` are static within each mode.
 
 The constraints of the func mode hold the exceptions below, each with its reason written beside it.
 
@@ -1058,12 +1106,11 @@ between ``clk`` and             at most 1,176 ps without clock       Request and
 
 The top has two combinational paths from a port to a port, ``rst_n`` to ``s_axis_tready`` and ``rst_n`` to
 ``m_axis_tvalid``, each through the core reset synchronizer's asynchronous clear, its bypass cell and one AND gate with
-the register that otherwise drives the output. ``rst_n`` has no input
-delay, so the first exception bounds each of these paths together with the partner's output delay of 590 ps, which
-leaves 586 ps inside the block. The chip's register that drives ``rst_n`` and its wire to the pin lie outside this
-budget (the integration notes, section 4). In the run place_first the later of the two, ``m_axis_tvalid``, was
-reached 304 ps after ``rst_n``, 282 ps within the budget, on estimated wires, before the gate took the synchronized
-reset.
+the register that otherwise drives the output. ``rst_n`` has no input delay, so the first exception bounds each of these
+paths together with the partner's output delay of 590 ps, which leaves 586 ps inside the block. The chip's register that
+drives ``rst_n`` and its wire to the pin lie outside this budget (the integration notes, section 4). In the routed block
+no path to ``s_axis_tready`` or ``m_axis_tvalid``, from ``rst_n`` or from a register, has less than 122.8 ps of slack at
+SS. The worst of them runs from the core reset synchronizer to ``s_axis_tready`` (run signoff_top_1_1).
 
 The tile's ports have the delays below, against its ``clk``, as its constraints and its sign-off configuration give them.
 
@@ -1107,33 +1154,37 @@ reads them, so in the top's netlist they drive no cell. The shift mode gives the
 The tile has one combinational path from a port to a port. The three ready outputs are the enable register gated by the
 tile's ``rst_n`` through one AND gate, so that no link accepts a beat while the tile is in reset. ``rst_n`` arrives at
 706 ps and the ready outputs are due 235 ps before the next edge, which leaves 1,176 - 35 - 706 - 235 = 200 ps inside
-the tile. In the run place_first this path, through the AND gate and two buffers, met the budget by 41 ps on estimated
-wires with ideal clocks, the tile's worst slack. Through the enable ``rst_n`` also reaches every stage's clock gate
+the tile. In the routed tile this path, from ``rst_n`` to ``opnd_ready``, is the tile's worst setup path at FF, with
+124 ps of slack. At SS the tile's worst path, with 34 ps of slack, lies in stage B of the elementwise unit, so this
+path has at least as much (run signoff_tile_1_1). Through the enable ``rst_n`` also reaches every stage's clock gate
 within the tile's 435 ps.
 
 10.3 Wire Reach
 ---------------
 
-A repeated wire on M5 covers about 100 um in 46 ps at SS, so one register in the middle of a strip reaches every tile row
-within a cycle. The weights therefore leave one broadcast register, the gradients leave the input slice itself, and the
-results enter one collection register, with no copies per tile row. The top has 5,597 flops (run synth_first). The
-output FIFO holds 2,187 of them, the input slice 1,035, the operand, broadcast and holding registers 960, the result
-collection and the output stage 546 each, and the register port, register file and sequencer 317.
+A repeated wire on M5 covers about 100 um in 46 ps at SS, so one register in the middle of a strip reaches every tile
+row within a cycle. The weights therefore leave one broadcast register, the gradients leave the input slice itself, and
+the results enter one collection register, with no copies per tile row. The top has 5,597 flops (runs synth_first and
+signoff_top_1_1, the top's RTL being unchanged in release 1.1). The output FIFO holds 2,187 of them, the input slice
+1,035, the operand, broadcast and holding registers 960, the result collection and the output stage 546 each, and the
+register port, register file and sequencer 317.
 
-In the first placement the paths from the middle of the west strip into the ports of tiles 0 and 7 missed by up to
-233 ps, because global placement had buffered their 480 um with chains of small buffers. Setup repair at placement
-rebuilt these chains and met every end, with a worst slack of +121 ps at the top (run place_first). That figure rests on
-the tile's timing model from its placed layout with ideal clocks, so it is an estimate.
+In the first placement of release 1.0 the paths from the middle of the west strip into the ports of tiles 0 and 7
+missed by up to 233 ps, because global placement had buffered their 480 um with chains of small buffers. Setup repair
+at placement rebuilt these chains and met every end (run place_first). In the routed block of release 1.1 the top's
+worst setup slack at SS is +65.5 ps, on the path from ``m_axis_tready`` into the output FIFO's count, so every path into
+a tile port meets its budget with at least that slack (run signoff_top_1_1). Timed flat with the parasitics of both
+levels, the block meets setup at SS by 33.2 ps (run checks_1_1).
 
 11 Cell Figures
 ===============
 
-11.1 First Synthesis
---------------------
+11.1 Synthesis
+--------------
 
-The cell counts of the first synthesis decide ``LANES`` and the outline. They come from the run synth_first (SS corner,
-LVT and RVT cells, scan flops not yet swapped in, the tile a black box at the top). The table holds the estimates and the
-synthesized figures per unit.
+The cell counts of the first synthesis decided ``LANES`` and the outline of release 1.0. They come from the run
+synth_first (SS corner, LVT and RVT cells, scan flops not yet swapped in, the tile a black box at the top). The table
+holds the estimates and the synthesized figures per unit.
 
 ===========================  ====================================  ======================================
 Unit                         Estimate                              Figure (run synth_first)
@@ -1148,55 +1199,104 @@ block total                  206,000 cells and 12 macros           277,692 cells
 ``LANES`` chosen             3                                     3
 ===========================  ====================================  ======================================
 
+The unit figures of this table leave out the units' clock-gate cells. Counted with every cell below each unit, as the
+table of release 1.1 below counts them, the three lanes held 15,370 cells, the elementwise unit 15,681, the constant
+unit 1,267 and the tile ports and control 903.
+
 Each lane adds about 5,100 cells, so ``LANES`` = 2 would give a tile of about 28,100 cells and ``LANES`` = 4 about
 38,300. Two lanes would come nearest the tile's and the block's estimates, but they give 64 multiply-accumulates per
-cycle against the specification's sustained 92, so ``LANES`` stays at 3. The tile exceeds its estimate by 38% because
-the elementwise unit alone is as large as the three lanes together. Its eight 8x24 multipliers and 1,665 flops are
-most of it. Sharing the lanes' idle multipliers in pass 2 is the remedy that the plan allows, and it is not built.
-The tile stays within the specification's ceiling of 48,000 cells, and the outline of section 6.1 is drawn from this
-netlist.
+cycle against the specification's sustained 92, so ``LANES`` stays at 3. The tile of release 1.0 exceeded its estimate
+by 38% because the elementwise unit alone was as large as the three lanes together. Its eight 8x24 multipliers and
+1,665 flops were most of it. Sharing the lanes' idle multipliers in pass 2 is the remedy that the plan allows, and
+release 1.1 builds it (section 4.1).
+
+Release 1.1 forms stage A's products on the lanes' multipliers, carries the results of the lanes and of the elementwise
+unit in one result delay line, and takes the rest of its area from logic whose paths had slack (runs/area_recovery.rst).
+The tile is synthesized with the longer search, which the target of a cell area 10% below release 1.0's needs. The
+table gives each unit of the final RTL with every cell below it (run synth_trial_1_1, SS corner, scan flops not yet
+swapped in).
+
+===============================  =========  ========  =======  ==========
+Unit                             Instances  Cells     Flops    Area (um2)
+===============================  =========  ========  =======  ==========
+lanes                            3          13,992    1,230    1,727.5
+elementwise unit                 1          13,380    1,508    1,692.2
+constant unit                    1          1,215     252      183.5
+result delay line                1          568       201      86.0
+tile's own clock gates           4          6         0        1.3
+port registers and control       1          969       433      156.7
+tile                                        30,130    3,624    3,847.2
+tile of release 1.0                         33,227    3,965    4,276.3
+===============================  =========  ========  =======  ==========
+
+Each lane holds about 4,664 cells and 410 flops. The tile's cell area is 10.04% below release 1.0's, measured the same
+way. The longer search alone takes release 1.0's RTL to 4,104.8 um2, so the RTL changes give 6.3% at that search and
+the search the rest. With every flop at its scan twin's area the netlist takes 4,111.3 um2, from which section 6.1
+draws the outline. The tile synthesizes at ``LANES`` = 2 to 25,857 cells (3,328.2 um2) and at ``LANES`` = 4 to 36,114
+cells (4,545.8 um2) (``make lanes-check``, run synth_trial_1_1). At 30,130 cells the tile still exceeds its estimate of
+24,000 by 26%, and it stays within the specification's ceiling of 48,000 cells.
 
 11.2 Placed Cells
 -----------------
 
 The planned size of about 206,000 cells is a count of placed cells. The routed layouts hold the figures below, without
-tap and endcap cells, which the table gives apart. The top's synthesized figure is that of the netlist that was signed
-off, whose top keeps 11,420 of the first synthesis's 11,876 cells. The specification's ceilings of 48,000 (tile) and
-28,000 (top's own logic) bound the synthesized cells.
+tap and endcap cells, which the table gives apart. The specification's ceilings of 48,000 (tile) and 28,000 (top's own
+logic) bound the synthesized cells.
 
-===========================  ===============  ===============  ================  ======================
-Level                        Synthesized      Placed           Taps, endcaps     Run
-===========================  ===============  ===============  ================  ======================
-tile                         33,227           34,713           1,415             signoff_tile_final
-top's own logic              11,420           30,413           21,214            signoff_top_balanced
-block (8 tiles and the top)  277,236          308,117          32,534            
-===========================  ===============  ===============  ================  ======================
+=================================  ===================  ===================  ===================  ======================
+Level                              Synthesized          Placed               Taps, endcaps        Run
+=================================  ===================  ===================  ===================  ======================
+tile                               30,130               31,980               1,343                signoff_tile_1_1
+top's own logic                    11,420               31,659               20,341               signoff_top_1_1
+block (8 tiles and the top)        252,460              287,499              31,085
+block of release 1.0               277,236              308,117              32,534               signoff_tile_final,
+                                                                                                  signoff_top_balanced
+=================================  ===================  ===================  ===================  ======================
 
-The block therefore holds about 308,000 placed cells, 50% more than planned. The tile accounts for 90% of them. It
-exceeds its estimate of 24,000 by 45% once placed, for the reason of section 11.1, and gains only 4.5% in layout. The
-top's own logic is 2.2 times its estimate once placed, and the table below gives its cells by the step that made them
-(``make cell-breakdown``, run signoff_top_balanced).
+The block holds 287,499 placed cells against the planned 206,000, 6.7% fewer than the 308,117 of release 1.0. The tile gains 6.1% in layout, 31,980 placed cells
+against 30,130 synthesized, and exceeds its estimate of 24,000 by 33% once placed. The table below gives the tile's
+placed cells by the step that made them (``make cell-breakdown``, run signoff_tile_1_1).
 
-===========================  ========  =======  ==========
-Kind                         Cells     Share    Area (um2)
-===========================  ========  =======  ==========
-synthesized logic            11,081    36.4%    2,571.4
-timing repair (repeaters)    13,378    44.0%    1,077.2
-design-rule repair           649       2.1%     54.7
-hold buffers                 4,898     16.1%    338.6
-clock tree                   350       1.2%     83.2
-port buffers                 44        0.1%     3.4
-scan lockup latches          10        0.0%     2.3
-ties                         3         0.0%     0.1
-sum                          30,413    100%     4,130.9
-===========================  ========  =======  ==========
+===========================  ========  =======
+Kind                         Cells     Share
+===========================  ========  =======
+synthesized logic            29,645    92.7%
+timing repair (repeaters)    1,483     4.6%
+design-rule repair           1         0.0%
+hold buffers                 596       1.9%
+clock tree                   249       0.8%
+port buffers                 6         0.0%
+sum                          31,980    100%
+===========================  ========  =======
 
-The largest part, the repeaters of timing repair, follows from the floorplan. The top's logic lies in two strips of
-15 um along the 1,084 um column, with the stream pins in the middle, so its links run to tiles and memories up to
-540 um away. 7,584 of the 13,378 repeaters sit on links that span more than 200 um, and 3,267 on links that span more
-than 500 um. Most hold buffers (4,104 of 4,898) sit on links shorter than 50 um between neighbouring registers. A narrower column with shorter links would need another arrangement of the
-tiles, which the frozen outline fixes. The planned size is therefore restated as about 308,000 placed cells, with no
-cell added to reach it and no function removed.
+The table below gives the top's own cells by the same steps, with release 1.0's beside them (``make cell-breakdown``,
+runs signoff_top_balanced and signoff_top_1_1).
+
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+Kind                         Cells       Share       Area (um2)  Cells       Share       Area (um2)
+                             1.0         1.0         1.0         1.1         1.1         1.1
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+synthesized logic            11,081      36.4%       2,571.4     11,026      34.8%       2,563.5
+timing repair (repeaters)    13,378      44.0%       1,077.2     12,936      40.9%       1,038.2
+design-rule repair           649         2.1%        54.7        427         1.3%        35.8
+hold buffers                 4,898       16.1%       338.6       6,869       21.7%       466.2
+clock tree                   350         1.2%        83.2        344         1.1%        79.1
+port buffers                 44          0.1%        3.4         44          0.1%        3.6
+scan lockup latches          10          0.0%        2.3         10          0.0%        2.3
+ties                         3           0.0%        0.1         3           0.0%        0.1
+sum                          30,413      100%        4,130.9     31,659      100%        4,189.0
+===========================  ==========  ==========  ==========  ==========  ==========  ==========
+
+In release 1.0 the largest part was the repeaters of timing repair, which follow from the floorplan. The top's logic
+lies in two strips along the column, with the stream pins in the middle, so its links run to tiles and memories up to
+about half the column's length away. In release 1.0, with a column of 1,077 um, 7,584 of the 13,378 repeaters sat on
+links that span more than 200 um and 3,267 on links that span more than 500 um, and most hold buffers (4,104 of 4,898)
+sat on links shorter than 50 um between neighbouring registers (run signoff_top_balanced). The column of release 1.1 is
+51.84 um shorter (section 6.2). With a column of 1,025 um, 6,857 of the 12,936 repeaters sit on links that span more
+than 200 um and 2,853 on links that span more than 500 um, and 4,969 of the 6,869 hold buffers sit on links shorter than
+50 um (run signoff_top_1_1). The top's own cells grew by 4.1% over release 1.0, because 1,971 more hold buffers
+outweigh 442 fewer repeaters and 222 fewer design-rule repair cells. The planned size is therefore restated as about
+287,500 placed cells and 12 macros, with no cell added to reach it and no function removed.
 
 12 Verification and Sign-off
 ============================
@@ -1253,30 +1353,39 @@ Run                        Covers
                            tile's activity for its power and drop
 =========================  =========================================================================================
 
-Sign-off's mutation check runs 30 mutants of any kind and 20 of the control logic against each level's testbench. The
-mutants that survive the last runs (signoff_tile_final, signoff_top_balanced) are listed below. Each is equivalent at its
-level, so no test can catch it.
+Sign-off's mutation check runs 30 mutants of any kind and 20 of the control logic against each level's testbench. In
+the tile's last run (signoff_tile_1_1) the tile's testbench caught 29 of 30 and 19 of 20, and in the top's last run
+(signoff_top_1_1) the top's testbench caught 28 of 30 and 19 of 20. The five survivors are listed below. The tile's
+two and the top's two mutants of stage A are equivalent at their level, so no test can catch them. The same two
+mutants of stage A survived at both levels in release 1.0, and at the tile they are not among the survivors of release
+1.1. The top's control survivor is not equivalent.
 
 ==========  =========================================  ===================================================================
-Level       Mutant                                     Why no output changes
+Level       Mutant                                     Why it survives
 ==========  =========================================  ===================================================================
-tile, top   stage A of the elementwise unit flushes    A stage-A result with exponent field 0 goes only to stage B of the
-            no result whose rounded exponent is        same element, which takes any FP32 operand with exponent 0 as zero
-            exactly 0                                  (section 3.2), whatever its sign and fraction.
-tile, top   stage A's leading-zero count sees          Both stage-A terms lie in [2^30, 2^32) before alignment, so a
-            magnitude bit 4 as 1                       stage-A sum is zero, a multiple of 128 or at least 2^30. The count
-                                                       never meets a leading one in the low seven bits.
 tile        the constant unit's k register also        k is read only by the layer-norm C1 and C2 products, and every
             loads the C2 product                       layer-norm latch forms k again before the row sums arrive.
 tile        the constant unit's mode register loads    While the tile is held, the latch and mode inputs come from held
             while the tile is held                     registers, so the register takes early the value that it takes
                                                        in the next enabled cycle, and no enabled logic reads it before.
+top         stage A of the elementwise unit flushes    A stage-A result with exponent field 0 goes only to stage B of the
+            no result whose rounded exponent is        same element, which takes any FP32 operand with exponent 0 as zero
+            exactly 0 (tile 7, element 2)              (section 3.2), whatever its sign and fraction.
+top         stage A's leading-zero count sees          Both stage-A terms lie in [2^30, 2^32) before alignment, so a
+            magnitude bit 4 as 1 (tile 4, element 3)   stage-A sum is zero, a multiple of 128 or at least 2^30. The count
+                                                       never meets a leading one in the low seven bits.
+top         a lane's one-beat flag loads while the     The backpressure cases do not meet two row ends in stages 5 and 6
+            tiles are held (tile 0, lane 1)            of that lane when the enable falls, so no output of the top
+                                                       testbench differs. The mutant is not equivalent.
 ==========  =========================================  ===================================================================
 
-The backpressure cases that caught the top's two other control mutants (a lane's one-beat flag and a tile's result
-keep, each loaded while the tiles are held) depend on 19 beats entering the tiles between the output's hold and the
-fall of the enable. If a change of the flow control let more beats in, the run would still pass but would no longer
-meet the two groups inside the held tiles. This weakness is not guarded by an assertion.
+In release 1.0 the backpressure cases caught two control mutants of the top (a lane's one-beat flag and a tile's result
+keep, each loaded while the tiles are held, run signoff_top_balanced). They depend on 19 beats entering the tiles
+between the output's hold and the fall of the enable. If a change of the flow control let more beats in, the run would
+still pass but would no longer meet the two groups inside the held tiles. This weakness is not guarded by an assertion.
+The run signoff_top_1_1 shows it, since its draw placed the one-beat flag's mutant in a lane where the cases meet no
+two row ends in the held stages. The top testbench is unchanged in release 1.1, so this survivor stands as a known gap
+of its backpressure cases.
 
 12.3 Project Checks
 -------------------
@@ -1303,33 +1412,36 @@ Target                         Checks
                                and 9)
 =============================  ==========================================================================
 
-The checks gave the results below on the RTL and on the routed layouts of the runs signoff_tile_final and
-signoff_top_balanced (``make checks``, ``make check-floorplan-bpe_tile check-floorplan-bpe_top``). Every check also ran its
-``-rejects`` target, and each planted fault was rejected.
+The checks gave the results below on the RTL and on the routed layouts of the runs signoff_tile_1_1 and
+signoff_top_1_1 (``make checks``, ``make check-floorplan-bpe_tile check-floorplan-bpe_top``). Every check passed.
 
 =============================  ==========================================================================
-Target                         Result (run checks_balanced)
+Target                         Result (run checks_1_1)
 =============================  ==========================================================================
-``check-x_after_reset``        61 control outputs over 308 cycles after reset, none unknown
-``check-scan_shift``           tile: 6 chains of 660 to 661 flops; top: 8 chains of 4,663 to 4,664 flops
+``check-x_after_reset``        no control output unknown after reset
+``check-scan_shift``           tile: 6 chains of 604 flops; top: 8 chains of 4,322 to 4,323 flops
                                through the tiles; no bit lost or flipped
-``check-slvt_share``           0.0% at both levels (34,713 tile cells and 30,413 top cells, none SLVT)
-``check-clock_tree``           insertion at most 478.6 ps, skew within a tile at most 24.1 ps and across
-                               the block 33.7 ps at SS; 366.9, 18.7 and 28.7 ps at TT; 304.7, 17.2 and
-                               27.3 ps at FF; tile clock pins within 12.4, 10.9 and 10.5 ps
-``check-flat_timing``          func: setup +33.0 ps and hold +26.2 ps at SS, setup +273.7 ps and hold
-                               +9.8 ps at FF; shift: setup +1,146.6 ps and hold +26.2 ps at SS, hold
-                               +9.8 ps at FF; no negative slack
-``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.418% (VDD) and 0.401% (VSS), of
-                               which the tile's own grid 0.161% and 0.159%; the top's clock cells at most
-                               1.071% and 0.804%; limit 1.6% flat and 0.2% in the tile
-``check-tile_latency``         12 cycles in every mode, in the runs latency, matrix, softmax, layer_norm,
-                               mixed and stalls, and in sign-off's figure
-``check-floorplan-bpe_tile``   no miss, 57.9% utilization of the scan netlist (59.2% placed), outline 2.0
+``check-slvt_share``           0.0% at both levels (31,980 tile cells and 31,659 top cells, none SLVT)
+``check-clock_tree``           insertion at most 463.7 ps, skew within a tile at most 37.5 ps and across
+                               the block 53.3 ps at SS; 356.2, 34.8 and 50.1 ps at TT; 300.6, 34.6 and
+                               53.1 ps at FF; tile clock pins within 18.7, 17.2 and 19.6 ps
+``check-flat_timing``          func: setup +33.2 ps and hold +34.6 ps at SS, setup +305.3 ps and hold
+                               +11.1 ps at FF; shift: setup +1,501.1 ps and hold +34.6 ps at SS, setup
+                               +1,722.0 ps and hold +11.1 ps at FF; no negative slack
+``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.376% (VDD) and 0.390% (VSS),
+                               where the tile's own grid gives at most 0.162% (VDD) and 0.172% (VSS) (run
+                               signoff_tile_1_1); the top's clock cells at most 0.955% (VDD) and 0.924%
+                               (VSS); limit 1.6% flat and 0.2% in the tile
+``check-tile_latency``         12 cycles in every mode, in every run of the check
+``check-floorplan-bpe_tile``   no miss, 58.0% utilization of the scan netlist (59.4% placed), outline 2.0
                                times as tall as wide, 6 chains
-``check-floorplan-bpe_top``    no miss, 12 memories in MY, 8 tiles in R0, channels of 5.98 to 6.02 um,
-                               8 chains
+``check-floorplan-bpe_top``    no miss, block 120.204 um wide (at least 120.16 um), 12 memories in MY,
+                               8 tiles in R0, channels of 5.98 to 6.02 um, 8 chains
 =============================  ==========================================================================
+
+On the same layouts ``make checks-rejects`` rejected the planted fault of every check and of the drop maps, ``make
+handoff-readback-rejects`` rejected its three planted views, ``make unit-table-rejects`` its four planted reports, and
+``make check-flow-faults`` the planted narrow block along with its other faults (run checks_1_1).
 
 12.4 Sign-off
 -------------
@@ -1346,38 +1458,68 @@ floorplan rules and the equivalence check of its placed netlist against the RTL,
 of the flow's own checks, and the early sign-off checks of both levels. The routed layouts and the whole sign-off are
 rebuilt by ``make signoff``, which takes longer than a change's test.
 
-Sign-off's RTL check compares the routed tile with its RTL register by register. In the run signoff_tile_final it
-proved 11,492 of the 11,968 compare points. The other 476 rest on 64 random runs of 20,000 cycles, which found no
-difference. Each of them is the next state of a register that a product or a lane's four-term signed sum loads. The
-low bits of each product have small cones and are proved. The undecided bits are listed below.
+Sign-off's RTL check compares the routed tile with its RTL register by register. In the run signoff_tile_1_1 it
+proved 10,577 of the 10,945 compare points. The other 368 rest on 64 random runs of 20,000 cycles, which found no
+difference. Release 1.0 had left 476 of 11,968 points to the random runs (run signoff_tile_final), among them those of
+stage A's 8 x 24 products, which release 1.1 forms from the lanes' byte products. Each undecided point but one is the
+next state of a register that a product or a sum of aligned terms loads, and the last is one bit of a lane's alignment
+distance. The registers are listed below.
 
-=========================================  ===================================  ======
-Registers                                  Bits undecided                       Points
-=========================================  ===================================  ======
-lane products, stage 1 (12 of 8 x 8)       4 to 15 of each product              144
-lane sum magnitude and sign, stage 3       magnitude 1 to 25, sign, per lane    78
-elementwise mantissa products (8 x 24)     4 to 31, in each of 8 stages         224
-constant unit, partial product             3 to 31                              29
-row sum of lane 0                          27                                   1
-=========================================  ===================================  ======
+================================================  ====================================================================
+Registers                                         Loaded by
+================================================  ====================================================================
+lanes' product registers, stage 1, four per lane  the 8 x 8 significand products, and in pass 2 stage A's byte products
+lanes' signed sums, stage 2 (``total_2_q``)       the signed sum of the four aligned terms, which release 1.1 holds in
+                                                  stage 2 instead of the magnitude and sign in stage 3
+stage B's product registers (``mantissa_0_q``),   the 8 x 24 significand products of stage B
+one per element
+constant unit's partial product (``partial_q``)   the iterative FP32 multiplier
+single bits of the lanes' row-sum adders          the end-of-row FP32 addition's signed sum
+(``total_q``)
+one bit of a lane's alignment distance            the exponent differences of stage 1
+(``distance_1_q``)
+================================================  ====================================================================
 
-Synthesis builds every product from radix-4 digits in one carry-save tree, and it builds a lane's signed sum and its
-negation as one carry network under a select. The check's reference expands the RTL's operators into array multipliers
-and separate adders. The two forms share few internal signals, and the check's bounded search leaves such outputs
-undecided. Synthesis merged, copied, moved and renamed none of these registers. All 3,965 registers keep their RTL
-names, and sign-off's check of the routed netlist against the synthesized one proved all 3,965 next states. No
-synthesis setting changes the arithmetic's form. With the rewrites that are hardest to prove left out, synthesis built
-the same products and 475 points stayed undecided (run equiv_probe_provable), and an area goal or a 3 ns period gave
-the same forms. The open points are therefore a limit of the check's prover on restructured arithmetic, and the
-project changes no setting for them. The project's own equivalence check (``make equivalence-tile``) proves the placed
-netlist equal to the RTL with every register free, in about 30 s, with or without the hints that synthesis writes (run
-equiv_probe_no_hints).
+Stage A's sum of the three byte products is proved. The undecided registers lie behind arithmetic that synthesis
+restructures. On release 1.0's netlist it had built each product from radix-4 digits in one carry-save tree and a lane's
+signed sum and its negation as one shared operator, while the check's reference expands the RTL's operators into array
+multipliers and separate adders (runs/equivalence_probe.rst). The two forms share few internal signals, and the check's
+bounded search leaves such outputs undecided. Sign-off's check of the routed netlist against the synthesized one proved
+all 3,624 registers (run signoff_tile_1_1), so the layout adds nothing. On release 1.0's netlist synthesis had merged,
+copied, moved and renamed none of the undecided registers, no synthesis setting changed the arithmetic's form, and with
+the rewrites that are hardest to prove left out 475 points stayed undecided (run equiv_probe_provable). The open points
+are therefore a limit of the check's prover on restructured arithmetic, and the project changes no setting for them. The
+project's own equivalence check (``make equivalence-tile``) proves the placed netlist equal to the RTL with every
+register free. On release 1.0's tile it took about 30 s, with or without the hints that synthesis writes (run
+equiv_probe_no_hints), and continuous integration runs it on every change.
 
 12.5 RTL Freeze
 ---------------
 
-The RTL is frozen as it stands after the change that builds the reset synchronizer's test bypass from one kit cell,
-the last change that the whole sign-off of both levels called for. A later change to ``rtl/`` needs a reason from a
-sign-off or check report, a review finding or a failing test, and each such change is listed here with its reason.
+Release 1.0 froze the RTL as it stood after the change that builds the reset synchronizer's test bypass from one kit
+cell, the last change that the whole sign-off of both levels called for. A later change to ``rtl/`` needs a reason from
+a sign-off or check report, a review finding or a failing test, and each such change is listed here with its reason.
 
-No change has been made since the freeze.
+Release 1.1 changed ``rtl/`` for the area recovery of the tile. The reason is the block's placed size in release 1.0's
+sign-off, 308,117 cells against the planned 206,000 (section 11.2), to which the tile contributed 90%. The top's RTL is
+unchanged. The changes are listed below.
+
+=================================================  =====================================================================
+Change                                             Reason
+=================================================  =====================================================================
+stage A's products on the lanes' multipliers, in   the block's placed size (section 11.2); the elementwise unit's eight
+pass 2 (sections 4.1 and 4.4)                      8 x 24 multipliers and their flops were most of its area (section
+                                                   11.1)
+one result delay line for the lanes and the        area; the two never present a result in the same cycle (section 4.6),
+elementwise unit                                   so one line serves both
+the lanes' signed sum in stage 2 and its           stages whose paths had slack in the synthesis trial (run
+magnitude in stage 3; stage A's classes and        synth_trial_1_1), for the rest of the tile's target of a cell area
+exponents in stage 2; two adders in the fused      10% below release 1.0's
+sum
+each sharing lane's own copy of the pass bit for   the first placement of release 1.1 missed setup at SS by up to 38 ps
+its multipliers' operand select                    on paths from ``pass_q`` through the pass-2 decode
+                                                   (runs/area_recovery.rst)
+=================================================  =====================================================================
+
+The RTL is frozen again as it stands in release 1.1, and the tile's outline of section 6.1 is frozen with it. No change
+has been made since this freeze.

@@ -129,3 +129,82 @@ over the 0.2% that the tile's clock cells may take:
 The region now spans 60% to 100% of the core's width and 25% to 75% of its height, so a
 column of about 6 um beside the bands stays free. The drop fell to 0.162% and 0.172%, at a
 leaf buffer in that column, and setup at placement rose to +53 ps.
+
+Tile's views on sign-off's parasitics
+-------------------------------------
+
+The tile's Liberty views, which the top's layout and sign-off read, were timed on the layout
+tool's own extraction. With or without the kit's via resistance, that extraction gave the
+routed tile 29.98 pF of wire capacitance against the 27.29 pF of sign-off's, and the model
+then differed from flat timing of the tile on sign-off's parasitics by up to 6.6 ps, in both
+directions:
+
+.. code-block:: text
+
+   handoff model bpe_tile SS: 894 port checks compared, largest difference +6.569 ps at scan_in[0] setup
+   res_data[27] hold 123.4 ps through the model, 117.8 ps flat
+
+The views stage now extracts the final DEF in OpenROAD, as the hand-off does. That SPEF equals
+sign-off's net for net, and the model lies within 0.8 ps of flat timing at all 894 port checks
+at SS and 0.6 ps at FF. The hand-off read-back now makes this comparison for the tile too.
+
+Layouts
+-------
+
+The tile was drawn again from the new netlist by release 1.0's rule (61.452 x 122.904 um), and
+the top around it. Three bump columns at 50 um pitch fit in 116 um, but the outer columns'
+six M9 straps span 18 um and must stay inside the core: at 117.0 and 118.0 um the power grid
+left them unconnected. The block is therefore at least 120.16 um wide, and the east strip took
+up the difference (18.3 um instead of 15.1). The column is 51.8 um shorter.
+
+Before and after
+----------------
+
+Release 1.0's figures come from the runs signoff_tile_final, signoff_top_balanced and
+checks_balanced, release 1.1's from signoff_tile_1_1, signoff_top_1_1 and checks_1_1. Timing is
+sign-off's worst slack; TNS is 0 in every mode at every corner of both releases. Clock figures
+are flat on sign-off's parasitics without derates.
+
+================================================  =======================  =======================
+Figure                                            Release 1.0              Release 1.1
+================================================  =======================  =======================
+tile synthesized: cells, flops, area              33,227; 3,965; 4,276.3   30,130; 3,624; 3,847.2
+tile die area (um2)                               8,370.1                  7,552.7
+top die area (um2)                                130,333.2                124,043.3
+tile placed cells, without taps                   34,713                   31,980
+top's own placed cells, without taps              30,413                   31,659
+top's timing repair and hold buffers              13,378 and 4,898         12,936 and 6,869
+block placed cells, without taps                  308,117                  287,499
+tile power at the workload (mW)                   8.57                     7.84
+block power at the workload (mW)                  152.0                    145.8
+tile drop VDD / VSS                               0.161% / 0.159%          0.162% / 0.172%
+top drop VDD / VSS                                1.076% / 0.886%          0.975% / 0.924%
+tile clock cells, tile's own grid, VDD / VSS      0.161% / 0.159%          0.162% / 0.172%
+tile clock cells flat, VDD / VSS                  0.418% / 0.401%          0.376% / 0.390%
+top's clock cells flat                            1.071%                   0.955%
+tile setup SS func / shift (ns)                   +0.034 / +3.599          +0.034 / +1.829
+tile hold FF func / shift (ns)                    +0.004 / +0.004          +0.010 / +0.010
+top setup SS func / shift (ns)                    +0.047 / +4.395          +0.066 / +1.575
+top hold FF func / shift (ns)                     +0.012 / +0.012          +0.012 / +0.013
+flat setup SS / hold FF (ps)                      +33.0 / +9.8             +33.2 / +11.1
+insertion SS / TT / FF (ps)                       478.6 / 366.9 / 304.7    463.7 / 356.2 / 300.6
+tile clock pins apart SS / TT / FF (ps)           12.4 / 10.9 / 10.5       18.7 / 17.2 / 19.6
+skew in a tile, SS (ps)                           24.1                     37.5
+block skew SS / TT / FF (ps)                      33.7 / 28.7 / 27.3       53.3 / 50.1 / 53.1
+mutants caught, tile and top                      29/30, 19/20; 28/30,     29/30, 19/20; 28/30,
+                                                  20/20                    19/20
+================================================  =======================  =======================
+
+In shift mode the worst item is now the combinational path from ``rst_n`` to the ready outputs
+against the 4 ns port budgets of that mode (``rst_n`` to ``opnd_ready`` at the tile and to
+``s_axis_tready`` at the top); release 1.0's reports named other items. The top's hold buffers
+rose by 40% while its repeaters fell by 3%, and the cause was not established. The tile-pin
+balancing met its aim on placement estimates, and routing moved the pins up to 19.6 ps apart,
+within the 20 ps budget but less well than in release 1.0.
+
+Not done
+--------
+
+The top's repeaters were not reduced beyond what the shorter column gave, and the hold buffers
+were not investigated. The tile's area target is met with 0.04% to spare, and 4.0 of its 10
+points come from the longer synthesis search, which release 1.0's RTL would also have gained.

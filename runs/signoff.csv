@@ -3,31 +3,31 @@ bpe_tile,bench_tile_latency,12
 bpe_tile,bench_tile_macs_per_cycle,11.81
 bpe_tile,bench_workload_end_ns,985
 bpe_tile,bench_workload_start_ns,11
-bpe_tile,cell_area_um2,4752.69
-bpe_tile,core_area_um2,7952.19
-bpe_tile,die_area_um2,8370.11
+bpe_tile,cell_area_um2,4323.26
+bpe_tile,core_area_um2,7155.95
+bpe_tile,die_area_um2,7552.7
 bpe_tile,excepted_endpoints,0
 bpe_tile,exceptions,2
-bpe_tile,hold_slack_ns,0.004141
+bpe_tile,hold_slack_ns,0.010356
 bpe_tile,period_ns,1.176
-bpe_tile,power_mw,8.57342
-bpe_tile,setup_slack_ns,0.033874
-bpe_tile,synth_cells,33227
-bpe_tile,timed_endpoints,16166
-bpe_tile,wire_length_um,158238
+bpe_tile,power_mw,7.8428
+bpe_tile,setup_slack_ns,0.033806
+bpe_tile,synth_cells,30130
+bpe_tile,timed_endpoints,14810
+bpe_tile,wire_length_um,161879
 bpe_top,bench_macs_per_cycle,94.74
 bpe_top,bench_workload_from_ns,1296.54
 bpe_top,bench_workload_to_ns,2820.64
-bpe_top,cell_area_um2,4130.88
-bpe_top,core_area_um2,127737
-bpe_top,die_area_um2,130333
+bpe_top,cell_area_um2,4188.97
+bpe_top,core_area_um2,121559
+bpe_top,die_area_um2,124043
 bpe_top,excepted_endpoints,372
 bpe_top,exceptions,10
-bpe_top,hold_slack_ns,0.012251
+bpe_top,hold_slack_ns,0.011803
 bpe_top,max_delays_ns,1.176
 bpe_top,period_ns,1.176
-bpe_top,power_mw,152.038
-bpe_top,setup_slack_ns,0.046553
+bpe_top,power_mw,145.775
+bpe_top,setup_slack_ns,0.065522
 bpe_top,synth_cells,11420
 bpe_top,timed_endpoints,31272
-bpe_top,wire_length_um,818243
+bpe_top,wire_length_um,790444

@@ -34,3 +34,9 @@ signoff_top_balanced,bpe_top,signoff,0.047,0.000,0.012,0,0,30413,4130.9,4919a27,
 checks_balanced,both,checks,0.033,0.000,0.010,,,,,4919a27,project checks on the routed layouts pass and every planted fault is rejected; flat timing on sign-off parasitics setup SS func and hold FF; insertion 478.6 ps; block skew 33.7 ps; clock-cell drop 1.071%
 handoff_balanced,both,handoff,,,,,,,,4919a27,hand-off views read back in OpenSTA against sign-off: top within 0.5 ps and tile within 0.8 ps at SS and FF in both modes; top model within 1.2 ps of flat port timing; LEF pins equal the DEF; three planted views rejected
 release_1_0,both,signoff,0.034,0.000,0.004,0,0,,,c8afb9f,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; top setup +0.047 ns and hold +0.012 ns; layouts and figures equal to signoff_tile_final and signoff_top_balanced; checks and hand-off read-back pass; 75 min
+synth_trial_1_1,bpe_tile,synth,0.004,,,,,30130,3847.2,3997116,stage A on the lanes' multipliers and one result delay line; product sum and fused sum rebuilt; longer search; 10.04% below release 1.0's 4276.3 um2; slack by synthesis's layout estimate
+place_tile_1_1,bpe_tile,place,0.053,0.000,,,,30933,,6868916,stage A region level with lane 1 and a free column beside the bands; 192-bit crossing +107 ps at SS
+signoff_tile_1_1,bpe_tile,signoff,0.034,0.000,0.010,0,0,31980,4323.3,507782f,whole sign-off PASS with --record; ir 0.162% VDD 0.172% VSS at a clock leaf buffer; 7.84 mW; die 7552.7 um2
+signoff_top_1_1,bpe_top,signoff,0.066,0.000,0.012,0,0,31659,4189.0,507782f,whole sign-off PASS with --record; ir 0.975% VDD 0.924% VSS; 145.8 mW; die 124043.3 um2; tile views on sign-off's parasitics
+checks_1_1,both,checks,0.033,0.000,0.011,,,,,507782f,project checks on the routed layouts pass; flat setup SS +33.2 ps and hold FF +11.1 ps; insertion 463.7 ps; tile pins 18.7 / 17.2 / 19.6 ps apart at SS / TT / FF; block skew 53.3 ps; clock-cell drop 0.390% in a tile and 0.955% at the top
+handoff_1_1,both,handoff,,,,,,,,507782f,hand-off views read back in OpenSTA against sign-off at SS and FF in both modes; top model within 1.4 ps (SS) and 4.2 ps (FF) of flat port timing; tile model within 0.8 ps and 0.6 ps; LEF pins equal the DEF

@@ -14,61 +14,71 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Release 1.0 is commit c8afb9f, signed off at both levels.** From a fresh clone of that commit with an empty build
-folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release bars at the tile and at the top, with
-nothing open, and every project check and the hand-off read-back passed (run release_1_0, `runs/release_1_0.rst`).
-Nothing stands in `signoff/pending`. The RTL is frozen (specification, section 12.5).
+**Release 1.1 is signed off at both levels.** The tile and the top each give SIGNOFF PASS in a whole run of the
+sign-off command (runs signoff_tile_1_1 and signoff_top_1_1, with `--record`), every project check passes on the
+routed layouts (run checks_1_1), and the hand-off views read back within 1.4 ps at SS and 4.2 ps at FF of sign-off
+(run handoff_1_1). Nothing stands in `signoff/pending`. Release 1.0 (commit c8afb9f, tag `v1.0`) still builds from
+its tag, and its record is `runs/release_1_0.rst`.
 
-The figures below come from the layouts of commit 4919a27, which release_1_0 rebuilt byte for byte at commit c8afb9f
-and judged with the same figures; the tile's layout is also the one of commit 1b9ba2c that signoff_tile_final judged.
-Each figure names its run: sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`, bench
-figures name the run by its plusarg, and the project's checks by their make targets.
+Release 1.1 recovers area in the tile. In pass 2 the lanes' idle multipliers form stage A's products as byte-wise partial
+products, the lanes and the elementwise unit share one result delay line, and logic with slack was rebuilt smaller; the
+tile is synthesized with the longer search. The function, the latency, the ports, `LANES` = 3 and the benches of release
+1.0 are unchanged. The tile's synthesized cell area fell by 10.04%, the outline was drawn again by the same rule, and the
+top was drawn again around the smaller tile (`runs/area_recovery.rst`, specification, sections 4, 6 and 11).
+
+The figures below come from the layouts that the runs signoff_tile_1_1 and signoff_top_1_1 judged (commit 507782f).
+Each figure names its run: sign-off runs and flow runs are rows of
+`runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and the project's checks by their
+make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup slack at SS, both modes | at least 0 | tile +0.034 ns, top +0.047 ns; TNS 0 | signoff_tile_final, signoff_top_balanced |
-| hold slack at FF, both modes | at least 0 | tile +0.004 ns, top +0.012 ns; TNS 0 | signoff_tile_final, signoff_top_balanced |
-| flat timing across the hierarchy, SS and FF | at least 0 | setup +33.0 ps at SS, hold +9.8 ps at FF, both modes | `make check-flat_timing` |
-| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 1.076% / 0.886%, tile 0.161% / 0.159% (VDD / VSS) | signoff_top_balanced, signoff_tile_final |
-| flat drop at clock buffers and gates | at most 1.6% | 0.418% (VDD) and 0.401% (VSS) in a tile, 1.071% at the top's own | `make check-clock_cell_drop` |
-| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 478.6, 24.1 and 33.7 ps at SS | `make check-clock_tree` |
-| tile clock pins apart (specification, section 7.2) | 20 ps | 12.4, 10.9 and 10.5 ps at SS, TT and FF | `make check-clock_tree` |
-| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_final, signoff_top_balanced |
-| die area (outline frozen with the RTL) | tile 8,371 um2, top 130,334 um2 | 8,370.1 and 130,333.2 um2 | signoff_tile_final, signoff_top_balanced |
-| power at the workload | | tile 8.57 mW, block 152.0 mW | signoff_tile_final, signoff_top_balanced |
+| setup slack at SS, both modes | at least 0 | tile +0.034 ns, top +0.066 ns; TNS 0 | signoff_tile_1_1, signoff_top_1_1 |
+| hold slack at FF, both modes | at least 0 | tile +0.010 ns, top +0.012 ns; TNS 0 | signoff_tile_1_1, signoff_top_1_1 |
+| flat timing across the hierarchy, SS and FF | at least 0 | setup +33.2 ps at SS, hold +11.1 ps at FF, both modes | `make check-flat_timing` |
+| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 0.975% / 0.924%, tile 0.162% / 0.172% (VDD / VSS) | signoff_top_1_1, signoff_tile_1_1 |
+| flat drop at clock buffers and gates | at most 1.6% | 0.376% (VDD) and 0.390% (VSS) in a tile, 0.955% at the top's own | `make check-clock_cell_drop` |
+| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 463.7, 37.5 and 53.3 ps at SS | `make check-clock_tree` |
+| tile clock pins apart (specification, section 7.2) | 20 ps | 18.7, 17.2 and 19.6 ps at SS, TT and FF | `make check-clock_tree` |
+| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_1_1, signoff_top_1_1 |
+| die area | tile 8,371 um2, top 130,334 um2 | 7,552.7 and 124,043.3 um2 | signoff_tile_1_1, signoff_top_1_1 |
+| power at the workload | | tile 7.84 mW, block 145.8 mW | signoff_tile_1_1, signoff_top_1_1 |
 | tile latency, fixed in every mode | at most 13 cycles | 12 | tile bench `+test=latency`, `make check-tile_latency` |
 | sustained multiply-accumulates per cycle | at least 92 | 94.74 | top bench `+test=workload` |
-| tile cells | synthesized at most 48,000 (estimate 24,000) | 33,227 synthesized, 34,713 placed | synth_first, signoff_tile_final |
-| top's own cells | synthesized at most 28,000 (estimate 14,000) | 11,420 synthesized, 30,413 placed | signoff_top_balanced |
-| block cells | about 206,000 placed | 308,117 placed, 277,236 synthesized (specification, section 11.2) | signoff_tile_final, signoff_top_balanced |
+| tile's synthesized cell area (release 1.1) | 10% below release 1.0's 4,276.3 um2 | 3,847.2 um2, 10.04% below | synth_trial_1_1 |
+| tile cells | synthesized at most 48,000 (estimate 24,000) | 30,130 synthesized, 31,980 placed | synth_trial_1_1, signoff_tile_1_1 |
+| top's own cells | synthesized at most 28,000 (estimate 14,000) | 11,420 synthesized, 31,659 placed | signoff_top_1_1 |
+| block cells | about 206,000 placed | 287,499 placed, 252,460 synthesized (specification, section 11.2) | signoff_tile_1_1, signoff_top_1_1 |
 | SLVT share at each level | at most 32% | 0% | `make check-slvt_share` |
-| tile outline | 2:1 at 58% | 64.692 x 129.384 um, 57.9% | `make check-floorplan-bpe_tile` |
-| block outline, channels | channels at most 10 um | 120.258 x 1,083.780 um, 5.98 to 6.02 um | `make check-floorplan-bpe_top` |
-| scan chains, shift at gate level | no lost or flipped bit | tile 6 chains of 660 to 661, top 8 of 4,663 to 4,664 | `make check-scan_shift` |
+| tile outline | 2:1 at 58% | 61.452 x 122.904 um, 58.0% | `make check-floorplan-bpe_tile` |
+| block outline, channels | at least 116 um wide, channels at most 10 um | 120.204 x 1,031.940 um, 5.98 to 6.02 um | `make check-floorplan-bpe_top` |
+| scan chains, shift at gate level | no lost or flipped bit | tile 6 chains of 604, top 8 of 4,322 to 4,323 | `make check-scan_shift` |
 | no control output unknown after reset | none | none of 61 over 308 cycles | `make check-x_after_reset` |
-| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_final, signoff_top_balanced |
-| mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_final |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_top_balanced |
+| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_1_1, signoff_top_1_1 |
+| mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_1_1 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff_top_1_1 |
 
 What stays open, estimated or judged only in part:
 
-- Sign-off's RTL check leaves 476 of the tile's 11,968 compare points undecided and tests them on 64 random runs of
+- Sign-off's RTL check leaves 368 of the tile's 10,945 compare points undecided and tests them on 64 random runs of
   20,000 cycles. They are registers loaded by products and by the lanes' signed sums, whose restructured arithmetic
   its prover cannot match to the RTL; no register is merged, moved or renamed (specification, section 12.4). The
   project's own equivalence check proves the placed netlist.
-- Sign-off's DRC runs on a drawn sample of windows (36 of the tile's 91, 284 of the top's 1,417) and takes the
+- Sign-off's DRC runs on a drawn sample of windows (36 of the tile's 91, 271 of the top's 1,352) and takes the
   memories as their LEF pins. The kit has no LVS deck, so LVS traces the metal to the cells' pins without extracting
   devices, and it has no antenna rules.
 - The memories have typical-only timing views and placeholder power, so every path through a memory, the block's
   power and its drop are estimates.
-- The block holds 308,117 placed cells against the plan's 206,000. The tile exceeds its estimate because its
-  elementwise unit is as large as its three lanes, and the top's repeaters on the long links of the 1,084 um column
-  are 44% of its cells (specification, section 11.2).
-- Two mutants at each level survive and are equivalent at their level (specification, section 12.2). The
-  backpressure cases that catch two of the top's control mutants depend on the number of beats that enter the held
-  tiles, and no assertion guards that number.
-- Hold at FF has a few picoseconds of margin: +4 ps at the tile's input port `grad_data[34]`, +9.8 ps in flat
-  timing.
+- The block holds 287,499 placed cells against the plan's 206,000, which the specification (section 11.2) now
+  restates. The top's own cells did not shrink with the shorter column: repeaters fell from 13,378 to 12,936, but hold
+  buffers rose from 4,898 to 6,869. The tile's area target is met by 0.04%, and the longer synthesis search gives 4.0 of its 10 points.
+- One of the top's control mutants survives and is not equivalent: tile 0's lane 1 loads its one-beat flag while the
+  tile is held. Release 1.0 noted that the backpressure cases that caught such mutants depend on the number of beats
+  that enter the held tiles; with the locked bench this draw is not met (specification, section 12.2). The two other
+  survivors at each level are equivalent at their level.
+- The tile's clock pins are 18.7 to 19.6 ps apart against the 20 ps budget, and the block skew is 53 ps, against 12 and
+  34 ps in release 1.0: the balancing after the tree met its aim on placement estimates, and the routed wires moved the
+  pins apart again.
 
 Drop maps of both rails under the power virus (the workload run `+test=workload`, at the power above), the worst drop
 of each 1 um (tile) or 2 um (top) bin, from no drop (blue) to the map's worst (red). `make ir-maps` draws them and
@@ -77,7 +87,7 @@ writes the binned data beside them in the build folder:
 | Tile VDD | Tile VSS | Top VDD | Top VSS |
 |---|---|---|---|
 | ![](doc/images/ir_bpe_tile_VDD.png) | ![](doc/images/ir_bpe_tile_VSS.png) | ![](doc/images/ir_bpe_top_VDD.png) | ![](doc/images/ir_bpe_top_VSS.png) |
-| 0 to 1.13 mV | 0 to 1.11 mV | 0 to 7.53 mV | 0 to 6.20 mV |
+| 0 to 1.13 mV | 0 to 1.20 mV | 0 to 6.83 mV | 0 to 6.47 mV |
 
 The routed tile is in `doc/images/bpe_tile.png`.
 
@@ -105,8 +115,7 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst` (everything that names them lives in
 `tools/`), OpenROAD with OpenSTA, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (default `/opt/orfs/flow`). `.ci/run` installs the packages that CI needs and runs the test command,
-which took 17 minutes in a clean clone on this machine's 15 cores while a whole sign-off shared them (commit
-c8afb9f).
+which took 14 minutes in a clean clone on this machine's 15 cores while other runs shared them (commit 507782f).
 
     make test            # the test command: model checks, both benches with coverage and mutants,
                          # the tile's flow to placement with its checks, the early sign-off of both levels
@@ -119,6 +128,8 @@ c8afb9f).
     make handoff-readback
     make ir-maps         # drop maps from the last sign-off, as pictures and data
     make cell-breakdown  # each level's routed cells by the step that made them
+    make unit-table      # the tile's cells, flops and area by unit; UNIT_BEFORE=... for a comparison
+    make lanes-check     # the tile synthesized at LANES = 2 and 4
 
 `build/` is a link to a cache folder outside the checkout, made by hand. Every result is rebuilt from committed
 files, and a stage runs again when the content of its inputs changes.
