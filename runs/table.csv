@@ -40,3 +40,4 @@ signoff_tile_1_1,bpe_tile,signoff,0.034,0.000,0.010,0,0,31980,4323.3,507782f,who
 signoff_top_1_1,bpe_top,signoff,0.066,0.000,0.012,0,0,31659,4189.0,507782f,whole sign-off PASS with --record; ir 0.975% VDD 0.924% VSS; 145.8 mW; die 124043.3 um2; tile views on sign-off's parasitics
 checks_1_1,both,checks,0.033,0.000,0.011,,,,,507782f,project checks on the routed layouts pass; flat setup SS +33.2 ps and hold FF +11.1 ps; insertion 463.7 ps; tile pins 18.7 / 17.2 / 19.6 ps apart at SS / TT / FF; block skew 53.3 ps; clock-cell drop 0.390% in a tile and 0.955% at the top
 handoff_1_1,both,handoff,,,,,,,,507782f,hand-off views read back in OpenSTA against sign-off at SS and FF in both modes; top model within 1.4 ps (SS) and 4.2 ps (FF) of flat port timing; tile model within 0.8 ps and 0.6 ps; LEF pins equal the DEF
+release_1_1,both,signoff,0.034,0.000,0.010,0,0,,,9738797,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; top setup +0.066 ns and hold +0.012 ns; layouts and figures equal to signoff_tile_1_1 and signoff_top_1_1; checks and hand-off read-back pass; 70 min

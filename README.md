@@ -14,11 +14,11 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Release 1.1 is signed off at both levels.** The tile and the top each give SIGNOFF PASS in a whole run of the
-sign-off command (runs signoff_tile_1_1 and signoff_top_1_1, with `--record`), every project check passes on the
-routed layouts (run checks_1_1), and the hand-off views read back within 1.4 ps at SS and 4.2 ps at FF of sign-off
-(run handoff_1_1). Nothing stands in `signoff/pending`. Release 1.0 (commit c8afb9f, tag `v1.0`) still builds from
-its tag, and its record is `runs/release_1_0.rst`.
+**Release 1.1 is commit 9738797 (tag `v1.1`), signed off at both levels.** From a fresh clone of that commit with an
+empty build folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release bars at the tile and at
+the top, with nothing open, and every project check and the hand-off read-back passed (run release_1_1,
+`runs/release_1_1.rst`). Nothing stands in `signoff/pending`. Release 1.0 (commit c8afb9f, tag `v1.0`) still builds
+from its tag, and its record is `runs/release_1_0.rst`.
 
 Release 1.1 recovers area in the tile. In pass 2 the lanes' idle multipliers form stage A's products as byte-wise partial
 products, the lanes and the elementwise unit share one result delay line, and logic with slack was rebuilt smaller; the
@@ -26,8 +26,8 @@ tile is synthesized with the longer search. The function, the latency, the ports
 1.0 are unchanged. The tile's synthesized cell area fell by 10.04%, the outline was drawn again by the same rule, and the
 top was drawn again around the smaller tile (`runs/area_recovery.rst`, specification, sections 4, 6 and 11).
 
-The figures below come from the layouts that the runs signoff_tile_1_1 and signoff_top_1_1 judged (commit 507782f).
-Each figure names its run: sign-off runs and flow runs are rows of
+The figures below come from the layouts of commit 507782f that the runs signoff_tile_1_1 and signoff_top_1_1 judged,
+which release_1_1 rebuilt byte for byte at commit 9738797 and judged with the same figures. Each figure names its run: sign-off runs and flow runs are rows of
 `runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and the project's checks by their
 make targets.
 
