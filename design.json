@@ -81,7 +81,8 @@
       "+test=registers",
       "+test=resets",
       "+test=specials",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=held_row_ends"
     ],
     "timescale": "1ns/1ps"
   },

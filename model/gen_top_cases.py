@@ -1201,6 +1201,89 @@ def test_backpressure():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Two row ends held in the lanes' accumulation stages
+# ----------------------------------------------------------------------------
+
+# From an idle unit with the output held, the enable falls 16 beats after the
+# beat of the third result. Rows of two beats give a result at every second
+# beat, so the tiles then hold the 22nd beat, the last beat of the eleventh row.
+ROUND_TRIP_BEATS    = HELD_RESULT_BEATS - 3
+HELD_TWO_BEAT_ROWS  = (2 * 3 + ROUND_TRIP_BEATS) // 2
+HELD_ONE_BEAT_ROWS  = 12
+HELD_AGAIN_PATTERNS = [(ALWAYS, 1, 1), (PERIODIC, 1, 1), (PERIODIC, 2, 1)]
+HELD_AGAIN_CYCLES   = range(1, 11)
+
+
+def held_beats_guard(case):
+    """One beat more than the held tiles take stays in the input, so a write is refused.
+
+    Together with the accepted writes of held_row_end this pins the number of
+    beats that enter the held tiles, on which the meeting of the rows depends.
+    """
+    case.configure(mode=MODE_MATRIX, row_length=4)
+    case.idle()
+    case.sink(NEVER)
+    case.note = "one beat more than the held tiles take"
+    for _ in range(HELD_RESULT_BEATS + 1):
+        case.group()
+    case.wait_accepted(case.pushed)
+    case.write(ADDRESS_ROW_LEN, 8, traffic=True, refused_by_busy=True)
+    case.read(ADDRESS_STATUS, traffic=True, expected=STATUS_BUSY | STATUS_REFUSED | STATUS_FULL)
+    case.sink(ALWAYS)
+    case.idle()
+    case.read(ADDRESS_ROW_LEN)
+    case.write(ADDRESS_STATUS, STATUS_REFUSED)
+
+
+def held_row_end(case, pattern, cycles):
+    """Rows of two beats, then one-beat rows right behind them, held again after cycles.
+
+    ROW_LEN is written while the tiles are held after the last row of two
+    beats, so the first one-beat row follows that row's last beat at the next
+    enabled edge. The output then runs in the pattern for the given number of
+    cycles and is held again, which stops the tiles with the two rows further
+    on in the lanes.
+    """
+    kind, low, high = pattern
+    if kind == ALWAYS:
+        label = "len 8 then len 4, output ready for %d cycles" % cycles
+    else:
+        label = "len 8 then len 4, output ready %d low %d high for %d cycles" % (low, high, cycles)
+    case.configure(mode=MODE_MATRIX, row_length=8)
+    case.idle()
+    case.sink(NEVER)
+    case.note = "%s, rows of two beats" % label
+    for _ in range(HELD_TWO_BEAT_ROWS):
+        case.group()
+    case.wait_accepted(case.pushed)
+    assert case.write(ADDRESS_ROW_LEN, 4, traffic=True), "%s: write refused" % label
+    case.note = "%s, one-beat rows" % label
+    for _ in range(HELD_ONE_BEAT_ROWS):
+        case.group()
+    case.wait_cycles(8)
+    case.sink(*pattern)
+    case.wait_cycles(cycles)
+    case.sink(NEVER)
+    case.wait_cycles(40)
+    case.sink(ALWAYS)
+    case.idle()
+    case.read(ADDRESS_STATUS)
+
+
+def test_held_row_ends():
+    case = Case("held_row_ends")
+    case.load_weight(case.random_weights(2))
+    held_beats_guard(case)
+
+    # a row's sum must not depend on where a hold meets it
+    for pattern in HELD_AGAIN_PATTERNS:
+        for cycles in HELD_AGAIN_CYCLES:
+            held_row_end(case, pattern, cycles)
+    case.finish()
+    return case
+
+
 def test_loads():
     case = Case("loads")
     weights = case.random_weights(16)
@@ -1844,16 +1927,17 @@ def test_review_cases():
 
 
 TESTS = {
-    "workload":     test_workload,
-    "softmax":      test_softmax,
-    "layer_norm":   test_layer_norm,
-    "row_lengths":  test_row_length,
-    "backpressure": test_backpressure,
-    "loads":        test_loads,
-    "registers":    test_registers,
-    "resets":       test_resets,
-    "specials":     test_specials,
-    "review_cases": test_review_cases,
+    "workload":      test_workload,
+    "softmax":       test_softmax,
+    "layer_norm":    test_layer_norm,
+    "row_lengths":   test_row_length,
+    "backpressure":  test_backpressure,
+    "loads":         test_loads,
+    "registers":     test_registers,
+    "resets":        test_resets,
+    "specials":      test_specials,
+    "review_cases":  test_review_cases,
+    "held_row_ends": test_held_row_ends,
 }
 
 
