@@ -339,6 +339,268 @@ proc report_stage {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold endpoints by kind
+# ----------------------------------------------------------------------------
+
+# Kind of a hold endpoint, from the pin alone: the scan input of a flop, a memory's pin, a
+# hardened block's pin, the data input of a flop of the register port or of another of the
+# level's own registers, or anything else (output ports, resets, clock gate enables).
+proc hold_endpoint_kind {pin} {
+  if {[get_property $pin is_port]} {
+    return other
+  }
+  set inst   [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  set name   [get_full_name $inst]
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    return "scan shift"
+  }
+  if {$master in $::level_memories} {
+    return "memory pins"
+  }
+  if {$master in $::level_blocks} {
+    return "links with the blocks"
+  }
+  if {![get_property $inst is_sequential] || [string match ICG* $master]
+      || [get_property $pin lib_pin_name] ne "D"} {
+    return other
+  }
+  if {[string match u_register_port/* $name]} {
+    return "register port"
+  }
+  return "FIFO and pipeline registers"
+}
+
+proc hold_kinds {} {
+  list "scan shift" "FIFO and pipeline registers" "memory pins" "register port" "links with the blocks" other
+}
+
+# Kind of a hold path: its endpoint's kind, except that a path from a memory or a hardened block
+# counts with the links of that macro.
+proc hold_path_kind {path_end} {
+  set kind [hold_endpoint_kind [$path_end pin]]
+  if {$kind in {"scan shift" "memory pins" "links with the blocks"}} {
+    return $kind
+  }
+  set start [$path_end startpoint]
+  if {![get_property $start is_port]} {
+    set master [get_property [get_cells -of_objects $start] ref_name]
+    if {$master in $::level_memories} {
+      return "memory pins"
+    }
+    if {$master in $::level_blocks} {
+      return "links with the blocks"
+    }
+  }
+  return $kind
+}
+
+# Figures of one hold path, read from its report: the clock arrival at the launching and the
+# capturing register, the last clock pin that the two paths share, and the adjustments.
+proc hold_path_figures {text start} {
+  set sections [regexp -all -inline -indices -line {^\s+0\.0\s+0\.0\s+clock \S+ \(rise edge\)} $text]
+  if {[llength $sections] != 2} {
+    error "hold path report without two clock sections:\n$text"
+  }
+  set launch_text  [string range $text [lindex $sections 0 0] [lindex $sections 1 0]]
+  set capture_text [string range $text [lindex $sections 1 0] end]
+  set figures [dict create]
+  foreach side {launch capture} {
+    set pins {}
+    set at   {}
+    foreach line [split [set ${side}_text] \n] {
+      if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)\s+\(} $line -> delay time pin]} {
+        lappend pins $pin
+        lappend at $time
+      }
+    }
+    # the launching register's clock pin stands just before the startpoint; the capturing
+    # register's is the last pin of its section
+    if {$side eq "launch"} {
+      set index [lsearch -exact $pins $start]
+      if {$index < 0} {
+        error "hold path report without its startpoint $start:\n$text"
+      }
+      set clock_index [expr {$index - 1}]
+      set pins [lrange $pins 0 $clock_index]
+      set at   [lrange $at 0 $clock_index]
+    }
+    dict set figures ${side}_pins $pins
+    dict set figures ${side}_at $at
+    dict set figures $side [expr {[llength $at] ? [lindex $at end] : ""}]
+  }
+  set common ""
+  set common_launch 0.0
+  set common_capture 0.0
+  foreach a [dict get $figures launch_pins] b [dict get $figures capture_pins] \
+          early [dict get $figures launch_at] late [dict get $figures capture_at] {
+    if {$a ne $b} break
+    set common $a
+    set common_launch $early
+    set common_capture $late
+  }
+  dict set figures common $common
+  dict set figures common_launch $common_launch
+  dict set figures common_capture $common_capture
+  foreach {key pattern} {
+    uncertainty {clock uncertainty}
+    credit      {clock reconvergence pessimism}
+    library     {(?:library (?:hold|removal) time|output external delay)}
+    arrival     {data arrival time}
+    slack       {slack \((?:MET|VIOLATED)\)}
+  } {
+    if {![regexp -line "^\\s*(-?\[\\d.\]+)(?:\\s+-?\[\\d.\]+)?\\s+$pattern" $text -> value]} {
+      set value 0.0
+      if {$key ni {credit uncertainty}} {
+        error "hold path report without '$pattern':\n$text"
+      }
+    }
+    dict set figures $key $value
+  }
+  return $figures
+}
+
+# Every endpoint of the fast scenes under the given hold slack goes to one line of a table; a
+# summary counts them by kind and takes the worst few paths of each kind apart: clock arrivals,
+# the last clock pin that both paths share, the common-path credit, the derates' share, the
+# uncertainty and the margin, with the timer's report of each.
+proc report_hold_endpoints {stage margin {samples 3}} {
+  set prefix $::build_dir/reports/$stage
+  file mkdir [file dirname $prefix]
+  set table   [open $prefix.hold_endpoints.tsv w]
+  set summary [open $prefix.hold_kinds.txt w]
+  set details [open $prefix.hold_paths.rpt w]
+  puts $table "scene\tkind\tmodule\tendpoint\tstartpoint\tslack_ps"
+  foreach scene {fast shift_fast} {
+    set ends [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set counts [dict create]
+    set worst  [dict create]
+    foreach kind [hold_kinds] {
+      dict set counts $kind 0
+      dict set worst $kind {}
+    }
+    foreach end $ends {
+      set kind   [hold_path_kind $end]
+      set name   [get_full_name [$end pin]]
+      set module [lindex [split $name /] 0]
+      set start  [get_full_name [$end startpoint]]
+      puts $table [format "%s\t%s\t%s\t%s\t%s\t%.1f" $scene $kind $module $name $start [expr {[$end slack] * 1e12}]]
+      dict incr counts $kind
+      if {[llength [dict get $worst $kind]] < $samples} {
+        dict lappend worst $kind $end
+      }
+    }
+    puts $summary "$stage, scene $scene: [llength $ends] endpoints under a hold slack of $margin ps"
+    foreach kind [hold_kinds] {
+      puts $summary [format "  %-30s %6d" $kind [dict get $counts $kind]]
+    }
+    puts $summary ""
+    foreach kind [hold_kinds] {
+      foreach end [dict get $worst $kind] {
+        set pin [get_full_name [$end pin]]
+        with_output_to_variable text { report_checks -path_delay min -scenes $scene -to [$end pin] -format full_clock_expanded -digits 1 }
+        puts $details "$scene, $kind\n$text"
+        set figures [hold_path_figures $text [get_full_name [$end startpoint]]]
+        dict with figures {
+          set late_share  [expr {($capture - $common_capture) * 0.05 / 1.05}]
+          set early_share [expr {(($launch eq "" ? $common_launch : $launch) - $common_launch) * 0.05 / 0.95 \
+                                 + ($arrival - ($launch eq "" ? 0.0 : $launch)) * 0.05 / 0.95}]
+          puts $summary [format "  %s: %s -> %s" $kind [get_full_name [$end startpoint]] $pin]
+          puts $summary [format "    slack %s, launch clock %s, capture clock %s, data arrival %s ps" \
+            $slack [expr {$launch eq "" ? "-" : $launch}] [expr {$capture eq "" ? "-" : $capture}] $arrival]
+          puts $summary [format "    clock paths part after %s (%.1f ps early, %.1f ps late), common-path credit %.1f ps" \
+            [expr {$common eq "" ? "the source" : $common}] $common_launch $common_capture [expr {abs($credit)}]]
+          puts $summary [format "    derates past that pin %.1f ps late and %.1f ps early, uncertainty %s ps, library hold %s ps, flow margin %s ps" \
+            $late_share $early_share $uncertainty $library $margin]
+        }
+      }
+    }
+    puts $summary ""
+  }
+  close $table
+  close $summary
+  close $details
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers by kind of path
+# ----------------------------------------------------------------------------
+
+# Each hold buffer is followed forward through other hold buffers to the pins that it serves,
+# and back to the pin that drives the chain; it counts with the kind of the first pin served.
+proc report_hold_buffers {file} {
+  set block [ord::get_db_block]
+  set counts [dict create]
+  foreach kind [hold_kinds] {
+    dict set counts $kind 0
+  }
+  set total 0
+  set served_list {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold\d+$} [lindex [split [$inst getName] /] end]]} continue
+    incr total
+    set net [[$inst findITerm Y] getNet]
+    set served ""
+    while {$served eq "" && $net ne "NULL"} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^hold\d+$} [lindex [split [$load getName] /] end]]} {
+          set next [[$load findITerm Y] getNet]
+          continue
+        }
+        set served [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        break
+      }
+      if {$served eq "" && [llength [$net getBTerms]]} {
+        set served [get_ports [[lindex [$net getBTerms] 0] getName]]
+      }
+      set net $next
+    }
+    if {$served eq ""} {
+      error "hold buffer [$inst getName] serves no pin"
+    }
+    set kind [hold_endpoint_kind $served]
+    if {$kind ni {"scan shift" "memory pins" "links with the blocks"}} {
+      set net [[$inst findITerm A] getNet]
+      while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        if {![regexp {^hold\d+$} [lindex [split [$source getName] /] end]]} {
+          set master [[$source getMaster] getName]
+          if {$master in $::level_memories} {
+            set kind "memory pins"
+          } elseif {$master in $::level_blocks} {
+            set kind "links with the blocks"
+          }
+          break
+        }
+        set net [[$source findITerm A] getNet]
+      }
+    }
+    dict incr counts $kind
+    lappend served_list [list $kind [get_full_name $served]]
+  }
+  set out [open $file.tsv w]
+  foreach entry $served_list { puts $out [join $entry \t] }
+  close $out
+  set out [open $file w]
+  puts $out "hold buffers by kind of path: $total"
+  foreach kind [hold_kinds] {
+    puts $out [format "  %-30s %6d" $kind [dict get $counts $kind]]
+  }
+  close $out
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 

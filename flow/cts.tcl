@@ -193,6 +193,7 @@ repair_timing -setup -setup_margin $setup_margin
 # at the top they took 3,705 cells where buffers took 6,339.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
+report_hold_endpoints 6_cts $hold_margin
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 

@@ -83,3 +83,4 @@ write_sdc $final_dir/$level.sdc
 check_constrained $reports/8_final.constrained.rpt
 report_scenes 8_final
 report_stage 8_final
+report_hold_buffers $reports/8_final.hold_buffers.txt

@@ -49,6 +49,7 @@ repair_timing -setup -setup_margin 5
 # delay cells for hold alone, as at the clock tree
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
+report_hold_endpoints 7_global_route 10
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
 
