@@ -247,3 +247,23 @@ ir-maps-rejects:
 	$(call must_fail,python3 scripts/ir_map.py --def $(TILE_DEF) --ir $(IR_MAP_DIR)_fault --bin 1 --out $(IR_MAP_DIR)_fault \
 	  --report $(TILE_IR)/../report.json --commit $(COMMIT) --data $(IR_MAP_DIR)_fault,\
 	  $(IR_MAP_DIR)_fault/check.log,a VDD pin above the supply)
+
+# ----------------------------------------------------------------------------
+# repeater-report: the routed top's repeaters by the length of their links
+# ----------------------------------------------------------------------------
+
+REPEATER_DATABASE ?= $(BUILD)/bpe_top/final/bpe_top.odb
+REPEATER_REPORT   ?= $(BUILD)/bpe_top/reports/repeaters.txt
+REPEATER_LOG       = $(basename $(REPEATER_REPORT)).log
+
+.PHONY: repeater-report
+
+# The layout is not rebuilt here, so a missing one stops the report.
+repeater-report:
+	@test -s $(REPEATER_DATABASE) || { echo "FAIL repeaters: $(REPEATER_DATABASE) is missing or empty"; exit 1; }
+	@mkdir -p $(dir $(REPEATER_REPORT))
+	@rm -f $(REPEATER_REPORT)
+	@LEVEL=bpe_top DATABASE=$(REPEATER_DATABASE) REPORT=$(REPEATER_REPORT) $(LAYOUT_RUN) scripts/report_repeaters.tcl \
+	  > $(REPEATER_LOG) 2>&1 || { tail -5 $(REPEATER_LOG); echo "FAIL repeaters: the report stopped, see $(REPEATER_LOG)"; exit 1; }
+	@grep "^repeaters: " $(REPEATER_LOG) && test -s $(REPEATER_REPORT) \
+	  || { tail -5 $(REPEATER_LOG); echo "FAIL repeaters: no report written, see $(REPEATER_LOG)"; exit 1; }
