@@ -24,10 +24,42 @@ proc keep_input_buffers {} {
 }
 
 # Rounds of repair on extracted wires, each routed again; the last step is a route, so the
-# router's patches are still in the database that is saved.
-proc repair_after_route {rules setup_margin hold_margin} {
+# router's patches are still in the database that is saved. With misses_only, hold repair
+# leaves the ends that meet the margin as they are.
+proc repair_after_route {rules setup_margin hold_margin {misses_only 0}} {
+  set hold_args {}
+  if {$misses_only} {
+    set hold_args [list -hold_args -hold_missed_only]
+  }
   repair_routed_timing -extract_args [list -ext_model_file $rules] -design_args -case_ports \
-    -setup_margin $setup_margin -hold_margin $hold_margin
+    -setup_margin $setup_margin -hold_margin $hold_margin {*}$hold_args
+}
+
+# Estimates of wire resistance and capacitance follow the given extraction rules from here on;
+# the platform's own RC settings, read again with each set of constraints, leave them in force.
+proc estimate_from_rules {rules} {
+  set_extraction_rules_file -flow $rules
+}
+
+# Setup repair. Before detailed routing the repair sizes all cells together, most of them on
+# paths that meet, which speeds up short paths as well; with few_cells it changes only cells
+# of the failing paths.
+proc repair_setup {margin few_cells} {
+  if {$few_cells} {
+    repair_timing -setup -setup_margin $margin -few_cells
+  } else {
+    repair_timing -setup -setup_margin $margin
+  }
+}
+
+# Hold repair to a margin. By default the repair also pads ends that already meet the margin,
+# to keep slack in hand for later steps; with misses_only these stay as they are.
+proc repair_hold {margin misses_only} {
+  if {$misses_only} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+  } else {
+    repair_timing -hold -hold_margin $margin
+  }
 }
 
 # ----------------------------------------------------------------------------
