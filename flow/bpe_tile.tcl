@@ -85,3 +85,16 @@ set stage_a_region   {0.60 0.25 1.00 0.75}
 set signal_layers    M2-M5
 set clock_layers     M4-M5
 set place_density    0.64
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# hold margins in ps at the clock tree, on global routes and on the routed wires
+set hold_margin_tree   10
+set hold_margin_global 10
+set hold_margin_routed 5
+set hold_misses_only   0
+set setup_few_cells    0
+set estimate_rules     0
+set input_port_delay   0

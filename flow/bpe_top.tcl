@@ -116,3 +116,33 @@ set unscanned_modules {bpe_sync bpe_reset_sync}
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.55
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Hold margins in ps at the clock tree, on global routes and on the routed wires. The final
+# extraction, read for each scene as sign-off reads it, gave the routed hold slack at FF 3 ps
+# below the repair's own, so the last repair keeps 5 ps, that difference and 1 ps more.
+set hold_margin_tree   5
+set hold_margin_global 5
+set hold_margin_routed 9
+
+# Before routing, the repair padded ends that already met the margin as well: on global
+# routes it took the input slice's registers from a median hold slack of 14 ps to 54 ps, with
+# 3,229 delay cells. Only the ends that miss the margin are repaired now.
+set hold_misses_only   1
+
+# On global routes the setup repair sized 3,700 cells for four ends that missed by 55 ps, and
+# the faster short paths then took 1,500 hold cells within the same repair.
+set setup_few_cells    1
+
+# The stream inputs' registers need about 40 ps of hold delay each, and the two entries of the
+# input slice share each port: the delay goes on the port's net.
+set input_port_delay   1
+
+# The repairs estimate wires by the extraction rules. By the platform's single value
+# (32 ohm/um) they buffered the long links for more than the 24 ohm/um of the layers that the
+# links were routed on. Global placement keeps the platform's value: placed on the rules, the
+# design took a tree of 483 buffers where it had 317, and the tiles' pins came 50 ps later.
+set estimate_rules     1

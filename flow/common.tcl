@@ -235,6 +235,13 @@ set block_clock_buffer BUFx4f_ASAP7_75t_L
 set block_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
                        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# On the routed wires every pin gets a driver of one size, and in front of it a cell whose
+# size sets the pin's arrival (flow/clock_pins.tcl). A new such cell adds at least 7 ps.
+set block_pin_driver    BUFx12f_ASAP7_75t_L
+set block_pin_tuner_lag 7.0
+set block_pin_tuners    {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
+                         BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
 proc block_tree_curve {model} {
   set file [open $model]
   set text [read $file]
@@ -336,6 +343,88 @@ proc report_stage {stage} {
   close $file
   puts [format "%s: WNS %.3f ns, TNS %.3f ns, hold %.3f ns, %d cells, %.1f um2" \
     $stage $wns $tns $hold $cells $area]
+}
+
+# ----------------------------------------------------------------------------
+# Hold delay on input ports
+# ----------------------------------------------------------------------------
+
+# An input port's registers are clocked after the mean arrival that its minimum delay counts
+# from, and their whole clock path is derated, so each one needs delay for hold. The repair
+# pads every register on its own; a chain on the port's net, or behind the buffers that drive
+# the fanout from it, serves all of them. Delay cells go on while every load needs more, largest first, and the repair tops up
+# the rest. Ports with a load that is not a register stay with the repair.
+set port_delay_cells {
+  HB4xp67_ASAP7_75t_R 45.0
+  HB3xp67_ASAP7_75t_R 32.0
+  HB2xp67_ASAP7_75t_R 20.0
+  HB1xp67_ASAP7_75t_R 10.0
+}
+
+proc input_hold_need {loads margin} {
+  set worst ""
+  foreach pin $loads {
+    set slack [get_property $pin slack_min]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  expr {$margin - $worst}
+}
+
+proc delay_input_ports {margin {most 4}} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ports 0
+  set cells 0
+  foreach port [all_inputs -no_clocks] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    while {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+      set net   [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $loads] < 2} continue
+    set registers 1
+    foreach pin $loads {
+      if {![get_property [get_cells -of_objects $pin] is_sequential]} {
+        set registers 0
+        break
+      }
+    }
+    if {!$registers} continue
+    set x 0
+    set y 0
+    foreach pin $loads {
+      lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [expr {$x / [llength $loads] / double($dbu)}] [expr {$y / [llength $loads] / double($dbu)}]]
+    set need [input_hold_need $loads $margin]
+    set added 0
+    while {$added < $most} {
+      set choice ""
+      foreach {cell delay} $::port_delay_cells {
+        if {$delay <= $need + 2.0} {
+          set choice $cell
+          break
+        }
+      }
+      if {$choice eq ""} break
+      set inst [insert_buffer -buffer_cell $choice -load_pins $loads -location $location \
+        -buffer_name input_hold_delay -net_name input_hold_delay]
+      set_dont_touch $inst
+      incr added
+      set need [input_hold_need $loads $margin]
+    }
+    if {$added} {
+      incr ports
+      incr cells $added
+    }
+  }
+  puts "input ports delayed ahead of their fanout: $ports, with $cells delay cells"
 }
 
 # ----------------------------------------------------------------------------
@@ -538,7 +627,7 @@ proc report_hold_buffers {file} {
   set total 0
   set served_list {}
   foreach inst [$block getInsts] {
-    if {![regexp {^hold\d+$} [lindex [split [$inst getName] /] end]]} continue
+    if {![regexp {^(hold|input_hold_delay)\d+$} [lindex [split [$inst getName] /] end]]} continue
     incr total
     set net [[$inst findITerm Y] getNet]
     set served ""
@@ -547,7 +636,7 @@ proc report_hold_buffers {file} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {[regexp {^hold\d+$} [lindex [split [$load getName] /] end]]} {
+        if {[regexp {^(hold|input_hold_delay)\d+$} [lindex [split [$load getName] /] end]]} {
           set next [[$load findITerm Y] getNet]
           continue
         }
@@ -574,7 +663,7 @@ proc report_hold_buffers {file} {
         }
         if {$driver eq "NULL"} break
         set source [$driver getInst]
-        if {![regexp {^hold\d+$} [lindex [split [$source getName] /] end]]} {
+        if {![regexp {^(hold|input_hold_delay)\d+$} [lindex [split [$source getName] /] end]]} {
           set master [[$source getMaster] getName]
           if {$master in $::level_memories} {
             set kind "memory pins"

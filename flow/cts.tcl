@@ -45,6 +45,11 @@ set skew_aim    [dict get {bpe_tile 40 bpe_top 30} $level]
 set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 build_clock_tree $skew_aim $clock_cells
 
+# The repairs after the tree estimate wires by the extraction rules where the level asks.
+if {$estimate_rules} {
+  estimate_from_rules $platform_dir/rcx_patterns.rules
+}
+
 # ----------------------------------------------------------------------------
 # Tile clock pins
 # ----------------------------------------------------------------------------
@@ -182,7 +187,7 @@ report_scenes 6_cts_before_repair
 # Margins for the routed wires to come and for flat timing across the levels, which read
 # hold inside a block a few picoseconds worse than the block alone.
 set setup_margin 10
-set hold_margin  10
+set hold_margin  $hold_margin_tree
 
 # The scan enable and test mode nets are held by case analysis in the functional mode, and
 # the tree's repairs would leave them to slow down.
@@ -194,7 +199,11 @@ repair_timing -setup -setup_margin $setup_margin
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 report_hold_endpoints 6_cts $hold_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$input_port_delay} {
+  delay_input_ports $hold_margin
+  estimate_parasitics -placement
+}
+repair_hold $hold_margin $hold_misses_only
 set_dont_use $delay_cells
 
 detailed_placement

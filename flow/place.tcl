@@ -73,7 +73,11 @@ global_placement -timing_driven -density $place_density
 # Electrical and setup repair, legalization
 # ----------------------------------------------------------------------------
 
-# Hold waits for the clock tree; setup is repaired here on estimated wires.
+# Hold waits for the clock tree; setup is repaired here on estimated wires, by the extraction
+# rules where the level asks.
+if {$estimate_rules} {
+  estimate_from_rules $platform_dir/rcx_patterns.rules
+}
 estimate_parasitics -placement
 repair_electrical_limits
 repair_timing -setup

@@ -11,6 +11,9 @@ settle_constraints
 set_dont_use [concat $layout_dont_use $level_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set rules $platform_dir/rcx_patterns.rules
+if {$estimate_rules} {
+  estimate_from_rules $rules
+}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -44,13 +47,17 @@ report_scenes 7_global_route
 
 global_route -start_incremental
 repair_electrical_limits
-repair_timing -setup -setup_margin 5
+repair_setup 5 $setup_few_cells
 
 # delay cells for hold alone, as at the clock tree
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-report_hold_endpoints 7_global_route 10
-repair_timing -hold -hold_margin 10
+report_hold_endpoints 7_global_route $hold_margin_global
+if {$input_port_delay} {
+  delay_input_ports $hold_margin_global
+  estimate_parasitics -global_routing
+}
+repair_hold $hold_margin_global $hold_misses_only
 set_dont_use $delay_cells
 
 detailed_placement
@@ -66,9 +73,14 @@ report_scenes 7_global_route_repaired
 
 detailed_route -output_drc $build_dir/reports/7_route.drc.rpt -droute_end_iter 64
 
+# hardened blocks' clock pins, balanced before the hold repair on extracted wires
+if {[llength $level_blocks]} {
+  source flow/clock_pins.tcl
+}
+
 # Sign-off's extraction read the top's worst setup path 10 ps worse than this repair's,
 # hence the setup margin.
-repair_after_route $rules 25 5
+repair_after_route $rules 25 $hold_margin_routed $hold_misses_only
 set markers [finish_detailed_route]
 if {$markers} {
   error "$markers routing violations remain (see $build_dir/reports/7_route.drc.rpt)"

@@ -18,8 +18,8 @@ import re
 import sys
 
 INSERTED = [
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|clkinv|block_clock_delay)")),
-    ("hold buffers", re.compile(r"^hold\d")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|clkinv|block_clock_delay|block_clock_driver|block_clock_tuner)")),
+    ("hold buffers", re.compile(r"^(hold|input_hold_delay)\d")),
     ("timing repair", re.compile(r"^(rebuffer|remap|split|clone|gate_clone|sizeup)\d")),
     ("design-rule repair", re.compile(r"^(load_slew|max_length|max_cap|max_fanout|wire)\d")),
     ("port buffers", re.compile(r"^port_buffer\d")),
