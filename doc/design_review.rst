@@ -7,7 +7,8 @@ Back-Propagation Engine Design Review
 
 Each row is a fault of the architecture shown by a worked failing case, before design work. Rows R1 to R11 come from the
 first review and S1 to S5 from a second review of the corrected architecture. A third review, of the release 1.1 change
-that moves stage A's products onto the lanes' multipliers and redraws the tile and the top, gives A1 to A3. High marks a
+that moves stage A's products onto the lanes' multipliers and redraws the tile and the top, gives A1 to A3, and a fourth, of
+release 1.2's plan for the top's hold buffers, repeaters and tile clock pins, gives B1 to B5. High marks a
 wrong result or a missed target, and medium a fault limited to a corner case, a test step or a size estimate. The fix
 is the one that the specification and the interface specification now state, and for A1 to A3 also the one that the
 RTL and the layout scripts now build. The last column names the testbench runs (the specification, section 12.2), the
@@ -157,3 +158,36 @@ project's checks (section 12.3) and the run records that cover each case.
      - the AND gates that hold stage A's inputs at zero (the tile's RTL), the tile's IR-drop sign-off (run
        signoff_tile_1_1), ``check-clock_cell_drop`` (run checks_1_1), the tile's workload power against
        release 1.0's 8.57 mW (run signoff_tile_1_1)
+   * - B1
+     - Removing the flow's hold margin leaves two neighbouring FIFO registers at 0 to +1 ps of hold at FF, under the
+       +5 ps target, because hold repair stops at its margin.
+     - high
+     - The last repair after detailed routing keeps 5 ps plus the gap between the router's extraction and sign-off's
+       (9 ps at the top); only the 10 ps at the tree and on global routes come down, to 5 ps at the top.
+     - the top's hold at FF in sign-off and ``make check-flat_timing`` at FF in both modes (runs signoff_top_1_2 and
+       checks_1_2, in the record of release 1.2's top flow: not met, -1.2 ps in the shift mode at sign-off)
+   * - B2
+     - The 15% cell target needs the hold buffers cut by 69% if the repeaters stay out of scope.
+     - high
+     - The repeaters are in scope; the hold paths are sorted by cause and the repeaters read before any flow change.
+     - the sorted hold paths and the repeaters' reading (run hold_sort_1_1, ``make repeater-report``), ``make
+       cell-breakdown`` by kind and link length (run signoff_top_1_2: 26,724 cells, 2,074 hold buffers)
+   * - B3
+     - Balancing the tile clock pins after the last hold repair takes up to 7 ps of hold from every link into a
+       delayed tile, and an ECO timed on older parasitics sees no wires on the new clock nets.
+     - high
+     - The pin stage runs on the routed top before the last hold repair, which extracts again after it.
+     - ``make check-flat_timing`` at FF in both modes (run checks_1_2), the pin stage's report
+       (reports/7_clock_pins.rpt of run signoff_top_1_2)
+   * - B4
+     - The pin balance does not act on the short-link hold buffers, which lie between the top's own registers.
+     - medium
+     - The top's own tree and the flow's hold repair are read as causes, and any tree change is budgeted against
+       the top's setup at SS.
+     - the sorted hold paths (run hold_sort_1_1), the top's setup at SS in sign-off (run signoff_top_1_2: +0.044 ns)
+   * - B5
+     - A pin target of 12.5 ps and a balance aimed at the tiles' flops disagree when the pins' edges differ.
+     - medium
+     - Every tile clock pin is driven by the same cell, and the target holds for the pins and for the tiles'
+       earliest flops.
+     - ``make check-clock_tree`` at SS, TT and FF (run checks_1_2: pins 17.5, 17.2 and 18.7 ps apart, not met)

@@ -41,3 +41,6 @@ signoff_top_1_1,bpe_top,signoff,0.066,0.000,0.012,0,0,31659,4189.0,507782f,whole
 checks_1_1,both,checks,0.033,0.000,0.011,,,,,507782f,project checks on the routed layouts pass; flat setup SS +33.2 ps and hold FF +11.1 ps; insertion 463.7 ps; tile pins 18.7 / 17.2 / 19.6 ps apart at SS / TT / FF; block skew 53.3 ps; clock-cell drop 0.390% in a tile and 0.955% at the top
 handoff_1_1,both,handoff,,,,,,,,507782f,hand-off views read back in OpenSTA against sign-off at SS and FF in both modes; top model within 1.4 ps (SS) and 4.2 ps (FF) of flat port timing; tile model within 0.8 ps and 0.6 ps; LEF pins equal the DEF
 release_1_1,both,signoff,0.034,0.000,0.010,0,0,,,9738797,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; top setup +0.066 ns and hold +0.012 ns; layouts and figures equal to signoff_tile_1_1 and signoff_top_1_1; checks and hand-off read-back pass; 70 min
+signoff_tile_1_2,bpe_tile,signoff,0.034,0.000,0.010,0,0,31980,4323.3,2d3fb98,whole sign-off PASS with --record; figures equal signoff_tile_1_1; ir 0.162% VDD 0.172% VSS; 7.84 mW
+signoff_top_1_2,bpe_top,signoff,0.044,0.000,-0.001,0,0,26724,3786.5,2d3fb98,whole sign-off FAIL on slack alone: hold shift FF -1.2 ps on 3 register-file ends; ir 0.944% VDD 0.841% VSS; 144.9 mW; hold buffers 2074
+checks_1_2,both,checks,0.031,0.000,-0.002,,,,,2d3fb98,flat setup SS +30.5 ps; flat hold FF func +4.4 ps and shift -2.3 ps (FAIL); tile pins 17.5 / 17.2 / 18.7 ps apart at SS / TT / FF; earliest flops 17.5 / 17.2 / 18.9 ps; block skew 54.9 ps; clock-cell drop not run

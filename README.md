@@ -20,6 +20,18 @@ the top, with nothing open, and every project check and the hand-off read-back p
 `runs/release_1_1.rst`). Nothing stands in `signoff/pending`. Release 1.0 (commit c8afb9f, tag `v1.0`) still builds
 from its tag, and its record is `runs/release_1_0.rst`.
 
+**Release 1.2 is in progress and not signed off.** Commit 2d3fb98 changes the top's flow where the sorted hold paths
+(`runs/hold_paths.rst`) and the reading of the repeaters show the causes: smaller hold margins before routing, hold
+repair of missed ends only, setup repair of failing paths only on global routes, one hold delay per stream input
+port, wire estimates by the extraction rules after placement, and a stage that balances the tiles' clock pins on the
+routed wires before the last hold repair. Its whole sign-off with `--record` (runs signoff_tile_1_2 and
+signoff_top_1_2, `runs/top_flow_1_2.rst`) gives SIGNOFF PASS at the tile, with the figures of release 1.1, and
+SIGNOFF FAIL at the top on one item: hold in the shift mode at FF, -1.2 ps on three ends in the register file.
+The top's own placed cells fell from 31,659 to 26,724 (target at most 26,910) and its hold buffers from 6,869 to
+2,074, but the tiles' clock pins are still 17.5, 17.2 and 18.7 ps apart at SS, TT and FF on sign-off's parasitics
+(target 12.5 ps), and flat hold at FF is +4.4 ps (func) and -2.3 ps (shift) against +5 ps. `runs/signoff.csv` holds
+the figures of that run. The table below stays release 1.1's until release 1.2 is signed off.
+
 Release 1.1 recovers area in the tile. In pass 2 the lanes' idle multipliers form stage A's products as byte-wise partial
 products, the lanes and the elementwise unit share one result delay line, and logic with slack was rebuilt smaller; the
 tile is synthesized with the longer search. The function, the latency, the ports, `LANES` = 3 and the benches of release
@@ -72,10 +84,10 @@ What stays open, estimated or judged only in part:
 - The block holds 287,499 placed cells against the plan's 206,000, which the specification (section 11.2) now
   restates. The top's own cells did not shrink with the shorter column: repeaters fell from 13,378 to 12,936, but hold
   buffers rose from 4,898 to 6,869. The tile's area target is met by 0.04%, and the longer synthesis search gives 4.0 of its 10 points.
-- One of the top's control mutants survives and is not equivalent: tile 0's lane 1 loads its one-beat flag while the
-  tile is held. Release 1.0 noted that the backpressure cases that caught such mutants depend on the number of beats
-  that enter the held tiles; with the locked bench this draw is not met (specification, section 12.2). The two other
-  survivors at each level are equivalent at their level.
+- In release 1.1 one of the top's control mutants survived and is not equivalent: tile 0's lane 1 loads its one-beat
+  flag while the tile is held. The case `+test=held_row_ends`, beside the locked bench and vectors, catches it (run
+  signoff_top_1_2, whose only survivors at the top are the two equivalent mutants of stage A); its hit rests on how
+  the rows meet the hold, and no assertion guards it. The specification (section 12.2) still describes release 1.1.
 - The tile's clock pins are 18.7 to 19.6 ps apart against the 20 ps budget, and the block skew is 53 ps, against 12 and
   34 ps in release 1.0: the balancing after the tree met its aim on placement estimates, and the routed wires moved the
   pins apart again.
