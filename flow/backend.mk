@@ -7,6 +7,9 @@
 # rules are made as the file is read, so the build folder is set here too.
 BUILD ?= build
 
+# Scripts that the routing step sources or runs besides route.tcl
+ROUTE_SCRIPTS = flow/clock_pins.tcl flow/signoff_hold.tcl flow/extract_rc.tcl
+
 # Sign-off's parasitics of a level's final layout, which the ECO starts from
 SIGNOFF_SPEF = build/signoff/$(1)/parasitics/SS.spef build/signoff/$(1)/parasitics/FF.spef
 
@@ -31,7 +34,7 @@ $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/cts.sig
 	$$(call logged,LEVEL=$(1) $$(LAYOUT_RUN) flow/cts.tcl,$(BUILD)/$(1)/logs/6_cts.log)
 
 $(BUILD)/$(1)/route.sig: $(BUILD)/$(1)/6_cts.odb $(2) FORCE
-	$$(call signature,$$(filter-out FORCE,$$^) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/route.tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
+	$$(call signature,$$(filter-out FORCE,$$^) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/route.tcl $$(ROUTE_SCRIPTS) constraints/$(1).sdc,$$(LAYOUT_RUN))
 
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/route.sig
 	$$(call logged,LEVEL=$(1) $$(LAYOUT_RUN) flow/route.tcl,$(BUILD)/$(1)/logs/7_route.log)

@@ -94,6 +94,10 @@ set place_density    0.64
 set hold_margin_tree   10
 set hold_margin_global 10
 set hold_margin_routed 5
+
+# The tile's hold on sign-off's extraction met 10 ps at FF in release 1.1; no repair reads it
+# again, and the tile stays as it was (0 leaves the step out).
+set hold_margin_signoff 0
 set hold_misses_only   0
 set setup_few_cells    0
 set estimate_rules     0

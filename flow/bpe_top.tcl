@@ -128,6 +128,11 @@ set hold_margin_tree   5
 set hold_margin_global 5
 set hold_margin_routed 9
 
+# The last hold repair reads sign-off's extraction (flow/signoff_hold.tcl). On the same
+# parasitics the layout tool's timer read the worst hold path 0.4 ps better than sign-off's
+# timer, so the repair keeps 5 ps, that difference and 0.6 ps more.
+set hold_margin_signoff 6
+
 # Before routing, the repair padded ends that already met the margin as well: on global
 # routes it took the input slice's registers from a median hold slack of 14 ps to 54 ps, with
 # 3,229 delay cells. Only the ends that miss the margin are repaired now.

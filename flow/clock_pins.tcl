@@ -7,8 +7,6 @@
 # scenes open and the design routed. A delayed pin takes hold from every link into its block,
 # so the repair must come after.
 
-set pin_rules $platform_dir/rcx_patterns.rules
-
 # ----------------------------------------------------------------------------
 # Arrivals on sign-off's extraction
 # ----------------------------------------------------------------------------
@@ -22,16 +20,6 @@ proc pin_arrival {pin scene} {
     error "no rising clock arrival at [get_full_name $pin] in scene $scene:\n$text"
   }
   expr {($early + $late) / 2.0}
-}
-
-# Extracted and read back for each scene, as the final stage and sign-off do.
-proc extract_clock_pins {rules file} {
-  set_kit_via_resistance
-  extract_parasitics -ext_model_file $rules
-  write_spef $file
-  foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $file
-  }
 }
 
 proc block_clock_pins {} {
@@ -60,34 +48,10 @@ proc report_clock_pins {pins file title} {
   close $out
 }
 
-# Only the new and resized cells move; every net with a pin on them is routed again, then
-# extracted and read back.
-proc route_clock_pin_changes {changed spef} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getName] in $changed} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  global_route -start_incremental
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::build_dir/reports/7_clock_pins.drc.rpt -droute_end_iter 64
-  extract_clock_pins $::pin_rules $spef
+# Only the new and resized cells move; their nets are routed again, extracted and read back.
+proc route_clock_pin_changes {changed} {
+  route_changed_cells $changed 7_clock_pins
+  extract_as_signoff 7_clock_pins
 }
 
 proc pin_driver {pin} {
@@ -97,10 +61,9 @@ proc pin_driver {pin} {
 set clock_pin_scenes {slow fast}
 set pins [block_clock_pins]
 set pin_report $build_dir/reports/7_clock_pins.rpt
-set pin_spef   $build_dir/7_clock_pins.spef
 file delete $pin_report
 
-extract_clock_pins $pin_rules $pin_spef
+extract_as_signoff 7_clock_pins
 report_clock_pins $pins $pin_report "detailed route"
 
 # ----------------------------------------------------------------------------
@@ -133,7 +96,7 @@ foreach pin $pins {
   incr added $new
   lappend changed [get_full_name $driver]
 }
-route_clock_pin_changes $changed $pin_spef
+route_clock_pin_changes $changed
 report_clock_pins $pins $pin_report "one driver size, $added drivers added"
 
 # A driver whose input comes from a cell of its own is tuned by that cell's size. A driver fed
@@ -167,7 +130,7 @@ foreach pin $pins {
   lappend tuners [get_full_name $tuner]
 }
 if {[llength $changed]} {
-  route_clock_pin_changes $changed $pin_spef
+  route_clock_pin_changes $changed
   report_clock_pins $pins $pin_report "[llength $changed] cells in front of shared drivers"
 }
 
@@ -273,7 +236,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   if {![llength $changed]} break
-  route_clock_pin_changes $changed $pin_spef
+  route_clock_pin_changes $changed
   report_clock_pins $pins $pin_report "sizes, round $round"
   set spread [measured_spread $pins]
   if {$spread < [lindex $best_round 0]} {
@@ -288,7 +251,7 @@ foreach tuner $tuners size [lindex $best_round 1] {
   }
 }
 if {[llength $changed]} {
-  route_clock_pin_changes $changed $pin_spef
+  route_clock_pin_changes $changed
   report_clock_pins $pins $pin_report "sizes of the best round"
 }
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

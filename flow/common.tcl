@@ -236,11 +236,19 @@ set block_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BU
                        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # On the routed wires every pin gets a driver of one size, and in front of it a cell whose
-# size sets the pin's arrival (flow/clock_pins.tcl). A new such cell adds at least 7 ps.
+# size sets the pin's arrival (flow/clock_pins.tcl). A new such cell adds at least 7 ps. The
+# pins' paths differ in their share of wire, which changes less than cells do from the slow
+# corner to the fast one; sized in LVT alone, the spread closed to 12.5 ps at SS and 13.7 ps at
+# FF on sign-off's extraction. The RVT cells change more between the corners, and give each
+# pin a second step between them. The last size is the one that a new cell takes.
 set block_pin_driver    BUFx12f_ASAP7_75t_L
 set block_pin_tuner_lag 7.0
-set block_pin_tuners    {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L
-                         BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set block_pin_tuners    {}
+foreach flavor {R L} {
+  foreach size {HB2xp67 HB1xp67 BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f} {
+    lappend block_pin_tuners ${size}_ASAP7_75t_$flavor
+  }
+}
 
 proc block_tree_curve {model} {
   set file [open $model]
@@ -690,6 +698,63 @@ proc report_hold_buffers {file} {
 }
 
 # ----------------------------------------------------------------------------
+# Changes on the routed layout
+# ----------------------------------------------------------------------------
+
+# Only the named cells, new or resized, move while they are legalized; every net with a pin on
+# them loses its wires and is routed again, and the router's markers go to the stage's report.
+proc route_changed_cells {changed stage} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach name $changed {
+    dict set names $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $names [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::build_dir/reports/$stage.drc.rpt -droute_end_iter 64
+}
+
+# Every cell's master and place, by name, and the names of the cells that are new, or of
+# another master or place, since such a snapshot.
+proc cell_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
+}
+
+proc changed_cells {snapshot} {
+  set changed {}
+  dict for {name state} [cell_snapshot] {
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne $state} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 
@@ -707,5 +772,50 @@ proc set_kit_via_resistance {} {
   close $settings
   if {!$vias} {
     error "$::platform_dir/setRC.tcl gives no via resistance"
+  }
+}
+
+# OpenROAD's extraction of a routed DEF, as sign-off extracts a final layout: the kit's and
+# the level's LEF files, the DEF, the via resistance and the rules' one model. Runs in
+# openroad, which reads no database of the layout tool.
+proc extract_def_in_openroad {def spef} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs [level_lefs]] {
+    read_lef $lef
+  }
+  read_def $def
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+    }
+  }
+  set_kit_via_resistance
+  define_process_corner -ext_model_index 0 rules
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+# The layout tool's own extraction read the top's clock nets up to 10% lighter than sign-off's,
+# which put the blocks' clock pins 5 to 17 ps later at sign-off than the layout tool found
+# them, and hold up to 12 ps worse. A step that must see sign-off's figures writes the layout
+# as DEF, has openroad extract it (flow/extract_rc.tcl) and reads the result for every scene.
+proc extract_as_signoff {name} {
+  set folder $::build_dir/extract
+  file mkdir $folder
+  set def  $folder/$name.def
+  set spef $folder/$name.spef
+  file delete $spef
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit flow/extract_rc.tcl >& $folder/$name.log} message]} {
+    error "extraction $name failed: $message (see $folder/$name.log)"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extraction $name wrote no parasitics (see $folder/$name.log)"
+  }
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef
   }
 }

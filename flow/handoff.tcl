@@ -30,17 +30,8 @@ proc handoff_libs {corner} {
 # ----------------------------------------------------------------------------
 
 if {$step eq "parasitics"} {
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs [level_lefs]] {
-    read_lef $lef
-  }
-  read_def $final_dir/$level.def
-
-  set_kit_via_resistance
-
   # ASAP7 has one set of rules, so the one extraction stands for every corner.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $handoff/${level}_TT.spef
+  extract_def_in_openroad $final_dir/$level.def $handoff/${level}_TT.spef
 
   # The writer stamps the date, which is blanked so that one layout always gives one file.
   set file [open $handoff/${level}_TT.spef]
