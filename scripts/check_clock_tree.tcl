@@ -85,6 +85,9 @@ foreach tile $tiles {
     flat_fail "no clock arrives at [get_full_name $pin]"
   }
   lappend pin_arrivals [list $arrival [get_full_name $pin]]
+  set first [lindex [extremes [dict get $groups [get_full_name $tile]]] 0 0]
+  puts [format "$check_name $corner tile clock pin %-22s %6.1f ps, earliest flop %6.1f ps" \
+    [get_full_name $pin] $arrival $first]
 }
 lassign [extremes $pin_arrivals] earliest latest
 set tile_starts {}
