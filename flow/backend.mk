@@ -8,7 +8,7 @@
 BUILD ?= build
 
 # Scripts that the routing step sources or runs besides route.tcl
-ROUTE_SCRIPTS = flow/clock_pins.tcl flow/signoff_hold.tcl flow/extract_rc.tcl
+ROUTE_SCRIPTS = flow/clock_pins.tcl flow/signoff_hold.tcl flow/extract_rc.tcl flow/flat_ports.tcl scripts/flat_design.tcl
 
 # Sign-off's parasitics of a level's final layout, which the ECO starts from
 SIGNOFF_SPEF = build/signoff/$(1)/parasitics/SS.spef build/signoff/$(1)/parasitics/FF.spef

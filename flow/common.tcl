@@ -703,6 +703,7 @@ proc report_hold_buffers {file} {
 
 # Only the named cells, new or resized, move while they are legalized; every net with a pin on
 # them loses its wires and is routed again, and the router's markers go to the stage's report.
+# The routes are mended at once, so that the extraction that follows sees the final wires.
 proc route_changed_cells {changed stage} {
   set block [ord::get_db_block]
   set names [dict create]
@@ -732,6 +733,10 @@ proc route_changed_cells {changed stage} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::build_dir/reports/$stage.drc.rpt -droute_end_iter 64
+  set markers [finish_detailed_route]
+  if {$markers} {
+    error "$markers routing violations remain after $stage (see $::build_dir/reports/$stage.drc.rpt)"
+  }
 }
 
 # Every cell's master and place, by name, and the names of the cells that are new, or of

@@ -82,13 +82,14 @@ if {[llength $level_blocks]} {
 # hence the setup margin.
 repair_after_route $rules 25 $hold_margin_routed $hold_misses_only
 
-# the ends that still miss hold on sign-off's extraction
-if {$hold_margin_signoff > 0} {
-  source flow/signoff_hold.tcl
-}
 set markers [finish_detailed_route]
 if {$markers} {
   error "$markers routing violations remain (see $build_dir/reports/7_route.drc.rpt)"
+}
+
+# the ends that still miss hold on sign-off's extraction, on the mended routes
+if {$hold_margin_signoff > 0} {
+  source flow/signoff_hold.tcl
 }
 
 global_connect

@@ -57,4 +57,105 @@ for {set round 1} {1} {incr round} {
   route_changed_cells $changed 7_signoff_hold
   extract_as_signoff 7_signoff_hold
 }
-puts "hold on sign-off's extraction: $added cells added"
+
+# ----------------------------------------------------------------------------
+# Output ports, timed flat
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the block's registers. Timed alone, the
+# top takes that mean over its own registers; timed flat, over the tiles' flops too, which see
+# scan_clk in the shift mode about 54 ps later at FF. The register port's outputs leave flops on
+# the register clock's tree, which is early: their hold in shift at FF was +55 ps on the top
+# alone and -3.0 ps flat. So the output ports are timed flat here, with the tile's netlist and
+# its OpenROAD extraction, and each port under the margin gets a delay cell in front of the
+# buffer that drives it, of the smallest size that covers the miss on the top's timing.
+
+set flat_port_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+                     HB4xp67_ASAP7_75t_R}
+
+proc flat_output_holds {margin} {
+  set folder  $::build_dir/extract
+  set netlist $folder/7_signoff_hold.v
+  write_verilog $netlist
+  set holds [dict create]
+  foreach mode {func shift} {
+    set file $folder/7_flat_ports.$mode.tsv
+    set log  $folder/7_flat_ports.$mode.log
+    file delete $file
+    set inputs [list CORNER=FF MODE=$mode TOP_NETLIST=$netlist TILE_NETLIST=build/bpe_tile/final/bpe_tile.v \
+      TOP_SPEF=$folder/7_signoff_hold.spef TILE_SPEF=build/bpe_tile/final/parasitics/bpe_tile_TT.spef \
+      REPORTS=$folder PORT_HOLDS=$file HOLD_LIMIT=$margin]
+    if {[catch {exec env {*}$inputs [info nameofexecutable] -threads 4 -no_splash -exit flow/flat_ports.tcl >& $log} message]
+        || ![file exists $file]} {
+      error "flat timing of the output ports in $mode failed (see $log)"
+    }
+    set in [open $file]
+    foreach line [split [string trim [read $in]] \n] {
+      if {$line eq ""} continue
+      if {![regexp {^(\S+)\t(-?[\d.]+)$} $line -> port slack]} {
+        error "$file: unread line '$line'"
+      }
+      if {![dict exists $holds $port] || $slack < [dict get $holds $port]} {
+        dict set holds $port $slack
+      }
+    }
+    close $in
+  }
+  return $holds
+}
+
+proc port_hold_slack {port} {
+  set slacks [lmap end [find_timing_paths -path_delay min -scenes {fast shift_fast} -to $port \
+    -group_path_count 1 -endpoint_path_count 1] { $end slack }]
+  expr {[tcl::mathfunc::min {*}$slacks] * 1e12}
+}
+
+# The cell that drives the port takes the new cell at its input if it is a buffer; else the new
+# cell goes after it. Sizes are tried from the smallest until the top's own hold slack at the
+# port has grown by the miss.
+proc delay_output_port {port miss} {
+  set block  [ord::get_db_block]
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set net    [get_nets -of_objects [get_ports $port]]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set inputs [get_pins -of_objects $driver -filter "direction == input"]
+  set before [port_hold_slack $port]
+  set cells  $::flat_port_cells
+  if {[llength $inputs] == 1} {
+    lassign [[$block findITerm [get_full_name $inputs]] getAvgXY] found x y
+    set cell [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $inputs \
+      -location [list [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_hold -net_name port_hold]
+  } else {
+    lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+    set cell [insert_buffer -buffer_cell [lindex $cells 0] -net $net \
+      -location [list [expr {$x / double($dbu) + 1.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_hold -net_name port_hold]
+  }
+  foreach size $cells {
+    replace_cell $cell $size
+    if {[port_hold_slack $port] - $before >= $miss} break
+  }
+  return [get_full_name $cell]
+}
+
+set port_rounds 3
+for {set round 1} {1} {incr round} {
+  set holds [flat_output_holds $hold_margin_signoff]
+  puts "output ports timed flat, round $round: [dict size $holds] under $hold_margin_signoff ps\
+    [join [lmap {port slack} $holds { format "%s %.1f" $port $slack }] {, }]"
+  if {![dict size $holds]} break
+  if {$round > $port_rounds} {
+    error "[dict size $holds] output ports miss hold timed flat after $port_rounds rounds"
+  }
+  unset_dont_use $delay_cells
+  set changed {}
+  dict for {port slack} $holds {
+    lappend changed [delay_output_port $port [expr {$hold_margin_signoff - $slack}]]
+  }
+  set_dont_use $delay_cells
+  incr added [llength $changed]
+  route_changed_cells $changed 7_signoff_hold
+  extract_as_signoff 7_signoff_hold
+}
+puts "hold on sign-off's extraction and output ports timed flat: $added cells added, worst [worst_hold]"
