@@ -635,7 +635,7 @@ proc report_hold_buffers {file} {
   set total 0
   set served_list {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(hold|input_hold_delay)\d+$} [lindex [split [$inst getName] /] end]]} continue
+    if {![regexp {^(hold|input_hold_delay|port_hold)\d+$} [lindex [split [$inst getName] /] end]]} continue
     incr total
     set net [[$inst findITerm Y] getNet]
     set served ""
@@ -644,7 +644,7 @@ proc report_hold_buffers {file} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {[regexp {^(hold|input_hold_delay)\d+$} [lindex [split [$load getName] /] end]]} {
+        if {[regexp {^(hold|input_hold_delay|port_hold)\d+$} [lindex [split [$load getName] /] end]]} {
           set next [[$load findITerm Y] getNet]
           continue
         }
@@ -671,7 +671,7 @@ proc report_hold_buffers {file} {
         }
         if {$driver eq "NULL"} break
         set source [$driver getInst]
-        if {![regexp {^(hold|input_hold_delay)\d+$} [lindex [split [$source getName] /] end]]} {
+        if {![regexp {^(hold|input_hold_delay|port_hold)\d+$} [lindex [split [$source getName] /] end]]} {
           set master [[$source getMaster] getName]
           if {$master in $::level_memories} {
             set kind "memory pins"

@@ -19,7 +19,7 @@ import sys
 
 INSERTED = [
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clkinv|block_clock_delay|block_clock_driver|block_clock_tuner)")),
-    ("hold buffers", re.compile(r"^(hold|input_hold_delay)\d")),
+    ("hold buffers", re.compile(r"^(hold|input_hold_delay|port_hold)\d")),
     ("timing repair", re.compile(r"^(rebuffer|remap|split|clone|gate_clone|sizeup)\d")),
     ("design-rule repair", re.compile(r"^(load_slew|max_length|max_cap|max_fanout|wire)\d")),
     ("port buffers", re.compile(r"^port_buffer\d")),
