@@ -162,32 +162,36 @@ project's checks (section 12.3) and the run records that cover each case.
      - Removing the flow's hold margin leaves two neighbouring FIFO registers at 0 to +1 ps of hold at FF, under the
        +5 ps target, because hold repair stops at its margin.
      - high
-     - The last repair after detailed routing keeps 5 ps plus the gap between the router's extraction and sign-off's
-       (9 ps at the top); only the 10 ps at the tree and on global routes come down, to 5 ps at the top.
-     - the top's hold at FF in sign-off and ``make check-flat_timing`` at FF in both modes (runs signoff_top_1_2 and
-       checks_1_2, in the record of release 1.2's top flow: not met, -1.2 ps in the shift mode at sign-off)
+     - The last repair after detailed routing keeps 5 ps plus the gap between the router's extraction and sign-off's;
+       only the 10 ps at the tree and on global routes come down, to 5 ps at the top. The gap proved up to 12 ps on
+       the clock branches, so the last repair reads OpenROAD's extraction, which is sign-off's, with a 6 ps margin,
+       and times the output ports flat.
+     - the top's hold at FF in sign-off and ``make check-flat_timing`` at FF in both modes (runs signoff_top_1_2b and
+       checks_1_2b: +6.1 ps at sign-off, +7.1 ps and +6.4 ps flat; runs signoff_top_1_2 and checks_1_2 had missed by
+       1.2 ps and 2.3 ps)
    * - B2
      - The 15% cell target needs the hold buffers cut by 69% if the repeaters stay out of scope.
      - high
      - The repeaters are in scope; the hold paths are sorted by cause and the repeaters read before any flow change.
      - the sorted hold paths and the repeaters' reading (run hold_sort_1_1, ``make repeater-report``), ``make
-       cell-breakdown`` by kind and link length (run signoff_top_1_2: 26,724 cells, 2,074 hold buffers)
+       cell-breakdown`` by kind and link length (run signoff_top_1_2b: 26,789 cells, 2,138 hold buffers)
    * - B3
      - Balancing the tile clock pins after the last hold repair takes up to 7 ps of hold from every link into a
        delayed tile, and an ECO timed on older parasitics sees no wires on the new clock nets.
      - high
      - The pin stage runs on the routed top before the last hold repair, which extracts again after it.
-     - ``make check-flat_timing`` at FF in both modes (run checks_1_2), the pin stage's report
-       (reports/7_clock_pins.rpt of run signoff_top_1_2)
+     - ``make check-flat_timing`` at FF in both modes (run checks_1_2b), the pin stage's report
+       (reports/7_clock_pins.rpt of run signoff_top_1_2b)
    * - B4
      - The pin balance does not act on the short-link hold buffers, which lie between the top's own registers.
      - medium
      - The top's own tree and the flow's hold repair are read as causes, and any tree change is budgeted against
        the top's setup at SS.
-     - the sorted hold paths (run hold_sort_1_1), the top's setup at SS in sign-off (run signoff_top_1_2: +0.044 ns)
+     - the sorted hold paths (run hold_sort_1_1), the top's setup at SS in sign-off (run signoff_top_1_2b: +0.032 ns)
    * - B5
      - A pin target of 12.5 ps and a balance aimed at the tiles' flops disagree when the pins' edges differ.
      - medium
      - Every tile clock pin is driven by the same cell, and the target holds for the pins and for the tiles'
        earliest flops.
-     - ``make check-clock_tree`` at SS, TT and FF (run checks_1_2: pins 17.5, 17.2 and 18.7 ps apart, not met)
+     - ``make check-clock_tree`` at SS, TT and FF (run checks_1_2b: pins 10.2, 10.6 and 12.1 ps apart, earliest flops
+       10.2, 10.5 and 12.3 ps; run checks_1_2 had 17.5, 17.2 and 18.7 ps)

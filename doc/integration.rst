@@ -79,32 +79,33 @@ arrivals.
 ``build/handoff/manifest.tsv`` lists every file of both levels with its level, kind, corner, mode, checksum and the
 commit that it was built from. ``make handoff-readback`` reads the views back in OpenSTA, one session per corner and
 mode, and compares them with the sign-off runs of their level. Each level's Liberty model is also compared with the
-flat timing of its ports. The table gives the largest differences (run handoff_1_1).
+flat timing of its ports. The table gives the largest differences (run handoff_1_2b, on the layouts that the runs
+signoff_tile_1_2b and signoff_top_1_2b judged).
 
 ================================================================  ============================  ========================
 Comparison                                                        Items                         Largest difference
 ================================================================  ============================  ========================
-top's netlist, SPEF and SDC against sign-off, SS and FF           worst setup and hold, both    0.8 ps
+top's netlist, SPEF and SDC against sign-off, SS and FF           worst setup and hold, both    1.3 ps
                                                                   modes
 tile's netlist, SPEF and SDC against sign-off, SS and FF          worst setup and hold, both    1.1 ps
                                                                   modes
-top's Liberty model against flat port timing, SS and FF           2,374 port checks a corner    1.4 ps (SS), 4.2 ps (FF)
+top's Liberty model against flat port timing, SS and FF           2,374 port checks a corner    1.2 ps (SS), 0.6 ps (FF)
 tile's Liberty model against flat port timing, SS and FF          894 port checks a corner      0.8 ps (SS), 0.6 ps (FF)
 LEF pins against the final DEF                                    1,194 top and 450 tile pins   none
 ================================================================  ============================  ========================
 
-The top's views differ most from sign-off in the setup slack of the func mode at SS, 66.3 ps against 65.5 ps, and the
-tile's in the hold slack at SS, 30.4 ps against 31.5 ps. The top's model differs most from flat timing at the hold check
-of ``s_axis_tvalid`` at FF, and the tile's at the hold check of ``res_keep[1]``. Every comparison passed (run
-handoff_1_1).
+The top's views differ most from sign-off in the setup slack of the func mode at FF, 316.8 ps against 315.4 ps, and the
+tile's in the hold slack at SS, 30.4 ps against 31.5 ps. The top's model differs most from flat timing at the setup
+check of ``m_axis_tdata[39]`` at SS, and the tile's at the hold check of ``res_keep[1]``. Every comparison passed (run
+handoff_1_2b). Release 1.1's read-back (run handoff_1_1) differed by at most 0.8 ps for the top's views and 1.4 ps
+(SS) and 4.2 ps (FF) for its model.
 
 The model's setup checks on ``rst_n`` and ``reg_rst_n`` cannot be compared with flat timing, whose bound on them ignores
 clock latency, and are listed by the read-back without a verdict. ``make handoff-readback-rejects`` gives the read-back
 a tile model of the wrong corner, the top's SS model as its FF one and a LEF pin on the wrong layer, each of which it
-must reject. The manifest of the run handoff_1_1 gives commit 507782f for all 22 views, marked as built from a working
-tree whose documents and run records of release 1.1 were not yet committed. The GDS of both levels and the tile's
-abstract and timing models in the manifest carry the same checksums as the files that the sign-off runs of release 1.1
-read.
+must reject. The manifest of the run handoff_1_2b gives commit df099ff for all 22 views, marked as built from a working
+tree whose report scripts and documents of release 1.2 were not yet committed; the layouts equal those of commit
+eb5577a, whose change touched reports alone.
 
 3 Clocks
 ========
@@ -132,21 +133,42 @@ section 10.2). The chip's tree therefore balances the block's ``clk`` pin as it 
 latency, so that the stream partners' registers and the block's port registers see the same edge. The latencies from
 each clock pin at each corner are listed below, in picoseconds.
 
-=====================================================================  ==============  ==============  ==============
-Latency from the block's clock pin (run)                               SS              TT              FF
-=====================================================================  ==============  ==============  ==============
-``clk``, mean at the 1,589 port registers (signoff_top_1_1)            418.1           315.7           258.7
-``clk``, the top's own registers (checks_1_1)                          414.6 to 441.5  309.9 to 337.4  251.2 to 278.8
-``clk``, the tiles' registers (checks_1_1)                             410.4 to 463.7  306.1 to 356.2  247.4 to 300.6
-``reg_clk``, mean at the 73 port registers (signoff_top_1_1)           276.3           212.3           175.2
-``scan_clk`` in shift, mean at 1,875 port registers (signoff_top_1_1)  485.5           366.1           299.1
-=====================================================================  ==============  ==============  ==============
+========================================================================  ==============  ==============  ==============
+Latency from the block's clock pin (run)                                  SS              TT              FF
+========================================================================  ==============  ==============  ==============
+``clk``, mean at the 1,589 port registers (signoff_top_1_2b)              430.9           330.3           274.1
+``clk``, the top's own registers (checks_1_2b)                            429.9 to 460.8  328.2 to 357.4  267.3 to 299.7
+``clk``, the tiles' registers (checks_1_2b)                               420.6 to 468.3  319.3 to 364.6  260.5 to 307.4
+``reg_clk``, mean at the 73 port registers (signoff_top_1_2b)             297.0           229.1           189.4
+``scan_clk`` in shift, mean at 1,875 port registers (signoff_top_1_2b)    515.9           397.3           330.3
+========================================================================  ==============  ==============  ==============
 
 The means at the port registers are those of sign-off's clock check, on which the port budgets rest. The ranges over all
 registers come from the project's clock-tree check, which times both levels flat with sign-off's parasitics and without
-derates. Every port register of ``clk`` lies within 15.0 ps of the mean at each corner, 14.2 ps at SS, 15.0 ps at TT and
-14.9 ps at FF (run signoff_top_1_1). The chip's own clock uncertainty stays within the specification's 35 ps for setup
-and 8 ps for hold.
+derates. Every port register of ``clk`` lies within 17.2 ps of the mean at each corner, 17.2 ps at SS, 16.9 ps at TT and
+16.5 ps at FF (run signoff_top_1_2b). The chip's own clock uncertainty stays within the specification's 35 ps for setup
+and 8 ps for hold. Release 1.1's means at the ``clk`` port registers were 418.1, 315.7 and 258.7 ps (run
+signoff_top_1_1); release 1.2's lie 12.8, 14.6 and 15.4 ps later, so a chip that balanced the block's ``clk`` pin for
+release 1.1 moves it by that much.
+
+The table below gives the clock's arrival at each tile's clock pin, the top's part of the tree, and at that tile's
+earliest flop, flat and without derates (run checks_1_2b, ``make check-clock_tree``), in picoseconds. The tiles stand
+in one column from tile 0 at the north to tile 7 at the south.
+
+========  ======  ======  ======  ======  ======  ======
+Tile      pin SS  flop    pin TT  flop    pin FF  flop
+                  SS              TT              FF
+========  ======  ======  ======  ======  ======  ======
+0         289.1   424.6   227.6   327.7   192.7   272.7
+1         285.7   420.6   219.6   319.3   182.1   261.9
+2         295.9   430.8   230.2   329.8   192.5   272.2
+3         291.2   426.1   226.7   326.3   189.9   269.6
+4         294.2   429.3   221.9   321.7   180.6   260.5
+5         291.6   426.5   223.4   323.0   184.3   264.1
+6         295.1   430.0   222.7   322.3   181.2   260.9
+7         288.4   423.4   222.2   321.9   183.9   263.7
+spread    10.2    10.2    10.6    10.5    12.1    12.3
+========  ======  ======  ======  ======  ======  ======
 
 4 Port Budgets
 ==============

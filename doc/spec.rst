@@ -871,7 +871,7 @@ take the rest of the top's share.
 
 Skew is at most 80 ps between any two flops of one tile and 100 ps across the block. Flops of two tiles differ by the
 spread of the tiles' clock arrival plus the spread within a tile, so the top's tree delivers the eight tile clock pins
-within 20 ps of each other. A tile's own tree takes longer the slower the edge at its clock pin. At SS release 1.0's
+within 20 ps of each other, and from release 1.2 within 12.5 ps, with the tiles' earliest flops within 12.5 ps too. A tile's own tree takes longer the slower the edge at its clock pin. At SS release 1.0's
 tile model gave 170.9 ps at a 10 ps edge and 178.2 ps at a 40 ps edge, so equal arrival at the pins alone does not align
 the tiles' flops. The tree is built for an aim of 30 ps of skew. The flow then puts buffers in front of each early tile
 pin and sizes the cell that drives it, until the tile's flops, by the pin's arrival and the model's curve, come
@@ -909,6 +909,35 @@ SS, 17.2 ps at TT and 19.6 ps at FF, and the tiles' earliest flops within 15.8 p
 flow aims at through the model. The redrawn tile has 37.5 ps of skew within it at SS, and the block 53.3 ps, within the
 limits of 80 and 100 ps (run checks_1_1). The tile alone reaches its port registers on average 160.5 ps after its
 clock pin at SS, 119.3 ps at TT and 96.0 ps at FF, with 34.7 ps of skew (run signoff_tile_1_1).
+
+Release 1.2 balances the tile clock pins again on the routed wires. The balancing above aimed at placement estimates,
+and the routed wires moved the pins apart. A stage after detailed routing gives every tile pin a driver of one cell,
+``BUFx12f_ASAP7_75t_L``, with that pin as its one load, so that the edges at the pins match. Each driver is fed from a
+cell of its own; where the driver was fed from a shared cell and its pin lagged the latest by more than 7 ps at both
+corners, a new cell goes in front (two in release 1.2). The stage then sizes these cells among LVT and RVT cells from
+``HB2xp67`` to ``BUFx12f`` for the smallest spread at SS and FF, routes every change and times it on OpenROAD's
+extraction of the routed layout, which is sign-off's. The pins' paths differ in their share of wire, which changes less
+than cells do between the corners; the RVT cells change more, and give each pin a second step. The layout tool's own
+extraction read the clock branches up to 10% lighter and the pins 5.6 to 17.0 ps earlier than sign-off, which is why
+the first balancing on routed wires missed (run checks_1_2). The table gives release 1.1 and release 1.2 (run
+checks_1_2b), flat, with sign-off's parasitics of both levels and without derates, in picoseconds.
+
+============================================  ======  ======  ======  ======  ======  ======
+Figure                                        SS      SS      TT      TT      FF      FF
+                                              1.1     1.2     1.1     1.2     1.1     1.2
+============================================  ======  ======  ======  ======  ======  ======
+insertion, block pin to the latest tile flop  463.7   468.3   356.2   364.6   300.6   307.4
+latest tile clock pin, the top's part         291.2   295.9   221.8   230.2   186.0   192.7
+spread of the tile clock pins                 18.7    10.2    17.2    10.6    19.6    12.1
+spread of the tiles' earliest flops           15.8    10.2    15.3    10.5    18.5    12.3
+skew within a tile                            37.5    37.4    34.8    34.8    34.6    34.6
+skew of the top's own registers               26.9    30.9    27.5    29.2    27.6    32.4
+block skew                                    53.3    47.7    50.1    45.3    53.1    46.9
+============================================  ======  ======  ======  ======  ======  ======
+
+In release 1.2 the top reaches the latest tile clock pin in 295.9 ps at SS, within its 320 ps, and the insertion is at
+most 468.3 ps, 132 ps under the limit. The pins and the earliest flops meet the 12.5 ps target at every corner, by
+0.4 ps and 0.2 ps at FF. The clock latency at each tile pin is listed in the integration notes (section 3.2).
 
 8 Power
 =======
@@ -1247,13 +1276,16 @@ logic) bound the synthesized cells.
 Level                              Synthesized          Placed               Taps, endcaps        Run
 =================================  ===================  ===================  ===================  ======================
 tile                               30,130               31,980               1,343                signoff_tile_1_1
-top's own logic                    11,420               31,659               20,341               signoff_top_1_1
-block (8 tiles and the top)        252,460              287,499              31,085
+top's own logic                    11,420               26,789               20,341               signoff_top_1_2b
+block (8 tiles and the top)        252,460              282,629              31,085
+block of release 1.1               252,460              287,499              31,085               signoff_tile_1_1,
+                                                                                                  signoff_top_1_1
 block of release 1.0               277,236              308,117              32,534               signoff_tile_final,
                                                                                                   signoff_top_balanced
 =================================  ===================  ===================  ===================  ======================
 
-The block holds 287,499 placed cells against the planned 206,000, 6.7% fewer than the 308,117 of release 1.0. The tile gains 6.1% in layout, 31,980 placed cells
+The block holds 282,629 placed cells against the planned 206,000, 1.7% fewer than the 287,499 of release 1.1 and 8.3%
+fewer than the 308,117 of release 1.0. The tile gains 6.1% in layout, 31,980 placed cells
 against 30,130 synthesized, and exceeds its estimate of 24,000 by 33% once placed. The table below gives the tile's
 placed cells by the step that made them (``make cell-breakdown``, run signoff_tile_1_1).
 
@@ -1269,22 +1301,22 @@ port buffers                 6         0.0%
 sum                          31,980    100%
 ===========================  ========  =======
 
-The table below gives the top's own cells by the same steps, with release 1.0's beside them (``make cell-breakdown``,
-runs signoff_top_balanced and signoff_top_1_1).
+The table below gives the top's own cells by the same steps in releases 1.0, 1.1 and 1.2 (``make cell-breakdown``,
+runs signoff_top_balanced, signoff_top_1_1 and signoff_top_1_2b).
 
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
-Kind                         Cells       Share       Area (um2)  Cells       Share       Area (um2)
-                             1.0         1.0         1.0         1.1         1.1         1.1
+Kind                         Cells       Cells       Cells       Share       Area (um2)  Area (um2)
+                             1.0         1.1         1.2         1.2         1.1         1.2
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
-synthesized logic            11,081      36.4%       2,571.4     11,026      34.8%       2,563.5
-timing repair (repeaters)    13,378      44.0%       1,077.2     12,936      40.9%       1,038.2
-design-rule repair           649         2.1%        54.7        427         1.3%        35.8
-hold buffers                 4,898       16.1%       338.6       6,869       21.7%       466.2
-clock tree                   350         1.2%        83.2        344         1.1%        79.1
-port buffers                 44          0.1%        3.4         44          0.1%        3.6
-scan lockup latches          10          0.0%        2.3         10          0.0%        2.3
-ties                         3           0.0%        0.1         3           0.0%        0.1
-sum                          30,413      100%        4,130.9     31,659      100%        4,189.0
+synthesized logic            11,081      11,026      11,208      41.8%       2,563.5     2,573.5
+timing repair (repeaters)    13,378      12,936      12,559      46.9%       1,038.2     930.7
+design-rule repair           649         427         464         1.7%        35.8        37.3
+hold buffers                 4,898       6,869       2,138       8.0%        466.2       159.6
+clock tree                   350         344         363         1.4%        79.1        83.5
+port buffers                 44          44          44          0.2%        3.6         3.6
+scan lockup latches          10          10          10          0.0%        2.3         2.2
+ties                         3           3           3           0.0%        0.1         0.1
+sum                          30,413      31,659      26,789      100%        4,189.0     3,790.5
 ===========================  ==========  ==========  ==========  ==========  ==========  ==========
 
 In release 1.0 the largest part was the repeaters of timing repair, which follow from the floorplan. The top's logic
@@ -1297,6 +1329,15 @@ than 200 um and 2,853 on links that span more than 500 um, and 4,969 of the 6,86
 50 um (run signoff_top_1_1). The top's own cells grew by 4.1% over release 1.0, because 1,971 more hold buffers
 outweigh 442 fewer repeaters and 222 fewer design-rule repair cells. The planned size is therefore restated as about
 287,500 placed cells and 12 macros, with no cell added to reach it and no function removed.
+
+Release 1.2 changes the top's flow where its hold paths and repeaters showed the causes (the record of release 1.2). The
+hold repair before routing pads only the ends that miss a margin of 5 ps, the stream inputs' hold delay stands once on
+each port's net rather than on both entries of the input slice, the setup repair on global routes changes only the
+failing paths' cells, the repairs after placement estimate wires by the extraction rules (24 ohm/um on the long links'
+layers rather than the platform's 32 ohm/um), and the last hold repair reads sign-off's extraction. The hold buffers
+fell from 6,869 to 2,138 and the repeaters from 12,936 to 12,559, and the top's own cells from 31,659 to 26,789, 15.4%
+fewer. 1,699 hold buffers sit on links shorter than 50 um, and 7,347 repeaters on links that span more than 200 um
+(run signoff_top_1_2b). The planned size is restated as about 282,600 placed cells and 12 macros.
 
 12 Verification and Sign-off
 ============================
@@ -1312,7 +1353,7 @@ sections 4 and 5. It comes before the RTL, and both testbenches check every resu
 
 The self-checking top-level testbench is written from this specification and the interface specification, by an author
 other than the RTL's. It reaches no signal inside the design and checks every output beat and register read against the
-model. Its ten runs are listed below.
+model. Its eleven runs are listed below.
 
 =========================  =========================================================================================
 Run                        Covers
@@ -1332,6 +1373,10 @@ Run                        Covers
 ``+test=resets``           each reset alone in mid-traffic at many phases, with an access in the first cycle after it
 ``+test=specials``         special operands, scales and results, overflow, cancellation and rounding ties
 ``+test=review_cases``     the failing cases of the design review
+``+test=held_row_ends``    rows of two beats meet one-beat rows inside the held tiles: ``ROW_LEN`` is written while
+                           the output holds the tiles, and the output is released and held again at 30 points; a
+                           guard first pins the number of beats that enter the held tiles (release 1.2, beside the
+                           locked cases)
 =========================  =========================================================================================
 
 The tile has a testbench of its own, also written from the specification by an author other than the tile's. It checks
@@ -1387,6 +1432,13 @@ The run signoff_top_1_1 shows it, since its draw placed the one-beat flag's muta
 two row ends in the held stages. The top testbench is unchanged in release 1.1, so this survivor stands as a known gap
 of its backpressure cases.
 
+Release 1.2 adds the case ``+test=held_row_ends``, written from sections 4.5 and 5.7, in new files beside the locked
+bench and vectors, which stay as they are. Its guard checks that the number of beats that enter the held tiles is the
+one that the case is built for, so a change of the flow control fails the guard rather than passing unseen. With it the
+top's testbench catches 28 of 30 mutants and 20 of 20 in control (run signoff_top_1_2b); the two survivors are the
+equivalent mutants of stage A above. The case's hit still rests on where the rows meet the hold, and no assertion in the
+design guards it.
+
 12.3 Project Checks
 -------------------
 
@@ -1412,25 +1464,26 @@ Target                         Checks
                                and 9)
 =============================  ==========================================================================
 
-The checks gave the results below on the RTL and on the routed layouts of the runs signoff_tile_1_1 and
-signoff_top_1_1 (``make checks``, ``make check-floorplan-bpe_tile check-floorplan-bpe_top``). Every check passed.
+The checks gave the results below on the RTL and on the routed layouts of the runs signoff_tile_1_2b and
+signoff_top_1_2b (``make checks``, ``make check-floorplan-bpe_tile check-floorplan-bpe_top``). Every check passed.
 
 =============================  ==========================================================================
-Target                         Result (run checks_1_1)
+Target                         Result (run checks_1_2b)
 =============================  ==========================================================================
 ``check-x_after_reset``        no control output unknown after reset
 ``check-scan_shift``           tile: 6 chains of 604 flops; top: 8 chains of 4,322 to 4,323 flops
                                through the tiles; no bit lost or flipped
-``check-slvt_share``           0.0% at both levels (31,980 tile cells and 31,659 top cells, none SLVT)
-``check-clock_tree``           insertion at most 463.7 ps, skew within a tile at most 37.5 ps and across
-                               the block 53.3 ps at SS; 356.2, 34.8 and 50.1 ps at TT; 300.6, 34.6 and
-                               53.1 ps at FF; tile clock pins within 18.7, 17.2 and 19.6 ps
-``check-flat_timing``          func: setup +33.2 ps and hold +34.6 ps at SS, setup +305.3 ps and hold
-                               +11.1 ps at FF; shift: setup +1,501.1 ps and hold +34.6 ps at SS, setup
-                               +1,722.0 ps and hold +11.1 ps at FF; no negative slack
-``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.376% (VDD) and 0.390% (VSS),
+``check-slvt_share``           0.0% at both levels (31,980 tile cells and 26,789 top cells, none SLVT)
+``check-clock_tree``           insertion at most 468.3 ps, skew within a tile at most 37.4 ps and across
+                               the block 47.7 ps at SS; 364.6, 34.8 and 45.3 ps at TT; 307.4, 34.6 and
+                               46.9 ps at FF; tile clock pins within 10.2, 10.6 and 12.1 ps, the tiles'
+                               earliest flops within 10.2, 10.5 and 12.3 ps
+``check-flat_timing``          func: setup +31.6 ps and hold +33.3 ps at SS, setup +298.1 ps and hold
+                               +7.1 ps at FF; shift: setup +1,554.1 ps and hold +33.3 ps at SS, setup
+                               +1,743.4 ps and hold +6.4 ps at FF; no negative slack
+``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.373% (VDD) and 0.386% (VSS),
                                where the tile's own grid gives at most 0.162% (VDD) and 0.172% (VSS) (run
-                               signoff_tile_1_1); the top's clock cells at most 0.955% (VDD) and 0.924%
+                               signoff_tile_1_2b); the top's clock cells at most 0.897% (VDD) and 0.837%
                                (VSS); limit 1.6% flat and 0.2% in the tile
 ``check-tile_latency``         12 cycles in every mode, in every run of the check
 ``check-floorplan-bpe_tile``   no miss, 58.0% utilization of the scan netlist (59.4% placed), outline 2.0
@@ -1439,9 +1492,11 @@ Target                         Result (run checks_1_1)
                                8 tiles in R0, channels of 5.98 to 6.02 um, 8 chains
 =============================  ==========================================================================
 
-On the same layouts ``make checks-rejects`` rejected the planted fault of every check and of the drop maps, ``make
+On release 1.1's layouts ``make checks-rejects`` rejected the planted fault of every check and of the drop maps, ``make
 handoff-readback-rejects`` rejected its three planted views, ``make unit-table-rejects`` its four planted reports, and
-``make check-flow-faults`` the planted narrow block along with its other faults (run checks_1_1).
+``make check-flow-faults`` the planted narrow block along with its other faults (run checks_1_1). On release 1.2's
+layouts ``make checks-rejects handoff-readback-rejects`` again rejected the planted fault of every check, of the drop
+maps and the three planted views (run checks_1_2b); the unit table's and the flow's planted faults were not run again.
 
 12.4 Sign-off
 -------------

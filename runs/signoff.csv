@@ -18,16 +18,16 @@ bpe_tile,wire_length_um,161879
 bpe_top,bench_macs_per_cycle,94.74
 bpe_top,bench_workload_from_ns,1296.54
 bpe_top,bench_workload_to_ns,2820.64
-bpe_top,cell_area_um2,3786.5
+bpe_top,cell_area_um2,3790.46
 bpe_top,core_area_um2,121559
 bpe_top,die_area_um2,124043
 bpe_top,excepted_endpoints,372
 bpe_top,exceptions,10
-bpe_top,hold_slack_ns,-0.0012
+bpe_top,hold_slack_ns,0.006143
 bpe_top,max_delays_ns,1.176
 bpe_top,period_ns,1.176
-bpe_top,power_mw,144.915
-bpe_top,setup_slack_ns,0.044338
+bpe_top,power_mw,144.917
+bpe_top,setup_slack_ns,0.032065
 bpe_top,synth_cells,11420
 bpe_top,timed_endpoints,31272
-bpe_top,wire_length_um,785544
+bpe_top,wire_length_um,785605

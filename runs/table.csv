@@ -44,3 +44,11 @@ release_1_1,both,signoff,0.034,0.000,0.010,0,0,,,9738797,fresh clone: make signo
 signoff_tile_1_2,bpe_tile,signoff,0.034,0.000,0.010,0,0,31980,4323.3,2d3fb98,whole sign-off PASS with --record; figures equal signoff_tile_1_1; ir 0.162% VDD 0.172% VSS; 7.84 mW
 signoff_top_1_2,bpe_top,signoff,0.044,0.000,-0.001,0,0,26724,3786.5,2d3fb98,whole sign-off FAIL on slack alone: hold shift FF -1.2 ps on 3 register-file ends; ir 0.944% VDD 0.841% VSS; 144.9 mW; hold buffers 2074
 checks_1_2,both,checks,0.031,0.000,-0.002,,,,,2d3fb98,flat setup SS +30.5 ps; flat hold FF func +4.4 ps and shift -2.3 ps (FAIL); tile pins 17.5 / 17.2 / 18.7 ps apart at SS / TT / FF; earliest flops 17.5 / 17.2 / 18.9 ps; block skew 54.9 ps; clock-cell drop not run
+extraction_probe_1_2,bpe_top,timing,,,-0.001,,,,,2d3fb98,final layout of signoff_top_1_2 timed in the layout tool on its own extraction and on sign-off's SPEF: worst shift hold at FF +10.9 ps against -0.8 ps; tile pins 5.6 to 17.0 ps later on sign-off's; OpenROAD's extraction of the final DEF equals sign-off's SPEF line for line
+signoff_top_1_2a,bpe_top,signoff,0.032,0.000,0.006,0,0,26767,3788.9,c2dc3f2,whole sign-off PASS (no --record); pin stage and last hold stage on OpenROAD's extraction; 42 hold cells for 53 ends
+checks_1_2a,both,checks,0.032,0.000,-0.003,,,,,c2dc3f2,tile pins 10.2 / 10.6 / 12.1 ps apart at SS / TT / FF; earliest flops 10.2 / 10.5 / 12.3 ps; flat hold FF func +7.1 ps and shift -3.0 ps (FAIL: register port outputs; 19 ports under +5 ps)
+repeaters_1_1,bpe_top,repeaters,,,,,,31659,4189.0,9738797,release 1.1's top rebuilt; make repeater-report: 12963 repeaters on 3994 links, 7656 on 1020 links over 200 um; hops median 71.3 um; estimate 32.3 ohm/um against 23.9 on the long links' layers
+signoff_tile_1_2b,bpe_tile,signoff,0.034,0.000,0.010,0,0,31980,4323.3,eb5577a,whole sign-off PASS with --record; figures equal signoff_tile_1_1
+signoff_top_1_2b,bpe_top,signoff,0.032,0.000,0.006,0,0,26789,3790.5,eb5577a,whole sign-off PASS with --record; hold FF func +7.0 ps shift +6.1 ps; ir 0.944% VDD 0.841% VSS; 144.9 mW; hold buffers 2138; mutants 28/30 and 20/20
+checks_1_2b,both,checks,0.032,0.000,0.006,,,,,eb5577a,layouts of eb5577a built at df099ff; every check passes; pins 10.2 / 10.6 / 12.1 ps; flat setup SS +31.6 ps; flat hold FF +7.1 (func) +6.4 (shift) ps; clock-cell drop top 0.897%; checks-rejects and handoff-readback-rejects reject every planted fault
+handoff_1_2b,both,handoff,,,,,,,,eb5577a,hand-off views read back against sign-off at SS and FF in both modes; top within 1.3 ps; top model within 1.2 ps (SS) and 0.6 ps (FF) of flat port timing; tile model within 0.8 and 0.6 ps; LEF pins equal the DEF

@@ -63,7 +63,9 @@ The pin stage's own report (reports/7_clock_pins.rpt) ended at 12.5 ps at SS and
 extraction, with every pin driven by BUFx12f_ASAP7_75t_L. On sign-off's parasitics the same pins read
 280.3 to 297.8 ps at SS, against 266.0 to 278.6 ps in the stage's report: tile 7 reads 19.6 ps later and tile 4
 8.5 ps later. The stage's extraction therefore does not match sign-off's on the clock branches, and the
-difference differs from pin to pin. The cause is not traced yet; the target of 12.5 ps is missed.
+difference differs from pin to pin. The cause is not traced yet; the target of 12.5 ps is missed. (Traced later:
+the layout tool's extractor reads the clock branches up to 10% lighter than OpenROAD's, which sign-off runs; see the
+record of release 1.2, section "The extraction gap".)
 
 Timing
 ======

@@ -14,61 +14,63 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Release 1.1 is commit 9738797 (tag `v1.1`), signed off at both levels.** From a fresh clone of that commit with an
-empty build folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release bars at the tile and at
-the top, with nothing open, and every project check and the hand-off read-back passed (run release_1_1,
-`runs/release_1_1.rst`). Nothing stands in `signoff/pending`. Release 1.0 (commit c8afb9f, tag `v1.0`) still builds
-from its tag, and its record is `runs/release_1_0.rst`.
+**Release 1.2 is signed off at both levels by the record runs below; its release run from a fresh clone follows in
+`runs/release_1_2.rst`.** It changes the top's flow alone, where the sorted hold paths (`runs/hold_paths.rst`) and the
+reading of the repeaters showed the causes (`runs/release_1_2.rst`):
 
-**Release 1.2 is in progress and not signed off.** Commit 2d3fb98 changes the top's flow where the sorted hold paths
-(`runs/hold_paths.rst`) and the reading of the repeaters show the causes: smaller hold margins before routing, hold
-repair of missed ends only, setup repair of failing paths only on global routes, one hold delay per stream input
-port, wire estimates by the extraction rules after placement, and a stage that balances the tiles' clock pins on the
-routed wires before the last hold repair. Its whole sign-off with `--record` (runs signoff_tile_1_2 and
-signoff_top_1_2, `runs/top_flow_1_2.rst`) gives SIGNOFF PASS at the tile, with the figures of release 1.1, and
-SIGNOFF FAIL at the top on one item: hold in the shift mode at FF, -1.2 ps on three ends in the register file.
-The top's own placed cells fell from 31,659 to 26,724 (target at most 26,910) and its hold buffers from 6,869 to
-2,074, but the tiles' clock pins are still 17.5, 17.2 and 18.7 ps apart at SS, TT and FF on sign-off's parasitics
-(target 12.5 ps), and flat hold at FF is +4.4 ps (func) and -2.3 ps (shift) against +5 ps. `runs/signoff.csv` holds
-the figures of that run. The table below stays release 1.1's until release 1.2 is signed off.
+- the hold repair before routing keeps 5 ps rather than 10 ps and pads only the ends that miss it, the stream inputs'
+  hold delay stands once on each port's net, and the setup repair on global routes changes only the failing paths'
+  cells;
+- the repairs after placement estimate wires by the extraction rules, 24 ohm/um on the long links' layers, rather than
+  the platform's 32 ohm/um, for which the repeaters had been placed;
+- a stage on the routed top gives every tile clock pin the same driver and sizes the cell in front of it, and a last
+  hold stage repairs the ends under 6 ps at FF and the output ports timed flat. Both read OpenROAD's extraction of the
+  routed layout, which is sign-off's: the layout tool's own read the clock branches up to 10% lighter, the tile pins up
+  to 17 ps earlier and the top's hold up to 12 ps better than sign-off.
 
-Release 1.1 recovers area in the tile. In pass 2 the lanes' idle multipliers form stage A's products as byte-wise partial
-products, the lanes and the elementwise unit share one result delay line, and logic with slack was rebuilt smaller; the
-tile is synthesized with the longer search. The function, the latency, the ports, `LANES` = 3 and the benches of release
-1.0 are unchanged. The tile's synthesized cell area fell by 10.04%, the outline was drawn again by the same rule, and the
-top was drawn again around the smaller tile (`runs/area_recovery.rst`, specification, sections 4, 6 and 11).
+The whole sign-off with `--record` at commit eb5577a (runs signoff_tile_1_2b and signoff_top_1_2b) gave SIGNOFF PASS at
+both levels, the tile with release 1.1's figures, and every project check and the hand-off read-back passed (runs
+checks_1_2b and handoff_1_2b). `runs/signoff.csv` holds its figures. Nothing stands in `signoff/pending`.
 
-The figures below come from the layouts of commit 507782f that the runs signoff_tile_1_1 and signoff_top_1_1 judged,
-which release_1_1 rebuilt byte for byte at commit 9738797 and judged with the same figures. Each figure names its run: sign-off runs and flow runs are rows of
-`runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and the project's checks by their
-make targets.
+Releases are named by commit, since a tag is not carried into every checkout. Release 1.1 is commit 9738797 (tag `v1.1`,
+`runs/release_1_1.rst`) and release 1.0 is commit c8afb9f (tag `v1.0`, `runs/release_1_0.rst`); both still build from
+their commits.
+
+Release 1.1 recovered area in the tile: in pass 2 the lanes' idle multipliers form stage A's products as byte-wise
+partial products, the lanes and the elementwise unit share one result delay line, and logic with slack was rebuilt
+smaller (`runs/area_recovery.rst`, specification, sections 4, 6 and 11).
+
+The figures below come from the layouts of commit eb5577a that the runs signoff_tile_1_2b and signoff_top_1_2b judged.
+Each figure names its run: sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`, bench
+figures name the run by its plusarg, and the project's checks by their make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup slack at SS, both modes | at least 0 | tile +0.034 ns, top +0.066 ns; TNS 0 | signoff_tile_1_1, signoff_top_1_1 |
-| hold slack at FF, both modes | at least 0 | tile +0.010 ns, top +0.012 ns; TNS 0 | signoff_tile_1_1, signoff_top_1_1 |
-| flat timing across the hierarchy, SS and FF | at least 0 | setup +33.2 ps at SS, hold +11.1 ps at FF, both modes | `make check-flat_timing` |
-| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 0.975% / 0.924%, tile 0.162% / 0.172% (VDD / VSS) | signoff_top_1_1, signoff_tile_1_1 |
-| flat drop at clock buffers and gates | at most 1.6% | 0.376% (VDD) and 0.390% (VSS) in a tile, 0.955% at the top's own | `make check-clock_cell_drop` |
-| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 463.7, 37.5 and 53.3 ps at SS | `make check-clock_tree` |
-| tile clock pins apart (specification, section 7.2) | 20 ps | 18.7, 17.2 and 19.6 ps at SS, TT and FF | `make check-clock_tree` |
-| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_1_1, signoff_top_1_1 |
-| die area | tile 8,371 um2, top 130,334 um2 | 7,552.7 and 124,043.3 um2 | signoff_tile_1_1, signoff_top_1_1 |
-| power at the workload | | tile 7.84 mW, block 145.8 mW | signoff_tile_1_1, signoff_top_1_1 |
+| setup slack at SS, both modes | at least 0 | tile +0.034 ns, top +0.032 ns; TNS 0 | signoff_tile_1_2b, signoff_top_1_2b |
+| hold slack at FF, both modes | at least +5 ps (release 1.2) | tile +0.010 ns, top +0.006 ns; TNS 0 | signoff_tile_1_2b, signoff_top_1_2b |
+| flat timing across the hierarchy, SS and FF | setup at least 0, hold at FF at least +5 ps | setup +31.6 ps at SS; hold +7.1 ps (func) and +6.4 ps (shift) at FF | `make check-flat_timing` (checks_1_2b) |
+| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 0.944% / 0.841%, tile 0.162% / 0.172% (VDD / VSS) | signoff_top_1_2b, signoff_tile_1_2b |
+| flat drop at clock buffers and gates | at most 1.6% | 0.373% (VDD) and 0.386% (VSS) in a tile, 0.897% at the top's own | `make check-clock_cell_drop` (checks_1_2b) |
+| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 468.3, 37.4 and 47.7 ps at SS | `make check-clock_tree` (checks_1_2b) |
+| tile clock pins and the tiles' earliest flops apart (release 1.2) | 12.5 ps at SS, TT and FF | pins 10.2, 10.6 and 12.1 ps; flops 10.2, 10.5 and 12.3 ps | `make check-clock_tree` (checks_1_2b) |
+| top's own placed cells, without taps (release 1.2) | at most 26,910 (15% below 31,659) | 26,789, 15.4% below; hold buffers 2,138 (were 6,869) | `make cell-breakdown` (signoff_top_1_2b) |
+| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_1_2b, signoff_top_1_2b |
+| die area | tile 8,371 um2, top 130,334 um2 | 7,552.7 and 124,043.3 um2 | signoff_tile_1_2b, signoff_top_1_2b |
+| power at the workload | | tile 7.84 mW, block 144.9 mW | signoff_tile_1_2b, signoff_top_1_2b |
 | tile latency, fixed in every mode | at most 13 cycles | 12 | tile bench `+test=latency`, `make check-tile_latency` |
 | sustained multiply-accumulates per cycle | at least 92 | 94.74 | top bench `+test=workload` |
 | tile's synthesized cell area (release 1.1) | 10% below release 1.0's 4,276.3 um2 | 3,847.2 um2, 10.04% below | synth_trial_1_1 |
-| tile cells | synthesized at most 48,000 (estimate 24,000) | 30,130 synthesized, 31,980 placed | synth_trial_1_1, signoff_tile_1_1 |
-| top's own cells | synthesized at most 28,000 (estimate 14,000) | 11,420 synthesized, 31,659 placed | signoff_top_1_1 |
-| block cells | about 206,000 placed | 287,499 placed, 252,460 synthesized (specification, section 11.2) | signoff_tile_1_1, signoff_top_1_1 |
+| tile cells | synthesized at most 48,000 (estimate 24,000) | 30,130 synthesized, 31,980 placed | synth_trial_1_1, signoff_tile_1_2b |
+| top's own cells | synthesized at most 28,000 (estimate 14,000) | 11,420 synthesized, 26,789 placed | signoff_top_1_2b |
+| block cells | about 206,000 placed | 282,629 placed, 252,460 synthesized (specification, section 11.2) | signoff_tile_1_2b, signoff_top_1_2b |
 | SLVT share at each level | at most 32% | 0% | `make check-slvt_share` |
 | tile outline | 2:1 at 58% | 61.452 x 122.904 um, 58.0% | `make check-floorplan-bpe_tile` |
 | block outline, channels | at least 116 um wide, channels at most 10 um | 120.204 x 1,031.940 um, 5.98 to 6.02 um | `make check-floorplan-bpe_top` |
 | scan chains, shift at gate level | no lost or flipped bit | tile 6 chains of 604, top 8 of 4,322 to 4,323 | `make check-scan_shift` |
 | no control output unknown after reset | none | none of 61 over 308 cycles | `make check-x_after_reset` |
-| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_1_1, signoff_top_1_1 |
-| mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_1_1 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | signoff_top_1_1 |
+| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_1_2b, signoff_top_1_2b |
+| mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_1_2b |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_top_1_2b |
 
 What stays open, estimated or judged only in part:
 
@@ -81,16 +83,20 @@ What stays open, estimated or judged only in part:
   devices, and it has no antenna rules.
 - The memories have typical-only timing views and placeholder power, so every path through a memory, the block's
   power and its drop are estimates.
-- The block holds 287,499 placed cells against the plan's 206,000, which the specification (section 11.2) now
-  restates. The top's own cells did not shrink with the shorter column: repeaters fell from 13,378 to 12,936, but hold
-  buffers rose from 4,898 to 6,869. The tile's area target is met by 0.04%, and the longer synthesis search gives 4.0 of its 10 points.
-- In release 1.1 one of the top's control mutants survived and is not equivalent: tile 0's lane 1 loads its one-beat
-  flag while the tile is held. The case `+test=held_row_ends`, beside the locked bench and vectors, catches it (run
-  signoff_top_1_2, whose only survivors at the top are the two equivalent mutants of stage A); its hit rests on how
-  the rows meet the hold, and no assertion guards it. The specification (section 12.2) still describes release 1.1.
-- The tile's clock pins are 18.7 to 19.6 ps apart against the 20 ps budget, and the block skew is 53 ps, against 12 and
-  34 ps in release 1.0: the balancing after the tree met its aim on placement estimates, and the routed wires moved the
-  pins apart again.
+- The block holds 282,629 placed cells against the plan's 206,000, which the specification (section 11.2) restates.
+  The top's repeaters fell only from 12,936 to 12,559: wire estimates by the extraction rules moved them from short
+  links to long ones (7,347 on links over 200 um against 6,857), and the floorplan's long links remain their cause.
+  The tile's area target is met by 0.04%, and the longer synthesis search gives 4.0 of its 10 points.
+- The tile clock pins meet their 12.5 ps target at FF by 0.4 ps and the earliest flops by 0.2 ps; the pins' paths
+  differ in their share of wire, and whole cell sizes are the stage's only steps.
+- The top's hold at FF rests on its last stage, which reads OpenROAD's extraction and keeps 6 ps: +6.1 ps at sign-off
+  and +6.4 ps flat leave about 1 ps over the +5 ps target. The top's setup at SS fell from +66 ps to +32 ps.
+- The control mutant of release 1.1 that survived (tile 0's lane 1 loads its one-beat flag while the tiles are held) is
+  caught by the case `+test=held_row_ends`, beside the locked bench and vectors; its hit rests on how the rows meet
+  the hold, guarded by the case's count of the beats that enter the held tiles, and no assertion in the design
+  guards it. The case joins the lock after the release.
+- The hand-off's latency at the `clk` port registers is 12.8 to 15.4 ps later than release 1.1's (integration notes,
+  section 3.2).
 
 Drop maps of both rails under the power virus (the workload run `+test=workload`, at the power above), the worst drop
 of each 1 um (tile) or 2 um (top) bin, from no drop (blue) to the map's worst (red). `make ir-maps` draws them and
@@ -99,7 +105,7 @@ writes the binned data beside them in the build folder:
 | Tile VDD | Tile VSS | Top VDD | Top VSS |
 |---|---|---|---|
 | ![](doc/images/ir_bpe_tile_VDD.png) | ![](doc/images/ir_bpe_tile_VSS.png) | ![](doc/images/ir_bpe_top_VDD.png) | ![](doc/images/ir_bpe_top_VSS.png) |
-| 0 to 1.13 mV | 0 to 1.20 mV | 0 to 6.83 mV | 0 to 6.47 mV |
+| 0 to 1.13 mV | 0 to 1.20 mV | 0 to 6.61 mV | 0 to 5.89 mV |
 
 The routed tile is in `doc/images/bpe_tile.png`.
 
@@ -128,6 +134,7 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst` 
 `tools/`), OpenROAD with OpenSTA, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (default `/opt/orfs/flow`). `.ci/run` installs the packages that CI needs and runs the test command,
 which took 14 minutes in a clean clone on this machine's 15 cores while other runs shared them (commit 507782f).
+The layout steps also run `openroad` for extraction.
 
     make test            # the test command: model checks, both benches with coverage and mutants,
                          # the tile's flow to placement with its checks, the early sign-off of both levels
