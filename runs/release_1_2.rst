@@ -243,6 +243,27 @@ tile 0's lane 1's one-beat flag while the tiles were held is caught by the case
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of the release
-commit with an empty build folder, is recorded here once it has run; until then release 1.2
-rests on the record runs above.
+Release 1.2 is commit 8956256. A fresh clone of that commit beside the project's checkout, with
+an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release THREADS=8`` (run release_1_2).
+The target built both levels to GDS, ran the sign-off command with the release bars on the tile
+and then on the top, and ran the project's checks, the drop maps, the pictures, the cells by kind
+and the hand-off views with their read-back. Both levels gave SIGNOFF PASS with nothing open, and
+every check and read-back passed. The whole target took 42 minutes on 15 cores while another
+build shared them.
+
+Every final DEF, GDS and netlist of both levels, and the tile's LEF and timing views, came out
+byte for byte as in the layouts of commit eb5577a that the record runs judged, and the record
+check compared the figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpe_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  lock    3 of 3 items passed
+   PASS  slack   45 of 45 items passed
+   PASS  goals   2 of 2 items passed
+   PASS  record  18 of 18 items passed
+   figures: cell_area_um2=3790.5 power_mw=144.92 setup_slack_ns=0.032065 hold_slack_ns=0.006143
+
+A first try of the release run, from a clone outside the project's folder, ran the tile's
+sign-off with the lock comparison not applicable, and was stopped; the run above replaced it.

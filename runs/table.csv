@@ -52,3 +52,5 @@ signoff_tile_1_2b,bpe_tile,signoff,0.034,0.000,0.010,0,0,31980,4323.3,eb5577a,wh
 signoff_top_1_2b,bpe_top,signoff,0.032,0.000,0.006,0,0,26789,3790.5,eb5577a,whole sign-off PASS with --record; hold FF func +7.0 ps shift +6.1 ps; ir 0.944% VDD 0.841% VSS; 144.9 mW; hold buffers 2138; mutants 28/30 and 20/20
 checks_1_2b,both,checks,0.032,0.000,0.006,,,,,eb5577a,layouts of eb5577a built at df099ff; every check passes; pins 10.2 / 10.6 / 12.1 ps; flat setup SS +31.6 ps; flat hold FF +7.1 (func) +6.4 (shift) ps; clock-cell drop top 0.897%; checks-rejects and handoff-readback-rejects reject every planted fault
 handoff_1_2b,both,handoff,,,,,,,,eb5577a,hand-off views read back against sign-off at SS and FF in both modes; top within 1.3 ps; top model within 1.2 ps (SS) and 0.6 ps (FF) of flat port timing; tile model within 0.8 and 0.6 ps; LEF pins equal the DEF
+rebuild_1_0,bpe_top,flow,,,,,,30413,4130.9,c8afb9f,release 1.0 rebuilt from its commit in a fresh clone: make top-final; top's own cells 30413 as release 1.0
+release_1_2,both,signoff,0.034,0.000,0.010,0,0,,,8956256,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; top setup +0.032 ns and hold +0.006 ns; layouts byte for byte as signoff_tile_1_2b and signoff_top_1_2b; checks and hand-off read-back pass; 42 min

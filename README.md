@@ -14,8 +14,10 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Release 1.2 is signed off at both levels by the record runs below; its release run from a fresh clone follows in
-`runs/release_1_2.rst`.** It changes the top's flow alone, where the sorted hold paths (`runs/hold_paths.rst`) and the
+**Release 1.2 is commit 8956256 (tag `v1.2`), signed off at both levels.** From a fresh clone of that commit with an
+empty build folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release bars at the tile and at
+the top, with nothing open, and every project check and the hand-off read-back passed (run release_1_2, in
+`runs/release_1_2.rst`). Every target of the release is met. It changes the top's flow alone, where the sorted hold paths (`runs/hold_paths.rst`) and the
 reading of the repeaters showed the causes (`runs/release_1_2.rst`):
 
 - the hold repair before routing keeps 5 ps rather than 10 ps and pads only the ends that miss it, the stream inputs'
@@ -32,15 +34,17 @@ The whole sign-off with `--record` at commit eb5577a (runs signoff_tile_1_2b and
 both levels, the tile with release 1.1's figures, and every project check and the hand-off read-back passed (runs
 checks_1_2b and handoff_1_2b). `runs/signoff.csv` holds its figures. Nothing stands in `signoff/pending`.
 
-Releases are named by commit, since a tag is not carried into every checkout. Release 1.1 is commit 9738797 (tag `v1.1`,
-`runs/release_1_1.rst`) and release 1.0 is commit c8afb9f (tag `v1.0`, `runs/release_1_0.rst`); both still build from
-their commits.
+Releases are named by commit, since a tag is not carried into every checkout. Release 1.2 is commit 8956256, release
+1.1 is commit 9738797 (`runs/release_1_1.rst`) and release 1.0 is commit c8afb9f (`runs/release_1_0.rst`). Releases 1.0
+and 1.1 build from their commits: clones of each, with empty build folders, built the top to GDS with release 1.0's
+30,413 and release 1.1's 31,659 own cells (runs rebuild_1_0 and repeaters_1_1).
 
 Release 1.1 recovered area in the tile: in pass 2 the lanes' idle multipliers form stage A's products as byte-wise
 partial products, the lanes and the elementwise unit share one result delay line, and logic with slack was rebuilt
 smaller (`runs/area_recovery.rst`, specification, sections 4, 6 and 11).
 
-The figures below come from the layouts of commit eb5577a that the runs signoff_tile_1_2b and signoff_top_1_2b judged.
+The figures below come from the layouts of commit eb5577a that the runs signoff_tile_1_2b and signoff_top_1_2b judged,
+which release_1_2 rebuilt byte for byte at commit 8956256 and judged with the same figures.
 Each figure names its run: sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`, bench
 figures name the run by its plusarg, and the project's checks by their make targets.
 
