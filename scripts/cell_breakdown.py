@@ -11,6 +11,9 @@ Cells that a layout step inserted carry the step's name prefix. Repeaters and ho
 are also counted by the links they serve: the nets that they join are followed to the
 hardened blocks, the memories, the block's ports or the level's own logic, and each such
 link is measured by the span of the cells placed on it.
+
+Spare cells and the cells that serve spares alone are counted apart from the placed total,
+which is the one that the planned size bounds.
 """
 
 import collections
@@ -29,9 +32,21 @@ LINKED = {"hold buffers", "timing repair", "design-rule repair"}
 SPANS = [50.0, 200.0, 500.0, float("inf")]
 ORDER = ["synthesized logic", "timing repair", "design-rule repair", "hold buffers", "clock tree",
          "port buffers", "scan lockup latches", "ties", "taps and endcaps"]
+SPARE_KINDS = ["spare cells", "serving spares"]
+
+# spare names and the cell of each role, all RVT
+SPARE = re.compile(r"^spare_(\d+)_([a-z0-9_]+)$")
+SPARE_LIKE = re.compile(r"spare", re.I)
+SPARE_ROLES = {
+    r"flop\d+": "SDFHx1", r"inv\d+": "INVx1", "nand2": "NAND2x1", "nor2": "NOR2x1", "ao21": "AO21x1",
+    "ao22": "AO22x1", "aoi22": "AOI22xp5", "oa21": "OA21x2", "xor2": "XOR2x1", "buf2": "BUFx2",
+    "buf4": "BUFx4", "hold": "HB1xp67", "tie_high": "TIEHIx1", "tie_low": "TIELOx1",
+}
+SPARE_FLAVOR = "_ASAP7_75t_R"
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]*)\s*\)")
+PIN_START = re.compile(r"\.\w+\s*\(")
 
 
 def fail(message):
@@ -39,19 +54,25 @@ def fail(message):
     sys.exit(1)
 
 
-def cell_sizes(lef_files):
+def read_lefs(lef_files):
     sizes = {}
+    directions = collections.defaultdict(dict)
     for path in lef_files:
         name = None
+        pin = None
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 name = words[1]
             elif words[:1] == ["SIZE"] and name:
                 sizes[name] = float(words[1]) * float(words[3])
+            elif words[:1] == ["PIN"] and name:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and name and pin:
+                directions[name][pin] = words[1]
     if not sizes:
         fail("no cell sizes in the LEF files")
-    return sizes
+    return sizes, directions
 
 
 def placements(def_file):
@@ -79,19 +100,56 @@ def leaf(name):
     return name.lstrip("\\").split("/")[-1]
 
 
+# Bus pins are written as concatenations with the most significant bit first, and each bit
+# becomes a pin of its own.
+def read_connections(name, pins):
+    connections = {}
+    found = CONNECTION.findall(pins)
+    if len(found) != len(PIN_START.findall(pins)):
+        fail(f"{name}: unread pin connections in ({' '.join(pins.split())[:120]})")
+    for pin, net in found:
+        net = net.strip()
+        if net.startswith("{"):
+            bits = [bit.strip() for bit in net[1:-1].split(",")]
+            for index, bit in enumerate(bits):
+                connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
+        else:
+            connections[pin] = net
+    return connections
+
+
+# Cluster numbers have two digits, and three from cluster 100 on.
+def spare_role(name, master):
+    number, role = SPARE.match(name).groups()
+    if number != f"{int(number):02d}":
+        fail(f"{name}: cluster number {number} is not written {int(number):02d}")
+    cell = next((cell for pattern, cell in SPARE_ROLES.items() if re.fullmatch(pattern, role)), None)
+    if cell is None:
+        fail(f"{name}: spare of no known role {role}")
+    if master != cell + SPARE_FLAVOR:
+        fail(f"{name}: spare {role} is {master}, not {cell}{SPARE_FLAVOR}")
+    return role
+
+
 def main():
     if len(sys.argv) < 4:
         fail("usage: cell_breakdown.py NETLIST DEF LEF [LEF ...]")
     text = open(sys.argv[1]).read()
     places = placements(sys.argv[2])
-    sizes = cell_sizes(sys.argv[3:])
+    sizes, directions = read_lefs(sys.argv[3:])
     module = re.search(r"^module\s+(\w+)", text, re.M)
     if not module:
         fail(f"{sys.argv[1]}: no module")
     body = text[module.end():text.index("endmodule")]
     ports = set()
-    for match in re.finditer(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s+)?(\S+);", body, re.M):
-        ports.add(match.group(1))
+    outputs = set()
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", body, re.M):
+        direction, high, low, port = match.groups()
+        bits = [port] if high is None else [f"{port}[{bit}]" for bit in range(min(int(high), int(low)),
+                                                                          max(int(high), int(low)) + 1)]
+        ports.update(bits)
+        if direction != "input":
+            outputs.update(bits)
 
     cells = []
     for match in INSTANCE.finditer(body):
@@ -100,27 +158,74 @@ def main():
             continue
         if master not in sizes:
             fail(f"{name}: cell {master} has no size in the LEF files")
-        connections = {pin: net.strip() for pin, net in CONNECTION.findall(pins)}
-        cells.append((master, name, connections))
+        cells.append((master, name, read_connections(name, pins)))
     if not cells:
         fail(f"{sys.argv[1]}: no instances read")
 
     # kind of each cell
     kinds = {}
+    spare_flops = set()
     for master, name, connections in cells:
-        if master.startswith("TAPCELL"):
+        plain = name.lstrip("\\")
+        inserted = next((label for label, pattern in INSERTED if pattern.search(leaf(name))), None)
+        if SPARE.match(plain):
+            if spare_role(plain, master).startswith("flop"):
+                spare_flops.add(name)
+            kind = "spare cells"
+        elif inserted is None and SPARE_LIKE.search(plain):
+            fail(f"{name} ({master}) looks like a spare but breaks the spare name spare_<cluster>_<role>")
+        elif master.startswith("TAPCELL"):
             kind = "taps and endcaps"
         elif master.startswith("TIE"):
             kind = "ties"
         elif master.startswith(("fakeram", "bpe_")):
             kind = "macros"
         else:
-            kind = next((label for label, pattern in INSERTED if pattern.search(leaf(name))), None)
+            kind = inserted
             if kind is None:
                 if re.fullmatch(r"[A-Za-z]+(_[A-Za-z]+)*\d+", leaf(name)):
                     fail(f"{name} ({master}) has the name of an inserted cell of no known step")
                 kind = "synthesized logic"
         kinds[name] = kind
+
+    # loads of each net
+    loads = collections.defaultdict(list)
+    for master, name, connections in cells:
+        for pin, net in connections.items():
+            direction = directions[master].get(pin)
+            if direction is None:
+                fail(f"{name}: pin {pin} of {master} has no direction in the LEF files")
+            if direction == "INPUT" and net:
+                loads[net].append((name, pin))
+    for port in outputs:
+        loads[port].append((None, port))
+    by_name = {name: (master, connections) for master, name, connections in cells}
+
+    # Clock cells that drive spare flops alone, through further clock cells, and hold cells
+    # whose loads, through further hold cells, are spare flops' scan inputs alone.
+    serving = {}
+
+    def serves_spares(name, through, accept):
+        if name in serving:
+            return serving[name]
+        serving[name] = False
+        master, connections = by_name[name]
+        sinks = [load for pin, net in connections.items() if directions[master][pin] == "OUTPUT" and net
+                 for load in loads[net]]
+        serving[name] = bool(sinks) and all(
+            load is not None
+            and (accept(load, pin) or kinds[load] == through and serves_spares(load, through, accept))
+            for load, pin in sinks)
+        return serving[name]
+
+    # Every cell is judged before any kind changes, since the judgement reads the kinds.
+    clock_cells = [name for name in kinds if kinds[name] == "clock tree"
+                   and serves_spares(name, "clock tree", lambda load, pin: load in spare_flops and pin == "CLK")]
+    serving.clear()
+    hold_cells = [name for name in kinds if kinds[name] == "hold buffers"
+                  and serves_spares(name, "hold buffers", lambda load, pin: load in spare_flops and pin == "SI")]
+    for name in clock_cells + hold_cells:
+        kinds[name] = "serving spares"
 
     # nets joined through repeaters and hold buffers
     parent = {}
@@ -159,10 +264,13 @@ def main():
     counts = collections.Counter()
     areas = collections.Counter()
     links = collections.Counter()
+    spare_masters = collections.Counter()
     for master, name, connections in cells:
         kind = kinds[name]
         counts[kind] += 1
         areas[kind] += sizes[master]
+        if kind in SPARE_KINDS:
+            spare_masters[(master, kind)] += 1
         if kind in LINKED:
             net = connections.get("Y", next(iter(connections.values()), ""))
             found = reaches[find(net)]
@@ -174,6 +282,7 @@ def main():
             bucket = next(limit for limit in SPANS if span < limit)
             spans[(kind, bucket)] += 1
 
+    # The placed total leaves the spare kinds out, and the line after them adds them.
     placed = sum(counts[kind] for kind in ORDER if kind != "taps and endcaps")
     placed_area = sum(areas[kind] for kind in ORDER if kind != "taps and endcaps")
     print(f"{'kind':<24} {'cells':>8} {'share':>7} {'area um2':>10}")
@@ -181,7 +290,19 @@ def main():
         share = f"{100.0 * counts[kind] / placed:6.1f}%" if kind != "taps and endcaps" else "      -"
         print(f"{kind:<24} {counts[kind]:>8} {share:>7} {areas[kind]:>10.1f}")
     print(f"{'placed, without taps':<24} {placed:>8} {100.0:>6.1f}% {placed_area:>10.1f}")
+    for kind in SPARE_KINDS:
+        print(f"{kind:<24} {counts[kind]:>8} {100.0 * counts[kind] / placed:>6.1f}% {areas[kind]:>10.1f}")
+    with_spares = placed + sum(counts[kind] for kind in SPARE_KINDS)
+    with_spares_area = placed_area + sum(areas[kind] for kind in SPARE_KINDS)
+    print(f"{'placed, with spares':<24} {with_spares:>8} {100.0 * with_spares / placed:>6.1f}% "
+          f"{with_spares_area:>10.1f}")
     print(f"{'macros':<24} {counts['macros']:>8}")
+    if spare_masters:
+        print()
+        print(f"{'spare cell type':<24} {'spare':>8} {'serving':>8}")
+        for master in sorted({master for master, kind in spare_masters}):
+            spares = spare_masters[(master, "spare cells")]
+            print(f"{master:<24} {spares:>8} {spare_masters[(master, 'serving spares')]:>8}")
     if links:
         print()
         print(f"{'inserted cell':<24} {'serving':<16} {'cells':>8}")

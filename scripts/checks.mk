@@ -12,7 +12,7 @@ CHECKS     := check-x_after_reset check-scan_shift check-slvt_share check-clock_
 .PHONY: checks checks-rejects $(CHECKS) $(CHECKS:=-rejects)
 
 checks:         $(CHECKS)
-checks-rejects: $(CHECKS:=-rejects) ir-maps-rejects
+checks-rejects: $(CHECKS:=-rejects) ir-maps-rejects cell-breakdown-rejects
 
 $(CHECKS) $(CHECKS:=-rejects): THREADS = 2
 
@@ -247,6 +247,35 @@ ir-maps-rejects:
 	$(call must_fail,python3 scripts/ir_map.py --def $(TILE_DEF) --ir $(IR_MAP_DIR)_fault --bin 1 --out $(IR_MAP_DIR)_fault \
 	  --report $(TILE_IR)/../report.json --commit $(COMMIT) --data $(IR_MAP_DIR)_fault,\
 	  $(IR_MAP_DIR)_fault/check.log,a VDD pin above the supply)
+
+# ----------------------------------------------------------------------------
+# cell-breakdown-rejects: spare names in a small routed case
+# ----------------------------------------------------------------------------
+
+BREAKDOWN_DIR  := $(CHECKS_DIR)/cell_breakdown
+BREAKDOWN_CASE := tests/cases/checks/cell_breakdown_spares
+BREAKDOWN_RUN   = python3 scripts/cell_breakdown.py $(1) $(BREAKDOWN_CASE).def $(KIT_LEFS)
+
+.PHONY: cell-breakdown-rejects
+
+# $(1) fault, $(2) what it plants
+define breakdown_rejects
+	$(call plant,$(BREAKDOWN_CASE).v,$(BREAKDOWN_DIR)_fault/$(1).v,tests/cases/checks/cell_breakdown_spare_$(1).sed)
+	$(call must_fail,$(call BREAKDOWN_RUN,$(BREAKDOWN_DIR)_fault/$(1).v),$(BREAKDOWN_DIR)_fault/$(1).log,$(2))
+	@grep -q "^FAIL cell_breakdown: .*spare" $(BREAKDOWN_DIR)_fault/$(1).log \
+	  || { echo "FAIL: $(2) was rejected for another cause"; exit 1; }
+endef
+
+# The case as written must pass with its 21 spares and 5 cells that serve them alone, so that
+# the planted names are what the faults fail on.
+cell-breakdown-rejects:
+	@mkdir -p $(BREAKDOWN_DIR)
+	@$(call BREAKDOWN_RUN,$(BREAKDOWN_CASE).v) > $(BREAKDOWN_DIR)/case.txt \
+	  || { tail -5 $(BREAKDOWN_DIR)/case.txt; echo "FAIL: the case without a fault did not pass"; exit 1; }
+	@grep -q "^spare cells  *21 " $(BREAKDOWN_DIR)/case.txt && grep -q "^serving spares  *5 " $(BREAKDOWN_DIR)/case.txt \
+	  || { head -16 $(BREAKDOWN_DIR)/case.txt; echo "FAIL: the case does not count 21 spares and 5 serving cells"; exit 1; }
+	$(call breakdown_rejects,misnamed,a spare without the underscore after spare)
+	$(call breakdown_rejects,tie_split,a spare tie named after its load)
 
 # ----------------------------------------------------------------------------
 # repeater-report: the routed top's repeaters by the length of their links
