@@ -80,7 +80,13 @@ $(BUILD)/$(1)/scan.sig: $(BUILD)/$(1)/2_pdn.odb FORCE
 $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/scan.sig
 	$$(call logged,LEVEL=$(1) $$(LAYOUT_RUN) flow/scan_swap.tcl,$(BUILD)/$(1)/logs/3_scan.log)
 
-$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/3_scan.odb FORCE
+$(BUILD)/$(1)/spares.sig: $(BUILD)/$(1)/3_scan.odb FORCE
+	$$(call signature,$$(filter-out FORCE,$$^) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/spares.tcl flow/spares_$(1).tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
+
+$(BUILD)/$(1)/3_spares.odb: $(BUILD)/$(1)/spares.sig
+	$$(call logged,LEVEL=$(1) $$(LAYOUT_RUN) flow/spares.tcl,$(BUILD)/$(1)/logs/3_spares.log)
+
+$(BUILD)/$(1)/place.sig: $(BUILD)/$(1)/3_spares.odb FORCE
 	$$(call signature,$$(filter-out FORCE,$$^) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/place.tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.sig
@@ -191,8 +197,8 @@ check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/2_pdn.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all ci test model-check function-tile function-top synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-place tile-abstract \
-        tile-picture tile-picture-final top-picture-final top-floorplan top-pdn top-scan top-place top-picture top-bumps equivalence-tile \
+.PHONY: all ci test model-check function-tile function-top synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-spares tile-place tile-abstract \
+        tile-picture tile-picture-final top-picture-final top-floorplan top-pdn top-scan top-spares top-place top-picture top-bumps equivalence-tile \
         early-tile early-top check-flow-faults versions signoff pictures \
         handoff handoff-readback handoff-readback-rejects
 
@@ -203,6 +209,7 @@ synth-tile:         $(BUILD)/bpe_tile/synth/bpe_tile.v
 tile-floorplan:     $(BUILD)/bpe_tile/1_floorplan.odb
 tile-pdn:           $(BUILD)/bpe_tile/2_pdn.odb
 tile-scan:          $(BUILD)/bpe_tile/3_scan.odb
+tile-spares:        $(BUILD)/bpe_tile/3_spares.odb
 tile-place:         $(BUILD)/bpe_tile/4_place.odb
 tile-abstract:      $(BUILD)/bpe_tile/views/bpe_tile.lef
 tile-picture:       $(BUILD)/bpe_tile/reports/4_place.png
@@ -213,6 +220,7 @@ synth-top:          $(BUILD)/bpe_top/synth/bpe_top.v
 top-floorplan:      $(BUILD)/bpe_top/1_floorplan.odb
 top-pdn:            $(BUILD)/bpe_top/2_pdn.odb
 top-scan:           $(BUILD)/bpe_top/3_scan.odb
+top-spares:         $(BUILD)/bpe_top/3_spares.odb
 top-place:          $(BUILD)/bpe_top/4_place.odb
 top-picture:        $(BUILD)/bpe_top/reports/4_place.png
 top-picture-final:  $(BUILD)/bpe_top/reports/final.png

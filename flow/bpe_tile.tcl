@@ -66,6 +66,20 @@ set scan_chains       6
 set unscanned_modules {bpe_sync bpe_reset_sync}
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Every cluster holds each gate of the mix; the places and flops are in spares_bpe_tile.tcl.
+set spare_gates {
+  inv0  INVx1     inv1  INVx1     nand2 NAND2x1   nor2  NOR2x1
+  ao21  AO21x1    ao22  AO22x1    aoi22 AOI22xp5  oa21  OA21x2
+  xor2  XOR2x1    buf2  BUFx2     buf4  BUFx4     hold  HB1xp67
+}
+set spare_rotation   {}
+set spare_flop_gates {}
+set spare_clock_roots {core clk}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

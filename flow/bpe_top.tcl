@@ -110,6 +110,29 @@ set scan_chains       8
 set unscanned_modules {bpe_sync bpe_reset_sync}
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# The top needs about 80 clusters for its reach, so each holds two inverters, a NAND2 and a
+# NOR2, and one more gate of the mix in turn. A cluster with a flop also holds an AO22 and an
+# AOI22, which a clock-gated, reset register needs beside it. The places and flops are in
+# spares_bpe_top.tcl.
+set spare_gates {
+  inv0  INVx1     inv1  INVx1     nand2 NAND2x1   nor2  NOR2x1
+}
+set spare_rotation {
+  ao21  AO21x1    ao22  AO22x1    aoi22 AOI22xp5  oa21  OA21x2
+  xor2  XOR2x1    buf2  BUFx2     buf4  BUFx4     hold  HB1xp67
+}
+set spare_flop_gates {
+  ao22  AO22x1    aoi22 AOI22xp5
+}
+set spare_clock_roots {
+  core     u_core_clock_mux/u_cell/Y
+  register u_register_clock_mux/u_cell/Y
+}
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -43,7 +43,68 @@ detailed_placement
 # timing; at 30 ps they stay within the 20 ps that the block's skew budget gives them.
 set skew_aim    [dict get {bpe_tile 40 bpe_top 30} $level]
 set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Spare flops stay out of the build and then hang on the nearest leaf of their domain's
+# ungated tree. Built with the tree, the top's 33 spare flops along the strips took 254 clock
+# buffers, and the tile's seven reshaped its root and delayed its east port registers by 26 ps.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^spare_\d+_flop} [$inst getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    lappend spare_flops [list $inst [$clock_pin getNet]]
+    $clock_pin disconnect
+  }
+}
+
 build_clock_tree $skew_aim $clock_cells
+
+# leaves of the ungated tree below a root net: buffers whose outputs drive no further buffer
+proc tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set below 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        set below 1
+      }
+    }
+    if {!$below} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "leaf net [$net getName] has no driver"
+}
+
+set hung 0
+foreach spare $spare_flops {
+  lassign $spare flop root
+  lassign [$flop getLocation] x y
+  set nearest {}
+  foreach leaf [tree_leaves $root] {
+    lassign [net_driver_place $leaf] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $leaf]
+    }
+  }
+  [$flop findITerm CLK] connect [lindex $nearest 1]
+  incr hung
+}
+puts "spare flops hung on the ungated tree's leaves: $hung"
 
 # The repairs after the tree estimate wires by the extraction rules where the level asks.
 if {$estimate_rules} {

@@ -44,6 +44,48 @@ if {[check_antennas -report_file $reports/8_final.antenna.rpt] > 0} {
 if {[count_wiring_faults] > 0} {
   lappend faults "wiring faults"
 }
+
+# spares as the spare stage placed them
+set moved {}
+set spares [open $build_dir/reports/3_spares.tsv]
+gets $spares
+set listed 0
+while {[gets $spares line] >= 0} {
+  lassign [split $line \t] cluster name cell x y orient
+  set inst [$block findInst $name]
+  incr listed
+  if {$inst eq "NULL"} {
+    lappend moved "$name removed"
+  } elseif {[[$inst getMaster] getName] ne $cell || [$inst getLocation] ne [list $x $y]
+      || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+    lappend moved "$name now [[$inst getMaster] getName] at [$inst getLocation] [$inst getOrient]"
+  }
+}
+close $spares
+set unlisted [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^spare_\d+_}]]
+if {$unlisted != $listed} {
+  lappend moved "$unlisted spare cells in the layout, $listed placed by the spare stage"
+}
+puts "spares checked: $listed"
+if {[llength $moved]} {
+  lappend faults "spares changed: [join [lrange $moved 0 9] {, }]"
+}
+
+# no clock buffer in a lane's band
+foreach region [$block getRegions] {
+  if {![string match lane_* [$region getName]]} continue
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {![regexp {^(clkbuf_|clkload|clkinv)} [$inst getName]]} continue
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        lappend faults "clock buffer [$inst getName] in [$region getName]"
+      }
+    }
+  }
+}
 if {[llength $faults]} {
   error "final checks failed: [join $faults {; }]"
 }

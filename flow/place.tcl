@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-open_checkpoint 3_scan
+open_checkpoint 3_spares
 
 set_dont_use [concat $layout_dont_use $level_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -38,6 +38,9 @@ dict for {layer share} $layer_adjustments {
 file mkdir $build_dir/reports
 global_route -congestion_report_file $build_dir/reports/7_route.congestion.rpt
 
+# the routing guides, from which the spare report reads the usage around each cluster
+write_guides $build_dir/reports/7_global_route.guides
+
 estimate_parasitics -global_routing
 report_scenes 7_global_route
 

@@ -256,6 +256,12 @@ proc stitch_top {} {
       }
     }
 
+    # Only chains 0 and 1 pass into the register domain; a register flop elsewhere, such as a
+    # spare placed too far south, would need a lockup latch of its own.
+    if {[llength $register] && $chain > 1} {
+      error "chain $chain holds [llength $register] register domain flops, which would need a lockup latch of their own"
+    }
+
     set port [$::block findBTerm scan_in\[$chain\]]
     lassign [$port getFirstPinLocation] found port_x port_y
     set runs [list [loop $core [microns $port_y]] [snake $register 0]]
