@@ -11,8 +11,8 @@ CHECKS     := check-x_after_reset check-scan_shift check-slvt_share check-clock_
 
 .PHONY: checks checks-rejects $(CHECKS) $(CHECKS:=-rejects)
 
-checks:         $(CHECKS)
-checks-rejects: $(CHECKS:=-rejects) ir-maps-rejects cell-breakdown-rejects
+checks:         $(CHECKS) spare-report
+checks-rejects: $(CHECKS:=-rejects) ir-maps-rejects cell-breakdown-rejects spare-report-rejects
 
 $(CHECKS) $(CHECKS:=-rejects): THREADS = 2
 
@@ -276,6 +276,58 @@ cell-breakdown-rejects:
 	  || { head -16 $(BREAKDOWN_DIR)/case.txt; echo "FAIL: the case does not count 21 spares and 5 serving cells"; exit 1; }
 	$(call breakdown_rejects,misnamed,a spare without the underscore after spare)
 	$(call breakdown_rejects,tie_split,a spare tie named after its load)
+
+# ----------------------------------------------------------------------------
+# spare-report: each level's spare clusters, their reach and the slack near them
+# ----------------------------------------------------------------------------
+
+SPARE_DIR      := $(CHECKS_DIR)/spare_report
+SPARE_LEVELS   := bpe_tile bpe_top
+SPARE_FAULT    := tests/cases/checks/spare_report_cluster_removed.sed
+SPARE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+SPARE_LIBERTY   = $(SPARE_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+.PHONY: spare-report spare-report-rejects
+
+spare-report spare-report-rejects: THREADS = 4
+
+# $(1) level: its final layout extracted and timed at SS. A failed run leaves no table, and the
+# report then fails on the missing input.
+spare_slack_run = rm -f $(SPARE_DIR)/$(1).slack.tsv; \
+  LEVEL=$(1) SPEF=$(SPARE_DIR)/$(1).SS.spef SLACK=$(SPARE_DIR)/$(1).slack.tsv $(LAYOUT_RUN) scripts/spare_slack.tcl \
+    > $(SPARE_DIR)/$(1).slack.log 2>&1 && grep "^spare_slack " $(SPARE_DIR)/$(1).slack.log \
+  || { tail -5 $(SPARE_DIR)/$(1).slack.log; echo "spare_slack $(1): no slack table, see $(SPARE_DIR)/$(1).slack.log"; }
+
+# $(1) level, $(2) its DEF, $(3) the report; the top also reads the tile's abstract
+spare_report_run = python3 scripts/spare_report.py $(1) --def $(2) --guides $(BUILD)/$(1)/reports/7_global_route.guides \
+  --slack $(SPARE_DIR)/$(1).slack.tsv --tech-lef $(SPARE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  --lef $(KIT_LEFS) $$(test $(1) = bpe_top && echo $(BUILD)/bpe_tile/final/bpe_tile.lef) \
+  --rc $(SPARE_PLATFORM)/setRC.tcl --liberty $(SPARE_LIBERTY) --settings flow/$(1).tcl --report $(3)
+
+# The layouts are not rebuilt here. Both levels are reported, and a miss at either fails the target.
+spare-report:
+	@mkdir -p $(SPARE_DIR)
+	@missed=0; \
+	for level in $(SPARE_LEVELS); do \
+	  $(call spare_slack_run,$$level); \
+	  $(call spare_report_run,$$level,$(BUILD)/$$level/final/$$level.def,$(BUILD)/$$level/reports/spares.txt) || missed=1; \
+	done; \
+	exit $$missed
+
+# The tile's layout as it stands must meet the reach, so that the removed cluster is what fails.
+spare-report-rejects:
+	@mkdir -p $(SPARE_DIR) $(SPARE_DIR)_fault
+	@test $(SPARE_DIR)/bpe_tile.slack.tsv -nt $(BUILD)/bpe_tile/final/bpe_tile.odb || { $(call spare_slack_run,bpe_tile); }
+	@$(call spare_report_run,bpe_tile,$(BUILD)/bpe_tile/final/bpe_tile.def,$(SPARE_DIR)_fault/case.txt) \
+	  > $(SPARE_DIR)_fault/case.log 2>&1 || true
+	@grep -q "^PASS spare_report bpe_tile: reach to gates" $(SPARE_DIR)_fault/case.log \
+	  || { tail -5 $(SPARE_DIR)_fault/case.log; echo "FAIL: the tile misses the reach without a fault"; exit 1; }
+	$(call plant,$(BUILD)/bpe_tile/final/bpe_tile.def,$(SPARE_DIR)_fault/bpe_tile.def,$(SPARE_FAULT))
+	$(call must_fail,$(call spare_report_run,bpe_tile,$(SPARE_DIR)_fault/bpe_tile.def,$(SPARE_DIR)_fault/spares.txt),\
+	  $(SPARE_DIR)_fault/check.log,spare cluster 20 removed)
+	@grep -q "^FAIL spare_report bpe_tile: reach to gates" $(SPARE_DIR)_fault/check.log \
+	  || { echo "FAIL: spare cluster 20 removed was rejected for another cause"; exit 1; }
+	@sed -n '/^Cells out of reach/,/^$$/p' $(SPARE_DIR)_fault/check.log | head -6
 
 # ----------------------------------------------------------------------------
 # repeater-report: the routed top's repeaters by the length of their links
