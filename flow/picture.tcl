@@ -25,6 +25,11 @@ read_def $def
 # hidden, since its straps would cover the rest.
 set die    [[ord::get_db_block] getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set image [list save_image -resolution [expr {$longer / 800.0}] -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $build_dir/reports/$stage.png]
 file mkdir $build_dir/reports
-save_image -resolution [expr {$longer / 800.0}] -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} $build_dir/reports/$stage.png
+
+# Spare cells in highlight group 2, which is drawn cyan, a colour that no layer uses. A
+# highlight lasts only while the GUI runs, so the GUI runs both commands and then closes.
+set spares {puts "picture: [select -type Inst -name spare_* -highlight 2] spare cells highlighted"}
+gui::show [join [list $spares $image] \n] false

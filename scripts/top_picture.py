@@ -23,6 +23,8 @@ NOTE_PX      = 32
 TIER_PX      = 36
 LEGEND_PX    = 50
 SMOOTH_PX    = 3
+MARK_PX      = 3
+LEGEND_GAP   = 28
 OVERSAMPLING = 3
 FONT         = 4
 
@@ -30,6 +32,9 @@ FONT         = 4
 ROLES = ((r"g_saved\[(\d+)\]",   "saved {}"),
          (r"g_weight\[(\d+)\]",  "weight {}"),
          (r"u_statistics_sram",  "statistics"))
+
+# spare cells of either level
+SPARE = re.compile(r"^spare_(\d+)_([a-z0-9_]+)$")
 
 # LEF classes that hold no logic
 PHYSICAL_ONLY = {"CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP PRE", "ENDCAP POST"}
@@ -42,6 +47,7 @@ CELLS        = (34, 118, 58)
 TILE         = (234, 228, 244)
 TILE_CELLS   = (150, 128, 196)
 MEMORY       = (128, 158, 206)
+SPARES       = (236, 92, 0)
 WIRES        = (40, 40, 40)
 DIE_LINE     = (70, 70, 70)
 TILE_LINE    = (64, 38, 120)
@@ -250,15 +256,27 @@ def smooth(values, size):
     return total / (size * size)
 
 
+# A spare cell is narrower than a pixel, so its box is widened about its centre to at least
+# MARK_PX on each side before its pixels are set.
+def mark(cover, u0, v0, u1, v1):
+    widen_u = max(0.0, MARK_PX - (u1 - u0)) / 2
+    widen_v = max(0.0, MARK_PX - (v1 - v0)) / 2
+    rows, columns = cover.shape
+    cover[max(0, round(v0 - widen_v)):min(rows, round(v1 + widen_v)),
+          max(0, round(u0 - widen_u)):min(columns, round(u1 + widen_u))] = True
+
+
 def mix(picture, colour, weight):
     weight = np.clip(weight, 0.0, 1.0)[..., None]
     return picture * (1.0 - weight) + np.array(colour, dtype=float) * weight
 
 
-# Rows, the top's own cells, the tiles with their cells, the memories and the signal wires
+# Rows, the top's own cells, the tiles with their cells, the memories, the signal wires and
+# the spare cells of both levels
 def draw_die(frame, top, tile, sizes, sites, memories, blocks):
     units, tile_units = top["units"], tile["units"]
     row_area, cell_area, tile_cover, tile_cells, memory_cover, wire_length = (frame.grid() for _ in range(6))
+    spare_cover = np.zeros((frame.rows, frame.columns), dtype=bool)
 
     for site, x, y, count, _, step, _ in top["rows"]:
         if site not in sites:
@@ -266,7 +284,7 @@ def draw_die(frame, top, tile, sizes, sites, memories, blocks):
         width = (count - 1) * step + round(sites[site][0] * units)
         deposit(row_area, *frame.box(db.Box(x, y, x + width, y + round(sites[site][1] * units))))
 
-    tiles, placed_memories, logic_cells = [], [], 0
+    tiles, placed_memories, logic_cells, top_spares = [], [], 0, 0
     for name, master, x, y, orient in top["components"]:
         if master in blocks:
             tiles.append((name, x, y, orient))
@@ -280,16 +298,21 @@ def draw_die(frame, top, tile, sizes, sites, memories, blocks):
         else:
             deposit(cell_area, *frame.box(box))
             logic_cells += 1
+        if SPARE.match(name):
+            mark(spare_cover, *frame.box(box))
+            top_spares += 1
 
     # The tile's cells are scaled to the top's database units and placed in each tile.
     tile_size = [(tile["die"][2 + axis] - tile["die"][axis]) * units // tile_units for axis in (0, 1)]
-    cells = []
-    for _, master, x, y, orient in tile["components"]:
+    cells, tile_spares = [], []
+    for name, master, x, y, orient in tile["components"]:
         if master not in sizes:
             fail(f"master {master} of the tile is in no LEF")
         box = placed_box(x, y, orient, *(round(value * tile_units) for value in sizes[master]))
         cells.append(db.Box(box.left * units // tile_units, box.bottom * units // tile_units,
                             box.right * units // tile_units, box.top * units // tile_units))
+        if SPARE.match(name):
+            tile_spares.append(cells[-1])
     tile_boxes = []
     for name, x, y, orient in tiles:
         box = placed_box(x, y, orient, *tile_size)
@@ -299,6 +322,8 @@ def draw_die(frame, top, tile, sizes, sites, memories, blocks):
         place = db.Trans(box.left - turned.left, box.bottom - turned.bottom) * orient_trans(orient)
         for cell in cells:
             deposit(tile_cells, *frame.box(cell.transformed(place)))
+        for cell in tile_spares:
+            mark(spare_cover, *frame.box(cell.transformed(place)))
 
     # Each wire is drawn one pixel wide.
     half = round(0.5 / frame.scale * units)
@@ -321,7 +346,9 @@ def draw_die(frame, top, tile, sizes, sites, memories, blocks):
     die = mix(die, TILE_CELLS, smooth(tile_cells, SMOOTH_PX) / TILE_FULL * tile_cover)
     die = mix(die, MEMORY, memory_cover)
     die = mix(die, WIRES, WIRE_SHADE * wires / np.percentile(wires[wires > 0], 98))
-    counts = {"cells": logic_cells, "segments": len(top["segments"])}
+    die[spare_cover] = SPARES
+    counts = {"cells": logic_cells, "segments": len(top["segments"]), "top spares": top_spares,
+              "tile spares": len(tile_spares), "spares": top_spares + len(tile_spares) * len(tiles)}
     return die, tile_boxes, placed_memories, counts
 
 
@@ -485,14 +512,16 @@ def compose(frame, die, tile_boxes, placed_memories, width):
         ("top-level cells",    lambda u: ramp(picture, u, low, u + 44, high, ROWS, CELLS)),
         ("top-level wires",    lambda u: ramp(picture, u, low, u + 44, high, DIE,
                                               np.array(DIE) * (1 - WIRE_SHADE) + np.array(WIRES) * WIRE_SHADE)),
+        ("spare cells",        lambda u: fill(picture, u, y - 6, u + 12, y + 6, SPARES)),
         ("100 um",             lambda u: fill(picture, u, y - 3, u + 100 * frame.scale, y + 3, DIE_LINE)))
+    widths = {"spare cells": 12, "100 um": 100 * frame.scale}
     for label, draw in swatches:
         draw(x)
-        x += (100 * frame.scale if label == "100 um" else 44) + 12
+        x += widths.get(label, 44) + 12
         text.add(label, x, y, TEXT, "left")
-        x += advance * len(label) + 40
-    if x - 40 > width - SIDE_PX:
-        fail(f"the legend takes {x - 40:.0f} of {width} pixels")
+        x += advance * len(label) + LEGEND_GAP
+    if x - LEGEND_GAP > width - SIDE_PX:
+        fail(f"the legend takes {x - LEGEND_GAP:.0f} of {width} pixels")
     return text.draw(picture)
 
 
@@ -518,7 +547,8 @@ def main():
     write_png(args.out, picture)
     print(f"top_picture {args.out} {picture.shape[1]}x{picture.shape[0]} px at {frame.scale:.3f} px/um: "
           f"{len(tile_boxes)} tiles, {len(placed_memories)} memories, {counts['cells']} top-level cells, "
-          f"{counts['segments']} wire segments")
+          f"{counts['segments']} wire segments, {counts['spares']} spare cells ({counts['top spares']} top-level, "
+          f"{counts['tile spares']} in each tile)")
 
 
 if __name__ == "__main__":
