@@ -65,10 +65,11 @@ def read_def(path, sizes):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
     pitches = {}
+    # A horizontal layer's tracks are spaced in y. Several patterns on one layer, such as M2's
+    # seven in each row, add up to the tracks of one pitch.
     for axis, step, layer in re.findall(r"TRACKS ([XY]) -?\d+ DO \d+ STEP (\d+) LAYER (\w+)", text):
-        # a horizontal layer's tracks are spaced in y
         if (axis == "Y") == (layer in HORIZONTAL):
-            pitches[layer] = int(step) / units
+            pitches[layer] = 1.0 / (1.0 / pitches.get(layer, math.inf) + units / int(step))
     rows = []
     for x, y, count, step in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         rows.append((int(x) / units, int(y) / units, int(x) / units + int(count) * int(step) / units))
