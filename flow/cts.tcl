@@ -46,7 +46,8 @@ set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16
 
 # Spare flops stay out of the build and then hang on the nearest leaf of their domain's
 # ungated tree. Built with the tree, the top's 33 spare flops along the strips took 254 clock
-# buffers, and the tile's seven reshaped its root and delayed its east port registers by 26 ps.
+# buffers. Hung on leaves up to 96 um away, they broke sign-off's clock slew limit of 60 ps,
+# so the spare grid puts flops beside leaves and the stage stops at 30 um (Manhattan).
 set spare_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^spare_\d+_flop} [$inst getName]]} {
@@ -58,7 +59,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 build_clock_tree $skew_aim $clock_cells
 
-# leaves of the ungated tree below a root net: buffers whose outputs drive no further buffer
+# Leaves of the ungated tree below a root net that drive flops. A leaf that drives only clock
+# gates is earlier than the flops by the gate and the gated branch: a tile spare flop hung on
+# one came 104 ps before the latest flop, over the tile's skew limit.
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -73,7 +76,15 @@ proc tree_leaves {root} {
         set below 1
       }
     }
-    if {!$below} {
+    set flops 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]
+          && ![regexp {^spare_} [[$iterm getInst] getName]]} {
+        set flops 1
+      }
+    }
+    if {!$below && $flops} {
       lappend leaves $net
     }
   }
@@ -94,12 +105,19 @@ foreach spare $spare_flops {
   lassign $spare flop root
   lassign [$flop getLocation] x y
   set nearest {}
-  foreach leaf [tree_leaves $root] {
+  set leaves [tree_leaves $root]
+  if {![llength $leaves]} {
+    error "no leaf below [$root getName] drives a flop"
+  }
+  foreach leaf $leaves {
     lassign [net_driver_place $leaf] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {![llength $nearest] || $distance < [lindex $nearest 0]} {
       set nearest [list $distance $leaf]
     }
+  }
+  if {[lindex $nearest 0] > 30 * $dbu} {
+    error "[$flop getName] stands [expr {[lindex $nearest 0] / $dbu}] um from the nearest leaf, over 30 um"
   }
   [$flop findITerm CLK] connect [lindex $nearest 1]
   incr hung
