@@ -153,8 +153,10 @@ set hold_margin_routed 9
 
 # The last hold repair reads sign-off's extraction (flow/signoff_hold.tcl). On the same
 # parasitics the layout tool's timer read the worst hold path 0.4 ps better than sign-off's
-# timer, so the repair keeps 5 ps, that difference and 0.6 ps more.
-set hold_margin_signoff 6
+# timer. Timed flat, the stream inputs' port delays count from the mean over the tiles' flops
+# too, which put their hold in shift at FF 2.3 ps below the top's own (+1.0 against +3.3 ps,
+# run checks_1_3a). The repair keeps 5 ps, both differences and 1.3 ps more.
+set hold_margin_signoff 9
 
 # Before routing, the repair padded ends that already met the margin as well: on global
 # routes it took the input slice's registers from a median hold slack of 14 ps to 54 ps, with

@@ -33,7 +33,16 @@ proc worst_hold {} {
   join $worst ", "
 }
 
-extract_as_signoff 7_signoff_hold
+# The port delays count from a register at the mean clock arrival, which sign-off picks on its
+# own parasitics. Picked once on the layout tool's extraction, the reference gave the stream
+# inputs' hold in shift at FF 3 ps more than sign-off read (+6.3 against +3.3 ps, run
+# signoff_top_1_3a), so the constraints are read again after every extraction.
+proc extract_and_settle {} {
+  extract_as_signoff 7_signoff_hold
+  settle_constraints
+}
+
+extract_and_settle
 report_hold_endpoints 7_signoff_hold $hold_margin_signoff
 set added 0
 for {set round 1} {1} {incr round} {
@@ -55,7 +64,7 @@ for {set round 1} {1} {incr round} {
     error "the hold repair changed no cell for $misses ends on sign-off's extraction"
   }
   route_changed_cells $changed 7_signoff_hold
-  extract_as_signoff 7_signoff_hold
+  extract_and_settle
 }
 
 # ----------------------------------------------------------------------------
@@ -156,6 +165,6 @@ for {set round 1} {1} {incr round} {
   set_dont_use $delay_cells
   incr added [llength $changed]
   route_changed_cells $changed 7_signoff_hold
-  extract_as_signoff 7_signoff_hold
+  extract_and_settle
 }
 puts "hold on sign-off's extraction and output ports timed flat: $added cells added, worst [worst_hold]"
