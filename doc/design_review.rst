@@ -8,7 +8,8 @@ Back-Propagation Engine Design Review
 Each row is a fault of the architecture shown by a worked failing case, before design work. Rows R1 to R11 come from the
 first review and S1 to S5 from a second review of the corrected architecture. A third review, of the release 1.1 change
 that moves stage A's products onto the lanes' multipliers and redraws the tile and the top, gives A1 to A3, and a fourth, of
-release 1.2's plan for the top's hold buffers, repeaters and tile clock pins, gives B1 to B5. High marks a
+release 1.2's plan for the top's hold buffers, repeaters and tile clock pins, gives B1 to B5, and a fifth, of release
+1.3's plan for spare cell clusters in both levels, gives C1 to C5. High marks a
 wrong result or a missed target, and medium a fault limited to a corner case, a test step or a size estimate. The fix
 is the one that the specification and the interface specification now state, and for A1 to A3 also the one that the
 RTL and the layout scripts now build. The last column names the testbench runs (the specification, section 12.2), the
@@ -195,3 +196,41 @@ project's checks (section 12.3) and the run records that cover each case.
        earliest flops.
      - ``make check-clock_tree`` at SS, TT and FF (run checks_1_2b: pins 10.2, 10.6 and 12.1 ps apart, earliest flops
        10.2, 10.5 and 12.3 ps; run checks_1_2 had 17.5, 17.2 and 18.7 ps)
+   * - C1
+     - Clusters kept out of the lanes' bands leave a lane cell at the tile's west edge about 29.5 um from the nearest
+       spare, against a reach of 15 um.
+     - high
+     - Gate clusters stand inside the bands, and the reach is 15 um to a cluster's gates and 30 um to a spare flop.
+       Spare flops join the ungated tree after it is built, on leaves east of the bands, so none draws a clock
+       buffer into a band.
+     - ``make spare-report`` (run checks_1_3: 14.1 um to a cluster's gates and 28.4 um to a spare flop in the tile), the finish stage's check that no clock buffer stands in a
+       band (run spares_1_3d)
+   * - C2
+     - Tree leaves, shift hold buffers, lockup latches and ties that the spares bring fall into the top's non-spare
+       kinds, which have 121 cells left under 26,910.
+     - high
+     - Spares and their ties form one kind and the cells that serve spares alone a second. Spare flops hang on
+       existing leaves, register-domain spares stay on chains 0 and 1, and the cells the spares cause are budgeted
+       before layout.
+     - ``make cell-breakdown`` by kind (run signoff_top_1_3: 26,467 non-spare cells, 578 spares, none serving spares alone; run spares_1_3a, with the spare flops in
+       the tree build, had 27,514 and 72 cells serving them)
+   * - C3
+     - Clusters placed before global placement cannot follow a congestion map, and a ``dont_touch`` spare flop stops
+       the tree builder.
+     - high
+     - The grid is chosen from release 1.2's routed layouts, the spares are created after the scan swap and fixed,
+       gates and ties carry ``dont_touch`` and flops do not, and the finish stage checks every spare's cell and place.
+     - the finish stage's spare check (run spares_1_3d: 343 tile and 578 top spares unchanged), ``make check-floorplan-bpe_tile`` (run
+       checks_1_3: 58.0% from the scan netlist)
+   * - C4
+     - A top reach of 50 um adds about 70 ps of detour at SS against +32 ps of setup.
+     - medium
+     - The top's reach is 25 um, and the spare report gives each cluster's worst setup slack beside the estimated
+       delay of a detour of twice its reach.
+     - ``make spare-report`` (run checks_1_3: 23.7 um at the top; cluster 22 has 27.2 ps less slack than its detour)
+   * - C5
+     - A spare scan flop with an inverted output and no reset or enable cannot replace a gated, reset pipeline
+       register from an 18-cell cluster of single gates.
+     - medium
+     - At least four gates for each spare flop, two of them inverters, with AO22x1 and AOI22xp5 beside every flop.
+     - ``make spare-report``'s check of each cluster's cells (run checks_1_3)

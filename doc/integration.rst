@@ -79,33 +79,34 @@ arrivals.
 ``build/handoff/manifest.tsv`` lists every file of both levels with its level, kind, corner, mode, checksum and the
 commit that it was built from. ``make handoff-readback`` reads the views back in OpenSTA, one session per corner and
 mode, and compares them with the sign-off runs of their level. Each level's Liberty model is also compared with the
-flat timing of its ports. The table gives the largest differences (run handoff_1_2b, on the layouts that the runs
-signoff_tile_1_2b and signoff_top_1_2b judged).
+flat timing of its ports. The table gives the largest differences (run handoff_1_3, on the layouts that the runs
+signoff_tile_1_3 and signoff_top_1_3 judged).
 
 ================================================================  ============================  ========================
 Comparison                                                        Items                         Largest difference
 ================================================================  ============================  ========================
-top's netlist, SPEF and SDC against sign-off, SS and FF           worst setup and hold, both    1.3 ps
+top's netlist, SPEF and SDC against sign-off, SS and FF           worst setup and hold, both    0.3 ps
                                                                   modes
-tile's netlist, SPEF and SDC against sign-off, SS and FF          worst setup and hold, both    1.1 ps
+tile's netlist, SPEF and SDC against sign-off, SS and FF          worst setup and hold, both    3.3 ps
                                                                   modes
-top's Liberty model against flat port timing, SS and FF           2,374 port checks a corner    1.2 ps (SS), 0.6 ps (FF)
-tile's Liberty model against flat port timing, SS and FF          894 port checks a corner      0.8 ps (SS), 0.6 ps (FF)
+top's Liberty model against flat port timing, SS and FF           2,374 port checks a corner    2.9 ps (SS), 1.9 ps (FF)
+tile's Liberty model against flat port timing, SS and FF          894 port checks a corner      5.8 ps (SS), 2.5 ps (FF)
 LEF pins against the final DEF                                    1,194 top and 450 tile pins   none
 ================================================================  ============================  ========================
 
-The top's views differ most from sign-off in the setup slack of the func mode at FF, 316.8 ps against 315.4 ps, and the
-tile's in the hold slack at SS, 30.4 ps against 31.5 ps. The top's model differs most from flat timing at the setup
-check of ``m_axis_tdata[39]`` at SS, and the tile's at the hold check of ``res_keep[1]``. Every comparison passed (run
-handoff_1_2b). Release 1.1's read-back (run handoff_1_1) differed by at most 0.8 ps for the top's views and 1.4 ps
-(SS) and 4.2 ps (FF) for its model.
+One comparison fails its tolerance of 5 ps. The tile's model reads the hold check of ``grad_valid`` at SS as 51.0 ps,
+where flat timing of the tile gives 56.9 ps, so the model is 5.8 ps pessimistic there. Every other port check of the
+tile's model lies within 2.6 ps at SS. The capture register of that check, ``row_start_q``, is clocked by a leaf that
+also clocks two spare flops about 20 um away, but the cause was not traced, and the tile's views at SS are open in
+release 1.3. The tile's netlist, SPEF and SDC read 3.2 ps less setup and 3.3 ps less hold slack at SS than sign-off,
+where release 1.2's read within 1.1 ps, and within the tolerance. At FF every comparison lies within 2.5 ps (run
+handoff_1_3). Release 1.2's read-back (run handoff_1_2b) differed by at most 1.3 ps for the views and 1.2 ps for the
+models.
 
 The model's setup checks on ``rst_n`` and ``reg_rst_n`` cannot be compared with flat timing, whose bound on them ignores
 clock latency, and are listed by the read-back without a verdict. ``make handoff-readback-rejects`` gives the read-back
 a tile model of the wrong corner, the top's SS model as its FF one and a LEF pin on the wrong layer, each of which it
-must reject. The manifest of the run handoff_1_2b gives commit df099ff for all 22 views, marked as built from a working
-tree whose report scripts and documents of release 1.2 were not yet committed; the layouts equal those of commit
-eb5577a, whose change touched reports alone.
+must reject (run handoff_1_3).
 
 3 Clocks
 ========
@@ -136,39 +137,43 @@ each clock pin at each corner are listed below, in picoseconds.
 ========================================================================  ==============  ==============  ==============
 Latency from the block's clock pin (run)                                  SS              TT              FF
 ========================================================================  ==============  ==============  ==============
-``clk``, mean at the 1,589 port registers (signoff_top_1_2b)              430.9           330.3           274.1
-``clk``, the top's own registers (checks_1_2b)                            429.9 to 460.8  328.2 to 357.4  267.3 to 299.7
-``clk``, the tiles' registers (checks_1_2b)                               420.6 to 468.3  319.3 to 364.6  260.5 to 307.4
-``reg_clk``, mean at the 73 port registers (signoff_top_1_2b)             297.0           229.1           189.4
-``scan_clk`` in shift, mean at 1,875 port registers (signoff_top_1_2b)    515.9           397.3           330.3
+``clk``, mean at the 1,589 port registers (signoff_top_1_3)               440.0           332.3           271.2
+``clk``, the top's own registers (checks_1_3)                             437.8 to 471.9  327.0 to 355.2  261.5 to 292.8
+``clk``, the tiles' registers (checks_1_3)                                436.7 to 480.9  328.0 to 366.7  262.9 to 307.8
+``reg_clk``, mean at the 73 port registers (signoff_top_1_3)              226.0           173.2           143.0
+``scan_clk`` in shift, mean at 1,876 port registers (signoff_top_1_3)     519.6           392.1           319.8
 ========================================================================  ==============  ==============  ==============
 
 The means at the port registers are those of sign-off's clock check, on which the port budgets rest. The ranges over all
 registers come from the project's clock-tree check, which times both levels flat with sign-off's parasitics and without
-derates. Every port register of ``clk`` lies within 17.2 ps of the mean at each corner, 17.2 ps at SS, 16.9 ps at TT and
-16.5 ps at FF (run signoff_top_1_2b). The chip's own clock uncertainty stays within the specification's 35 ps for setup
-and 8 ps for hold. Release 1.1's means at the ``clk`` port registers were 418.1, 315.7 and 258.7 ps (run
-signoff_top_1_1); release 1.2's lie 12.8, 14.6 and 15.4 ps later, so a chip that balanced the block's ``clk`` pin for
-release 1.1 moves it by that much.
+derates. Every port register of ``clk`` lies within 18.8 ps of the mean at SS, 16.5 ps at TT and 14.7 ps at FF (run
+signoff_top_1_3). The chip's own clock uncertainty stays within the specification's 35 ps for setup and 8 ps for hold.
+Release 1.2's means at the ``clk`` port registers were 430.9, 330.3 and 274.1 ps (run signoff_top_1_2b), so release
+1.3's lie 9.1 and 2.0 ps later at SS and TT and 2.9 ps earlier at FF. The register domain's tree was built again around
+the spare clusters, and its mean lies 71.0, 55.9 and 46.4 ps earlier than release 1.2's 297.0, 229.1 and 189.4 ps. A
+chip that balanced the block's pins for release 1.2 moves them by these amounts.
 
 The table below gives the clock's arrival at each tile's clock pin, the top's part of the tree, and at that tile's
-earliest flop, flat and without derates (run checks_1_2b, ``make check-clock_tree``), in picoseconds. The tiles stand
+earliest flop, flat and without derates (run checks_1_3, ``make check-clock_tree``), in picoseconds. The tiles stand
 in one column from tile 0 at the north to tile 7 at the south.
 
 ========  ======  ======  ======  ======  ======  ======
 Tile      pin SS  flop    pin TT  flop    pin FF  flop
                   SS              TT              FF
 ========  ======  ======  ======  ======  ======  ======
-0         289.1   424.6   227.6   327.7   192.7   272.7
-1         285.7   420.6   219.6   319.3   182.1   261.9
-2         295.9   430.8   230.2   329.8   192.5   272.2
-3         291.2   426.1   226.7   326.3   189.9   269.6
-4         294.2   429.3   221.9   321.7   180.6   260.5
-5         291.6   426.5   223.4   323.0   184.3   264.1
-6         295.1   430.0   222.7   322.3   181.2   260.9
-7         288.4   423.4   222.2   321.9   183.9   263.7
-spread    10.2    10.2    10.6    10.5    12.1    12.3
+0         290.5   436.7   222.6   330.3   183.6   269.7
+1         293.1   438.5   220.8   328.0   179.0   264.9
+2         307.3   452.9   226.2   333.5   179.7   265.7
+3         303.1   448.7   223.3   330.7   176.9   262.9
+4         295.3   440.9   223.1   330.5   181.9   267.9
+5         294.2   439.9   225.6   333.0   186.0   272.1
+6         293.2   438.8   224.4   331.8   184.8   270.8
+7         297.0   442.9   233.7   341.3   196.9   283.0
+spread    16.8    16.2    12.9    13.3    20.0    20.0
 ========  ======  ======  ======  ======  ======  ======
+
+The pins and the earliest flops miss the release 1.2 target of 12.5 ps at every corner (the specification, section
+7.2), while the skew across the block stays at 44.2, 39.7 and 46.3 ps, within its 100 ps limit.
 
 4 Port Budgets
 ==============
@@ -340,31 +345,32 @@ draws about 208 mA at the workload, and the 32 copies about 4.66 W.
 The block has eight scan chains, one per tile row. Chain k runs from ``scan_in[k]`` on the west edge through the k-th
 eighth of the top's scan flops, counted from the north, then through a lockup latch into tile k's six chains in series,
 and from the tile's last chain to ``scan_out[k]`` on the east edge. Chains 0 and 1 also carry the flops of the register
-domain, after the core flops of their eighth and behind a lockup latch of their own. Each tile adds 3,624 flops in six
-chains of 604 (the specification, section 9.1). The pins of chain k stand within the height of tile k. In the routed
-block the ``scan_in`` pins stand from 88.528 um (chain 7) to 990.928 um (chain 0) above the block's south edge, and the
-``scan_out`` pins from 126.160 um (chain 7) to 905.936 um (chain 0) (run signoff_top_1_1). The chains are listed below
-with the flops, latches and inversions that the shift check traced (run checks_1_1).
+domain, after the core flops of their eighth and behind a lockup latch of their own. Each tile adds 3,631 flops in six
+chains of 605 to 606, its 7 spare flops among them, and the top's 6 spare flops lie in their eighths, the one of the
+register domain on chain 0 (the specification, sections 9.1 and 13). The pins of chain k stand within the height of tile
+k. In the routed block the ``scan_in`` pins stand from 88.528 um (chain 7) to 990.928 um (chain 0) above the block's
+south edge, and the ``scan_out`` pins from 126.160 um (chain 7) to 905.936 um (chain 0) (run signoff_top_1_1). The
+chains are listed below with the flops, latches and inversions that the shift check traced (run checks_1_3).
 
 =====  ================  =================  ========  ==============  ==========
 Chain  Input             Output             Flops     Lockup latches  Inversions
 =====  ================  =================  ========  ==============  ==========
-0      ``scan_in[0]``    ``scan_out[0]``    4,322     2               4,382
-1      ``scan_in[1]``    ``scan_out[1]``    4,323     2               4,359
-2      ``scan_in[2]``    ``scan_out[2]``    4,322     1               4,356
-3      ``scan_in[3]``    ``scan_out[3]``    4,323     1               4,349
-4      ``scan_in[4]``    ``scan_out[4]``    4,323     1               4,349
-5      ``scan_in[5]``    ``scan_out[5]``    4,322     1               4,348
-6      ``scan_in[6]``    ``scan_out[6]``    4,323     1               4,425
-7      ``scan_in[7]``    ``scan_out[7]``    4,323     1               4,369
+0      ``scan_in[0]``    ``scan_out[0]``    4,330     2               4,382
+1      ``scan_in[1]``    ``scan_out[1]``    4,330     2               4,364
+2      ``scan_in[2]``    ``scan_out[2]``    4,331     1               4,355
+3      ``scan_in[3]``    ``scan_out[3]``    4,330     1               4,346
+4      ``scan_in[4]``    ``scan_out[4]``    4,330     1               4,346
+5      ``scan_in[5]``    ``scan_out[5]``    4,331     1               4,347
+6      ``scan_in[6]``    ``scan_out[6]``    4,330     1               4,398
+7      ``scan_in[7]``    ``scan_out[7]``    4,331     1               4,361
 =====  ================  =================  ========  ==============  ==========
 
 ASAP7's scan flop has only an inverted output, so each chain inverts at every flop, and a chain with an odd count of
-inversions delivers the complement of the bit shifted in, as chains 1, 3, 4, 6 and 7 do. The reset synchronizer and
-synchronizer flops are not scanned. A full load takes 4,323 cycles of ``scan_clk``, 43.2 us at 100 MHz. The clock-tree
+inversions delivers the complement of the bit shifted in, as chains 2, 5 and 7 do. The reset synchronizer and
+synchronizer flops are not scanned. A full load takes 4,331 cycles of ``scan_clk``, 43.3 us at 100 MHz. The clock-tree
 stage writes the order of every element to ``build/bpe_top/reports/6_cts.chains.tsv``. The shift simulation of the
 routed block through every chain lost and flipped no bit, and flat timing of the shift mode met setup by 1,501.1 ps and
-hold by 34.6 ps at SS and setup by 1,722.0 ps and hold by 11.1 ps at FF (run checks_1_1).
+hold by 20.4 ps at SS and setup by 1,712.9 ps and hold by 6.6 ps at FF (run checks_1_3).
 
 8.2 Test Protocol
 -----------------
@@ -413,7 +419,35 @@ Step   Action
 A later core reset alone keeps the memories' contents but returns the registers to their reset values. The chip then
 writes the configuration again before the next row group (the interface specification, section 5.1).
 
-10 Limits of the Views
+10 Spare Cells
+==============
+
+Both levels carry spare cells for changes that keep the base layers: 24 clusters of 343 cells in the tile and 80
+clusters of 578 cells at the top (the specification, section 13, lists the cells). Each spare is named
+``spare_NN_ROLE`` (cluster NN, role ``flop0``, ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``ao21``, ``ao22``,
+``aoi22``, ``oa21``, ``xor2``, ``buf2``, ``buf4``, ``hold``, ``tie_high`` or ``tie_low``), and each cluster's tie
+nets are ``spare_NN_high`` and ``spare_NN_low``. The spares are in the hand-off netlist and in the GDS. Their inputs
+sit on their cluster's tie nets and their outputs are open, so they draw only leakage. The spare flops lie on the scan
+chains and are clocked by the ungated tree, so shift and capture pass through them like every other flop.
+
+A metal-only change uses them as follows.
+
+1. Find the cluster nearest the logic to change in ``make spare-report`` (the report lists each cluster's place, cells,
+   the farthest cell it serves and the setup slack near it beside the delay of a detour of twice its reach).
+2. Move the spare's inputs from the tie nets to the nets of the change, and connect its output. Keep the tie cells and
+   the tie nets of the other inputs. A spare flop keeps SE, SI, QN and CLK as they are and takes the change on D. To
+   replace a clock-gated pipeline register, put the cluster's AO22x1 in front of D as the enable multiplexer (the
+   flop's own QN through an INVx1 as the held value), an AOI22xp5 or NOR2x1 for the synchronous reset, and an INVx1
+   after QN for a true output.
+3. Keep every cell's master and place, the fill included, and route only the changed nets. Sign-off's frozen check with
+   the base layers kept then proves that no cell moved or changed.
+
+A change on a tile is made once and appears in all eight copies. The tile's spares are within 15 um of every tile cell
+(30 um to a spare flop) and the top's within 25 um of every top cell. A detour of twice that length, unrepeated on M2
+and M3 from an x1 gate, adds about 32 ps at SS for 30 um and 57 ps for 50 um by the report's wire model, so a change at
+the top's edge of reach needs a path with that much setup slack or a spare buffer on the way.
+
+11 Limits of the Views
 ======================
 
 The views rest on the checks that sign-off could make with this kit and these memory models. What they leave out or

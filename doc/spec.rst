@@ -685,6 +685,11 @@ at a clock leaf buffer in that column beside band 1 (section 8.2). Stage B, the 
 have no region. No clock buffer stands in a band: all 249 clock buffers of the routed tile stand at x = 30.726 um or
 more (run signoff_tile_1_1).
 
+From release 1.3 the tile holds 24 spare clusters, fixed before placement at places chosen from release 1.2's routed
+layout, inside the bands as well as outside them (section 13). The outline's rule still reads the scan netlist, which
+gives 58.0%, and the floorplan check measures 59.7% after placement, with the 343 spares (run checks_1_3). The finish
+stage checks that no clock buffer stands in a band.
+
 The tile's 450 pins are placed on M4, at least three tracks apart, as listed below. Heights are counted from the tile's
 south edge. The last column gives the span that each group takes in the routed tile (run signoff_tile_1_1).
 
@@ -765,6 +770,9 @@ block                        1,031.940     1,029.780 + 2 x 1.080
 The block is 120.204 x 1,031.940 um, 124,043.3 um2 or 0.1240 mm2 (run signoff_top_1_1). It is 4.8% smaller than release
 1.0's 120.258 x 1,083.780 um (130,333.2 um2) and stays within the locked die-area goal of 130,334 um2. The column is
 51.84 um shorter than release 1.0's, 6.48 um for each tile.
+
+From release 1.3 the top holds 80 spare clusters, fixed before placement in both strips and in the 2.16 um of rows
+that the west pin room keeps beside each memory, which hold cells too (section 13).
 
 The distribution wires fit the strips. At the middle of the west strip about 510 wires run north and the same number
 south: 256 gradient bits for four tiles, 64 x ``LANES`` weight bits, 32 statistics bits and about 30 controls. With half
@@ -939,6 +947,33 @@ In release 1.2 the top reaches the latest tile clock pin in 295.9 ps at SS, with
 most 468.3 ps, 132 ps under the limit. The pins and the earliest flops meet the 12.5 ps target at every corner, by
 0.4 ps and 0.2 ps at FF. The clock latency at each tile pin is listed in the integration notes (section 3.2).
 
+Release 1.3 adds spare flops (section 13), which stay out of the tree's build and then hang on the nearest leaf of the
+ungated tree that drives flops, so they add no clock buffer. The fixed spare clusters move the cells of both levels, so
+both trees were built again: the tile's own tree has 207 cells where release 1.2's had 249 and 28.0 ps of skew at SS,
+and the top's 472 where it had 363. The table gives release 1.2 (run checks_1_2b) and release 1.3 (run checks_1_3),
+flat, with sign-off's parasitics of both levels and without derates, in picoseconds.
+
+============================================  ======  ======  ======  ======  ======  ======
+Figure                                        SS      SS      TT      TT      FF      FF
+                                              1.2     1.3     1.2     1.3     1.2     1.3
+============================================  ======  ======  ======  ======  ======  ======
+insertion, block pin to the latest tile flop  468.3   480.9   364.6   366.7   307.4   307.8
+latest tile clock pin, the top's part         295.9   307.3   230.2   233.7   192.7   196.9
+spread of the tile clock pins                 10.2    16.8    10.6    12.9    12.1    20.0
+spread of the tiles' earliest flops           10.2    16.2    10.5    13.3    12.3    20.0
+skew within a tile                            37.4    28.0    34.8    25.4    34.6    24.8
+skew of the top's own registers               30.9    34.1    29.2    28.1    32.4    31.3
+block skew                                    47.7    44.2    45.3    39.7    46.9    46.3
+============================================  ======  ======  ======  ======  ======  ======
+
+In release 1.3 the top reaches the latest tile clock pin in 307.3 ps at SS, within its 320 ps, and the insertion is at
+most 480.9 ps, 119 ps under the limit. The tile clock pins and the earliest flops miss the 12.5 ps target at every
+corner, by up to 7.5 ps at FF. The pins' paths differ in their share of wire: the fast corner's arrival is 59% of the
+slow corner's at tiles 2 and 3 and 66% at tile 7, whose branch to the south end carries the most wire. The pin stage
+tunes the pins by cell sizes alone, which scale with the corner as the cells of the paths do, so it cannot bring the
+pins together at both corners; it reached 16.2 ps at SS and 19.2 ps at FF on its own extraction (run spares_1_3d). The
+block skew stays within 100 ps, and the skew within a tile fell.
+
 8 Power
 =======
 
@@ -1032,20 +1067,23 @@ the next. The flow swaps in the scan flops after the floorplan and stitches the 
 flop has only an inverted output, so the chains invert. The tile of release 1.1 has 3,624 flops, all scanned (run
 signoff_tile_1_1), against 3,965 in release 1.0. The top has 5,597 flops of its own (run signoff_top_1_1). The 8 flops
 of the two synchronizers and the two reset synchronizers stay plain, and the other 5,589 lie on the chains (run
-checks_1_1). The tile's six chains are balanced within one flop, and 3,624 flops give 604 on each. The top's chain
-lengths are those of the routed layout (run checks_1_1).
+checks_1_1). The tile's six chains are balanced within one flop. The top's chain lengths are those of the routed
+layout. From release 1.3 the spare flops (section 13) lie on the chains like every other scan flop: 7 in the tile, which
+then has 3,631 flops on its chains, and 6 at the top, which has 5,595 (run checks_1_3).
 
 =======  ======  =======================================================  ============================
 Level    Chains  Path                                                     Length
 =======  ======  =======================================================  ============================
-tile     6       balanced within one flop                                 604 flops each
-top      8       ``scan_in[k]``, the k-th eighth of the top's flops       4,322 to 4,323 flops
+tile     6       balanced within one flop                                 605 to 606 flops
+top      8       ``scan_in[k]``, the k-th eighth of the top's flops       4,330 to 4,331 flops
                  counted from the north, tile k's six chains in series,
                  ``scan_out[k]``
 =======  ======  =======================================================  ============================
 
-The flops of the register domain lie on chains 0 and 1, after the core flops of their eighth. Clock gates take
-``scan_en`` on their test enable, so every gated clock runs in shift.
+The flops of the register domain lie on chains 0 and 1, after the core flops of their eighth, and the stitch stops if a
+register-domain flop falls into another chain, which would need a lockup latch of its own. The top's one spare flop of
+the register domain lies on chain 0. Clock gates take ``scan_en`` on their test enable, so every gated clock runs in
+shift.
 
 9.2 Lockup Latches
 ------------------
@@ -1339,6 +1377,46 @@ fell from 6,869 to 2,138 and the repeaters from 12,936 to 12,559, and the top's 
 fewer. 1,699 hold buffers sit on links shorter than 50 um, and 7,347 repeaters on links that span more than 200 um
 (run signoff_top_1_2b). The planned size is restated as about 282,600 placed cells and 12 macros.
 
+Release 1.3 adds spare cells (section 13), which count apart from the planned size, as do the cells that serve spares
+alone: clock buffers that drive only spare flops and hold cells on a spare flop's scan input. Every other cell counts in
+the kinds above. Before layout the spares' own cost at the top was budgeted against the 121 cells left under the
+release 1.2 target of 26,910: the spare flops hang on existing leaves and bring no clock buffer, the six top spare flops
+add at most six scan hops for the hold repair, and the cluster's ties are spares. The layout does not repeat exactly,
+though, since the fixed clusters move the cells around them. The table gives both levels' kinds in release 1.2 and
+release 1.3 (``make cell-breakdown``, runs signoff_tile_1_2b, signoff_top_1_2b, signoff_tile_1_3 and signoff_top_1_3).
+
+===========================  ==========  ==========  ==========  ==========
+Kind                         Tile 1.2    Tile 1.3    Top 1.2     Top 1.3
+===========================  ==========  ==========  ==========  ==========
+synthesized logic            29,645      29,887      11,208      11,193
+timing repair (repeaters)    1,483       1,044       12,559      12,310
+design-rule repair           1           1           464         615
+hold buffers                 596         623         2,138       1,819
+clock tree                   249         207         363         472
+port buffers                 6           6           44          44
+scan lockup latches          0           0           10          10
+ties                         0           0           3           4
+sum, the planned size        31,980      31,768      26,789      26,467
+spare cells                              343                     578
+cells serving spares alone               0                       0
+sum with spares              31,980      32,111      26,789      27,045
+===========================  ==========  ==========  ==========  ==========
+
+The top's own non-spare cells stay within 26,910, 322 fewer than release 1.2. Its clock tree grew by 109 cells although
+no clock buffer serves spares alone, and its hold buffers fell by 319, because the tree is built again around the fixed
+clusters; the last hold stage, which keeps 9 ps from release 1.3, added 287 of them (run spares_1_3d). The tile's
+synthesized logic counts 242 more cells than release 1.2 with the same netlist. As at the top, the setup repair rebuilds
+cones of logic into cells of its own names, and it rebuilt fewer here (1,044 repeaters and rebuilt cells against 1,483).
+Release 1.2's top counted 182 more synthesized cells than release 1.1's for the same reason, and the breakdown counts
+them rightly. Both tops come from one netlist, every cell counted as synthesized carries a name from it, and every cell
+that a layout step inserts carries a prefix that the breakdown knows. The setup repair removed 392 synthesized cells in
+release 1.1 and 210 in release 1.2, 279 of them in release 1.1 alone and 97 in release 1.2 alone, at placement (115
+against 80), after the tree (247 against 130) and on global routes (30 against none, where release 1.2 changes only the
+failing paths' cells). Their places were taken by the repair's rebuilt cells, which count as timing repair (run
+signoff_top_1_2b against release 1.1's layout, rebuilt in run repeaters_1_1). The block holds 280,611 placed cells
+without spares and 283,933 with them, and the planned size is restated as about 280,600 placed cells and 12 macros, with
+3,322 spare cells beside them.
+
 12 Verification and Sign-off
 ============================
 
@@ -1578,3 +1656,103 @@ its multipliers' operand select                    on paths from ``pass_q`` thro
 
 The RTL is frozen again as it stands in release 1.1, and the tile's outline of section 6.1 is frozen with it. No change
 has been made since this freeze.
+
+13 Spare Cells
+==============
+
+13.1 Purpose and Mix
+--------------------
+
+Both levels carry spare cells, so that a fix found after the base layers are made needs new metal and vias only. The
+spares stand in clusters. Each cluster holds its own tie-high and tie-low cell, which hold every spare input, and the
+spare outputs drive nothing. The design's registers are clock-gated and reset synchronously, and ASAP7's scan flop
+(SDFHx1) has only an inverted output, so a spare flop that replaces a pipeline register needs an enable, a reset gate
+and an inverter beside it. Every cluster with a spare flop therefore holds at least four gates for that flop, two of
+them inverters, and an AO22x1 and an AOI22xp5. All spares are RVT cells.
+
+In the tile every cluster holds two INVx1 and one of each other gate of the mix, twelve gates, and seven clusters also
+hold a flop. The top needs 80 clusters for its reach, so each holds two INVx1, a NAND2x1, a NOR2x1 and one more gate of
+the mix in turn, and the six with a flop also an AO22x1 and an AOI22xp5.
+
+The table gives each level's spares by cell.
+
+==============  ======  ======
+Cell            Tile    Top
+==============  ======  ======
+SDFHx1          7       6
+INVx1           48      160
+NAND2x1         24      80
+NOR2x1          24      80
+AO21x1          24      9
+AO22x1          24      14
+AOI22xp5        24      16
+OA21x2          24      11
+XOR2x1          24      10
+BUFx2           24      10
+BUFx4           24      11
+HB1xp67         24      11
+TIEHIx1         24      80
+TIELOx1         24      80
+sum             343     578
+clusters        24      80
+==============  ======  ======
+
+The spares are not part of the planned size. The 343 spares of the tile are 1.08% of its 31,768 other placed cells, and
+the 578 of the top 2.18% of its 26,467 own (section 11.2, runs signoff_tile_1_3 and signoff_top_1_3).
+
+13.2 Places and Reach
+---------------------
+
+A spare serves a change within its reach. Every standard cell of the tile lies within 15 um of a cluster's gates and
+within 30 um of a spare flop, and every top-level cell within 25 um of a top cluster, measured from the cell's centre
+to the centre of the cluster's gates. A change that uses a spare at the edge of its reach adds a detour of twice the
+reach.
+
+The clusters' places are chosen once, from release 1.2's routed layouts, which the same netlists give
+(``scripts/spare_grid.py``, whose output ``flow/spares_bpe_tile.tcl`` and ``flow/spares_bpe_top.tcl`` is committed). The
+routed wires give each 0.5 um bin the share of its tracks that they use. A lattice is laid over each run of rows whose
+points keep every row within the reach, less the distance that a point may move, and each point then moves to the
+least used place within that distance (3 um in the tile, 1.5 um at the top). Rows that the moved lattice leaves out of
+reach get clusters of their own. The tile's lattice has three columns. At the top the west and east strips get
+lattices of their own, and the rows beside the memory column, which are 2.16 um wide, need clusters in them.
+
+In the tile the gate clusters stand inside the lanes' bands as well as outside them. The bands are inclusive regions,
+and the spares are fixed before placement, so the lanes' cells are placed around them. The tile's spare flops cover
+the rows within their reach. The top has no flop reach, and its spare flops stand within 20 um of release 1.2's tree
+leaves that drive flops of their domain, so that each can hang on a leaf with a short wire.
+
+13.3 Flow
+---------
+
+A stage after the scan swap (``flow/spares.tcl``, database 3_spares) builds the clusters, so that the outline's
+utilization rule still reads the scan netlist (section 6.1). Each cell takes the free sites nearest its cluster's
+centre, found from the rows, the fixed cells and the blockages, the largest cells first, and is fixed. Gates, ties and
+the tie nets carry ``dont_touch``, so that no repair resizes, moves, buffers or removes them. Spare flops do not,
+because a ``dont_touch`` flop stops the tree builder. Their D input is tied low, SE takes ``scan_en``, and SI and QN are
+stitched into the level's chains like every scan flop.
+
+Spare flops stay out of the clock tree's build. Afterwards each hangs on the nearest leaf of its domain's ungated tree
+that drives flops, and the stage stops if that leaf is more than 30 um away. Built with the tree, the top's spare flops
+took 254 clock buffers (run spares_1_3a). Hung on leaves that drive only clock gates, or up to 96 um away, they broke the
+tile's skew limit and sign-off's clock slew limit (run spares_1_3b).
+
+Fill leaves every spare's place as it is. The finish stage fails if any spare has changed its cell, place or
+orientation, or is missing, or if a clock buffer stands in a lane's band.
+
+13.4 Report
+-----------
+
+``make spare-report`` lists each cluster's place, cells by type, the farthest cell that it serves, the global route's
+usage within 5 um (from the route stage's guides), and the worst setup slack at SS of the registers it serves beside the
+Elmore delay of a detour of twice its reach (M2 and M3 wire, an INVx1 at SS driving one gate input). It fails when a
+level misses its reach or a cluster its mix. ``make spare-report-rejects`` removes one tile cluster from the layout and
+requires the report to fail.
+
+On the final layouts the tile's cells lie at most 14.1 um from a cluster's gates and 28.4 um from a spare flop, and
+the top's at most 23.7 um from a cluster (run checks_1_3). The global route uses 9% to 65% of the tracks within 5 um of
+a tile cluster, the most beside the bands' east edge, and at most 43% at the top, where 14 clusters in rows at the
+column's ends and beside the memories serve no cell yet. In the tile the worst setup slack of the registers that a
+cluster serves is 40.7 ps, at least 12.1 ps more than the cluster's detour. At the top it is 23.9 ps at cluster 22,
+27.2 ps less than that cluster's detour of 51.1 ps, so a change there at the edge of the reach needs a path with more
+slack, a repeater from the cluster or another cluster; every other top cluster keeps at least 30.8 ps over its detour.
+The record of release 1.3 lists every cluster.

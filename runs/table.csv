@@ -54,3 +54,14 @@ checks_1_2b,both,checks,0.032,0.000,0.006,,,,,eb5577a,layouts of eb5577a built a
 handoff_1_2b,both,handoff,,,,,,,,eb5577a,hand-off views read back against sign-off at SS and FF in both modes; top within 1.3 ps; top model within 1.2 ps (SS) and 0.6 ps (FF) of flat port timing; tile model within 0.8 and 0.6 ps; LEF pins equal the DEF
 rebuild_1_0,bpe_top,flow,,,,,,30413,4130.9,c8afb9f,release 1.0 rebuilt from its commit in a fresh clone: make top-final; top's own cells 30413 as release 1.0
 release_1_2,both,signoff,0.034,0.000,0.010,0,0,,,8956256,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; top setup +0.032 ns and hold +0.006 ns; layouts byte for byte as signoff_tile_1_2b and signoff_top_1_2b; checks and hand-off read-back pass; 42 min
+spares_1_3a,both,flow,0.026,0.000,0.009,0,0,27514,3906.5,-,first layout with spares (flow of 30e0bbb with the spare flops built into the tree); top 27514 non-spare cells; 653 spares; 72 cells serving spares alone; tile east port registers 26 ps later
+spares_1_3b,both,flow,0.046,0.000,0.009,0,0,26031,3745.4,30e0bbb,spare flops hung on the nearest leaf after the tree; top 26031 non-spare cells; sign-off: tile PASS; top FAIL clock slew 109.8 ps at spare_74_flop0/CLK (11 pins); check-clock_tree: tile skew 82.9 ps and block skew 206.6 ps
+spares_1_3c,both,flow,0.026,0.000,0.009,0,0,26180,3770.9,6606742,spare flops on leaves that drive flops; top flops beside release 1.2's leaves (5 core and 1 register); top 26180 non-spare cells; 578 spares
+signoff_tile_1_3a,bpe_tile,signoff,0.040,0.000,0.007,0,0,31768,4349.2,6606742,whole sign-off PASS with --record; hold FF +7.2 ps; ir 0.173% VDD 0.161% VSS; 7.82 mW; 343 spares
+signoff_top_1_3a,bpe_top,signoff,0.024,0.000,0.003,0,0,26180,3810.5,6606742,whole sign-off PASS with --record; hold FF func +7.1 ps shift +3.3 ps (under the +5 ps target); ir 0.937% VDD 0.822% VSS; 144.9 mW
+checks_1_3a,both,checks,0.024,0.000,0.003,,,,,6606742,flat hold FF shift +1.0 ps (under +5); pins 16.8 / 12.9 / 20.0 ps; earliest flops 16.2 / 13.3 / 20.0 ps; spare report PASS (tile 14.1 / 28.4 um; top 23.7 um); hand-off read-back FAIL: tile model grad_valid hold at SS 5.8 ps from flat (tolerance 5)
+spares_1_3d,both,flow,0.026,0.000,0.009,0,0,26467,3787.3,e911293,last hold stage settles the port constraints on each extraction and keeps 9 ps; +9.1 ps at FF in both modes on sign-off's extraction; 287 more hold cells
+signoff_tile_1_3,bpe_tile,signoff,0.040,0.000,0.007,0,0,31768,4349.2,e911293,whole sign-off PASS with --record; hold FF +7.2 ps; hold SS +22.6 ps; ir 0.173% VDD 0.161% VSS; 7.82 mW; 343 spares; mutants 29/30 and 19/20
+signoff_top_1_3,bpe_top,signoff,0.024,0.000,0.009,0,0,26467,3826.8,e911293,whole sign-off PASS with --record; hold FF func +9.1 ps shift +8.6 ps; ir 0.944% VDD 0.822% VSS; 144.9 mW; 578 spares; mutants 28/30 and 20/20
+checks_1_3,both,checks,0.024,0.000,0.009,,,,,e911293,every check passes; flat setup SS +23.9 ps; flat hold FF +8.5 (func) +6.6 (shift) ps; pins 16.8 / 12.9 / 20.0 ps (target 12.5 missed); earliest flops 16.2 / 13.3 / 20.0 ps; spare report tile 14.1 / 28.4 um top 23.7 um; checks-rejects unit-table-rejects check-flow-faults reject every planted fault
+handoff_1_3,both,handoff,,,,,,,,e911293,read-back FAIL on one of 894 tile model port checks at SS: grad_valid hold 51.0 ps through the model against 56.9 ps flat (tolerance 5 ps); tile views 3.3 ps from sign-off at SS; top within 0.3 ps; handoff-readback-rejects rejects its three faults

@@ -14,93 +14,106 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Release 1.2 is commit 8956256 (tag `v1.2`), signed off at both levels.** From a fresh clone of that commit with an
-empty build folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release bars at the tile and at
-the top, with nothing open, and every project check and the hand-off read-back passed (run release_1_2, in
-`runs/release_1_2.rst`). Every target of the release is met. It changes the top's flow alone, where the sorted hold paths (`runs/hold_paths.rst`) and the
-reading of the repeaters showed the causes (`runs/release_1_2.rst`):
+**Release 1.3 is the commit tagged `v1.3`.** It adds spare cell clusters to both levels, so that a fix found after the
+base layers are made needs new metal and vias only (specification, section 13; integration notes, section 10). The
+function, the RTL, the netlists, the ports and their timing, the outlines, the pins and the floorplans' regions stay
+as in release 1.2. The release run, `make signoff SIGNOFF_ARGS=--release` from a fresh clone of that commit with an
+empty build folder, is recorded in `runs/release_1_3.rst` (run release_1_3). Release 1.3 is signed off at both levels
+with two targets open: the tile clock pins' spread and one port check of the hand-off read-back (below).
 
-- the hold repair before routing keeps 5 ps rather than 10 ps and pads only the ends that miss it, the stream inputs'
-  hold delay stands once on each port's net, and the setup repair on global routes changes only the failing paths'
-  cells;
-- the repairs after placement estimate wires by the extraction rules, 24 ohm/um on the long links' layers, rather than
-  the platform's 32 ohm/um, for which the repeaters had been placed;
-- a stage on the routed top gives every tile clock pin the same driver and sizes the cell in front of it, and a last
-  hold stage repairs the ends under 6 ps at FF and the output ports timed flat. Both read OpenROAD's extraction of the
-  routed layout, which is sign-off's: the layout tool's own read the clock branches up to 10% lighter, the tile pins up
-  to 17 ps earlier and the top's hold up to 12 ps better than sign-off.
+What changed since release 1.2 (commit 8956256), all in the flows of both levels:
 
-The whole sign-off with `--record` at commit eb5577a (runs signoff_tile_1_2b and signoff_top_1_2b) gave SIGNOFF PASS at
-both levels, the tile with release 1.1's figures, and every project check and the hand-off read-back passed (runs
-checks_1_2b and handoff_1_2b). `runs/signoff.csv` holds its figures. Nothing stands in `signoff/pending`.
+- a stage after the scan swap builds 24 clusters in the tile and 80 at the top at places chosen from release 1.2's
+  routed congestion (`scripts/spare_grid.py`, its lists committed in `flow/spares_*.tcl`), with the cells fixed, the
+  gates and ties `dont_touch`, and the finish stage failing if any spare changes cell or place;
+- spare flops stay out of the clock tree's build and then hang on the nearest leaf of their domain's ungated tree that
+  drives flops (`runs/spares_flow_1_3.rst`: built with the tree, the top's spare flops took 254 clock buffers);
+- the last hold stage reads the port constraints again after every extraction, as sign-off picks its reference
+  register, and keeps 9 ps rather than 6 ps, for the flat timing's earlier reference;
+- `make spare-report` reports each cluster's reach, routing usage and nearby slack and fails on a missed reach,
+  `make cell-breakdown` counts spares and the cells that serve them apart, and the layout pictures show the spares.
 
-Releases are named by commit, since a tag is not carried into every checkout. Release 1.2 is commit 8956256, release
-1.1 is commit 9738797 (`runs/release_1_1.rst`) and release 1.0 is commit c8afb9f (`runs/release_1_0.rst`). Releases 1.0
-and 1.1 build from their commits: clones of each, with empty build folders, built the top to GDS with release 1.0's
-30,413 and release 1.1's 31,659 own cells (runs rebuild_1_0 and repeaters_1_1).
+The whole sign-off with `--record` at commit e911293 (runs signoff_tile_1_3 and signoff_top_1_3) gave SIGNOFF PASS at
+both levels, and `runs/signoff.csv` holds its figures. Every project check passed (run checks_1_3), and the hand-off
+read-back passed but for one port check of the tile's model (run handoff_1_3). Nothing stands in `signoff/pending`.
 
-Release 1.1 recovered area in the tile: in pass 2 the lanes' idle multipliers form stage A's products as byte-wise
-partial products, the lanes and the elementwise unit share one result delay line, and logic with slack was rebuilt
-smaller (`runs/area_recovery.rst`, specification, sections 4, 6 and 11).
+Releases are named by commit, since a tag is not carried into every checkout. Release 1.3 is the commit tagged `v1.3`,
+release 1.2 is commit 8956256 (`runs/release_1_2.rst`), release 1.1 is commit 9738797 (`runs/release_1_1.rst`) and release 1.0 is
+commit c8afb9f (`runs/release_1_0.rst`). Releases 1.0 to 1.2 build from their commits: release 1.2 rebuilt byte for
+byte in run release_1_2, and clones of releases 1.0 and 1.1, with empty build folders, built the top to GDS with
+30,413 and 31,659 own cells (runs rebuild_1_0 and repeaters_1_1).
 
-The figures below come from the layouts of commit eb5577a that the runs signoff_tile_1_2b and signoff_top_1_2b judged,
-which release_1_2 rebuilt byte for byte at commit 8956256 and judged with the same figures.
-Each figure names its run: sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`, bench
-figures name the run by its plusarg, and the project's checks by their make targets.
+The figures below come from the layouts of commit e911293 that the runs signoff_tile_1_3 and signoff_top_1_3 judged,
+and the release run's record says whether it rebuilt them byte for byte. Each figure names its run: sign-off runs
+and flow runs are rows of `runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and the project's checks by their make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup slack at SS, both modes | at least 0 | tile +0.034 ns, top +0.032 ns; TNS 0 | signoff_tile_1_2b, signoff_top_1_2b |
-| hold slack at FF, both modes | at least +5 ps (release 1.2) | tile +0.010 ns, top +0.006 ns; TNS 0 | signoff_tile_1_2b, signoff_top_1_2b |
-| flat timing across the hierarchy, SS and FF | setup at least 0, hold at FF at least +5 ps | setup +31.6 ps at SS; hold +7.1 ps (func) and +6.4 ps (shift) at FF | `make check-flat_timing` (checks_1_2b) |
-| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 0.944% / 0.841%, tile 0.162% / 0.172% (VDD / VSS) | signoff_top_1_2b, signoff_tile_1_2b |
-| flat drop at clock buffers and gates | at most 1.6% | 0.373% (VDD) and 0.386% (VSS) in a tile, 0.897% at the top's own | `make check-clock_cell_drop` (checks_1_2b) |
-| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 468.3, 37.4 and 47.7 ps at SS | `make check-clock_tree` (checks_1_2b) |
-| tile clock pins and the tiles' earliest flops apart (release 1.2) | 12.5 ps at SS, TT and FF | pins 10.2, 10.6 and 12.1 ps; flops 10.2, 10.5 and 12.3 ps | `make check-clock_tree` (checks_1_2b) |
-| top's own placed cells, without taps (release 1.2) | at most 26,910 (15% below 31,659) | 26,789, 15.4% below; hold buffers 2,138 (were 6,869) | `make cell-breakdown` (signoff_top_1_2b) |
-| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_1_2b, signoff_top_1_2b |
-| die area | tile 8,371 um2, top 130,334 um2 | 7,552.7 and 124,043.3 um2 | signoff_tile_1_2b, signoff_top_1_2b |
-| power at the workload | | tile 7.84 mW, block 144.9 mW | signoff_tile_1_2b, signoff_top_1_2b |
+| setup slack at SS, both modes | at least 0 | tile +0.040 ns, top +0.024 ns; TNS 0 | signoff_tile_1_3, signoff_top_1_3 |
+| hold slack at FF, both modes | at least +5 ps (release 1.2) | tile +7.2 ps, top +9.1 ps (func) and +8.6 ps (shift); TNS 0 | signoff_tile_1_3, signoff_top_1_3 |
+| flat timing across the hierarchy, SS and FF | setup at least 0, hold at FF at least +5 ps | setup +23.9 ps at SS; hold +8.5 ps (func) and +6.6 ps (shift) at FF | `make check-flat_timing` (checks_1_3) |
+| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 0.944% / 0.822%, tile 0.173% / 0.161% (VDD / VSS) | signoff_top_1_3, signoff_tile_1_3 |
+| flat drop at clock buffers and gates | at most 1.6%, and 0.2% of the tile's own | 0.384% (VDD) and 0.376% (VSS) in a tile, 0.173% of its own; 0.936% at the top's own | `make check-clock_cell_drop` (checks_1_3) |
+| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 480.9, 28.0 and 44.2 ps at SS | `make check-clock_tree` (checks_1_3) |
+| tile clock pins and the tiles' earliest flops apart (release 1.2) | 12.5 ps at SS, TT and FF | **missed**: pins 16.8, 12.9 and 20.0 ps; flops 16.2, 13.3 and 20.0 ps | `make check-clock_tree` (checks_1_3) |
+| top's own non-spare placed cells, without taps (release 1.2) | at most 26,910 | 26,467; spares apart | `make cell-breakdown` (signoff_top_1_3) |
+| spares, share of the placed cells (release 1.3) | about 1% (tile), 2 to 3% (top's own) | 343 (1.08%), 578 (2.18%); 0 cells serving spares alone | `make cell-breakdown` (signoff_tile_1_3, signoff_top_1_3) |
+| spare reach, centre to centre (release 1.3) | tile 15 um to gates and 30 um to a flop, top 25 um | tile 14.1 and 28.4 um, top 23.7 um | `make spare-report` (checks_1_3) |
+| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_1_3, signoff_top_1_3 |
+| die area | tile 8,371 um2, top 130,334 um2 | 7,552.7 and 124,043.3 um2 | signoff_tile_1_3, signoff_top_1_3 |
+| power at the workload | | tile 7.82 mW, block 144.9 mW | signoff_tile_1_3, signoff_top_1_3 |
 | tile latency, fixed in every mode | at most 13 cycles | 12 | tile bench `+test=latency`, `make check-tile_latency` |
 | sustained multiply-accumulates per cycle | at least 92 | 94.74 | top bench `+test=workload` |
 | tile's synthesized cell area (release 1.1) | 10% below release 1.0's 4,276.3 um2 | 3,847.2 um2, 10.04% below | synth_trial_1_1 |
-| tile cells | synthesized at most 48,000 (estimate 24,000) | 30,130 synthesized, 31,980 placed | synth_trial_1_1, signoff_tile_1_2b |
-| top's own cells | synthesized at most 28,000 (estimate 14,000) | 11,420 synthesized, 26,789 placed | signoff_top_1_2b |
-| block cells | about 206,000 placed | 282,629 placed, 252,460 synthesized (specification, section 11.2) | signoff_tile_1_2b, signoff_top_1_2b |
+| tile cells | synthesized at most 48,000 (estimate 24,000) | 30,130 synthesized, 31,768 placed and 343 spares | synth_trial_1_1, signoff_tile_1_3 |
+| top's own cells | synthesized at most 28,000 (estimate 14,000) | 11,420 synthesized, 26,467 placed and 578 spares | signoff_top_1_3 |
+| block cells | about 206,000 placed | 280,611 placed and 3,322 spares, 252,460 synthesized (specification, section 11.2) | signoff_tile_1_3, signoff_top_1_3 |
 | SLVT share at each level | at most 32% | 0% | `make check-slvt_share` |
 | tile outline | 2:1 at 58% | 61.452 x 122.904 um, 58.0% | `make check-floorplan-bpe_tile` |
 | block outline, channels | at least 116 um wide, channels at most 10 um | 120.204 x 1,031.940 um, 5.98 to 6.02 um | `make check-floorplan-bpe_top` |
-| scan chains, shift at gate level | no lost or flipped bit | tile 6 chains of 604, top 8 of 4,322 to 4,323 | `make check-scan_shift` |
+| scan chains, shift at gate level | every functional and spare flop on a chain, no lost or flipped bit | tile 6 chains of 605 to 606, top 8 of 4,330 to 4,331 | `make check-scan_shift` |
 | no control output unknown after reset | none | none of 61 over 308 cycles | `make check-x_after_reset` |
-| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_1_2b, signoff_top_1_2b |
-| mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_1_2b |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_top_1_2b |
+| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_1_3, signoff_top_1_3 |
+| mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_1_3 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_top_1_3 |
 
 What stays open, estimated or judged only in part:
 
+- The tile clock pins and the tiles' earliest flops miss the release 1.2 target of 12.5 ps at every corner (pins 16.8,
+  12.9 and 20.0 ps at SS, TT and FF). The fixed clusters moved the cells of both levels, and the top's tree, built again,
+  gives its tile branches different shares of wire: the fast corner's arrival is 59% of the slow corner's at tiles 2 and
+  3 and 66% at tile 7. The pin stage tunes by cell sizes, which scale with the corner like the paths' cells, so it
+  cannot align both corners. One flow was tried for this target in release 1.3, not three; a tuner of wire, or a tree
+  with matched branches to the pins, is the next step (specification, section 7.2).
+- The hand-off read-back fails one of the tile model's 894 port checks at SS: the hold check of `grad_valid` reads
+  51.0 ps through the model and 56.9 ps flat, 5.8 ps pessimistic against the tolerance of 5 ps. The tile's netlist,
+  SPEF and SDC read 3.3 ps below sign-off at SS (release 1.2: 1.1 ps). The cause was not traced (integration notes,
+  section 2.2), so `make signoff` ends with this failure while both sign-off verdicts are SIGNOFF PASS.
+- Top spare cluster 22 serves registers with 23.9 ps of setup slack, 27.2 ps less than its estimated detour of 51.1 ps,
+  so a change at its edge of reach needs another cluster or a repeater. 14 top clusters stand in rows that hold no cell
+  yet. The detour estimate is an Elmore figure for M2 and M3, not a routed result.
+- The top holds 6 spare flops, all beside leaves of release 1.2's tree that drive flops, and no flop reach is set for
+  it; the tile's 7 cover it within 30 um. Spare flops hang on leaves up to 30 um away, so a change that uses one takes
+  its clock as it stands.
+- The tile's east port registers get their clock 22 ps later than in release 1.2, which the top's repair absorbs; the
+  register domain's latency is 46 to 71 ps earlier than release 1.2's (integration notes, section 3.2).
 - Sign-off's RTL check leaves 368 of the tile's 10,945 compare points undecided and tests them on 64 random runs of
   20,000 cycles. They are registers loaded by products and by the lanes' signed sums, whose restructured arithmetic
   its prover cannot match to the RTL; no register is merged, moved or renamed (specification, section 12.4). The
   project's own equivalence check proves the placed netlist.
-- Sign-off's DRC runs on a drawn sample of windows (36 of the tile's 91, 271 of the top's 1,352) and takes the
-  memories as their LEF pins. The kit has no LVS deck, so LVS traces the metal to the cells' pins without extracting
-  devices, and it has no antenna rules.
+- Sign-off's DRC runs on a drawn sample of windows and takes the memories as their LEF pins. The kit has no LVS deck,
+  so LVS traces the metal to the cells' pins without extracting devices, and it has no antenna rules.
 - The memories have typical-only timing views and placeholder power, so every path through a memory, the block's
   power and its drop are estimates.
-- The block holds 282,629 placed cells against the plan's 206,000, which the specification (section 11.2) restates.
-  The top's repeaters fell only from 12,936 to 12,559: wire estimates by the extraction rules moved them from short
-  links to long ones (7,347 on links over 200 um against 6,857), and the floorplan's long links remain their cause.
-  The tile's area target is met by 0.04%, and the longer synthesis search gives 4.0 of its 10 points.
-- The tile clock pins meet their 12.5 ps target at FF by 0.4 ps and the earliest flops by 0.2 ps; the pins' paths
-  differ in their share of wire, and whole cell sizes are the stage's only steps.
-- The top's hold at FF rests on its last stage, which reads OpenROAD's extraction and keeps 6 ps: +6.1 ps at sign-off
-  and +6.4 ps flat leave about 1 ps over the +5 ps target. The top's setup at SS fell from +66 ps to +32 ps.
-- The control mutant of release 1.1 that survived (tile 0's lane 1 loads its one-beat flag while the tiles are held) is
-  caught by the case `+test=held_row_ends`, beside the locked bench and vectors; its hit rests on how the rows meet
-  the hold, guarded by the case's count of the beats that enter the held tiles, and no assertion in the design
-  guards it. The case joins the lock after the release.
-- The hand-off's latency at the `clk` port registers is 12.8 to 15.4 ps later than release 1.1's (integration notes,
-  section 3.2).
+- The block holds 280,611 placed cells and 3,322 spares against the plan's 206,000, which the specification (section
+  11.2) restates. The floorplan's long links remain the repeaters' cause.
+- The control mutant of release 1.1 that survived is caught by the case `+test=held_row_ends`, now in the lock; its hit
+  rests on how the rows meet the hold, and no assertion in the design guards it.
+- The reject cases of the unit table and the flow faults, not rerun on release 1.2, were run on release 1.3's layouts:
+  the unit table rejects its four planted faults and the flow its seven (run checks_1_3), as `make checks-rejects`
+  and `make handoff-readback-rejects` reject theirs.
+- The lock has no limits for the targets of releases 1.2 and 1.3 (pins, hold, cells, spares and reach); the project's
+  checks and reports measure them. Nothing stands in `signoff/pending`.
 
 Drop maps of both rails under the power virus (the workload run `+test=workload`, at the power above), the worst drop
 of each 1 um (tile) or 2 um (top) bin, from no drop (blue) to the map's worst (red). `make ir-maps` draws them and
@@ -109,7 +122,7 @@ writes the binned data beside them in the build folder:
 | Tile VDD | Tile VSS | Top VDD | Top VSS |
 |---|---|---|---|
 | ![](doc/images/ir_bpe_tile_VDD.png) | ![](doc/images/ir_bpe_tile_VSS.png) | ![](doc/images/ir_bpe_top_VDD.png) | ![](doc/images/ir_bpe_top_VSS.png) |
-| 0 to 1.13 mV | 0 to 1.20 mV | 0 to 6.61 mV | 0 to 5.89 mV |
+| 0 to 1.21 mV | 0 to 1.13 mV | 0 to 6.61 mV | 0 to 5.75 mV |
 
 The routed tile is in `doc/images/bpe_tile.png`.
 
