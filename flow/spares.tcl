@@ -168,6 +168,7 @@ proc master_of {cell} {
   return $master
 }
 
+file mkdir $build_dir/reports
 set report [open $build_dir/reports/3_spares.tsv w]
 puts $report "cluster\tinstance\tcell\tx\ty\torient\tdomain"
 
