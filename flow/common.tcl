@@ -226,17 +226,22 @@ proc check_supplies {} {
 # ----------------------------------------------------------------------------
 
 # A block's flops see its clock pin's arrival plus its own tree, which takes longer the
-# slower the edge at the pin, by the max_clock_tree_path curve of its slow model. The blocks'
-# pins get a balanced tree of their own after the builder's (flow/cts.tcl).
+# slower the edge at the pin, by the max_clock_tree_path curve of its slow model. Each pin
+# whose flops come over 7 ps before the latest block's gets up to a given number of buffers
+# in front of it, and the cell that drives it is sized to come nearest the latest.
 set block_clock_pin clk
+set block_clock_lag 7.0
+set block_clock_buffer BUFx4f_ASAP7_75t_L
+set block_clock_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                       BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # On the routed wires every pin gets a driver of one size, and in front of it a cell whose
 # size sets the pin's arrival (flow/clock_pins.tcl). A new such cell adds at least 7 ps. The
-# RVT cells change more between the corners than the LVT ones, and give each pin a second
-# step between them. The last size is the one that a new cell takes. The drivers are SLVT:
-# every path of the balanced tree is as long as its longest, and the faster drivers take 3 to
-# 6 ps off each pin at SS, which keeps the top's part of the insertion within its 320 ps.
-set block_pin_driver    BUFx12f_ASAP7_75t_SL
+# pins' paths differ in their share of wire, which changes less than cells do from the slow
+# corner to the fast one; sized in LVT alone, the spread closed to 12.5 ps at SS and 13.7 ps at
+# FF on sign-off's extraction. The RVT cells change more between the corners, and give each
+# pin a second step between them. The last size is the one that a new cell takes.
+set block_pin_driver    BUFx12f_ASAP7_75t_L
 set block_pin_tuner_lag 7.0
 set block_pin_tuners    {}
 foreach flavor {R L} {
@@ -276,6 +281,45 @@ proc block_flop_arrival {pin curve} {
     set previous $point
   }
   expr {$arrival + [lindex $curve end 1]}
+}
+
+proc size_clock_driver {pin curve target} {
+  set net    [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set best {}
+  foreach size $::block_clock_sizes {
+    replace_cell $driver $size
+    set error [expr {abs($target - [block_flop_arrival $pin $curve])}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $size $error]
+    }
+  }
+  replace_cell $driver [lindex $best 0]
+}
+
+proc balance_block_clocks {buffers} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach block_name $::level_blocks {
+    set curve  [block_tree_curve build/$block_name/final/${block_name}_slow.lib]
+    set pins   [lmap inst [get_cells -filter "ref_name == $block_name" *] { get_pins [get_full_name $inst]/$::block_clock_pin }]
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { block_flop_arrival $pin $curve }]]
+    foreach pin $pins {
+      set before [get_property $pin arrival_max_rise]
+      for {set stage 1} {$stage <= $buffers && $latest - [block_flop_arrival $pin $curve] > $::block_clock_lag} {incr stage} {
+        lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+        insert_buffer -buffer_cell $::block_clock_buffer -load_pins $pin -location [list [expr {$x / $dbu - 2.0}] [expr {$y / $dbu}]] \
+          -buffer_name block_clock_delay -net_name block_clock_delay
+        estimate_parasitics -placement
+        size_clock_driver $pin $curve $latest
+      }
+      if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] == 1} {
+        size_clock_driver $pin $curve $latest
+      }
+      puts [format "%s: pin %.1f -> %.1f ps, flops %.1f ps, latest %.1f ps" [get_full_name $pin] $before \
+        [get_property $pin arrival_max_rise] [block_flop_arrival $pin $curve] $latest]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

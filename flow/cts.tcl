@@ -15,140 +15,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Trees
 # ----------------------------------------------------------------------------
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# a net left without loads goes, with the buffers that drove only it
-proc remove_unloaded {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} return
-  }
-  if {[llength [$net getBTerms]]} return
-  set driver [net_driver $net]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} return
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    if {$input ne "NULL"} {
-      remove_unloaded $input
-    }
-  }
-  odb::dbNet_destroy $net
-}
-
-# Tree of the hardened blocks' clock pins, below the builder's tree (see "Tile clock pins"):
-# every branch that leads only to these pins goes, and the pins get a binary tree of their own
-# from the net that fed them.
-set block_tree_cell BUFx12f_ASAP7_75t_L
-set block_tree_hop  135.0
-
-proc block_tree_buffer {master x y input} {
-  set block [ord::get_db_block]
-  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-  set index [incr ::block_tree_count]
-  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_tile_$index]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clknet_tile_$index]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  list $inst $output
-}
-
-# A chain from y0 to y1 at column x: repeaters that split the edge into equal hops of at most
-# block_tree_hop, then the node's own cell at y1. Returns the node's cell and output net.
-proc block_tree_edge {x y0 y1 input} {
-  set hops [expr {max(1, int(ceil(abs($y1 - $y0) / $::block_tree_hop)))}]
-  for {set hop 1} {$hop < $hops} {incr hop} {
-    lassign [block_tree_buffer $::block_tree_cell $x [expr {$y0 + ($y1 - $y0) * $hop / double($hops)}] $input] inst input
-  }
-  block_tree_buffer $::block_tree_cell $x $y1 $input
-}
-
-# pins: list of {y iterm}, sorted by y; the node stands midway between its outermost pins
-proc block_tree_node {x y0 pins input} {
-  if {[llength $pins] == 1} {
-    lassign [lindex $pins 0] y iterm
-    lassign [block_tree_edge $x $y0 $y $input] inst output
-    $iterm connect $output
-    return
-  }
-  set y [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2.0}]
-  lassign [block_tree_edge $x $y0 $y $input] inst output
-  set half [expr {[llength $pins] / 2}]
-  block_tree_node $x $y [lrange $pins 0 [expr {$half - 1}]] $output
-  block_tree_node $x $y [lrange $pins $half end] $output
-}
-
-proc block_flop_mean {pins curve} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [block_flop_arrival $pin $curve]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
-proc build_block_clock_tree {root} {
-  set block [ord::get_db_block]
-  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-  if {[llength $::level_blocks] != 1} {
-    error "the block clock tree serves one kind of block, not $::level_blocks"
-  }
-  set block_name [lindex $::level_blocks 0]
-  set curve [block_tree_curve build/$block_name/final/${block_name}_slow.lib]
-  set pins  [lmap inst [get_cells -filter "ref_name == $block_name" *] { get_pins [get_full_name $inst]/$::block_clock_pin }]
-  if {[llength $pins] & ([llength $pins] - 1)} {
-    error "the block clock tree needs a power of two of blocks, not [llength $pins]"
-  }
-  puts [format "block clock tree: the builder's tree brings the blocks' flops %.1f to %.1f ps, mean %.1f ps" \
-    [tcl::mathfunc::min {*}[lmap pin $pins { block_flop_arrival $pin $curve }]] \
-    [tcl::mathfunc::max {*}[lmap pin $pins { block_flop_arrival $pin $curve }]] [block_flop_mean $pins $curve]]
-
-  # the builder's branches off, down to the cells that serve other sinks too
-  set items {}
-  set xs {}
-  foreach pin $pins {
-    set iterm [$block findITerm [get_full_name $pin]]
-    lassign [$iterm getAvgXY] found x y
-    lappend items [list [expr {$y / double($dbu)}] $iterm]
-    lappend xs [expr {$x / double($dbu)}]
-    set net [$iterm getNet]
-    $iterm disconnect
-    remove_unloaded $net
-  }
-  set items [lsort -real -index 0 $items]
-  set x [expr {[tcl::mathfunc::min {*}$xs] - 1.5}]
-  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 1.0} {
-    error "the block clock pins do not stand in one column"
-  }
-
-  # the root's place, midway along the column
-  set root_y [expr {([lindex $items 0 0] + [lindex $items end 0]) / 2.0}]
-  set ::block_tree_count 0
-  block_tree_node $x $root_y $items $root
-
-  # The tree's wires run twice as wide at twice the spacing: on the routed layout its
-  # 129 um hops took 26 to 38 ps on single-width M7, by the neighbours they ran beside.
-  create_ndr -name block_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
-  foreach net [$block getNets] {
-    if {[string match clknet_tile_* [$net getName]]} {
-      assign_ndr -ndr block_clock -net [$net getName]
-    }
-  }
-  estimate_parasitics -placement
-  set arrivals [lmap pin $pins { block_flop_arrival $pin $curve }]
-  puts [format "block clock tree: %d cells; the blocks' flops %.1f to %.1f ps, mean %.1f ps" $::block_tree_count \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [block_flop_mean $pins $curve]]
-}
-
 # Clock wires run on M5, whose resistance is under half of the platform's estimate.
 set_wire_rc -clock -layer M5
 
@@ -182,17 +48,6 @@ set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16
 # ungated tree. Built with the tree, the top's 33 spare flops along the strips took 254 clock
 # buffers. Hung on leaves up to 96 um away, they broke sign-off's clock slew limit of 60 ps,
 # so the spare grid puts flops beside leaves and the stage stops at 30 um (Manhattan).
-# The tiles' clock pins and the net that feeds them, before the builder moves them
-set block_clock_root NULL
-if {[llength $level_blocks]} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] in $level_blocks} {
-      set block_clock_root [[$inst findITerm $block_clock_pin] getNet]
-      break
-    }
-  }
-}
-
 set spare_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^spare_\d+_flop} [$inst getName]]} {
@@ -278,22 +133,12 @@ if {$estimate_rules} {
 # Tile clock pins
 # ----------------------------------------------------------------------------
 
-# The builder's branches to the tiles' clock pins differ in their share of wire, which
-# changes less than cells do from SS to FF: the branch to the southern tile ran two hops of
-# 92 and 125 um through six buffers, those to tiles 2 and 3 eight buffers over shorter wires.
-# Sized cells balance such pins at one corner only, and the layouts of commit e911293 left them
-# 16.8 ps apart at SS and 20.0 ps at FF. The builder's branches to the pins therefore go, and
-# the tiles, which stand in one column at an even pitch, get a tree of their own: a binary
-# tree along the column, each node midway between the pins below it, with repeaters that
-# split every edge into equal hops of at most 135 um and a driver beside each pin. Every
-# pin's path then has the same cells, the same wire and the same loads. Built at its own
-# latency, the tree brings the tiles' flops 14 ps before the builder's mean by the model's
-# curve, to which the builder had balanced the top's own registers; the pin stage after
-# routing balances the pins on sign-off's extraction and makes their drivers SLVT.
+# The builder leaves the tiles' clock pins up to 22 ps apart at SS, and the tiles' flops see
+# that spread in full. Each early pin gets up to three buffers in front of it.
 if {[llength $level_blocks]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  build_block_clock_tree $block_clock_root
+  balance_block_clocks 3
   detailed_placement
 }
 
@@ -305,6 +150,34 @@ if {[llength $level_blocks]} {
 # of the tree now follow each other, in their order from stitching; the run's first and last
 # flops stay. Scan inputs then mostly come from a flop on the same leaf, with no skew to cover.
 set block [ord::get_db_block]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# a net left without loads goes, with the buffers that drove only it
+proc remove_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]]} return
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$input ne "NULL"} {
+      remove_unloaded $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
 
 proc mark {inst name} {
   set property [odb::dbIntProperty_find $inst $name]
