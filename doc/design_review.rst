@@ -195,7 +195,9 @@ project's checks (section 12.3) and the run records that cover each case.
      - Every tile clock pin is driven by the same cell, and the target holds for the pins and for the tiles'
        earliest flops.
      - ``make check-clock_tree`` at SS, TT and FF (run checks_1_2b: pins 10.2, 10.6 and 12.1 ps apart, earliest flops
-       10.2, 10.5 and 12.3 ps; run checks_1_2 had 17.5, 17.2 and 18.7 ps)
+       10.2, 10.5 and 12.3 ps; run checks_1_2 had 17.5, 17.2 and 18.7 ps); release 1.3 misses it (run checks_1_3:
+       pins 16.8, 12.9 and 20.0 ps), and a balanced tree of the pins' own met it but was not kept (run checks_1_3b:
+       8.3, 5.5 and 5.3 ps; specification, section 7.2)
    * - C1
      - Clusters kept out of the lanes' bands leave a lane cell at the tile's west edge about 29.5 um from the nearest
        spare, against a reach of 15 um.

@@ -96,8 +96,13 @@ LEF pins against the final DEF                                    1,194 top and 
 
 One comparison fails its tolerance of 5 ps. The tile's model reads the hold check of ``grad_valid`` at SS as 51.0 ps,
 where flat timing of the tile gives 56.9 ps, so the model is 5.8 ps pessimistic there. Every other port check of the
-tile's model lies within 2.6 ps at SS. The capture register of that check, ``row_start_q``, is clocked by a leaf that
-also clocks two spare flops about 20 um away, but the cause was not traced, and the tile's views at SS are open in
+tile's model lies within 2.6 ps at SS. The model is the layout tool's, written from its own timer, and the two timers
+disagree on one cell of that check's shortest path: on the same layout and parasitics, the layout tool
+times the falling ``B2`` to ``Y`` arc of ``_1889_`` (``AO221x1_ASAP7_75t_R``, 52 ps input slew, 0.64 fF load) at
+38.9 ps, where OpenSTA, which the read-back and sign-off use, gives 44.8 ps. The data path from ``grad_valid`` to
+``row_start_q`` is 5.8 ps shorter in the layout tool, and the model's hold constraint of ``grad_valid`` (70.8 ps at
+zero slews) 5.8 ps larger than the flat figure. Why the timers read that arc differently was not traced. The error
+is pessimistic, so a chip that times the tile by this model holds its hold, but the tile's views at SS are open in
 release 1.3. The tile's netlist, SPEF and SDC read 3.2 ps less setup and 3.3 ps less hold slack at SS than sign-off,
 where release 1.2's read within 1.1 ps, and within the tolerance. At FF every comparison lies within 2.5 ps (run
 handoff_1_3). Release 1.2's read-back (run handoff_1_2b) differed by at most 1.3 ps for the views and 1.2 ps for the

@@ -974,6 +974,16 @@ tunes the pins by cell sizes alone, which scale with the corner as the cells of 
 pins together at both corners; it reached 16.2 ps at SS and 19.2 ps at FF on its own extraction (run spares_1_3d). The
 block skew stays within 100 ps, and the skew within a tile fell.
 
+A second flow gave the pins a tree of their own after the builder's: a binary tree along the tile column with nodes
+midway between the pins below them, equal hops of at most 135 um on wires of double width and spacing, and a driver
+beside each pin, SLVT from the pin stage on (commit e0b7e18). It met the target, with the pins 8.3, 5.5 and 5.3 ps
+apart at SS, TT and FF and the top's part at 318.1 ps, but the skew of the top's own registers rose from 34.1 to
+53.3 ps at SS, the top took 550 more hold cells, and its own cells came to 27,147, over the 26,910 of section 11.2
+(runs signoff_top_1_3b and checks_1_3b). Release 1.3 therefore keeps the builder's tree, and the target stays open
+after these two flows. A third form, which keeps the pins out of the builder's build and aligns the two trees by
+cells in front of the builder's root, met 8.6 and 5.9 ps at SS and FF at the pin stage but left a routing marker
+(run tree_1_3h); it is the next step (``runs/tile_clock_tree_1_3.rst``).
+
 8 Power
 =======
 

@@ -230,7 +230,17 @@ What passed and what is open
   check-flow-faults`` and ``make handoff-readback-rejects`` reject every planted fault, the unit
   table's and the flow faults' reject cases among them, which release 1.2 had not rerun.
 - The hand-off read-back (run handoff_1_3) fails one of the tile model's 894 port checks at SS,
-  the hold of ``grad_valid``, by 0.8 ps over its 5 ps tolerance. The cause was not traced.
+  the hold of ``grad_valid``, by 0.8 ps over its 5 ps tolerance. The model is the layout tool's,
+  and its timer times one cell of that check's shortest path, ``_1889_``
+  (``AO221x1_ASAP7_75t_R``, falling ``B2`` to ``Y``), at 38.9 ps where OpenSTA gives 44.8 ps on
+  the same layout and parasitics; the model is pessimistic by that difference (integration
+  notes, section 2.2). Why the timers differ on that arc was not traced.
 - The tile clock pins and earliest flops miss 12.5 ps at every corner (specification, section
-  7.2). One flow was tried for this target in this release.
+  7.2). Two flows were tried for this target: the pin stage's sizing, and a balanced tree of the
+  pins' own, which met the spread (8.3, 5.5 and 5.3 ps) but took the top's own cells to 27,147,
+  over 26,910, and was not kept (``runs/tile_clock_tree_1_3.rst``, runs signoff_top_1_3b and
+  checks_1_3b).
+- The spare report's usage comes from guides written before the repairs on global routes, so
+  it leaves out the nets of the repair cells; on the balanced tree's layouts they covered 94.8%
+  of the top's nets and the report failed (``runs/tile_clock_tree_1_3.rst``).
 - The release run is recorded below.

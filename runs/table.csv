@@ -65,3 +65,16 @@ signoff_tile_1_3,bpe_tile,signoff,0.040,0.000,0.007,0,0,31768,4349.2,e911293,who
 signoff_top_1_3,bpe_top,signoff,0.024,0.000,0.009,0,0,26467,3826.8,e911293,whole sign-off PASS with --record; hold FF func +9.1 ps shift +8.6 ps; ir 0.944% VDD 0.822% VSS; 144.9 mW; 578 spares; mutants 28/30 and 20/20
 checks_1_3,both,checks,0.024,0.000,0.009,,,,,e911293,every check passes; flat setup SS +23.9 ps; flat hold FF +8.5 (func) +6.6 (shift) ps; pins 16.8 / 12.9 / 20.0 ps (target 12.5 missed); earliest flops 16.2 / 13.3 / 20.0 ps; spare report tile 14.1 / 28.4 um top 23.7 um; checks-rejects unit-table-rejects check-flow-faults reject every planted fault
 handoff_1_3,both,handoff,,,,,,,,e911293,read-back FAIL on one of 894 tile model port checks at SS: grad_valid hold 51.0 ps through the model against 56.9 ps flat (tolerance 5 ps); tile views 3.3 ps from sign-off at SS; top within 0.3 ps; handoff-readback-rejects rejects its three faults
+tree_1_3a,bpe_top,route,0.004,0.000,0.010,0,0,,,-,tiles' clock pins on a balanced tree of their own (LVT; single-width wires); pin stage 6.0 / 6.6 ps at SS / FF but pins 340 to 346 ps at SS (top's share 320 ps)
+tree_1_3b,bpe_top,route,0.025,0.000,0.009,0,0,,,-,balanced tree on double-width double-spaced wires; pin stage 6.2 / 5.3 ps; flat 6.2 / 5.7 / 5.4 ps at SS / TT / FF; latest pin 320.8 ps at SS (0.8 ps over the top's share)
+tree_1_3c,bpe_top,route,0.030,0.000,0.009,0,0,,,-,as tree_1_3b with triple width on M6 and M7; pin stage 9.1 / 7.8 ps; southern pins later; six threads
+tree_1_3d,bpe_top,route,0.026,0.000,0.009,0,0,,,-,as tree_1_3b with SLVT tree cells but the pin drivers; routes changed; pin stage 12.8 / 7.7 ps
+tree_1_3e,bpe_top,route,0.015,0.000,0.009,0,0,,,-,as tree_1_3b with an SLVT root; pin stage 13.1 / 5.9 ps; seven threads
+tree_1_3f,bpe_top,route,0.029,0.000,0.010,0,0,,,-,as tree_1_3b with SLVT root repeaters and group nodes; pin stage 14.6 / 6.5 ps; seven threads
+tree_1_3g,bpe_top,route,0.025,0.000,0.009,0,0,,,-,tree_1_3b's tree with SLVT pin drivers at the pin stage; pin stage 8.4 / 5.2 ps; pins 306.5 to 314.9 ps at SS; kept; seven threads
+spares_1_3e,both,flow,0.025,0.000,0.009,0,0,27147,3850.0,e0b7e18,tree_1_3g built by the whole flow at eight threads; tile byte for byte as e911293; top 27147 non-spare cells (over 26910)
+signoff_tile_1_3b,bpe_tile,signoff,0.040,0.000,0.007,0,0,31768,4349.2,e0b7e18,whole sign-off PASS with --record; the tile's layout of e911293; ir 0.173% VDD 0.161% VSS; 7.82 mW
+signoff_top_1_3b,bpe_top,signoff,0.034,0.000,0.009,0,0,27147,3889.5,e0b7e18,whole sign-off PASS with --record; hold FF func +9.2 ps shift +9.3 ps; ir 0.979% VDD 0.942% VSS; 145.2 mW; 2369 hold buffers; not kept (cells over 26910); runs/signoff.csv returned to signoff_top_1_3's figures
+checks_1_3b,both,checks,0.034,0.000,0.009,,,,,e0b7e18,pins 8.3 / 5.5 / 5.3 ps; earliest flops 8.0 / 5.5 / 5.3 ps; top's part 318.1 ps at SS; skew of the top's registers 53.3 ps at SS; flat setup SS +28.2 ps hold FF +9.2 ps; spare report FAIL: guides cover 94.8% of the top's nets
+handoff_1_3b,both,handoff,,,,,,,,e0b7e18,read-back FAIL: tile model grad_valid hold at SS 5.8 ps from flat; top model m_axis_tready hold at FF 41.3 ps against 47.8 ps flat
+tree_1_3h,bpe_top,route,,,,,1,,,-,tile pins kept out of the builder's build; four cells in front of the builder's root align the trees by estimate; pin stage 8.6 / 5.9 ps; one routing marker left after the pin stage; stopped

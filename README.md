@@ -83,15 +83,25 @@ What stays open, estimated or judged only in part:
   12.9 and 20.0 ps at SS, TT and FF). The fixed clusters moved the cells of both levels, and the top's tree, built again,
   gives its tile branches different shares of wire: the fast corner's arrival is 59% of the slow corner's at tiles 2 and
   3 and 66% at tile 7. The pin stage tunes by cell sizes, which scale with the corner like the paths' cells, so it
-  cannot align both corners. One flow was tried for this target in release 1.3, not three; a tuner of wire, or a tree
-  with matched branches to the pins, is the next step (specification, section 7.2).
+  cannot align both corners. A second flow gave the pins a balanced tree of their own (commit e0b7e18): it met the
+  spread with 8.3, 5.5 and 5.3 ps, but the top's own registers' skew rose from 34.1 to 53.3 ps at SS and the top's own
+  cells came to 27,147, over the 26,910 target, so it was not kept (`runs/tile_clock_tree_1_3.rst`, runs
+  signoff_top_1_3b and checks_1_3b). Two flows were tried, not three; a third form, with the pins kept out of the
+  builder's build and the two trees aligned, stopped on a routing marker (run tree_1_3h) and is the next step.
 - The hand-off read-back fails one of the tile model's 894 port checks at SS: the hold check of `grad_valid` reads
-  51.0 ps through the model and 56.9 ps flat, 5.8 ps pessimistic against the tolerance of 5 ps. The tile's netlist,
-  SPEF and SDC read 3.3 ps below sign-off at SS (release 1.2: 1.1 ps). The cause was not traced (integration notes,
-  section 2.2), so `make signoff` ends with this failure while both sign-off verdicts are SIGNOFF PASS.
+  51.0 ps through the model and 56.9 ps flat, 5.8 ps pessimistic against the tolerance of 5 ps. The model is the layout
+  tool's own, and its timer gives one cell on that check's shortest path, `_1889_` (`AO221x1_ASAP7_75t_R`, falling B2
+  to Y), 38.9 ps where OpenSTA gives 44.8 ps on the same layout and parasitics; why the two timers differ on that arc
+  was not traced (integration notes, section 2.2). `make signoff` therefore ends with this failure while both sign-off
+  verdicts are SIGNOFF PASS. The tile's netlist, SPEF and SDC read 3.3 ps below sign-off at SS (release 1.2: 1.1 ps).
 - Top spare cluster 22 serves registers with 23.9 ps of setup slack, 27.2 ps less than its estimated detour of 51.1 ps,
   so a change at its edge of reach needs another cluster or a repeater. 14 top clusters stand in rows that hold no cell
   yet. The detour estimate is an Elmore figure for M2 and M3, not a routed result.
+- The spare report's routing usage comes from guides that the route stage writes before its repairs on global routes,
+  so it leaves out the nets of the cells that those repairs add. On the release's layouts the guides cover enough of the
+  nets to pass the report's bar of 95%, but on the balanced tree's layouts (commit e0b7e18) they covered 94.8% of the
+  top's and the report failed. Written after the repairs, the guides left the layouts the same byte for byte; that
+  change waits for the next release, since it changes the usage figures of this one.
 - The top holds 6 spare flops, all beside leaves of release 1.2's tree that drive flops, and no flop reach is set for
   it; the tile's 7 cover it within 30 um. Spare flops hang on leaves up to 30 um away, so a change that uses one takes
   its clock as it stands.
