@@ -244,3 +244,39 @@ What passed and what is open
   it leaves out the nets of the repair cells; on the balanced tree's layouts they covered 94.8%
   of the top's nets and the report failed (``runs/tile_clock_tree_1_3.rst``).
 - The release run is recorded below.
+
+Release run
+-----------
+
+Release 1.3 is commit f57e1d3 (tag ``v1.3``), whose flows are those of commit e911293: commit
+e0b7e18 changed the top's tree stage and commit 2621f85 returned it. A fresh clone of f57e1d3
+beside the project's checkout, with an empty build folder, ran ``make signoff
+SIGNOFF_ARGS=--release`` with the default of eight threads (run release_1_3). The target built
+both levels to GDS, ran the sign-off command with the release bars on the tile and then on the
+top, and ran the project's checks, the drop maps, the pictures, the cells by kind and the
+hand-off views with their read-back. It took 54 minutes on 15 cores, a continuous-integration
+run sharing them for its first ten.
+
+Both levels gave SIGNOFF PASS with nothing open, and the record check found the figures within
+2% of ``runs/signoff.csv``; each of its 32 figures equals the recorded one to the digits that
+the file keeps. Every project check passed, the floorplan checks and ``make
+spare-report`` among them. The hand-off read-back passed but for the tile model's hold check of
+``grad_valid`` at SS, as in run handoff_1_3, so the target ended with exit status 2.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpe_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  record       18 of 18 items passed
+   PASS clock_tree SS
+   PASS flat_timing FF shift
+   PASS spare_report bpe_top: 80 clusters in reach, mix and inputs complete
+   FAIL handoff model: bpe_tile SS: 1 faults, such as grad_valid hold 51.0 ps through the model, 56.9 ps flat
+
+Every final DEF, GDS and netlist of both levels, and the tile's LEF and timing views, came out
+byte for byte as the same files built in the project's checkout from commit 2621f85, whose
+figures equal those of the record runs of commit e911293 (26,467 own cells at the top, 1,819
+hold buffers); ``signoff lock`` passes. The release run's TT figures, which the table above
+leaves out, are setup +105.7 ps and hold +15.0 ps for the tile and setup +246.2 ps and hold
++17.1 ps (func) and +15.8 ps (shift) for the top.
+

@@ -14,12 +14,15 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Release 1.3 is the commit tagged `v1.3`.** It adds spare cell clusters to both levels, so that a fix found after the
-base layers are made needs new metal and vias only (specification, section 13; integration notes, section 10). The
+**Release 1.3 is commit f57e1d3 (tag `v1.3`).** It adds spare cell clusters to both levels, so that a fix found after
+the base layers are made needs new metal and vias only (specification, section 13; integration notes, section 10). The
 function, the RTL, the netlists, the ports and their timing, the outlines, the pins and the floorplans' regions stay
-as in release 1.2. The release run, `make signoff SIGNOFF_ARGS=--release` from a fresh clone of that commit with an
-empty build folder, is recorded in `runs/release_1_3.rst` (run release_1_3). Release 1.3 is signed off at both levels
-with two targets open: the tile clock pins' spread and one port check of the hand-off read-back (below).
+as in release 1.2. The release run, `make signoff SIGNOFF_ARGS=--release` from a fresh clone of f57e1d3 with an empty
+build folder (run release_1_3, recorded in `runs/release_1_3.rst`), gave SIGNOFF PASS with nothing open at both
+levels, every project check passed, and every layout came out byte for byte as the same commit's build in the
+project's checkout, whose figures equal the record runs'. The target ended with exit status 2 on one port check of the
+hand-off read-back. Release 1.3 is signed off at both levels with two targets open: the tile clock pins' spread and
+that port check (below).
 
 What changed since release 1.2 (commit 8956256), all in the flows of both levels:
 
@@ -35,17 +38,20 @@ What changed since release 1.2 (commit 8956256), all in the flows of both levels
 
 The whole sign-off with `--record` at commit e911293 (runs signoff_tile_1_3 and signoff_top_1_3) gave SIGNOFF PASS at
 both levels, and `runs/signoff.csv` holds its figures. Every project check passed (run checks_1_3), and the hand-off
-read-back passed but for one port check of the tile's model (run handoff_1_3). Nothing stands in `signoff/pending`.
+read-back passed but for one port check of the tile's model (run handoff_1_3). Commit e0b7e18 then tried a balanced
+tree for the tile clock pins, and commit 2621f85 returned the flows to e911293's, whose layouts release 1.3 keeps
+(`runs/tile_clock_tree_1_3.rst`). Nothing stands in `signoff/pending`.
 
-Releases are named by commit, since a tag is not carried into every checkout. Release 1.3 is the commit tagged `v1.3`,
+Releases are named by commit, since a tag is not carried into every checkout. Release 1.3 is commit f57e1d3 (`v1.3`),
 release 1.2 is commit 8956256 (`runs/release_1_2.rst`), release 1.1 is commit 9738797 (`runs/release_1_1.rst`) and release 1.0 is
 commit c8afb9f (`runs/release_1_0.rst`). Releases 1.0 to 1.2 build from their commits: release 1.2 rebuilt byte for
 byte in run release_1_2, and clones of releases 1.0 and 1.1, with empty build folders, built the top to GDS with
 30,413 and 31,659 own cells (runs rebuild_1_0 and repeaters_1_1).
 
-The figures below come from the layouts of commit e911293 that the runs signoff_tile_1_3 and signoff_top_1_3 judged,
-and the release run's record says whether it rebuilt them byte for byte. Each figure names its run: sign-off runs
-and flow runs are rows of `runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and the project's checks by their make targets.
+The figures below come from the layouts of commit e911293 that the runs signoff_tile_1_3 and signoff_top_1_3 judged;
+the release run of f57e1d3 built the same figures again (run release_1_3). Each figure names its run: sign-off runs
+and flow runs are rows of `runs/table.csv` with records in `runs/`, bench figures name the run by its plusarg, and the
+project's checks by their make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -107,8 +113,8 @@ What stays open, estimated or judged only in part:
   its clock as it stands.
 - The tile's east port registers get their clock 22 ps later than in release 1.2, which the top's repair absorbs; the
   register domain's latency is 46 to 71 ps earlier than release 1.2's (integration notes, section 3.2).
-- Sign-off's RTL check leaves 368 of the tile's 10,945 compare points undecided and tests them on 64 random runs of
-  20,000 cycles. They are registers loaded by products and by the lanes' signed sums, whose restructured arithmetic
+- Sign-off's RTL check leaves 366 of the tile's 10,950 compare points undecided and tests them on 20,000 random cycles
+  (run release_1_3; run signoff_tile_1_1 left 368 of 10,945 to 64 random runs of 20,000 cycles). They are registers loaded by products and by the lanes' signed sums, whose restructured arithmetic
   its prover cannot match to the RTL; no register is merged, moved or renamed (specification, section 12.4). The
   project's own equivalence check proves the placed netlist.
 - Sign-off's DRC runs on a drawn sample of windows and takes the memories as their LEF pins. The kit has no LVS deck,
