@@ -77,5 +77,5 @@ signoff_tile_1_3b,bpe_tile,signoff,0.040,0.000,0.007,0,0,31768,4349.2,e0b7e18,wh
 signoff_top_1_3b,bpe_top,signoff,0.034,0.000,0.009,0,0,27147,3889.5,e0b7e18,whole sign-off PASS with --record; hold FF func +9.2 ps shift +9.3 ps; ir 0.979% VDD 0.942% VSS; 145.2 mW; 2369 hold buffers; not kept (cells over 26910); runs/signoff.csv returned to signoff_top_1_3's figures
 checks_1_3b,both,checks,0.034,0.000,0.009,,,,,e0b7e18,pins 8.3 / 5.5 / 5.3 ps; earliest flops 8.0 / 5.5 / 5.3 ps; top's part 318.1 ps at SS; skew of the top's registers 53.3 ps at SS; flat setup SS +28.2 ps hold FF +9.2 ps; spare report FAIL: guides cover 94.8% of the top's nets
 handoff_1_3b,both,handoff,,,,,,,,e0b7e18,read-back FAIL: tile model grad_valid hold at SS 5.8 ps from flat; top model m_axis_tready hold at FF 41.3 ps against 47.8 ps flat
-tree_1_3h,bpe_top,route,,,,,1,,,-,tile pins kept out of the builder's build; four cells in front of the builder's root align the trees by estimate; pin stage 8.6 / 5.9 ps; one routing marker left after the pin stage; stopped
+tree_1_3h,bpe_top,route,,,,,1,,,-,tile pins kept out of the builder's build; four cells in front of the builder's root align the trees by estimate; pin stage 8.6 / 5.9 ps; one marker left after the pin stage (an M1 loop on clknet_leaf_7__06218_) also after a second round on that net; stopped
 release_1_3,both,signoff,0.024,0.000,0.009,0,0,26467,3826.8,f57e1d3,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; record 18 of 18 (every figure equal to runs/signoff.csv); layouts byte for byte as the checkout's build of 2621f85; every check passes; hand-off read-back FAIL on the tile model's grad_valid hold at SS (5.8 ps; exit 2); 54 min

@@ -138,9 +138,13 @@ A third form (run tree_1_3h) kept the tile pins out of the builder's build, as t
 flops are, so that the builder balances the top's registers alone, and then aligned the two
 trees. By the placement estimate the builder then brought the top's registers to a mean of
 369.4 ps at SS against the tiles' 457.9 ps, and four cells in front of its root (three BUFx12f
-and a BUFx6f) brought them to 458.4 ps. The pin stage met 8.6 and 5.9 ps at SS and FF, but
-its incremental route left one marker that the router's mending could not clear, and the run
-stopped there; it was not pursued for this release.
+and a BUFx6f) brought them to 458.4 ps. The pin stage met 8.6 and 5.9 ps at SS and FF, but the
+mending after its incremental route left one marker, a loop on M1 at (109.188, 503.433) um in
+the builder's leaf net ``clknet_leaf_7__06218_``, which the pin stage had not touched. A second
+round that destroyed the wires of that net and of the changed cells' nets and routed them again
+left the same marker, and the run stopped there (eight threads; the first try, at seven, had
+stopped on the same count). The form was not pursued further for this release, so neither its
+cells nor its sign-off were read.
 
 What stands
 -----------
