@@ -28,7 +28,7 @@ $(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/stitch.sig
 	$$(call logged,LEVEL=$(1) $$(LAYOUT_RUN) flow/scan_stitch.tcl,$(BUILD)/$(1)/logs/5_stitch.log)
 
 $(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/5_stitch.odb $(2) FORCE
-	$$(call signature,$$(filter-out FORCE,$$^) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/cts.tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
+	$$(call signature,$$(filter-out FORCE,$$^) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/cts.tcl flow/spare_clocks.tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/cts.sig
 	$$(call logged,LEVEL=$(1) $$(LAYOUT_RUN) flow/cts.tcl,$(BUILD)/$(1)/logs/6_cts.log)
