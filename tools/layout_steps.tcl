@@ -85,6 +85,17 @@ proc count_wiring_faults {} {
 }
 
 # ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# laypnr credits a gate whose inputs switch together with a delay below every timing group
+# of its library, which sign-off's timer never does. A model written with that credit reads
+# hold short of flat timing, so each input is timed alone before a model is written.
+proc time_inputs_alone {} {
+  set_joint_inputs 0
+}
+
+# ----------------------------------------------------------------------------
 # Extraction and output
 # ----------------------------------------------------------------------------
 
