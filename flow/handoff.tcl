@@ -90,6 +90,9 @@ if {$step eq "liberty"} {
   set ::SIGNOFF_MODE func
   read_db $final_dir/$level.odb
   read_constraints
+
+  # each input of a gate timed alone, as in the tile's views (flow/views.tcl)
+  time_inputs_alone
   read_spef $handoff/${level}_$corner.spef
   sta::worst_slack_cmd max
   set ::clock_tree_built 1

@@ -24,6 +24,11 @@ read_timing_views $corner
 read_db $build_dir/final/$level.odb
 read_constraints
 
+# Inputs of a gate that switch together are timed one at a time, as sign-off's timer does.
+# With them joined, a delay fell below every timing group of the kit's tables, and the
+# model read a port's hold up to 5.8 ps short of flat timing.
+time_inputs_alone
+
 # The libraries' own warnings come at the first timing update, which is kept out of the
 # constraints' read. The second read counts the port delays from the built tree.
 sta::worst_slack_cmd max
