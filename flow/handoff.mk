@@ -154,11 +154,11 @@ $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_DIR)/manifest.sig
 readback_run = CHECK=$(1) $(2) HANDOFF=$(3) WORK=$(3)/readback $(READBACK_RUN) scripts/check_handoff.tcl
 
 # Every run goes ahead, and the target fails after all of them if any failed: each level's
-# timing at SS and FF in both modes against its sign-off, each level's model against its flat
-# port figures at SS and FF, and each level's LEF pins against its final DEF. The tile's model
-# is the one that the top's layout and sign-off read.
-READBACK_RUNS := $(foreach level,bpe_top bpe_tile,$(foreach corner,SS FF,$(foreach mode,$(HANDOFF_MODES),$(level)/timing/$(corner)/$(mode)))) \
-                 $(foreach level,bpe_top bpe_tile,$(foreach corner,SS FF,$(level)/ports/$(corner)/func $(level)/model/$(corner)/func)) \
+# timing at SS, TT and FF in both modes against its sign-off, each level's model against its
+# flat port figures at each corner, and each level's LEF pins against its final DEF. The
+# tile's model is the one that the top's layout and sign-off read.
+READBACK_RUNS := $(foreach level,bpe_top bpe_tile,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(level)/timing/$(corner)/$(mode)))) \
+                 $(foreach level,bpe_top bpe_tile,$(foreach corner,$(HANDOFF_CORNERS),$(level)/ports/$(corner)/func $(level)/model/$(corner)/func)) \
                  bpe_tile/pins/-/- bpe_top/pins/-/-
 
 handoff-readback: handoff
@@ -192,6 +192,13 @@ handoff-readback-rejects: handoff
 	  || { tail -5 $(HANDOFF_FAULT)/model/ports.log; echo "FAIL: the flat port figures of the planted copy were not written"; exit 1; }
 	$(call must_fail,$(call readback_run,model,LEVEL=bpe_top CORNER=FF,$(HANDOFF_FAULT)/model),\
 	  $(HANDOFF_FAULT)/model/model.log,the top's SS model given as its FF one)
+	$(call handoff_copy,$(HANDOFF_FAULT)/typical)
+	@rm $(HANDOFF_FAULT)/typical/bpe_tile/bpe_tile_TT.lib
+	$(call plant,$(HANDOFF_DIR)/bpe_tile/bpe_tile_FF.lib,$(HANDOFF_FAULT)/typical/bpe_tile/bpe_tile_TT.lib,tests/cases/handoff/fast_model_as_typical.sed)
+	@$(call readback_run,ports,LEVEL=bpe_tile CORNER=TT,$(HANDOFF_FAULT)/typical) > $(HANDOFF_FAULT)/typical/ports.log 2>&1 \
+	  || { tail -5 $(HANDOFF_FAULT)/typical/ports.log; echo "FAIL: the flat port figures of the planted copy were not written"; exit 1; }
+	$(call must_fail,$(call readback_run,model,LEVEL=bpe_tile CORNER=TT,$(HANDOFF_FAULT)/typical),\
+	  $(HANDOFF_FAULT)/typical/model.log,the tile's FF model relabelled as its TT one)
 	$(call handoff_copy,$(HANDOFF_FAULT)/pins)
 	@rm $(HANDOFF_FAULT)/pins/bpe_top/bpe_top.lef
 	$(call plant,$(HANDOFF_DIR)/bpe_top/bpe_top.lef,$(HANDOFF_FAULT)/pins/bpe_top/bpe_top.lef,tests/cases/handoff/lef_pin_layer.sed)

@@ -5,7 +5,7 @@
 
 # Runs in a timing tool from the project's root. CHECK is timing, ports, model or pins; LEVEL
 # is bpe_top (default) or bpe_tile; HANDOFF names the hand-off folder (build/handoff) and WORK
-# the check's own folder. timing takes CORNER (SS or FF), MODE (func or shift) and
+# the check's own folder. timing takes CORNER (SS, TT or FF), MODE (func or shift) and
 # SIGNOFF_REPORT, sign-off's report of the level; ports takes CORNER and writes the flat
 # figures that model, with the same CORNER, compares against.
 
@@ -310,8 +310,8 @@ if {$check eq "pins"} {
 # ----------------------------------------------------------------------------
 
 set corner [setting CORNER]
-if {$corner ni {SS FF}} {
-  handoff_fail "CORNER must be SS or FF, not '$corner'"
+if {$corner ni {SS TT FF}} {
+  handoff_fail "CORNER must be SS, TT or FF, not '$corner'"
 }
 set level [setting LEVEL bpe_top]
 if {$level ni {bpe_top bpe_tile}} {
