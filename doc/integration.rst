@@ -78,40 +78,51 @@ arrivals.
 
 ``build/handoff/manifest.tsv`` lists every file of both levels with its level, kind, corner, mode, checksum and the
 commit that it was built from. ``make handoff-readback`` reads the views back in OpenSTA, one session per corner and
-mode, and compares them with the sign-off runs of their level. Each level's Liberty model is also compared with the
-flat timing of its ports. The table gives the largest differences (run handoff_1_3, on the layouts that the runs
-signoff_tile_1_3 and signoff_top_1_3 judged).
+mode, and compares them with the sign-off runs of their level at SS, TT and FF. Each level's Liberty model is also
+compared with the flat timing of its ports at each corner. The tolerance is 5 ps. The table gives the largest
+differences (run handoff_1_4a, on release 1.3's layouts with the models of release 1.4's views step).
 
 ================================================================  ============================  ========================
 Comparison                                                        Items                         Largest difference
 ================================================================  ============================  ========================
-top's netlist, SPEF and SDC against sign-off, SS and FF           worst setup and hold, both    0.3 ps
+top's netlist, SPEF and SDC against sign-off, SS, TT and FF       worst setup and hold, both    0.3 ps
                                                                   modes
-tile's netlist, SPEF and SDC against sign-off, SS and FF          worst setup and hold, both    3.3 ps
-                                                                  modes
-top's Liberty model against flat port timing, SS and FF           2,374 port checks a corner    2.9 ps (SS), 1.9 ps (FF)
-tile's Liberty model against flat port timing, SS and FF          894 port checks a corner      5.8 ps (SS), 2.5 ps (FF)
+tile's netlist, SPEF and SDC against sign-off, SS, TT and FF      worst setup and hold, both    3.3 ps (SS), 1.9 ps
+                                                                  modes                         (TT), 0.8 ps (FF)
+top's Liberty model against flat port timing, SS, TT and FF       2,374 port checks a corner    1.0 ps (SS), 0.6 ps
+                                                                                                (TT), 0.5 ps (FF)
+tile's Liberty model against flat port timing, SS, TT and FF      894 port checks a corner      0.8 ps (SS), 0.6 ps
+                                                                                                (TT), 0.6 ps (FF)
 LEF pins against the final DEF                                    1,194 top and 450 tile pins   none
 ================================================================  ============================  ========================
 
-One comparison fails its tolerance of 5 ps. The tile's model reads the hold check of ``grad_valid`` at SS as 51.0 ps,
-where flat timing of the tile gives 56.9 ps, so the model is 5.8 ps pessimistic there. Every other port check of the
-tile's model lies within 2.6 ps at SS. The model is the layout tool's, written from its own timer, and the two timers
-disagree on one cell of that check's shortest path: on the same layout and parasitics, the layout tool
-times the falling ``B2`` to ``Y`` arc of ``_1889_`` (``AO221x1_ASAP7_75t_R``, 52 ps input slew, 0.64 fF load) at
-38.9 ps, where OpenSTA, which the read-back and sign-off use, gives 44.8 ps. The data path from ``grad_valid`` to
-``row_start_q`` is 5.8 ps shorter in the layout tool, and the model's hold constraint of ``grad_valid`` (70.8 ps at
-zero slews) 5.8 ps larger than the flat figure. Why the timers read that arc differently was not traced. The error
-is pessimistic, so a chip that times the tile by this model holds its hold, but the tile's views at SS are open in
-release 1.3. The tile's netlist, SPEF and SDC read 3.2 ps less setup and 3.3 ps less hold slack at SS than sign-off,
-where release 1.2's read within 1.1 ps, and within the tolerance. At FF every comparison lies within 2.5 ps (run
-handoff_1_3). Release 1.2's read-back (run handoff_1_2b) differed by at most 1.3 ps for the views and 1.2 ps for the
-models.
+Both levels' models are written by the layout tool's timer with each input of a gate timed alone, as sign-off's timer
+times it. Release 1.3's models were written with inputs that switch together timed as one event, which gave some
+arcs a delay below every timing group of the kit's tables. The tile's model then read the hold check of
+``grad_valid`` at SS as 51.0 ps against 56.9 ps flat, 5.8 ps pessimistic, because the falling ``B2`` to ``Y`` arc of
+``_1889_`` (``AO221x1_ASAP7_75t_R``) on its shortest path read 38.9 ps. The kit gives that arc three ``when`` groups
+and a default group, which at the path's 52 ps input slew and 0.64 fF load hold 47.1 to 53.5 ps, and sign-off's timer
+takes the fastest at 44.8 ps with the early derate. The top's ``m_axis_tready`` hold check read 1.9 ps pessimistic at
+FF for the same reason, at a cell whose two inputs share one net (tool notes, section Tools). Timed alone, the models
+put both checks within 0.8 ps of flat timing at every corner. The tile's layout did not change, and the top's
+sign-off timing on release 1.3's layout with the new tile models gave the same worst slacks as release 1.3 (setup
++24.3 ps at SS, hold +9.1 ps in func and +8.6 ps in shift at FF). The tile's clock-tree arcs, which the top's tree
+stage reads, are the same as before.
+
+The tile's netlist, SPEF and SDC read 3.2 ps less setup and 3.3 ps less hold slack at SS than sign-off. The hand-off
+SDC stands alone, so it counts every port delay from one register, the one nearest the mean clock arrival at SS and
+FF together (``g_lane[2].u_lane/sum_8_q[6]``), while sign-off picks the register nearest the mean at each corner.
+At SS that register's clock comes 3.2 ps later on the late edge (179.9 against 176.7 ps) and 3.3 ps earlier on the
+early edge (144.9 against 148.2 ps) than sign-off's, and every input path moves by that much. At TT the hold differs
+by 1.9 ps, 1.6 ps of it from the register and the rest not traced, and at FF by 0.8 ps, all from the register. A chip
+that times the tile with the hand-off SDC is therefore up to 3.3 ps pessimistic at its input ports. The three SPEF
+files of each level are one extraction, and the tile's equal sign-off's net for net, so the corner whose file a
+session reads changes nothing.
 
 The model's setup checks on ``rst_n`` and ``reg_rst_n`` cannot be compared with flat timing, whose bound on them ignores
 clock latency, and are listed by the read-back without a verdict. ``make handoff-readback-rejects`` gives the read-back
-a tile model of the wrong corner, the top's SS model as its FF one and a LEF pin on the wrong layer, each of which it
-must reject (run handoff_1_3).
+a tile model of the wrong corner, the top's SS model as its FF one, the tile's FF model relabelled with the TT
+conditions and a LEF pin on the wrong layer, each of which it must reject (run handoff_1_4a).
 
 3 Clocks
 ========

@@ -79,3 +79,6 @@ checks_1_3b,both,checks,0.034,0.000,0.009,,,,,e0b7e18,pins 8.3 / 5.5 / 5.3 ps; e
 handoff_1_3b,both,handoff,,,,,,,,e0b7e18,read-back FAIL: tile model grad_valid hold at SS 5.8 ps from flat; top model m_axis_tready hold at FF 41.3 ps against 47.8 ps flat
 tree_1_3h,bpe_top,route,,,,,1,,,-,tile pins kept out of the builder's build; four cells in front of the builder's root align the trees by estimate; pin stage 8.6 / 5.9 ps; one marker left after the pin stage (an M1 loop on clknet_leaf_7__06218_) also after a second round on that net; stopped
 release_1_3,both,signoff,0.024,0.000,0.009,0,0,26467,3826.8,f57e1d3,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; record 18 of 18 (every figure equal to runs/signoff.csv); layouts byte for byte as the checkout's build of 2621f85; every check passes; hand-off read-back FAIL on the tile model's grad_valid hold at SS (5.8 ps; exit 2); 54 min
+models_1_4a,both,handoff,,,,,,,,906d269,release 1.3's models on release 1.3's layouts read back at SS / TT / FF in a scratch folder: tile model grad_valid hold -5.8 / -3.5 / -2.5 ps; top model m_axis_tready hold -2.9 / +0.0 / -1.9 ps; AO221x1 B2 fall 38.9 ps in the layout tool against 44.8 ps in OpenSTA (fastest when group)
+slack_top_1_4a,bpe_top,signoff,0.024,,0.009,,,,,ae570ce,signoff --only slack on release 1.3's top with the tile models written with each input timed alone; SIGNOFF PARTIAL; setup SS +24.3 ps; hold FF func +9.1 ps shift +8.6 ps (as signoff_top_1_3)
+handoff_1_4a,both,handoff,,,,,,,,634f383,tile-views handoff handoff-readback at THREADS=4 with TT; every check within 5 ps; tile model 0.8 / 0.6 / 0.6 ps; top model 1.0 / 0.6 / 0.5 ps; tile views 3.3 / 1.9 / 0.8 ps; top views 0.3 ps against slack_top_1_4a; rejects reject four faults; tile layout unchanged
