@@ -93,6 +93,7 @@ if {$step eq "liberty"} {
 
   # each input of a gate timed alone, as in the tile's views (flow/views.tcl)
   time_inputs_alone
+
   read_spef $handoff/${level}_$corner.spef
   sta::worst_slack_cmd max
   set ::clock_tree_built 1
