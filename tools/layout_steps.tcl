@@ -84,6 +84,18 @@ proc count_wiring_faults {} {
   check_wiring
 }
 
+# nets whose metal closes a ring, from the wiring check's list
+proc ringed_nets {} {
+  with_output_to_variable text { check_wiring -verbose }
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^Loop (\S+) } $line -> net]} {
+      lappend nets $net
+    }
+  }
+  lsort -unique $nets
+}
+
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
