@@ -38,9 +38,6 @@ dict for {layer share} $layer_adjustments {
 file mkdir $build_dir/reports
 global_route -congestion_report_file $build_dir/reports/7_route.congestion.rpt
 
-# the routing guides, from which the spare report reads the usage around each cluster
-write_guides $build_dir/reports/7_global_route.guides
-
 estimate_parasitics -global_routing
 report_scenes 7_global_route
 
@@ -66,6 +63,10 @@ set_dont_use $delay_cells
 detailed_placement
 check_placement
 global_route -end_incremental
+
+# the routing guides, from which the spare report reads the usage around each cluster, with
+# the repair cells' nets
+write_guides $build_dir/reports/7_global_route.guides
 
 estimate_parasitics -global_routing
 report_scenes 7_global_route_repaired

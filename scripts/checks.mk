@@ -284,6 +284,7 @@ cell-breakdown-rejects:
 SPARE_DIR      := $(CHECKS_DIR)/spare_report
 SPARE_LEVELS   := bpe_tile bpe_top
 SPARE_FAULT    := tests/cases/checks/spare_report_cluster_removed.sed
+SPARE_FLOP_FAULT := tests/cases/checks/spare_report_flops_removed.sed
 SPARE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 SPARE_LIBERTY   = $(SPARE_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
@@ -314,7 +315,9 @@ spare-report:
 	done; \
 	exit $$missed
 
-# The tile's layout as it stands must meet the reach, so that the removed cluster is what fails.
+# Each level's layout as it stands must meet the reach, so that the removed cluster (tile) and
+# the removed flops (top) are what fails. At the top the register domain's reach is the base,
+# since the core domain's misses on release 1.4's layout as it stands.
 spare-report-rejects:
 	@mkdir -p $(SPARE_DIR) $(SPARE_DIR)_fault
 	@test $(SPARE_DIR)/bpe_tile.slack.tsv -nt $(BUILD)/bpe_tile/final/bpe_tile.odb || { $(call spare_slack_run,bpe_tile); }
@@ -328,6 +331,16 @@ spare-report-rejects:
 	@grep -q "^FAIL spare_report bpe_tile: reach to gates" $(SPARE_DIR)_fault/check.log \
 	  || { echo "FAIL: spare cluster 20 removed was rejected for another cause"; exit 1; }
 	@sed -n '/^Cells out of reach/,/^$$/p' $(SPARE_DIR)_fault/check.log | head -6
+	@test $(SPARE_DIR)/bpe_top.slack.tsv -nt $(BUILD)/bpe_top/final/bpe_top.odb || { $(call spare_slack_run,bpe_top); }
+	@$(call spare_report_run,bpe_top,$(BUILD)/bpe_top/final/bpe_top.def,$(SPARE_DIR)_fault/top_case.txt) \
+	  > $(SPARE_DIR)_fault/top_case.log 2>&1 || true
+	@grep -q "^PASS spare_report bpe_top: reach to spare flops of reg_clk" $(SPARE_DIR)_fault/top_case.log \
+	  || { tail -5 $(SPARE_DIR)_fault/top_case.log; echo "FAIL: the top misses the register domain's flop reach without a fault"; exit 1; }
+	$(call plant,$(BUILD)/bpe_top/final/bpe_top.def,$(SPARE_DIR)_fault/bpe_top.def,$(SPARE_FLOP_FAULT))
+	$(call must_fail,$(call spare_report_run,bpe_top,$(SPARE_DIR)_fault/bpe_top.def,$(SPARE_DIR)_fault/top_spares.txt),\
+	  $(SPARE_DIR)_fault/top_check.log,spare flops of even clusters removed)
+	@grep -q "^FAIL spare_report bpe_top: reach to spare flops of" $(SPARE_DIR)_fault/top_check.log \
+	  || { echo "FAIL: spare flops of even clusters removed was rejected for another cause"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # repeater-report: the routed top's repeaters by the length of their links

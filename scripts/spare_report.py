@@ -9,9 +9,10 @@ Usage: spare_report.py LEVEL --def DEF --tech-lef LEF --lef LEF [LEF ...] --guid
        --slack TSV --rc SETRC --liberty LIB --settings TCL --report TXT
 
 The report lists each cluster's place, cells, reach, the global route's usage around it and
-the setup slack of the registers that it serves beside the delay of a detour to it. The
-report file's name with .tsv gives the clusters as a table, and with _out_of_reach.tsv the
-cells beyond a target.
+the setup slack of the registers that it serves beside the delay of a detour to it, and the
+same for each spare flop and the registers of its clock domain that it serves. The report
+file's name with .tsv gives the clusters as a table, with _flops.tsv the spare flops, and with
+_out_of_reach.tsv the cells beyond a target.
 """
 
 import argparse
@@ -25,10 +26,11 @@ from pathlib import Path
 
 import numpy
 
-# reach in um, centre to centre, to a cluster's gates and, in the tile, to a spare flop
+# reach in um, centre to centre, to a cluster's gates and, in the tile, from every cell to a
+# spare flop; at the top from every register to a spare flop of its own clock domain
 TARGETS = {
     "bpe_tile": {"gates": 15.0, "flops": 30.0},
-    "bpe_top":  {"gates": 25.0},
+    "bpe_top":  {"gates": 25.0, "domain_flops": 25.0},
 }
 
 # half width of the usage window in um, and the wire and gate of a detour
@@ -50,6 +52,7 @@ SPARE_ROLES = {
 }
 SPARE_FLAVOR = "_ASAP7_75t_R"
 FLOP = "SDFHx1"
+REGISTER_MASTERS = ("SDF", "DFF")
 TIES = ("TIEHIx1", "TIELOx1")
 TYPE_ORDER = [FLOP, "INVx1", "NAND2x1", "NOR2x1", "AO21x1", "AO22x1", "AOI22xp5", "OA21x2", "XOR2x1",
               "BUFx2", "BUFx4", "HB1xp67", "TIEHIx1", "TIELOx1"]
@@ -478,33 +481,38 @@ def detour_delay(length, rc, strength):
 # ----------------------------------------------------------------------------
 
 def read_slack(path, standard):
+    """Worst setup slack of each register, and the clocks of every register, spares too."""
     if not Path(path).is_file() or Path(path).stat().st_size == 0:
-        return None, f"the setup slack table {path} is missing or empty"
+        return None, {}, f"the setup slack table {path} is missing or empty"
     worst = {}
+    clocks = {}
     lines = open(path).read().splitlines()
-    if not lines or lines[0].split("\t") != ["pin", "slack_ps"]:
-        return None, f"{path} does not start with the header pin, slack_ps"
+    if not lines or lines[0].split("\t") != ["pin", "slack_ps", "clocks"]:
+        return None, {}, f"{path} does not start with the header pin, slack_ps, clocks"
     unknown = []
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
         try:
-            pin, slack = clean(fields[0]), float(fields[1])
+            pin, clock = clean(fields[0]), fields[2]
+            slack = None if fields[1] == "-" else float(fields[1])
         except (IndexError, ValueError):
-            return None, f"{path}:{number}: unparsable line '{line[:80]}'"
-        if len(fields) != 2 or "/" not in pin or not math.isfinite(slack):
-            return None, f"{path}:{number}: unparsable line '{line[:80]}'"
+            return None, {}, f"{path}:{number}: unparsable line '{line[:80]}'"
+        if len(fields) != 3 or "/" not in pin or (slack is not None and not math.isfinite(slack)):
+            return None, {}, f"{path}:{number}: unparsable line '{line[:80]}'"
         instance = pin.rsplit("/", 1)[0]
-        if SPARE.match(instance):
+        if clock != "-":
+            clocks[instance] = clock
+        if SPARE.match(instance) or slack is None:
             continue
         if instance not in standard:
             unknown.append(instance)
             continue
         worst[instance] = min(slack, worst.get(instance, slack))
     if unknown:
-        return None, f"{path} times {len(unknown)} registers that the layout lacks, such as {unknown[0]}"
+        return None, {}, f"{path} times {len(unknown)} registers that the layout lacks, such as {unknown[0]}"
     if not worst:
-        return None, f"{path} times no register of the layout"
-    return worst, f"{len(worst)} registers"
+        return None, {}, f"{path} times no register of the layout"
+    return worst, clocks, f"{len(worst)} registers"
 
 
 # ----------------------------------------------------------------------------
@@ -568,12 +576,14 @@ def main():
         misses.append(guide_note)
 
     # slack of the registers and the detour's delay
-    slack, slack_note = read_slack(args.slack, set(names))
+    slack, clocks, slack_note = read_slack(args.slack, set(names))
     if slack is None:
         misses.append(slack_note)
     rc = layer_rc(args.rc, DETOUR_LAYERS)
     strength = gate_strength(args.liberty, DETOUR_GATE)
 
+    domain_reach = {}
+    domain_far = {}
     rows = []
     for index, number in enumerate(numbers):
         cluster = clusters[number]
@@ -600,6 +610,47 @@ def main():
             row["slack"] = min(timed) if timed else None
         row["detour"] = detour_delay(2.0 * row["reach"], rc, strength)
         rows.append(row)
+
+    # spare flops by clock domain: each register is served by the nearest spare flop of its
+    # clocks, and each flop is held to the clusters' rule of slack against detour
+    masters = {name: master for name, master, _, _, _ in cells}
+    register_cells = [index for index, name in enumerate(names) if masters[name].startswith(REGISTER_MASTERS)]
+    flop_rows = []
+    domain_lines = []
+    if slack is not None:
+        unclocked = [names[index] for index in register_cells if names[index] not in clocks]
+        if unclocked:
+            misses.append(f"{len(unclocked)} registers have no clock in {args.slack}, such as {unclocked[0]}")
+        for number, name, _, _ in flops:
+            if name not in clocks:
+                misses.append(f"spare flop {name} has no clock in {args.slack}")
+        domains = sorted({clocks[names[index]] for index in register_cells if names[index] in clocks})
+        for domain in domains:
+            members = [index for index in register_cells if clocks.get(names[index]) == domain]
+            own = [flop for flop in flops if clocks.get(flop[1]) == domain]
+            if not own:
+                domain_reach[domain] = (math.inf, names[members[0]], "no spare flop", len(members))
+                continue
+            own_points = numpy.array([(x, y) for _, _, x, y in own])
+            member_points = points[members]
+            distances = numpy.hypot(member_points[:, None, 0] - own_points[None, :, 0],
+                                    member_points[:, None, 1] - own_points[None, :, 1])
+            closest = distances.argmin(axis=1)
+            spans = distances[numpy.arange(len(members)), closest]
+            worst = int(spans.argmax())
+            domain_reach[domain] = (float(spans[worst]), names[members[worst]], own[closest[worst]][1], len(members))
+            domain_far[domain] = [(names[members[i]], float(spans[i]), own[closest[i]][1]) for i in range(len(members))]
+            for position, (number, name, x, y) in enumerate(own):
+                mine = numpy.flatnonzero(closest == position)
+                row = {"flop": name, "cluster": number, "x": x, "y": y, "domain": domain, "registers": len(mine),
+                       "reach": 0.0, "farthest": "-", "slack": None}
+                if len(mine):
+                    far = mine[spans[mine].argmax()]
+                    row["reach"], row["farthest"] = float(spans[far]), names[members[far]]
+                    timed = [slack[names[members[i]]] for i in mine if names[members[i]] in slack]
+                    row["slack"] = min(timed) if timed else None
+                row["detour"] = detour_delay(2.0 * row["reach"], rc, strength)
+                flop_rows.append(row)
 
     # ------------------------------------------------------------------------
     # Text
@@ -645,6 +696,20 @@ def main():
                     f"{slack_text:>8} {row['detour']:>9.1f} {margin_text:>9}  {row['farthest']}; {row['types']}")
     text.append("")
 
+    if flop_rows:
+        text.append("Each register (a flip-flop of the level) is served by the nearest spare flop of its own clock")
+        text.append("domain. A flop's reach is the farthest register it serves, centre to centre, its slack the worst")
+        text.append("of those registers and its detour that of twice its reach, as for the clusters.")
+        text.append(f"{'flop':>16} {'cluster':>7} {'x um':>7} {'y um':>7} {'domain':>8} {'regs':>5} {'reach um':>8} "
+                    f"{'slack ps':>8} {'detour ps':>9} {'margin ps':>9}  farthest register")
+        for row in flop_rows:
+            slack_text = "-" if row["slack"] is None else f"{row['slack']:.1f}"
+            margin_text = "-" if row["slack"] is None else f"{row['slack'] - row['detour']:.1f}"
+            text.append(f"{row['flop']:>16} {row['cluster']:>7} {row['x']:>7.2f} {row['y']:>7.2f} {row['domain']:>8} "
+                        f"{row['registers']:>5} {row['reach']:>8.1f} {slack_text:>8} {row['detour']:>9.1f} "
+                        f"{margin_text:>9}  {row['farthest']}")
+        text.append("")
+
     # level summary and verdicts
     all_types = collections.Counter()
     for number in numbers:
@@ -679,6 +744,28 @@ def main():
             out_of_reach += [("flops", names[cell], flop_reach[cell], flops[nearest_flop[cell]][1]) for cell in flop_over]
         else:
             verdicts.append(f"PASS spare_report {args.level}: {flop_line}")
+    if "domain_flops" in targets:
+        if slack is None:
+            verdicts.append(f"FAIL spare_report {args.level}: reach to spare flops by domain not measured, "
+                            f"since the slack table gives the clocks")
+        for domain, (distance, register, flop, count) in sorted(domain_reach.items()):
+            line = (f"reach to spare flops of {domain} {distance:.1f} um at {register} ({flop}), "
+                    f"{count} registers, target {targets['domain_flops']:g} um")
+            summary.append((f"flop reach, {domain}", f"{distance:.1f} um to {register} ({flop}), {count} registers, "
+                            f"{'MISS' if distance > targets['domain_flops'] else 'PASS'}"))
+            if distance > targets["domain_flops"]:
+                verdicts.append(f"FAIL spare_report {args.level}: {line}")
+                out_of_reach += [(f"flops of {domain}", name, span, nearest_name)
+                                 for name, span, nearest_name in domain_far.get(domain, [(register, distance, flop)])
+                                 if span > targets["domain_flops"]]
+            else:
+                verdicts.append(f"PASS spare_report {args.level}: {line}")
+    if flop_rows:
+        counts = collections.Counter(row["domain"] for row in flop_rows)
+        summary.append(("spare flops", ", ".join(f"{domain} {count}" for domain, count in sorted(counts.items()))))
+        flops_short = [row for row in flop_rows if row["slack"] is not None and row["slack"] < row["detour"]]
+        summary.append(("flop detour over slack", f"{len(flops_short)} flops" + (
+            f" ({', '.join(row['flop'] for row in flops_short)})" if flops_short else "")))
     short = [row for row in rows if row["slack"] is not None and row["slack"] < row["detour"]]
     summary.append(("detour over slack", f"{len(short)} clusters" + (
         f" ({', '.join(str(row['cluster']) for row in short)})" if short else "")))
@@ -687,14 +774,15 @@ def main():
         summary.append(("numbers unused", ", ".join(str(number) for number in missing)))
     text.append("Summary")
     for label, value in summary:
-        text.append(f"  {label:<22}{value}")
+        text.append(f"  {label:<24}{value}")
     text.append("")
 
     if out_of_reach:
         out_of_reach.sort(key=lambda entry: -entry[2])
         text.append(f"Cells out of reach: {len(out_of_reach)}, the farthest {min(LISTED, len(out_of_reach))} listed")
         for target, name, distance, nearest_name in out_of_reach[:LISTED]:
-            text.append(f"  {distance:6.1f} um from {'cluster' if target == 'gates' else 'flop'} {nearest_name}: {name}")
+            text.append(f"  {distance:6.1f} um from {'cluster' if target == 'gates' else 'flop'} {nearest_name}: {name}"
+                        + (f" ({target})" if target.startswith("flops of") else ""))
         text.append("")
     for miss in misses:
         verdicts.append(f"FAIL spare_report {args.level}: {miss}")
@@ -718,6 +806,13 @@ def main():
             "" if row["available"] is None else row["available"], row["registers"], "" if row["slack"] is None else f"{row['slack']:.1f}",
             f"{row['detour']:.1f}", row["farthest"], row["types"])))
     report.with_suffix(".tsv").write_text("\n".join(table) + "\n")
+    flop_table = ["flop\tcluster\tx_um\ty_um\tdomain\tregisters\treach_um\tslack_ps\tdetour_ps\tfarthest"]
+    for row in flop_rows:
+        flop_table.append("\t".join(str(value) for value in (
+            row["flop"], row["cluster"], f"{row['x']:.3f}", f"{row['y']:.3f}", row["domain"], row["registers"],
+            f"{row['reach']:.2f}", "" if row["slack"] is None else f"{row['slack']:.1f}", f"{row['detour']:.1f}",
+            row["farthest"])))
+    report.with_name(report.stem + "_flops.tsv").write_text("\n".join(flop_table) + "\n")
     far_table = ["target\tcell\tdistance_um\tnearest"]
     far_table += [f"{target}\t{name}\t{distance:.2f}\t{nearest_name}" for target, name, distance, nearest_name in out_of_reach]
     report.with_name(report.stem + "_out_of_reach.tsv").write_text("\n".join(far_table) + "\n")

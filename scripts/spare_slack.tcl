@@ -96,25 +96,34 @@ if {![string is double -strict $worst] || abs($worst) > 1.0} {
   slack_fail "no setup slack was found"
 }
 
-# Slack is in ps. An input that no path reaches, such as a spare flop's tied D, has none and
-# stays out of the table.
+# Slack is in ps, with the clocks of the register, which give its domain. An input that no
+# path reaches, such as a spare flop's tied D, has no slack (written "-") but keeps its clocks.
+set clocks_of {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict lappend clocks_of [[sta::sta_to_db_inst $cell] getName] [get_property $clock name]
+  }
+}
 file mkdir [file dirname $::env(SLACK)]
 set table [open $::env(SLACK) w]
-puts $table "pin\tslack_ps"
+puts $table "pin\tslack_ps\tclocks"
 set timed 0
 set untimed 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
+  set name   [$inst getName]
+  set clocks [expr {[dict exists $clocks_of $name] ? [join [lsort [dict get $clocks_of $name]] ,] : "-"}]
   foreach pin_name {D SI} {
     if {[$master findMTerm $pin_name] eq "NULL"} continue
-    set pin   [get_pins [$inst getName]/$pin_name]
+    set pin   [get_pins $name/$pin_name]
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      puts $table "[get_full_name $pin]\t-\t$clocks"
       incr untimed
       continue
     }
-    puts $table [format "%s\t%.2f" [get_full_name $pin] $slack]
+    puts $table [format "%s\t%.2f\t%s" [get_full_name $pin] $slack $clocks]
     incr timed
   }
 }
