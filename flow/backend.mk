@@ -8,7 +8,7 @@
 BUILD ?= build
 
 # Scripts that the routing step sources or runs besides route.tcl
-ROUTE_SCRIPTS = flow/clock_pins.tcl flow/signoff_hold.tcl flow/extract_rc.tcl flow/flat_ports.tcl scripts/flat_design.tcl
+ROUTE_SCRIPTS = flow/clock_pins.tcl flow/block_clock_tree.tcl flow/signoff_hold.tcl flow/extract_rc.tcl flow/flat_ports.tcl scripts/flat_design.tcl
 
 # Sign-off's parasitics of a level's final layout, which the ECO starts from
 SIGNOFF_SPEF = build/signoff/$(1)/parasitics/SS.spef build/signoff/$(1)/parasitics/FF.spef
@@ -28,7 +28,7 @@ $(BUILD)/$(1)/5_stitch.odb: $(BUILD)/$(1)/stitch.sig
 	$$(call logged,LEVEL=$(1) $$(LAYOUT_RUN) flow/scan_stitch.tcl,$(BUILD)/$(1)/logs/5_stitch.log)
 
 $(BUILD)/$(1)/cts.sig: $(BUILD)/$(1)/5_stitch.odb $(2) FORCE
-	$$(call signature,$$(filter-out FORCE,$$^) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/cts.tcl flow/spare_clocks.tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
+	$$(call signature,$$(filter-out FORCE,$$^) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/cts.tcl flow/spare_clocks.tcl flow/block_clock_tree.tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
 
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/cts.sig
 	$$(call logged,LEVEL=$(1) $$(LAYOUT_RUN) flow/cts.tcl,$(BUILD)/$(1)/logs/6_cts.log)
@@ -55,7 +55,8 @@ $(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco.sig
 
 endef
 
-TILE_VIEWS := $(BUILD)/bpe_tile/final/bpe_tile_slow.lib $(BUILD)/bpe_tile/final/bpe_tile_fast.lib
+TILE_VIEWS := $(BUILD)/bpe_tile/final/bpe_tile_slow.lib $(BUILD)/bpe_tile/final/bpe_tile_fast.lib \
+              $(BUILD)/bpe_tile/final/bpe_tile_slow.insertion.tsv $(BUILD)/bpe_tile/final/bpe_tile_fast.insertion.tsv
 
 $(eval $(call backend_rules,bpe_tile,,))
 $(eval $(call backend_rules,bpe_top,$(TILE_VIEWS),$(BUILD)/bpe_tile/final/bpe_tile.gds))
@@ -68,16 +69,20 @@ $(eval $(call backend_rules,bpe_top,$(TILE_VIEWS),$(BUILD)/bpe_tile/final/bpe_ti
 # the final DEF's extraction in OpenROAD, as the hand-off's and sign-off's parasitics are; the
 # layout tool's own extraction gave the tile 10% more wire capacitance.
 $(BUILD)/bpe_tile/views.sig: $(BUILD)/bpe_tile/final/bpe_tile.odb FORCE
-	$(call signature,$(filter-out FORCE,$^) $(BUILD)/bpe_tile/final/bpe_tile.def $(LAYOUT_SCRIPTS) flow/bpe_tile.tcl flow/views.tcl flow/handoff.tcl constraints/bpe_tile.sdc,$(LAYOUT_RUN) $(EXTRACT_RUN))
+	$(call signature,$(filter-out FORCE,$^) $(BUILD)/bpe_tile/final/bpe_tile.def $(LAYOUT_SCRIPTS) flow/bpe_tile.tcl flow/views.tcl flow/insertion.tcl flow/handoff.tcl constraints/bpe_tile.sdc,$(LAYOUT_RUN) $(EXTRACT_RUN))
 
 $(BUILD)/bpe_tile/final/bpe_tile.lef: $(BUILD)/bpe_tile/views.sig
 	$(call logged,STEP=parasitics LEVEL=bpe_tile HANDOFF=$(BUILD)/bpe_tile/final/parasitics $(EXTRACT_RUN) flow/handoff.tcl,$(BUILD)/bpe_tile/logs/views_parasitics.log)
 	$(call logged,LEVEL=bpe_tile CORNER=slow $(LAYOUT_RUN) flow/views.tcl,$(BUILD)/bpe_tile/logs/views_slow.log)
 	$(call logged,LEVEL=bpe_tile CORNER=typical $(LAYOUT_RUN) flow/views.tcl,$(BUILD)/bpe_tile/logs/views_typical.log)
 	$(call logged,LEVEL=bpe_tile CORNER=fast $(LAYOUT_RUN) flow/views.tcl,$(BUILD)/bpe_tile/logs/views_fast.log)
+	$(call logged,LEVEL=bpe_tile CORNER=slow $(LAYOUT_RUN) flow/insertion.tcl,$(BUILD)/bpe_tile/logs/insertion_slow.log)
+	$(call logged,LEVEL=bpe_tile CORNER=typical $(LAYOUT_RUN) flow/insertion.tcl,$(BUILD)/bpe_tile/logs/insertion_typical.log)
+	$(call logged,LEVEL=bpe_tile CORNER=fast $(LAYOUT_RUN) flow/insertion.tcl,$(BUILD)/bpe_tile/logs/insertion_fast.log)
 
 $(BUILD)/bpe_tile/final/bpe_tile_slow.lib $(BUILD)/bpe_tile/final/bpe_tile_typical.lib \
-$(BUILD)/bpe_tile/final/bpe_tile_fast.lib: $(BUILD)/bpe_tile/final/bpe_tile.lef
+$(BUILD)/bpe_tile/final/bpe_tile_fast.lib $(BUILD)/bpe_tile/final/bpe_tile_slow.insertion.tsv \
+$(BUILD)/bpe_tile/final/bpe_tile_fast.insertion.tsv: $(BUILD)/bpe_tile/final/bpe_tile.lef
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -44,6 +44,19 @@ detailed_placement
 set skew_aim    [dict get {bpe_tile 40 bpe_top 30} $level]
 set clock_cells {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# The tiles' clock pins stay out of the build, as the spare flops do, so that the builder
+# balances the top's registers alone; the pins get a tree of their own after it.
+set block_clock_root NULL
+set block_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $level_blocks} {
+    set iterm [$inst findITerm $block_clock_pin]
+    set block_clock_root [$iterm getNet]
+    lappend block_pins $iterm
+    $iterm disconnect
+  }
+}
+
 # Spare flops stay out of the build and hang on the tree after it (flow/spare_clocks.tcl).
 source flow/spare_clocks.tcl
 set spare_flops [detach_spare_flops]
@@ -61,12 +74,11 @@ if {$estimate_rules} {
 # Tile clock pins
 # ----------------------------------------------------------------------------
 
-# The builder leaves the tiles' clock pins up to 22 ps apart at SS, and the tiles' flops see
-# that spread in full. Each early pin gets up to three buffers in front of it.
 if {[llength $level_blocks]} {
+  source flow/block_clock_tree.tcl
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  balance_block_clocks 3
+  build_block_clock_tree $block_clock_root $block_pins
+  align_register_tree $block_clock_root
   detailed_placement
 }
 

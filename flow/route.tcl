@@ -77,6 +77,22 @@ report_scenes 7_global_route_repaired
 
 detailed_route -output_drc $build_dir/reports/7_route.drc.rpt -droute_end_iter 64
 
+# The tree's non-default rule can close a ring through a clock gate's own pin metal (the M2
+# strap of ICGx8DC over its M1 shapes), which the mending after routing cannot open. Such a
+# net is routed again without the rule.
+set ringed [ringed_nets]
+if {[llength $ringed]} {
+  puts "routed again without their rule: $ringed"
+  global_route -start_incremental
+  foreach name $ringed {
+    set net [[ord::get_db_block] findNet $name]
+    $net setNonDefaultRule NULL
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/7_route.drc.rpt -droute_end_iter 64
+}
+
 # hardened blocks' clock pins, balanced before the hold repair on extracted wires
 if {[llength $level_blocks]} {
   source flow/clock_pins.tcl

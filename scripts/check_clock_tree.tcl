@@ -8,6 +8,11 @@ set insertion_limit  600.0
 set tile_skew_limit  80.0
 set block_skew_limit 100.0
 
+# release 1.2 and 1.4 targets, in ps
+set pin_spread_limit    12.5
+set mean_gap_limit      10.0
+set top_part_limit      320.0
+
 set check_name clock_tree
 source scripts/flat_design.tcl
 
@@ -97,11 +102,37 @@ dict for {group entries} $groups {
   }
 }
 lassign [extremes $tile_starts] first last
+set flop_spread [expr {[lindex $last 0] - [lindex $first 0]}]
 puts [format "$check_name $corner tiles' earliest flops %.1f to %.1f ps, spread %.1f ps" \
-  [lindex $first 0] [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}]]
+  [lindex $first 0] [lindex $last 0] $flop_spread]
+set pin_spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 puts [format "$check_name $corner tile clock pins %.1f to %.1f ps, spread %.1f ps, earliest %s, latest %s" \
-  [lindex $earliest 0] [lindex $latest 0] [expr {[lindex $latest 0] - [lindex $earliest 0]}] \
-  [lindex $earliest 1] [lindex $latest 1]]
+  [lindex $earliest 0] [lindex $latest 0] $pin_spread [lindex $earliest 1] [lindex $latest 1]]
+if {$pin_spread > $pin_spread_limit} {
+  lappend misses [format "tile clock pins %.1f ps apart, over %.1f" $pin_spread $pin_spread_limit]
+}
+if {$flop_spread > $pin_spread_limit} {
+  lappend misses [format "tiles' earliest flops %.1f ps apart, over %.1f" $flop_spread $pin_spread_limit]
+}
+if {$corner eq "SS" && [lindex $latest 0] > $top_part_limit} {
+  lappend misses [format "latest tile clock pin at %.1f ps, over %.0f" [lindex $latest 0] $top_part_limit]
+}
+
+# the top's own registers against the tiles' earliest flops, spares apart
+set top_arrivals {}
+foreach entry [dict get $groups bpe_top] {
+  if {![regexp {^spare_} [lindex $entry 1]]} {
+    lappend top_arrivals [lindex $entry 0]
+  }
+}
+set top_mean   [expr {[tcl::mathop::+ {*}$top_arrivals] / double([llength $top_arrivals])}]
+set start_mean [expr {[tcl::mathop::+ {*}[lmap start $tile_starts { lindex $start 0 }]] / double([llength $tile_starts])}]
+set mean_gap   [expr {$top_mean - $start_mean}]
+puts [format "$check_name $corner top's registers at a mean of %.1f ps over %d flops, tiles' earliest flops at %.1f ps, %+.1f ps apart" \
+  $top_mean [llength $top_arrivals] $start_mean $mean_gap]
+if {abs($mean_gap) > $mean_gap_limit} {
+  lappend misses [format "top's registers' mean %+.1f ps from the tiles' earliest flops' mean, over %.0f" $mean_gap $mean_gap_limit]
+}
 lassign [extremes $tile_entries] earliest latest
 set insertion [lindex $latest 0]
 puts [format "$check_name $corner insertion %.1f ps at %s" $insertion [lindex $latest 1]]

@@ -151,6 +151,10 @@ FLAT_DIR := $(CHECKS_DIR)/flat
 flat_run = CORNER=$(2) MODE=$(3) TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(4) TOP_SPEF=$(subst CORNER,$(2),$(TOP_SPEF)) \
            TILE_SPEF=$(subst CORNER,$(2),$(TILE_SPEF)) REPORTS=$(5) $(LAYOUT_RUN) $(1)
 
+# the same with a top netlist of its own: $(4) top netlist
+flat_run_top = CORNER=$(2) MODE=$(3) TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(subst CORNER,$(2),$(TOP_SPEF)) \
+               TILE_SPEF=$(subst CORNER,$(2),$(TILE_SPEF)) REPORTS=$(5) $(LAYOUT_RUN) $(1)
+
 # every corner and mode is run, and the check fails after all of them if any failed
 define flat_check
 	@mkdir -p $(FLAT_DIR)
@@ -173,6 +177,12 @@ check-clock_tree-rejects:
 	$(call plant,$(TILE_NETLIST),$(FLAT_DIR)_fault/weak_leaf.v,tests/cases/checks/clock_tree_weak_leaf.sed)
 	$(call must_fail,$(call flat_run,scripts/check_clock_tree.tcl,SS,func,$(FLAT_DIR)_fault/weak_leaf.v,$(FLAT_DIR)_fault),\
 	  $(FLAT_DIR)_fault/clock_tree.log,a leaf clock buffer made a delay cell)
+	$(call plant,$(TOP_NETLIST),$(FLAT_DIR)_fault/slow_pin_branch.v,tests/cases/checks/clock_tree_slow_pin_branch.sed)
+	$(call must_fail,$(call flat_run_top,scripts/check_clock_tree.tcl,FF,func,$(FLAT_DIR)_fault/slow_pin_branch.v,$(FLAT_DIR)_fault),\
+	  $(FLAT_DIR)_fault/clock_tree.log,a repeater of the tile pins' tree made a delay cell)
+	$(call plant,$(TOP_NETLIST),$(FLAT_DIR)_fault/late_registers.v,tests/cases/checks/clock_tree_late_registers.sed)
+	$(call must_fail,$(call flat_run_top,scripts/check_clock_tree.tcl,TT,func,$(FLAT_DIR)_fault/late_registers.v,$(FLAT_DIR)_fault),\
+	  $(FLAT_DIR)_fault/clock_tree.log,the cell in front of the register tree's root made a delay cell)
 
 check-flat_timing-rejects:
 	$(call plant,$(TILE_NETLIST),$(FLAT_DIR)_fault/slow_root.v,tests/cases/checks/flat_timing_slow_tile_root.sed)
