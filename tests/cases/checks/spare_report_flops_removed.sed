@@ -3,9 +3,8 @@
 # Fault: the top's spare flops of even-numbered clusters removed
 # ============================================================================
 
-# Spare flops stand about 40 um apart along the strips, so without every other one some
-# registers lie twice that from a spare flop of their domain. The nets stay, so that only
-# the flops go.
+# Cluster 20 holds the top's one spare flop of the register domain, so without the flops of
+# even-numbered clusters its registers have none. The nets stay, so that only the flops go.
 /^COMPONENTS /,/^END COMPONENTS/{
   /^ *- spare_[0-9]*[02468]_flop[0-9]* /d
 }
