@@ -9,7 +9,8 @@ Each row is a fault of the architecture shown by a worked failing case, before d
 first review and S1 to S5 from a second review of the corrected architecture. A third review, of the release 1.1 change
 that moves stage A's products onto the lanes' multipliers and redraws the tile and the top, gives A1 to A3, and a fourth, of
 release 1.2's plan for the top's hold buffers, repeaters and tile clock pins, gives B1 to B5, and a fifth, of release
-1.3's plan for spare cell clusters in both levels, gives C1 to C5. High marks a
+1.3's plan for spare cell clusters in both levels, gives C1 to C5, and a sixth, of release 1.4's plan for the base
+layers (the tile clock pins' own tree, the timing models and the top's spares), gives D1 to D8. High marks a
 wrong result or a missed target, and medium a fault limited to a corner case, a test step or a size estimate. The fix
 is the one that the specification and the interface specification now state, and for A1 to A3 also the one that the
 RTL and the layout scripts now build. The last column names the testbench runs (the specification, section 12.2), the
@@ -236,3 +237,64 @@ project's checks (section 12.3) and the run records that cover each case.
      - medium
      - At least four gates for each spare flop, two of them inverters, with AO22x1 and AOI22xp5 beside every flop.
      - ``make spare-report``'s check of each cluster's cells (run checks_1_3)
+   * - D1
+     - Cells in front of the builder's root, aligned at SS alone, leave the top's registers about 15 to 20 ps before
+       the tiles' earliest flops at FF, on about 2,900 links into the tiles.
+     - high
+     - The builder's root is fed from the root of the pins' tree over a wire of the same make-up, whose length and
+       last cell the pin stage chooses on the routed wires so that the registers' mean lies within 10 ps of the tiles'
+       earliest flops' mean at SS and FF. The cell breakdown counts the hold cells of each form.
+     - ``make check-clock_tree`` at SS, TT and FF and ``make cell-breakdown`` (runs checks_1_4 and signoff_top_1_4;
+       the forms tried in ``runs/tile_clock_tree_1_4.rst``)
+   * - D2
+     - A spare flop 50 um away adds about 70 ps of detour at SS against +24 ps of the top's setup.
+     - medium
+     - The spare report holds every top register to a spare flop of its own domain within 25 um and lists each spare
+       flop's slack beside its detour. The target is missed and listed (D3, D7).
+     - ``make spare-report`` and ``make spare-report-rejects`` (run checks_1_4)
+   * - D3
+     - Spare flops spaced by reach find no ungated leaf within the tree stage's 30 um, and hung farther they broke
+       the clock slew and block skew limits.
+     - medium
+     - Spare flops for every register were placed from a layout of this release's tree and hung on buffers of their own
+       fed from the nearest leaf (run tree_1_4g). The buffers' feeds ran up to 282 um and the block skew reached 322 ps,
+       so the top keeps release 1.3's six spare flops beside leaves, and the flop reach stays open.
+     - ``make check-clock_tree`` (run tree_1_4g's layout, block skew 322.1 ps) and ``make spare-report`` (run checks_1_4)
+   * - D4
+     - The balanced pin tree put the top model's hold check of ``m_axis_tready`` at FF 6.5 ps off flat, and the read-back
+       compares no TT.
+     - medium
+     - Both checks were traced through the kit's timing groups. The layout tool timed gates whose inputs switch
+       together as one event, below every group of the tables; the views now time each input alone, and the read-back
+       compares SS, TT and FF.
+     - ``make handoff-readback`` at three corners and ``make handoff-readback-rejects`` with a TT fault (runs
+       handoff_1_4a and handoff_1_4b; ``runs/models_1_4.rst``)
+   * - D5
+     - The plan looked for the routing marker's cause at the pin and root cells, about 70 um from it in the other strip.
+     - medium
+     - The marker is a ring through the M2 strap of a clock gate's ``CLK`` pin on a leaf net with the builder's rule.
+       The route stage routes such a net again without the rule.
+     - the route stage's marker count of zero (every run since tree_1_4a; ``runs/tile_clock_tree_1_4.rst``)
+   * - D6
+     - Models written by OpenSTA give the tile's clock-tree arc as one value, and the top's tree stage, which reads
+       the tile's insertion against the pin's edge from the model, stops.
+     - high
+     - The models stay the layout tool's, with each input timed alone. The views step also writes the tile's
+       earliest flop's insertion against the pin's edge at each corner, which the top's alignment reads.
+     - ``make handoff-readback`` (run handoff_1_4b) and the pin stage's report of the pins and the alignment
+       (``build/bpe_top/reports/7_clock_pins.rpt``, run signoff_top_1_4)
+   * - D7
+     - The strips' pipeline registers stand behind clock gates, so spare flops along the strips find no ungated leaf
+       that drives flops.
+     - high
+     - Nets into the clock gates arrive 20 to 230 ps before the flops at SS, and buffers fed from the nearest leaf
+       broke the block skew (D3). The flops stay beside ungated leaves that drive flops, and the per-domain reach is
+       listed as missed.
+     - ``make spare-report`` (run checks_1_4) and ``make check-clock_tree`` (run tree_1_4g)
+   * - D8
+     - If OpenSTA is the timer that leaves the table, the plan keeps the failing model check and still requires
+       ``make signoff`` to end with status 0.
+     - medium
+     - The layout tool's timer was the one off the table and can be set to each input alone, so no cell of the tile
+       changed and the check passes.
+     - ``make handoff-readback`` (run handoff_1_4b)

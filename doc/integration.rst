@@ -153,43 +153,43 @@ each clock pin at each corner are listed below, in picoseconds.
 ========================================================================  ==============  ==============  ==============
 Latency from the block's clock pin (run)                                  SS              TT              FF
 ========================================================================  ==============  ==============  ==============
-``clk``, mean at the 1,589 port registers (signoff_top_1_3)               440.0           332.3           271.2
-``clk``, the top's own registers (checks_1_3)                             437.8 to 471.9  327.0 to 355.2  261.5 to 292.8
-``clk``, the tiles' registers (checks_1_3)                                436.7 to 480.9  328.0 to 366.7  262.9 to 307.8
-``reg_clk``, mean at the 73 port registers (signoff_top_1_3)              226.0           173.2           143.0
-``scan_clk`` in shift, mean at 1,876 port registers (signoff_top_1_3)     519.6           392.1           319.8
+``clk``, mean at the 1,589 port registers (signoff_top_1_4)               449.5           341.3           281.6
+``clk``, the top's own registers (checks_1_4)                             448.6 to 480.0  337.6 to 365.1  275.9 to 308.7
+``clk``, the tiles' registers (checks_1_4)                                450.0 to 482.8  346.8 to 377.4  289.1 to 319.8
+``reg_clk``, mean at the 73 port registers (signoff_top_1_4)              226.7           173.7           143.3
+``scan_clk`` in shift, mean at 1,876 port registers (signoff_top_1_4)     514.2           389.8           321.1
 ========================================================================  ==============  ==============  ==============
 
 The means at the port registers are those of sign-off's clock check, on which the port budgets rest. The ranges over all
 registers come from the project's clock-tree check, which times both levels flat with sign-off's parasitics and without
-derates. Every port register of ``clk`` lies within 18.8 ps of the mean at SS, 16.5 ps at TT and 14.7 ps at FF (run
-signoff_top_1_3). The chip's own clock uncertainty stays within the specification's 35 ps for setup and 8 ps for hold.
-Release 1.2's means at the ``clk`` port registers were 430.9, 330.3 and 274.1 ps (run signoff_top_1_2b), so release
-1.3's lie 9.1 and 2.0 ps later at SS and TT and 2.9 ps earlier at FF. The register domain's tree was built again around
-the spare clusters, and its mean lies 71.0, 55.9 and 46.4 ps earlier than release 1.2's 297.0, 229.1 and 189.4 ps. A
-chip that balanced the block's pins for release 1.2 moves them by these amounts.
+derates. Every port register of ``clk`` lies within 15.4 ps of the mean at SS, 15.1 ps at TT and 17.6 ps at FF (run
+signoff_top_1_4). The chip's own clock uncertainty stays within the specification's 35 ps for setup and 8 ps for hold.
+Release 1.3's means at the ``clk`` port registers were 440.0, 332.3 and 271.2 ps (run signoff_top_1_3), so release
+1.4's lie 9.5, 9.0 and 10.4 ps later: the top's registers now follow the tiles' earliest flops at every corner (the
+specification, section 7.2). The register domain's means lie within 0.7 ps of release 1.3's. A chip that balanced the
+block's pins for release 1.3 moves them by these amounts.
 
 The table below gives the clock's arrival at each tile's clock pin, the top's part of the tree, and at that tile's
-earliest flop, flat and without derates (run checks_1_3, ``make check-clock_tree``), in picoseconds. The tiles stand
+earliest flop, flat and without derates (run checks_1_4, ``make check-clock_tree``), in picoseconds. The tiles stand
 in one column from tile 0 at the north to tile 7 at the south.
 
 ========  ======  ======  ======  ======  ======  ======
 Tile      pin SS  flop    pin TT  flop    pin FF  flop
                   SS              TT              FF
 ========  ======  ======  ======  ======  ======  ======
-0         290.5   436.7   222.6   330.3   183.6   269.7
-1         293.1   438.5   220.8   328.0   179.0   264.9
-2         307.3   452.9   226.2   333.5   179.7   265.7
-3         303.1   448.7   223.3   330.7   176.9   262.9
-4         295.3   440.9   223.1   330.5   181.9   267.9
-5         294.2   439.9   225.6   333.0   186.0   272.1
-6         293.2   438.8   224.4   331.8   184.8   270.8
-7         297.0   442.9   233.7   341.3   196.9   283.0
-spread    16.8    16.2    12.9    13.3    20.0    20.0
+0         307.4   453.0   242.0   349.4   205.2   291.2
+1         306.3   452.8   241.9   349.9   205.7   292.3
+2         309.0   454.8   244.5   352.1   208.9   295.0
+3         307.2   453.0   242.7   350.2   207.1   293.2
+4         306.4   452.0   242.2   349.6   206.4   292.5
+5         306.9   452.6   242.8   350.2   207.0   293.1
+6         303.6   450.0   238.8   346.8   202.5   289.1
+7         303.6   450.0   238.9   346.8   202.6   289.1
+spread    5.5     4.8     5.7     5.2     6.3     6.0
 ========  ======  ======  ======  ======  ======  ======
 
-The pins and the earliest flops miss the release 1.2 target of 12.5 ps at every corner (the specification, section
-7.2), while the skew across the block stays at 44.2, 39.7 and 46.3 ps, within its 100 ps limit.
+The pins and the earliest flops meet the release 1.2 target of 12.5 ps at every corner (the specification, section
+7.2), and the skew across the block is 34.2, 39.8 and 43.9 ps, within its 100 ps limit.
 
 4 Port Budgets
 ==============
@@ -461,7 +461,10 @@ A metal-only change uses them as follows.
 A change on a tile is made once and appears in all eight copies. The tile's spares are within 15 um of every tile cell
 (30 um to a spare flop) and the top's within 25 um of every top cell. A detour of twice that length, unrepeated on M2
 and M3 from an x1 gate, adds about 32 ps at SS for 30 um and 57 ps for 50 um by the report's wire model, so a change at
-the top's edge of reach needs a path with that much setup slack or a spare buffer on the way.
+the top's edge of reach needs a path with that much setup slack or a spare buffer on the way. The top has six spare flops only, beside the
+few ungated clock leaves that drive flops, so most top registers lie far from a spare flop of their domain (up to 510 um
+in release 1.4, run checks_1_4). A change that needs a top flop far from these uses a spare flop's clock as it stands
+and a repeater on the data, or a new base layer.
 
 11 Limits of the Views
 ======================

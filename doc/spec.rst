@@ -848,7 +848,9 @@ top      M2 to M7                M4 to M7        M1 and M2 rails, M5 to M8 strap
 A balanced tree carries ``clk`` from the clock pin, through the core clock multiplexer, to the clock pin of each tile
 and to the top's own registers in each tile row. A branch through the middle channel reaches the east strip. Each tile
 has its own tree. The register domain has a small tree of its own behind the register clock multiplexer. The trees are
-built at the clock-tree stage from LVT buffers, and section 7.2 gives what they measure on the routed layouts.
+built at the clock-tree stage from LVT buffers, and section 7.2 gives what they measure on the routed layouts. From
+release 1.4 the tile clock pins have a tree of their own, which feeds the root of the top's registers' tree (section
+7.2).
 
 Pipeline registers are clock-gated in groups through the wrapper ``bpe_clock_gate``, with the stage enable and the
 stage's valid bit. The gated branches are balanced against free ones. No clock buffer stands in the lanes' bands,
@@ -982,7 +984,43 @@ apart at SS, TT and FF and the top's part at 318.1 ps, but the skew of the top's
 (runs signoff_top_1_3b and checks_1_3b). Release 1.3 therefore keeps the builder's tree, and the target stays open
 after these two flows. A third form, which keeps the pins out of the builder's build and aligns the two trees by
 cells in front of the builder's root, met 8.6 and 5.9 ps at SS and FF at the pin stage but left a routing marker
-(run tree_1_3h); it is the next step (``runs/tile_clock_tree_1_3.rst``).
+(run tree_1_3h, ``runs/tile_clock_tree_1_3.rst``).
+
+Release 1.4 builds that third form. The tile clock pins stay out of the builder's build, so that the builder balances
+the top's registers alone, and then get a binary tree of their own along the tile column: each node midway between
+the pins below it, every edge cut into equal hops of at most 135 um with a ``BUFx12f`` on each, a driver beside each
+pin, and an SLVT root and clock multiplexer. The pins' tree is mostly wire, whose delay changes less from SS to FF than
+that of cells, and the top's registers' tree is mostly cells. The builder's root is therefore fed from the pins'
+tree's root over a wire along the column to one cell, which drives the builder's root back over the same wire. After
+detailed routing the pin stage tunes each pin's driver by flavor and size, then routes and extracts the branch at
+several wire lengths and sizes its cell, so that the top's registers' mean late arrival lies nearest the mean of the
+tiles' earliest flops at SS and FF. The tile's views step writes the earliest flop's insertion against the pin's edge
+at each corner for this (``build/bpe_tile/final/bpe_tile_CORNER.insertion.tsv``). The form's routing marker was a ring
+through a clock gate's pin metal on a leaf net, which the route stage now routes again without its rule
+(``runs/tile_clock_tree_1_4.rst``). The table gives release 1.3 (run checks_1_3) and release 1.4 (run checks_1_4),
+flat, with sign-off's parasitics of both levels and without derates, in picoseconds.
+
+=============================================  ======  ======  ======  ======  ======  ======
+Figure                                         SS      SS      TT      TT      FF      FF
+                                               1.3     1.4     1.3     1.4     1.3     1.4
+=============================================  ======  ======  ======  ======  ======  ======
+insertion, block pin to the latest tile flop   480.9   482.8   366.7   377.4   307.8   319.8
+latest tile clock pin, the top's part          307.3   309.0   233.7   244.5   196.9   208.9
+spread of the tile clock pins                  16.8    5.5     12.9    5.7     20.0    6.3
+spread of the tiles' earliest flops            16.2    4.8     13.3    5.2     20.0    6.0
+top's registers' mean less the tiles' flops'   -       +6.3    -       -1.5    -       -5.2
+skew within a tile                             28.0    28.0    25.4    25.4    24.8    24.8
+skew of the top's own registers                34.1    31.4    28.1    27.5    31.3    32.7
+block skew                                     44.2    34.2    39.7    39.8    46.3    43.9
+=============================================  ======  ======  ======  ======  ======  ======
+
+In release 1.4 the tile clock pins lie 5.5, 5.7 and 6.3 ps apart at SS, TT and FF and the tiles' earliest flops 4.8,
+5.2 and 6.0 ps, within the 12.5 ps target. The top's registers' mean lies 6.3 ps after the tiles' earliest flops' mean
+at SS, 1.5 ps before at TT and 5.2 ps before at FF, within 10 ps. The top reaches the latest tile clock pin in 309.0 ps
+at SS, within its 320 ps, and the insertion is at most 482.8 ps. The skew within a tile is that of release 1.3, whose
+tile layout release 1.4 keeps, and the block skew is 34.2 to 43.9 ps (run checks_1_4). The top holds 325 clock cells
+and 2,017 hold cells, 198 more than release 1.3's, and its own cells stay within section 11.2's 26,910 (run
+signoff_top_1_4).
 
 8 Power
 =======
@@ -1766,3 +1804,17 @@ cluster serves is 40.7 ps, at least 12.1 ps more than the cluster's detour. At t
 27.2 ps less than that cluster's detour of 51.1 ps, so a change there at the edge of the reach needs a path with more
 slack, a repeater from the cluster or another cluster; every other top cluster keeps at least 30.8 ps over its detour.
 The record of release 1.3 lists every cluster.
+
+From release 1.4 the route stage writes the guides after its repairs on global routes, so that the usage counts the
+repair cells' nets too. The report also serves every top register by the nearest spare flop of its own clock domain,
+which must lie within 25 um centre to centre, lists each spare flop with its registers, reach, worst setup slack and
+detour, and fails on a miss. ``make spare-report-rejects`` then also removes the top's spare flops of even-numbered
+clusters, among them the register domain's one, and requires the report to fail. The top misses that reach with
+release 1.3's six spare flops. Spare flops hang on ungated leaves that drive flops, and most top registers stand behind
+clock gates: in release 1.4's layout only four clusters lie within 20 um of such a leaf. A spare flop in every cluster
+among registers, on a clock buffer of its own fed from the nearest such leaf, took feeds of up to 282 um and a block
+skew of 322 ps (run tree_1_4g), and nets into the clock gates come 20 to 230 ps before the flops at SS (runs
+spares_1_4a and spares_1_4b), so release 1.4 keeps release 1.3's spare flops and clusters. On release 1.4's layouts the top's cells lie at most 23.7 um from a cluster. The registers of ``clk`` lie up to
+510.0 um from a spare flop of their domain and those of ``reg_clk`` up to 34.8 um, so the report fails on the flop
+reach. Clusters 21 and 22 serve registers with 41.2 and 37.6 ps of setup slack against detours of 46.8 and 51.0 ps,
+and 13 clusters serve no cell (run checks_1_4).

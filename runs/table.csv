@@ -82,3 +82,16 @@ release_1_3,both,signoff,0.024,0.000,0.009,0,0,26467,3826.8,f57e1d3,fresh clone:
 models_1_4a,both,handoff,,,,,,,,906d269,release 1.3's models on release 1.3's layouts read back at SS / TT / FF in a scratch folder: tile model grad_valid hold -5.8 / -3.5 / -2.5 ps; top model m_axis_tready hold -2.9 / +0.0 / -1.9 ps; AO221x1 B2 fall 38.9 ps in the layout tool against 44.8 ps in OpenSTA (fastest when group)
 slack_top_1_4a,bpe_top,signoff,0.024,,0.009,,,,,ae570ce,signoff --only slack on release 1.3's top with the tile models written with each input timed alone; SIGNOFF PARTIAL; setup SS +24.3 ps; hold FF func +9.1 ps shift +8.6 ps (as signoff_top_1_3)
 handoff_1_4a,both,handoff,,,,,,,,634f383,tile-views handoff handoff-readback at THREADS=4 with TT; every check within 5 ps; tile model 0.8 / 0.6 / 0.6 ps; top model 1.0 / 0.6 / 0.5 ps; tile views 3.3 / 1.9 / 0.8 ps; top views 0.3 ps against slack_top_1_4a; rejects reject four faults; tile layout unchanged
+tree_1_4a,bpe_top,route,,,,,0,,,-,third form rebuilt: pins out of the builder's build; own tree with double-width rule; branch chosen by placement estimate; stopped first on the ring on M1 in clknet_leaf_7__06218_ through an ICGx8DC CLK pin; routed again without the rule it came out clean; flat pins 17.5 / 12.4 / 9.5 ps; gap -60.6 / -57.8 / -56.5 ps; top's part 340.0 ps; the rule was written as taper over the whole pins' tree
+tree_1_4c,bpe_top,route,,,,,0,26940,,-,no rule on the pins' tree; LVT tree; branch wire and cell chosen on routed wires; flat pins 1.7 / 1.5 / 1.5 ps; flops 1.7 / 1.6 / 1.5 ps; gap +6.9 / +0.9 / -3.1 ps; top's part 334.5 ps (over 320); block skew 32.7 / 35.8 / 39.9 ps
+tree_1_4f,bpe_top,route,,,,,0,,,-,two SLVT levels in the pins' tree; alignment by the midpoint of early and late edges; flat pins 4.4 / 4.5 / 5.1 ps; gap +12.2 / +1.7 / -4.9 ps (the pin stage read +6.0 / -8.3); top's part 308.7 ps
+tree_1_4g,bpe_top,route,,,,,0,,,-,as f with the late edge and derates off; 41 top spare flops (one per cluster among registers) with 29 own clock buffers fed from leaves up to 282 um away; gap +11.5 / -1.6 / -10.4 ps; block skew 322.1 / 292.0 / 278.2 ps (spare_50_flop0); not kept
+tree_1_4i,bpe_top,route,0.004,0.000,0.009,,0,27415,,-,LVT tree with SLVT root and multiplexer; release 1.3's spares; flat pins 3.2 / 2.7 / 3.2 ps; gap +4.0 / -1.6 / -4.6 ps; top's part 323.1 ps (over 320); top cells over 26910
+tree_1_4j,bpe_top,route,-0.014,-0.035,0.009,,0,26781,,-,branch fed from the pins' tree's root (BUFx16f SLVT); pin stage pins 3.2 / 4.3 ps; latest pin 311.1 ps; gap read +12.0 / -0.6 ps once routed again against +6.2 in its trial (the tiles' flops moved with the branch's load)
+spares_1_4a,bpe_top,final,,,,,0,27403,,-,THREADS=4 stage by stage: top clusters and flops chosen among cells from release 1.3's routed top; 77 clusters; 41 spare flops hung on nets into clock gates or own buffers; reach to gates 27.2 um (miss); clk flop reach 48.9 um (miss); sign-off timing: clock slew 48.3 ps; not kept
+spares_1_4b,bpe_top,final,,,0.0075,,0,27014,,-,THREADS=4: grid from spares_1_4a's layout; 70 clusters; 51 spare flops (18 on leaves; 17 on nets into clock gates; 16 on own buffers); reach to gates 29.0 um (miss); clk flop reach 65.0 um (miss); block skew 219.6 / 171.3 / 147.4 ps (fail; nets into gates 20 to 230 ps early); not kept
+tree_1_4k,bpe_top,route,0.032,0.000,0.009,,0,26743,,c51b3cd,release 1.4's flow: the pin stage reads the tiles' mean again for every trial and routes the best trials in turn; branch 64 um with BUFx16f SLVT; pin stage pins 3.2 / 4.3 ps; gap +5.7 / -5.7 ps
+signoff_tile_1_4,bpe_tile,signoff,0.040,0.000,0.0072,0,0,31768,4349.2,c51b3cd,whole sign-off PASS with --record; layout byte for byte release 1.3's
+signoff_top_1_4,bpe_top,signoff,0.038,0.000,0.0093,0,0,26743,3842.7,c51b3cd,whole sign-off PASS with --record; hold FF func +9.6 ps shift +9.3 ps; ir 0.961% (VSS); 144.8 mW; 2017 hold cells; 325 clock cells; clock slew 32.1 ps
+checks_1_4,both,checks,0.038,0.000,0.0093,,,,,c51b3cd,make signoff's checks: pins 5.5 / 5.7 / 6.3 ps; flops 4.8 / 5.2 / 6.0 ps; gap +6.3 / -1.5 / -5.2 ps; top's part 309.0 ps; block skew 34.2 / 39.8 / 43.9 ps; flat setup SS +37.6 ps hold FF +9.0 / +9.3 ps; spare report FAIL on the top's flop reach (clk 510.0 um, reg_clk 34.8 um); every other check PASS; rejects of clock_tree, spare_report and handoff reject their faults
+handoff_1_4b,both,handoff,,,,,,,,c51b3cd,read-back at SS / TT / FF: every model check within 1.0 ps; tile views 3.3 / 1.9 / 0.8 ps, top views within 1.6 ps of sign-off; PASS

@@ -325,9 +325,9 @@ spare-report:
 	done; \
 	exit $$missed
 
-# Each level's layout as it stands must meet the reach, so that the removed cluster (tile) and
-# the removed flops (top) are what fails. At the top the register domain's reach is the base,
-# since the core domain's misses on release 1.4's layout as it stands.
+# The tile's layout as it stands must meet the reach, so that the removed cluster is what
+# fails. The top misses its flop reach as it stands, so there the removed flops must leave the
+# register domain with no spare flop at all, where the layout gives it one.
 spare-report-rejects:
 	@mkdir -p $(SPARE_DIR) $(SPARE_DIR)_fault
 	@test $(SPARE_DIR)/bpe_tile.slack.tsv -nt $(BUILD)/bpe_tile/final/bpe_tile.odb || { $(call spare_slack_run,bpe_tile); }
@@ -344,12 +344,12 @@ spare-report-rejects:
 	@test $(SPARE_DIR)/bpe_top.slack.tsv -nt $(BUILD)/bpe_top/final/bpe_top.odb || { $(call spare_slack_run,bpe_top); }
 	@$(call spare_report_run,bpe_top,$(BUILD)/bpe_top/final/bpe_top.def,$(SPARE_DIR)_fault/top_case.txt) \
 	  > $(SPARE_DIR)_fault/top_case.log 2>&1 || true
-	@grep -q "^PASS spare_report bpe_top: reach to spare flops of reg_clk" $(SPARE_DIR)_fault/top_case.log \
-	  || { tail -5 $(SPARE_DIR)_fault/top_case.log; echo "FAIL: the top misses the register domain's flop reach without a fault"; exit 1; }
+	@grep -q "^[A-Z]* spare_report bpe_top: reach to spare flops of reg_clk .*(spare_" $(SPARE_DIR)_fault/top_case.log \
+	  || { tail -5 $(SPARE_DIR)_fault/top_case.log; echo "FAIL: the top's register domain has no spare flop without a fault"; exit 1; }
 	$(call plant,$(BUILD)/bpe_top/final/bpe_top.def,$(SPARE_DIR)_fault/bpe_top.def,$(SPARE_FLOP_FAULT))
 	$(call must_fail,$(call spare_report_run,bpe_top,$(SPARE_DIR)_fault/bpe_top.def,$(SPARE_DIR)_fault/top_spares.txt),\
 	  $(SPARE_DIR)_fault/top_check.log,spare flops of even clusters removed)
-	@grep -q "^FAIL spare_report bpe_top: reach to spare flops of" $(SPARE_DIR)_fault/top_check.log \
+	@grep -q "^FAIL spare_report bpe_top: reach to spare flops of reg_clk .*(no spare flop)" $(SPARE_DIR)_fault/top_check.log \
 	  || { echo "FAIL: spare flops of even clusters removed was rejected for another cause"; exit 1; }
 
 # ----------------------------------------------------------------------------
