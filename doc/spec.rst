@@ -1465,6 +1465,12 @@ signoff_top_1_2b against release 1.1's layout, rebuilt in run repeaters_1_1). Th
 without spares and 283,933 with them, and the planned size is restated as about 280,600 placed cells and 12 macros, with
 3,322 spare cells beside them.
 
+Release 1.4 keeps the tile's layout and lays the top out again with the tile clock pins on a tree of their own
+(section 7.2). The top's kinds are: synthesized logic 11,192, timing repair 12,433, design-rule repair 718, hold buffers
+2,017, clock tree 325, port buffers 44, scan lockup latches 10 and ties 4, a planned size of 26,743 within 26,910, with
+578 spares and no cell serving spares alone (run signoff_top_1_4). The top took 198 more hold cells than release 1.3 and
+147 fewer clock cells. The block holds 280,887 placed cells without spares and 284,209 with them.
+
 12 Verification and Sign-off
 ============================
 
@@ -1746,7 +1752,8 @@ clusters        24      80
 ==============  ======  ======
 
 The spares are not part of the planned size. The 343 spares of the tile are 1.08% of its 31,768 other placed cells, and
-the 578 of the top 2.18% of its 26,467 own (section 11.2, runs signoff_tile_1_3 and signoff_top_1_3).
+the 578 of the top 2.18% of its 26,467 own (section 11.2, runs signoff_tile_1_3 and signoff_top_1_3), and 2.16% of
+release 1.4's 26,743 (run signoff_top_1_4).
 
 13.2 Places and Reach
 ---------------------
