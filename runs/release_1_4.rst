@@ -103,4 +103,20 @@ top, the removed flops of even-numbered clusters left the register domain with n
 Release run
 -----------
 
-To be run from a fresh clone of the release commit with an empty build folder.
+Run release_1_4 cloned commit bc56548 beside the checkout, with an empty build folder, and ran
+``make signoff SIGNOFF_ARGS=--release`` at eight threads (48.7 minutes):
+
+- bpe_tile: SIGNOFF PASS, 28 passed, not applicable frozen, macros, antenna, rebuilt, levels
+  and faults; record 18 of 18.
+- bpe_top: SIGNOFF PASS, 31 passed, not applicable frozen, antenna and faults; record 18 of 18,
+  every figure equal to ``runs/signoff.csv``.
+- Every final DEF, GDS and netlist of both levels and the tile's LEF and Liberty views came out
+  byte for byte as the checkout's build of commit c51b3cd (tile d5014533, 12e4a722, 4fdd5800;
+  top 45d5eed7, 7566c3b3, 44672ade), so release 1.4's layouts rebuild from its commit for the
+  next release's ``frozen`` check.
+- Every project check passed but the spare report, which fails on the top's flop reach per
+  domain as above, so the target ended with status 2. The hand-off read-back passed at SS, TT
+  and FF.
+
+``.ci/run`` on a clean clone of bc56548 with an empty ``HOME`` passed in 9.4 minutes, and
+``signoff lock`` gave LOCK PASS.

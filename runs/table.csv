@@ -95,3 +95,4 @@ signoff_tile_1_4,bpe_tile,signoff,0.040,0.000,0.0072,0,0,31768,4349.2,c51b3cd,wh
 signoff_top_1_4,bpe_top,signoff,0.038,0.000,0.0093,0,0,26743,3842.7,c51b3cd,whole sign-off PASS with --record; hold FF func +9.6 ps shift +9.3 ps; ir 0.961% (VSS); 144.8 mW; 2017 hold cells; 325 clock cells; clock slew 32.1 ps
 checks_1_4,both,checks,0.038,0.000,0.0093,,,,,c51b3cd,make signoff's checks: pins 5.5 / 5.7 / 6.3 ps; flops 4.8 / 5.2 / 6.0 ps; gap +6.3 / -1.5 / -5.2 ps; top's part 309.0 ps; block skew 34.2 / 39.8 / 43.9 ps; flat setup SS +37.6 ps hold FF +9.0 / +9.3 ps; spare report FAIL on the top's flop reach (clk 510.0 um, reg_clk 34.8 um); every other check PASS; rejects of clock_tree, spare_report and handoff reject their faults
 handoff_1_4b,both,handoff,,,,,,,,c51b3cd,read-back at SS / TT / FF: every model check within 1.0 ps; tile views 3.3 / 1.9 / 0.8 ps, top views within 1.6 ps of sign-off; PASS
+release_1_4,both,signoff,0.038,0.000,0.0093,0,0,26743,3842.7,bc56548,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; record 18 of 18 at each; layouts byte for byte as the checkout's build of c51b3cd; every check passes but the spare report's top flop reach (exit 2); read-back PASS at SS / TT / FF; 48.7 min

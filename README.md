@@ -14,7 +14,7 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Release 1.4 is the commit that tags `v1.4`; its release run is recorded in `runs/release_1_4.rst`.** It lays the top
+**Release 1.4 is commit bc56548 (tag `v1.4`); its release run is recorded in `runs/release_1_4.rst`.** It lays the top
 out again so that the first metal-only change starts from base layers that meet the targets of releases 1.2 and 1.3
 (specification, sections 7.2 and 13). The function, the RTL, the netlists, the ports, the outlines, the pins and the
 tile's layout stay as in release 1.3 (commit f57e1d3); the tile's final DEF, GDS and netlist are release 1.3's byte for
@@ -32,7 +32,9 @@ byte. What changed:
   flop of its own clock domain within 25 um.
 
 The whole sign-off with `--record` on the layouts of commit c51b3cd (runs signoff_tile_1_4 and signoff_top_1_4) gave
-SIGNOFF PASS at both levels, and `runs/signoff.csv` holds its figures; the project's checks ran as run checks_1_4 and
+SIGNOFF PASS at both levels, and `runs/signoff.csv` holds its figures. The release run, `make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of bc56548 with an empty build folder (run release_1_4), gave SIGNOFF PASS
+with nothing open at both levels and the same layouts byte for byte; the project's checks ran as run checks_1_4 and
 the read-back as run handoff_1_4b. `make signoff` ends with status 2 on one target, the top's spare flop reach
 (below). Each figure names its run: sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`,
 bench figures name the run by its plusarg, and the project's checks by their make targets.
@@ -71,7 +73,8 @@ bench figures name the run by its plusarg, and the project's checks by their mak
 | mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_1_4 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_top_1_4 |
 
-Releases are named by commit, since a tag is not carried into every checkout. Release 1.3 is commit f57e1d3 (`v1.3`,
+Releases are named by commit, since a tag is not carried into every checkout. Release 1.4 is commit bc56548 (`v1.4`),
+release 1.3 is commit f57e1d3 (`v1.3`,
 `runs/release_1_3.rst`), release 1.2 is commit 8956256 (`runs/release_1_2.rst`), release 1.1 is commit 9738797
 (`runs/release_1_1.rst`) and release 1.0 is commit c8afb9f (`runs/release_1_0.rst`). The next release, the first
 metal-only change, will be judged by sign-off's `frozen` check against release 1.4's final layouts, which rebuild byte
