@@ -246,15 +246,43 @@ proc driver_cell {net} {
 
 set flag_output [pin_net $flop QN]
 
-# role, master, anchor cells, then pin and net pairs; "output" stands for the gate's own net
+# The perform term and the core reset feed the register file's slowest paths at SS, so the
+# flag takes their buffered copies, the read multiplexer's own perform copy and a buffer's
+# copy of the reset, and leaves the critical nets' loads as they were.
+set perform_net [pin_net $read_mux A2]
+if {[source_cell $perform_net] ne $perform} {
+  error "the read multiplexer's A2 is not the perform term"
+}
+set reset_copy {}
+foreach iterm [$core_reset_n getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    lappend reset_copy [pin_net $inst Y]
+  }
+}
+if {[llength $reset_copy] != 1} {
+  error "the core reset has [llength $reset_copy] buffered copies, one expected"
+}
+set reset_copy [lindex $reset_copy 0]
+
+# The flop holds the flag and QN gives its complement, so its next state is
+# AOI22(core reset, QN, perform, select) with select = STATUS decode & access_data[3] &
+# access_write. The perform term holds the core reset, so the next state is 1 in reset
+# whatever the select. The read leg's OA21 (not STATUS | QN) & leg enters the multiplexer
+# where the inverted perform term still qualifies it.
+#
+# role, master, anchor cells or roles, then pin and net pairs; a role stands for its gate's
+# own net
 set roles [list \
-  flag_next    AOI22* [list $flop] \
-    [list A1 $core_reset_n A2 $flag_output B1 clear_access B2 clear_data] \
-  clear_access NOR2*  [list [driver_cell $not_perform] [driver_cell $not_status]] \
-    [list A $not_perform B $not_status] \
-  clear_data   NOR2*  [list [driver_cell $not_data3] [driver_cell $not_write]] \
+  flag_next           AOI22* [list $flop] \
+    [list A1 $reset_copy A2 $flag_output B1 $perform_net B2 clear_delayed] \
+  clear_data          NOR2*  [list [driver_cell $not_data3] [driver_cell $not_write] flag_next] \
     [list A $not_data3 B $not_write] \
-  status_leg   OA21*  [list [driver_cell $not_status] [driver_cell $leg_value] $read_legs $flop] \
+  clear_data_inverted INVx1* [list clear_data] \
+    [list A clear_data] \
+  clear_select        NOR2*  [list clear_data_inverted [driver_cell $not_status] flag_next] \
+    [list A clear_data_inverted B $not_status] \
+  status_leg          OA21*  [list [driver_cell $not_status] [driver_cell $leg_value] $read_legs $flop] \
     [list A1 $not_status A2 $flag_output B $leg_value]]
 
 # ----------------------------------------------------------------------------
@@ -275,15 +303,65 @@ proc rewire {iterm net} {
 # each gate's own net first, so that gates can feed one another
 set gates {}
 foreach {role master anchor pins} $roles {
-  if {$role eq "flag_next"} {
-    set places [list $flop]
-  } else {
-    set places [concat $anchor [list [dict get $gates flag_next]]]
-  }
+  set places [lmap place $anchor { expr {[dict exists $gates $place] ? [dict get $gates $place] : $place} }]
   set gate [nearest_spare $master {*}[anchor $places]]
   dict set gates $role $gate
   dict set outputs $role [odb::dbNet_create $block eco_$role]
 }
+
+# The select's inputs come from the register domain, whose tree runs 130 to 140 ps ahead of
+# the core's in shift mode, where scan_clk drives both. Release 1.4 met hold on such paths
+# with hold cells. Here the select passes the spare hold cell nearest its gate and then the
+# spare inverter pairs of the nearest clusters in turn, whose wires of some 20 to 70 um give
+# the rest of the delay. The perform term enters the flag's gate directly, so the core's
+# paths to the flop keep their setup slack.
+set hold_pairs 4
+
+proc cluster_of {inst} {
+  regexp {^spare_(\d+)_} [$inst getName] -> cluster
+  return $cluster
+}
+
+set delay_cells [list [nearest_spare HB1xp67* {*}[centre [dict get $gates clear_select]]]]
+set inverters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_inv\d+$} [$inst getName] -> cluster] && $inst ni $used} {
+    dict lappend inverters $cluster $inst
+  }
+}
+set point [centre [lindex $delay_cells 0]]
+set visited [list [cluster_of [lindex $delay_cells 0]]]
+for {set pair 0} {$pair < $hold_pairs} {incr pair} {
+  set best {}
+  dict for {cluster pair_cells} $inverters {
+    if {$cluster in $visited || [llength $pair_cells] < 2} continue
+    lassign [anchor $pair_cells] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $cluster]
+    }
+  }
+  if {$best eq ""} {
+    error "no spare inverter pair left for the select's delay"
+  }
+  set cluster [lindex $best 1]
+  set pair_cells [lrange [lsort [dict get $inverters $cluster]] 0 1]
+  lappend delay_cells {*}$pair_cells
+  lappend used {*}$pair_cells
+  lappend visited $cluster
+  set point [anchor $pair_cells]
+}
+
+set stage 0
+set previous clear_select
+foreach cell $delay_cells {
+  incr stage
+  dict set gates clear_delay_$stage $cell
+  dict set outputs clear_delay_$stage [odb::dbNet_create $block eco_clear_delay_$stage]
+  lappend roles clear_delay_$stage [[$cell getMaster] getName] {} [list A $previous]
+  set previous clear_delay_$stage
+}
+dict set outputs clear_delayed [dict get $outputs $previous]
 
 set spare_report [open $eco_dir/reports/eco_spares.tsv w]
 puts $spare_report "instance\tcell\tcluster\trole\tnet"

@@ -19,11 +19,10 @@ foreach name [split [string trim [read $file]] \n] {
   if {$net eq ""} {
     flat_fail "changed net $name is not in the netlist"
   }
-  set setup [get_property [lindex [find_timing_paths -through $net -path_delay max] 0] slack]
-  set hold  [get_property [lindex [find_timing_paths -through $net -path_delay min] 0] slack]
-  foreach side {setup hold} {
-    set value [set $side]
-    set $side [expr {[string is double -strict $value] ? [format %.1f [expr {$value * 1e12}]] : "untimed"}]
+  foreach side {setup hold} delay {max min} {
+    set path [lindex [find_timing_paths -through $net -path_delay $delay] 0]
+    set value [expr {$path eq "" ? "" : [get_property $path slack]}]
+    set $side [expr {[string is double -strict $value] ? [format %.1f $value] : "untimed"}]
   }
   lappend rows [list $name $setup $hold]
   puts [format "eco_paths $corner $::env(SIGNOFF_MODE) %-28s setup %8s ps  hold %8s ps" $name $setup $hold]
