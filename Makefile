@@ -12,6 +12,8 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/lanes.mk
 include flow/handoff.mk
+include eco/source.mk
+include flow/metal_eco.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -116,17 +118,18 @@ $(BUILD)/bpe_tile/reports/final.png: $(BUILD)/bpe_tile/picture_final.sig
 	@test -s $@ || { tail -5 $(BUILD)/bpe_tile/logs/picture_final.log; echo "no picture written"; exit 1; }
 
 # The top's column is drawn lying down, with the tile's cells inside each tile, so that its
-# tiles and memories have room for their names.
-TOP_PICTURE = python3 scripts/top_picture.py --def $(BUILD)/bpe_top/final/bpe_top.def \
+# tiles and memories have room for their names. The top is the one that the checks judge
+# (TOP_LEVEL_DIR in scripts/checks.mk), release 1.4's unless another is named.
+TOP_PICTURE = python3 scripts/top_picture.py --def $(TOP_LEVEL_DIR)/final/bpe_top.def \
               --tile-def $(BUILD)/bpe_tile/final/bpe_tile.def
 
-$(BUILD)/bpe_top/picture_final.sig: $(BUILD)/bpe_top/final/bpe_top.gds $(BUILD)/bpe_tile/final/bpe_tile.gds FORCE
-	$(call signature,$(BUILD)/bpe_top/final/bpe_top.def $(BUILD)/bpe_tile/final/bpe_tile.def scripts/top_picture.py flow/kit.tcl flow/bpe_top.tcl,$(TOP_PICTURE))
+$(TOP_LEVEL_DIR)/picture_final.sig: $(TOP_LEVEL_DIR)/final/bpe_top.gds $(BUILD)/bpe_tile/final/bpe_tile.gds FORCE
+	$(call signature,$(TOP_LEVEL_DIR)/final/bpe_top.def $(BUILD)/bpe_tile/final/bpe_tile.def scripts/top_picture.py flow/kit.tcl flow/bpe_top.tcl,$(TOP_PICTURE))
 
-$(BUILD)/bpe_top/reports/final.png: $(BUILD)/bpe_top/picture_final.sig
+$(TOP_LEVEL_DIR)/reports/final.png: $(TOP_LEVEL_DIR)/picture_final.sig
 	@mkdir -p $(@D)
-	$(call logged,$(TOP_PICTURE) --out $@,$(BUILD)/bpe_top/logs/picture_final.log)
-	@test -s $@ || { tail -5 $(BUILD)/bpe_top/logs/picture_final.log; echo "no picture written"; exit 1; }
+	$(call logged,$(TOP_PICTURE) --out $@,$(TOP_LEVEL_DIR)/logs/picture_final.log)
+	@test -s $@ || { tail -5 $(TOP_LEVEL_DIR)/logs/picture_final.log; echo "no picture written"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Tile abstract for the top
@@ -197,7 +200,7 @@ check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/2_pdn.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all ci test model-check function-tile function-top synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-spares tile-place tile-abstract \
+.PHONY: all ci test model-check function-tile function-top function-eco synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-spares tile-place tile-abstract \
         tile-picture tile-picture-final top-picture-final top-floorplan top-pdn top-scan top-spares top-place top-picture top-bumps equivalence-tile \
         early-tile early-top check-flow-faults versions signoff pictures \
         handoff handoff-readback handoff-readback-rejects
@@ -223,7 +226,7 @@ top-scan:           $(BUILD)/bpe_top/3_scan.odb
 top-spares:         $(BUILD)/bpe_top/3_spares.odb
 top-place:          $(BUILD)/bpe_top/4_place.odb
 top-picture:        $(BUILD)/bpe_top/reports/4_place.png
-top-picture-final:  $(BUILD)/bpe_top/reports/final.png
+top-picture-final:  $(TOP_LEVEL_DIR)/reports/final.png
 top-bumps:          $(BUILD)/bpe_top/bumps.toml
 
 # sign-off's early checks on the placed tile and on the top's netlist
@@ -234,23 +237,80 @@ early-top: $(BUILD)/bpe_top/synth/bpe_top.v
 	signoff run signoff/bpe_top.toml --early $(BUILD)/bpe_top/synth/bpe_top.v
 
 # ----------------------------------------------------------------------------
-# Sign-off of both levels
+# Sign-off of the release
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS with the tile's views and the top's bump feed points, then sign-off of
-# the tile, whose run the top's check of its levels reads, of the top, the project's own
-# checks, the drop maps and pictures, and the hand-off views read back against sign-off.
-# Every step runs even where one before it fails, so that one run lists every miss.
+# Release 1.5 is release 1.4's tile and the metal-only change on release 1.4's top. The
+# prerequisites build both levels, release 1.4's top and the change to GDS. The steps then
+# compare release 1.4's layouts with their sums, sign off the tile, whose run the top's check
+# of its levels reads, and the change, and run the project's own checks on the change's top,
+# the drop maps, pictures, cell breakdown and the hand-off views read back against sign-off.
+# signoff-top-base signs off release 1.4's top with its checks in the same way.
+#
+# Each step runs even where one before it fails, with its output in STEPS_DIR/STEP.log, and
+# the table at the end gives each step's verdict. A step is open where all that it missed
+# stands in signoff/pending, as with sign-off's own SIGNOFF OPEN: the target then ends with
+# status 0 and its last line says OPEN. Any failed step makes it end in an error.
 SIGNOFF_ARGS ?=
+STEPS_DIR     = $(BUILD)/signoff_steps/$@
 
-signoff: tile-final tile-views top-final top-bumps
-	@status=0; \
-	signoff run signoff/bpe_tile.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/bpe_top.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-floorplan-bpe_tile check-floorplan-bpe_top || status=1; \
-	$(MAKE) --no-print-directory ir-maps pictures cell-breakdown || status=1; \
-	$(MAKE) --no-print-directory handoff-readback || status=1; \
-	exit $$status
+# The steps' own makes take the layouts that the prerequisites built as they are.
+BUILT_AS_IS = $(foreach file,$(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/4_place.odb $(BUILD)/bpe_tile/final/bpe_tile.gds \
+                $(BUILD)/bpe_top/final/bpe_top.gds $(BUILD)/bpe_top_eco/final/bpe_top.gds,-o $(file))
+
+# the project's own checks and views, with the four-state run on the RTL for release 1.4's top
+# and on the routed netlist for the change's, whose RTL is a patched copy
+CHECK_STEPS = $(SHARED_CHECKS) spare-report check-floorplan-bpe_tile check-floorplan-bpe_top ir-maps pictures \
+              cell-breakdown handoff-readback
+BASE_STEPS  = check-x_after_reset $(CHECK_STEPS)
+ECO_STEPS   = check-x_after_reset_netlist $(CHECK_STEPS) eco-paths eco-picture
+
+# $(1) step, $(2) its command
+define signoff_step
+	@mkdir -p $(STEPS_DIR)
+	@echo "== $(1)"
+	@if { $(2); } 2>&1 | tee $(STEPS_DIR)/$(1).log; then status=0; else status=1; fi; echo $$status > $(STEPS_DIR)/$(1).status
+
+endef
+
+# $(1) step, $(2) settings of the top that the checks judge
+signoff_check_step = $(call signoff_step,$(1),$(MAKE) --no-print-directory $(2) $(BUILT_AS_IS) $(1))
+
+# $(1) steps in their order
+define signoff_table
+	@failed=""; opened=""; partial=""; \
+	echo; printf '%-32s %s\n' step verdict; \
+	for step in $(1); do \
+	  log=$(STEPS_DIR)/$$step.log; \
+	  if [ "$$(cat $(STEPS_DIR)/$$step.status 2>/dev/null)" != 0 ]; then verdict=FAIL; failed="$$failed $$step"; \
+	  elif grep -q "^OPEN \|^SIGNOFF OPEN" $$log; then verdict=OPEN; opened="$$opened $$step"; \
+	  elif grep -q "^SIGNOFF PARTIAL" $$log; then verdict=PARTIAL; partial="$$partial $$step"; \
+	  else verdict=PASS; fi; \
+	  printf '%-32s %s\n' $$step $$verdict; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL in$$failed (logs in $(STEPS_DIR))"; exit 1; fi; \
+	if [ -n "$$opened$$partial" ]; then \
+	  echo "$@: $${opened:+OPEN in$$opened (listed in signoff/pending)}$${partial:+ PARTIAL in$$partial}, not signed off"; \
+	  exit 0; fi; \
+	echo "$@: PASS in all $(words $(1)) steps"
+endef
+
+.PHONY: signoff-top-base
+
+signoff: tile-final tile-views top-final top-bumps eco-layout eco-synth
+	@rm -rf $(STEPS_DIR)
+	$(call signoff_step,release_1_4_layouts,sha256sum --check --strict signoff/release_1_4.sha256)
+	$(call signoff_step,signoff_bpe_tile,signoff run signoff/bpe_tile.toml $(SIGNOFF_ARGS))
+	$(call signoff_step,signoff_bpe_top_eco,signoff run signoff/bpe_top_eco.toml $(SIGNOFF_ARGS))
+	$(foreach step,$(ECO_STEPS),$(call signoff_check_step,$(step),TOP_SIGNOFF=bpe_top_eco))
+	$(call signoff_table,release_1_4_layouts signoff_bpe_tile signoff_bpe_top_eco $(ECO_STEPS))
+
+signoff-top-base: tile-final tile-views top-final top-bumps
+	@rm -rf $(STEPS_DIR)
+	$(call signoff_step,signoff_bpe_tile,signoff run signoff/bpe_tile.toml $(SIGNOFF_ARGS))
+	$(call signoff_step,signoff_bpe_top,signoff run signoff/bpe_top.toml $(SIGNOFF_ARGS))
+	$(foreach step,$(BASE_STEPS),$(call signoff_check_step,$(step),TOP_SIGNOFF=bpe_top))
+	$(call signoff_table,signoff_bpe_tile signoff_bpe_top $(BASE_STEPS))
 
 # Routed cells of each level by the step that made them
 KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -259,17 +319,21 @@ KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
            $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 
+# The top is the one that the checks judge, and a change's used spares are a kind of their own.
 .PHONY: cell-breakdown
-cell-breakdown: $(BUILD)/bpe_tile/final/bpe_tile.gds $(BUILD)/bpe_top/final/bpe_top.gds
+cell-breakdown: $(BUILD)/bpe_tile/final/bpe_tile.gds $(TOP_LEVEL_DIR)/final/bpe_top.gds
+	@mkdir -p $(call level_reports,bpe_tile) $(call level_reports,bpe_top)
 	python3 scripts/cell_breakdown.py $(BUILD)/bpe_tile/final/bpe_tile.v $(BUILD)/bpe_tile/final/bpe_tile.def \
-	  $(KIT_LEFS) | tee $(BUILD)/bpe_tile/reports/cells_by_kind.txt
-	python3 scripts/cell_breakdown.py $(BUILD)/bpe_top/final/bpe_top.v $(BUILD)/bpe_top/final/bpe_top.def \
-	  $(KIT_LEFS) $(BUILD)/bpe_tile/final/bpe_tile.lef | tee $(BUILD)/bpe_top/reports/cells_by_kind.txt
+	  $(KIT_LEFS) | tee $(call level_reports,bpe_tile)/cells_by_kind.txt
+	python3 scripts/cell_breakdown.py $(if $(USED_SPARES),--used $(USED_SPARES)) $(call final_layout,bpe_top,v) \
+	  $(call final_layout,bpe_top,def) $(KIT_LEFS) $(BUILD)/bpe_tile/final/bpe_tile.lef \
+	  | tee $(call level_reports,bpe_top)/cells_by_kind.txt
 
 # The routed layouts' pictures, copied where the README shows them
 pictures: tile-picture-final top-picture-final
-	cp $(BUILD)/bpe_tile/reports/final.png doc/images/bpe_tile.png
-	cp $(BUILD)/bpe_top/reports/final.png doc/images/bpe_top.png
+	@mkdir -p $(IMAGES_DIR)
+	cp $(BUILD)/bpe_tile/reports/final.png $(IMAGES_DIR)/bpe_tile.png
+	cp $(TOP_LEVEL_DIR)/reports/final.png $(IMAGES_DIR)/bpe_top.png
 
 # ----------------------------------------------------------------------------
 # Tests of every landing
@@ -286,7 +350,11 @@ function-tile:
 function-top:
 	signoff run signoff/bpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bpe_top.function
 
-test: model-check function-tile function-top ci
+# the ECO's patched copy on its bench
+function-eco: eco-source
+	signoff run signoff/bpe_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/bpe_top_eco.function
+
+test: model-check function-tile function-top function-eco ci
 
 # the tile through placement, its floorplan rules and equivalence, and both levels' early checks
 ci: tile-place check-floorplan-bpe_tile equivalence-tile check-flow-faults early-tile early-top

@@ -7,10 +7,12 @@
 # rejects share, as the recipes share the Makefile's signature and logged.
 
 # The views are read from the final layouts as they stand, like the checks, and follow their
-# content through the signatures; make tile-final tile-views top-final builds them first.
+# content through the signatures; make tile-final tile-views top-final builds them first. The
+# top is the one that the checks judge (TOP_SIGNOFF in scripts/checks.mk), whose views go to
+# its own folder where it is not release 1.4's.
 
-HANDOFF_DIR   := $(BUILD)/handoff
-HANDOFF_FAULT := $(BUILD)/handoff_fault
+HANDOFF_DIR   := $(OUTPUT_DIR)/handoff
+HANDOFF_FAULT := $(OUTPUT_DIR)/handoff_fault
 
 # Parasitics come from the extractor that sign-off runs, since the layout tool's own read 7
 # to 8 ps more setup slack at the top than sign-off's. The read-back times in OpenSTA, as
@@ -30,7 +32,7 @@ HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(if $(shell git status -
 # ----------------------------------------------------------------------------
 
 # the final files of a level that the views read, which must exist
-final_files = $(foreach kind,$(2),$(BUILD)/$(1)/final/$(1).$(kind))
+final_files = $(foreach kind,$(2),$(call final_layout,$(1),$(kind)))
 define need_final
 	@for file in $(1); do test -s $$file || { echo "FAIL: $$file is missing; make tile-final tile-views top-final"; exit 1; }; done
 endef
@@ -41,17 +43,17 @@ define handoff_rules
 
 $(HANDOFF_DIR)/$(1)/layout.sig: FORCE
 	$$(call need_final,$(call final_files,$(1),gds def odb))
-	$$(call signature,$(BUILD)/$(1)/final/$(1).gds,cp)
+	$$(call signature,$(call final_layout,$(1),gds),cp)
 
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/$(1)/layout.sig
-	cp $(BUILD)/$(1)/final/$(1).gds $$@
+	cp $(call final_layout,$(1),gds) $$@
 
 $(HANDOFF_DIR)/$(1)/parasitics.sig: FORCE
 	$$(call need_final,$(call final_files,$(1),def) $(2))
-	$$(call signature,$(BUILD)/$(1)/final/$(1).def $(2) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/handoff.tcl,$$(EXTRACT_RUN))
+	$$(call signature,$(call final_layout,$(1),def) $(2) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/handoff.tcl,$$(EXTRACT_RUN))
 
 $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_DIR)/$(1)/parasitics.sig
-	$$(call logged,STEP=parasitics LEVEL=$(1) HANDOFF=$(HANDOFF_DIR)/$(1) $$(EXTRACT_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/logs/$(1)_parasitics.log)
+	$$(call logged,STEP=parasitics LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) HANDOFF=$(HANDOFF_DIR)/$(1) $$(EXTRACT_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/logs/$(1)_parasitics.log)
 	cp $(HANDOFF_DIR)/$(1)/$(1)_TT.spef $(HANDOFF_DIR)/$(1)/$(1)_SS.spef
 	cp $(HANDOFF_DIR)/$(1)/$(1)_TT.spef $(HANDOFF_DIR)/$(1)/$(1)_FF.spef
 
@@ -59,10 +61,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef): $(
 
 $(HANDOFF_DIR)/$(1)/constraints.sig: $(HANDOFF_DIR)/$(1)/$(1).v $(3) FORCE
 	$$(call need_final,$(call final_files,$(1),odb))
-	$$(call signature,$(BUILD)/$(1)/final/$(1).odb $(HANDOFF_DIR)/$(1)/$(1)_SS.spef $(3) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/handoff.tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
+	$$(call signature,$(call final_layout,$(1),odb) $(HANDOFF_DIR)/$(1)/$(1)_SS.spef $(3) $$(LAYOUT_SCRIPTS) flow/$(1).tcl flow/handoff.tcl constraints/$(1).sdc,$$(LAYOUT_RUN))
 
 $(HANDOFF_DIR)/$(1)/$(1)_func.sdc: $(HANDOFF_DIR)/$(1)/constraints.sig
-	$$(call logged,STEP=constraints LEVEL=$(1) HANDOFF=$(HANDOFF_DIR)/$(1) $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/logs/$(1)_constraints.log)
+	$$(call logged,STEP=constraints LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) HANDOFF=$(HANDOFF_DIR)/$(1) $$(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/logs/$(1)_constraints.log)
 
 $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc: $(HANDOFF_DIR)/$(1)/$(1)_func.sdc
 
@@ -97,14 +99,16 @@ $(TILE_HANDOFF_LIBS): $(HANDOFF_DIR)/bpe_tile/bpe_tile.lef
 # The top's abstract, then its model of each corner in a session of its own.
 $(HANDOFF_DIR)/bpe_top/models.sig: $(HANDOFF_DIR)/bpe_top/bpe_top.v $(TILE_HANDOFF_LIBS) FORCE
 	$(call need_final,$(call final_files,bpe_top,odb))
-	$(call signature,$(BUILD)/bpe_top/final/bpe_top.odb $(HANDOFF_DIR)/bpe_top/bpe_top_TT.spef $(TILE_HANDOFF_LIBS) \
+	$(call signature,$(call final_layout,bpe_top,odb) $(HANDOFF_DIR)/bpe_top/bpe_top_TT.spef $(TILE_HANDOFF_LIBS) \
 	  $(LAYOUT_SCRIPTS) flow/bpe_top.tcl flow/handoff.tcl constraints/bpe_top.sdc,$(LAYOUT_RUN))
 
+TOP_HANDOFF_RUN = LEVEL=bpe_top BUILD_DIR=$(TOP_LEVEL_DIR) HANDOFF=$(HANDOFF_DIR)/bpe_top $(LAYOUT_RUN) flow/handoff.tcl
+
 $(HANDOFF_DIR)/bpe_top/bpe_top.lef: $(HANDOFF_DIR)/bpe_top/models.sig
-	$(call logged,STEP=abstract LEVEL=bpe_top HANDOFF=$(@D) $(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/logs/bpe_top_abstract.log)
-	$(call logged,STEP=liberty CORNER=SS LEVEL=bpe_top HANDOFF=$(@D) $(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/logs/bpe_top_liberty_SS.log)
-	$(call logged,STEP=liberty CORNER=TT LEVEL=bpe_top HANDOFF=$(@D) $(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/logs/bpe_top_liberty_TT.log)
-	$(call logged,STEP=liberty CORNER=FF LEVEL=bpe_top HANDOFF=$(@D) $(LAYOUT_RUN) flow/handoff.tcl,$(HANDOFF_DIR)/logs/bpe_top_liberty_FF.log)
+	$(call logged,STEP=abstract $(TOP_HANDOFF_RUN),$(HANDOFF_DIR)/logs/bpe_top_abstract.log)
+	$(call logged,STEP=liberty CORNER=SS $(TOP_HANDOFF_RUN),$(HANDOFF_DIR)/logs/bpe_top_liberty_SS.log)
+	$(call logged,STEP=liberty CORNER=TT $(TOP_HANDOFF_RUN),$(HANDOFF_DIR)/logs/bpe_top_liberty_TT.log)
+	$(call logged,STEP=liberty CORNER=FF $(TOP_HANDOFF_RUN),$(HANDOFF_DIR)/logs/bpe_top_liberty_FF.log)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/bpe_top/bpe_top_$(corner).lib): $(HANDOFF_DIR)/bpe_top/bpe_top.lef
 
@@ -153,6 +157,10 @@ $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_DIR)/manifest.sig
 # $(1) check, $(2) settings, $(3) hand-off folder
 readback_run = CHECK=$(1) $(2) HANDOFF=$(3) WORK=$(3)/readback $(READBACK_RUN) scripts/check_handoff.tcl
 
+# each level's final DEF and the sign-off run that its views are compared with
+readback_sources = DEF=$(call final_layout,$(1),def) \
+                   SIGNOFF_REPORT=$(if $(filter bpe_top,$(1)),$(TOP_SIGNOFF_DIR),$(BUILD)/signoff/$(1))/report.json
+
 # Every run goes ahead, and the target fails after all of them if any failed: each level's
 # timing at SS, TT and FF in both modes against its sign-off, each level's model against its
 # flat port figures at each corner, and each level's LEF pins against its final DEF. The
@@ -167,7 +175,10 @@ handoff-readback: handoff
 	for run in $(READBACK_RUNS); do \
 	  IFS=/ read -r level check corner mode <<< "$$run"; \
 	  log=$(HANDOFF_DIR)/readback/$$level.$$check.$$corner.$$mode.log; \
-	  $(call readback_run,$$check,LEVEL=$$level CORNER=$$corner MODE=$$mode,$(HANDOFF_DIR)) > $$log 2>&1 || missed=1; \
+	  if [ $$level = bpe_top ]; then sources="$(call readback_sources,bpe_top)"; \
+	  else sources="$(call readback_sources,bpe_tile)"; fi; \
+	  env $$sources $(call readback_run,$$check,LEVEL=$$level CORNER=$$corner MODE=$$mode,$(HANDOFF_DIR)) \
+	    > $$log 2>&1 || missed=1; \
 	  grep "^handoff\|^FAIL\|^PASS" $$log || { tail -5 $$log; echo "FAIL handoff $$check: $$run gave no verdict"; missed=1; }; \
 	done; \
 	exit $$missed
@@ -183,14 +194,16 @@ handoff-readback-rejects: handoff
 	$(call handoff_copy,$(HANDOFF_FAULT)/corner)
 	@rm $(HANDOFF_FAULT)/corner/bpe_tile/bpe_tile_SS.lib
 	@cp $(HANDOFF_DIR)/bpe_tile/bpe_tile_FF.lib $(HANDOFF_FAULT)/corner/bpe_tile/bpe_tile_SS.lib
-	$(call must_fail,$(call readback_run,timing,LEVEL=bpe_top CORNER=SS MODE=func,$(HANDOFF_FAULT)/corner),\
+	$(call must_fail,$(call readback_run,timing,LEVEL=bpe_top CORNER=SS MODE=func $(call readback_sources,bpe_top),$(HANDOFF_FAULT)/corner),\
 	  $(HANDOFF_FAULT)/corner/timing.log,the tile's FF model given as its SS one)
+	@grep -q "^FAIL handoff timing: bpe_top SS: " $(HANDOFF_FAULT)/corner/timing.log \
+	  || { echo "FAIL: the tile's FF model given as its SS one was rejected for another cause"; exit 1; }
 	$(call handoff_copy,$(HANDOFF_FAULT)/model)
 	@rm $(HANDOFF_FAULT)/model/bpe_top/bpe_top_FF.lib
 	@cp $(HANDOFF_DIR)/bpe_top/bpe_top_SS.lib $(HANDOFF_FAULT)/model/bpe_top/bpe_top_FF.lib
-	@$(call readback_run,ports,LEVEL=bpe_top CORNER=FF,$(HANDOFF_FAULT)/model) > $(HANDOFF_FAULT)/model/ports.log 2>&1 \
+	@$(call readback_run,ports,LEVEL=bpe_top CORNER=FF $(call readback_sources,bpe_top),$(HANDOFF_FAULT)/model) > $(HANDOFF_FAULT)/model/ports.log 2>&1 \
 	  || { tail -5 $(HANDOFF_FAULT)/model/ports.log; echo "FAIL: the flat port figures of the planted copy were not written"; exit 1; }
-	$(call must_fail,$(call readback_run,model,LEVEL=bpe_top CORNER=FF,$(HANDOFF_FAULT)/model),\
+	$(call must_fail,$(call readback_run,model,LEVEL=bpe_top CORNER=FF $(call readback_sources,bpe_top),$(HANDOFF_FAULT)/model),\
 	  $(HANDOFF_FAULT)/model/model.log,the top's SS model given as its FF one)
 	$(call handoff_copy,$(HANDOFF_FAULT)/typical)
 	@rm $(HANDOFF_FAULT)/typical/bpe_tile/bpe_tile_TT.lib
@@ -202,7 +215,7 @@ handoff-readback-rejects: handoff
 	$(call handoff_copy,$(HANDOFF_FAULT)/pins)
 	@rm $(HANDOFF_FAULT)/pins/bpe_top/bpe_top.lef
 	$(call plant,$(HANDOFF_DIR)/bpe_top/bpe_top.lef,$(HANDOFF_FAULT)/pins/bpe_top/bpe_top.lef,tests/cases/handoff/lef_pin_layer.sed)
-	$(call must_fail,$(call readback_run,pins,LEVEL=bpe_top,$(HANDOFF_FAULT)/pins),\
+	$(call must_fail,$(call readback_run,pins,LEVEL=bpe_top $(call readback_sources,bpe_top),$(HANDOFF_FAULT)/pins),\
 	  $(HANDOFF_FAULT)/pins/pins.log,the top's first LEF pin on another layer)
 
 # ----------------------------------------------------------------------------

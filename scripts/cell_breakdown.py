@@ -5,7 +5,7 @@
 # ============================================================================
 """Counts the cells of a level's final netlist by the step that made them.
 
-Usage: cell_breakdown.py NETLIST DEF LEF [LEF ...]
+Usage: cell_breakdown.py [--used TSV] NETLIST DEF LEF [LEF ...]
 
 Cells that a layout step inserted carry the step's name prefix. Repeaters and hold buffers
 are also counted by the links they serve: the nets that they join are followed to the
@@ -13,7 +13,9 @@ hardened blocks, the memories, the block's ports or the level's own logic, and e
 link is measured by the span of the cells placed on it.
 
 Spare cells and the cells that serve spares alone are counted apart from the placed total,
-which is the one that the planned size bounds.
+which is the one that the planned size bounds. After a metal-only change, --used names the
+spares that it took (instance, cell, cluster, role and net, one row each), which are counted
+as a kind of their own, and every spare that the netlist wires into the logic must be listed.
 """
 
 import collections
@@ -33,6 +35,8 @@ SPANS = [50.0, 200.0, 500.0, float("inf")]
 ORDER = ["synthesized logic", "timing repair", "design-rule repair", "hold buffers", "clock tree",
          "port buffers", "scan lockup latches", "ties", "taps and endcaps"]
 SPARE_KINDS = ["spare cells", "serving spares"]
+USED_KIND = "used spares"
+USED_HEADER = ["instance", "cell", "cluster", "role", "net"]
 
 # spare names and the cell of each role, all RVT
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9_]+)$")
@@ -131,15 +135,63 @@ def spare_role(name, master):
     return role
 
 
+def read_used(path):
+    """The change's table of used spares, by instance."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the used spares: {error}")
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        fail(f"{path} does not start with the header {', '.join(USED_HEADER)}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER) or not all(fields) or fields[0] in used:
+            fail(f"{path}:{number}: unparsable or repeated line '{line[:80]}'")
+        used[fields[0]] = dict(zip(USED_HEADER, fields))
+    return used
+
+
+# A spare is wired into the logic where an input leaves its cluster's tie nets (a flop's clock
+# and scan pins aside, which stay on the tree and the chain) or a gate's output drives a net.
+def wired_spares(cells, directions):
+    ties = collections.defaultdict(set)
+    for master, name, connections in cells:
+        found = SPARE.match(name.lstrip("\\"))
+        if found and master.startswith("TIE"):
+            ties[found.group(1)].update(net for net in connections.values() if net)
+    wired = {}
+    for master, name, connections in cells:
+        found = SPARE.match(name.lstrip("\\"))
+        if not found or master.startswith("TIE"):
+            continue
+        flop = master.startswith("SDF")
+        for pin, net in sorted(connections.items()):
+            direction = directions[master].get(pin)
+            if direction == "INPUT" and not (flop and pin in ("CLK", "SE", "SI")) and net not in ties[found.group(1)]:
+                wired[name.lstrip("\\")] = f"{pin} on {net or 'no net'}"
+                break
+            if direction == "OUTPUT" and not flop and net:
+                wired[name.lstrip("\\")] = f"{pin} drives {net}"
+                break
+    return wired
+
+
 def main():
-    if len(sys.argv) < 4:
-        fail("usage: cell_breakdown.py NETLIST DEF LEF [LEF ...]")
-    text = open(sys.argv[1]).read()
-    places = placements(sys.argv[2])
-    sizes, directions = read_lefs(sys.argv[3:])
+    arguments = sys.argv[1:]
+    used_path = None
+    if arguments[:1] == ["--used"]:
+        if len(arguments) < 2:
+            fail("--used names no table")
+        used_path, arguments = arguments[1], arguments[2:]
+    if len(arguments) < 3:
+        fail("usage: cell_breakdown.py [--used TSV] NETLIST DEF LEF [LEF ...]")
+    text = open(arguments[0]).read()
+    places = placements(arguments[1])
+    sizes, directions = read_lefs(arguments[2:])
     module = re.search(r"^module\s+(\w+)", text, re.M)
     if not module:
-        fail(f"{sys.argv[1]}: no module")
+        fail(f"{arguments[0]}: no module")
     body = text[module.end():text.index("endmodule")]
     ports = set()
     outputs = set()
@@ -160,7 +212,27 @@ def main():
             fail(f"{name}: cell {master} has no size in the LEF files")
         cells.append((master, name, read_connections(name, pins)))
     if not cells:
-        fail(f"{sys.argv[1]}: no instances read")
+        fail(f"{arguments[0]}: no instances read")
+
+    # spares that a change took, checked against the netlist
+    used = read_used(used_path) if used_path else {}
+    spare_kinds = SPARE_KINDS + ([USED_KIND] if used_path else [])
+    masters = {name.lstrip("\\"): master for master, name, _ in cells}
+    problems = []
+    for name, row in sorted(used.items()):
+        found = SPARE.match(name)
+        if not found or name not in masters:
+            problems.append(f"{used_path} lists {name}, which is no spare of the netlist")
+        elif row["cell"] not in (masters[name], masters[name][:-len(SPARE_FLAVOR)]):
+            problems.append(f"{used_path} lists {name} as {row['cell']}, where the netlist holds {masters[name]}")
+        elif not row["cluster"].isdigit() or int(row["cluster"]) != int(found.group(1)):
+            problems.append(f"{used_path} lists {name} in cluster {row['cluster']}")
+    if used_path:
+        wired = wired_spares(cells, directions)
+        problems += [f"{name} is wired into the logic ({wired[name]}) but not listed as used, so it counts as a spare"
+                     for name in sorted(set(wired) - set(used))]
+        problems += [f"{name} is listed as used, but every input is still on its cluster's ties"
+                     for name in sorted(set(used) - set(wired))]
 
     # kind of each cell
     kinds = {}
@@ -169,9 +241,9 @@ def main():
         plain = name.lstrip("\\")
         inserted = next((label for label, pattern in INSERTED if pattern.search(leaf(name))), None)
         if SPARE.match(plain):
-            if spare_role(plain, master).startswith("flop"):
+            if spare_role(plain, master).startswith("flop") and plain not in used:
                 spare_flops.add(name)
-            kind = "spare cells"
+            kind = USED_KIND if plain in used else "spare cells"
         elif inserted is None and SPARE_LIKE.search(plain):
             fail(f"{name} ({master}) looks like a spare but breaks the spare name spare_<cluster>_<role>")
         elif master.startswith("TAPCELL"):
@@ -254,7 +326,7 @@ def main():
         if kinds[name] in LINKED:
             plain = name.lstrip("\\").replace("\\", "")
             if plain not in places:
-                fail(f"{name} is not placed in {sys.argv[2]}")
+                fail(f"{name} is not placed in {arguments[1]}")
             x, y = places[plain]
             root = find(connections.get("Y", next(iter(connections.values()), "")))
             low_x, low_y, high_x, high_y = boxes.get(root, (x, y, x, y))
@@ -269,7 +341,7 @@ def main():
         kind = kinds[name]
         counts[kind] += 1
         areas[kind] += sizes[master]
-        if kind in SPARE_KINDS:
+        if kind in spare_kinds:
             spare_masters[(master, kind)] += 1
         if kind in LINKED:
             net = connections.get("Y", next(iter(connections.values()), ""))
@@ -290,19 +362,20 @@ def main():
         share = f"{100.0 * counts[kind] / placed:6.1f}%" if kind != "taps and endcaps" else "      -"
         print(f"{kind:<24} {counts[kind]:>8} {share:>7} {areas[kind]:>10.1f}")
     print(f"{'placed, without taps':<24} {placed:>8} {100.0:>6.1f}% {placed_area:>10.1f}")
-    for kind in SPARE_KINDS:
+    for kind in spare_kinds:
         print(f"{kind:<24} {counts[kind]:>8} {100.0 * counts[kind] / placed:>6.1f}% {areas[kind]:>10.1f}")
-    with_spares = placed + sum(counts[kind] for kind in SPARE_KINDS)
-    with_spares_area = placed_area + sum(areas[kind] for kind in SPARE_KINDS)
+    with_spares = placed + sum(counts[kind] for kind in spare_kinds)
+    with_spares_area = placed_area + sum(areas[kind] for kind in spare_kinds)
     print(f"{'placed, with spares':<24} {with_spares:>8} {100.0 * with_spares / placed:>6.1f}% "
           f"{with_spares_area:>10.1f}")
     print(f"{'macros':<24} {counts['macros']:>8}")
     if spare_masters:
         print()
-        print(f"{'spare cell type':<24} {'spare':>8} {'serving':>8}")
+        print(f"{'spare cell type':<24} {'spare':>8} {'serving':>8}" + (f" {'used':>8}" if used_path else ""))
         for master in sorted({master for master, kind in spare_masters}):
             spares = spare_masters[(master, "spare cells")]
-            print(f"{master:<24} {spares:>8} {spare_masters[(master, 'serving spares')]:>8}")
+            print(f"{master:<24} {spares:>8} {spare_masters[(master, 'serving spares')]:>8}"
+                  + (f" {spare_masters[(master, USED_KIND)]:>8}" if used_path else ""))
     if links:
         print()
         print(f"{'inserted cell':<24} {'serving':<16} {'cells':>8}")
@@ -317,6 +390,17 @@ def main():
                 label = f"{lower:.0f} to {limit:.0f}" if limit != float("inf") else f"over {lower:.0f}"
                 print(f"{kind:<24} {label:<16} {spans[(kind, limit)]:>8}")
                 lower = limit
+    if used:
+        print()
+        print(f"{'used spare':<24} {'cell':<24} {'role':<16} net")
+        for name, row in sorted(used.items()):
+            print(f"{name:<24} {masters.get(name, row['cell']):<24} {row['role']:<16} {row['net']}")
+
+    # the counts are printed before the faults, which fail the breakdown
+    for problem in problems:
+        print(f"FAIL cell_breakdown: {problem}")
+    if problems:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

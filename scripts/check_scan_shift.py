@@ -19,12 +19,15 @@ KIT_FILES    = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201
                 "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 KIT_FLAVORS  = ["R", "L", "SL"]
 
+# name of the check in its verdicts, which a script that imports this one may change
+CHECK = "scan_shift"
+
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 
 
 def fail(message):
-    print(f"FAIL scan_shift: {message}")
+    print(f"FAIL {CHECK}: {message}")
     sys.exit(1)
 
 
@@ -335,101 +338,106 @@ def bench(top, module, clock, holds, cycles, pattern_file):
 # Main
 # ============================================================================
 
-parser = argparse.ArgumentParser(description="Shifts a pattern through every scan chain of a netlist.")
-parser.add_argument("--top", required=True)
-parser.add_argument("--netlist", action="append", required=True, help="gate netlist; repeat for each level")
-parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
-parser.add_argument("--clock", required=True, help="clock port pulsed in shift")
-parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the shift; other inputs are 0")
-parser.add_argument("--work", required=True, help="folder for the bench, pattern and log")
-parser.add_argument("--simulate", required=True, help="command: FILE_LIST TOP LOG")
-parser.add_argument("--balance", type=int, default=1, help="largest difference of chain lengths in flops")
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="Shifts a pattern through every scan chain of a netlist.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", action="append", required=True, help="gate netlist; repeat for each level")
+    parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
+    parser.add_argument("--clock", required=True, help="clock port pulsed in shift")
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the shift; other inputs are 0")
+    parser.add_argument("--work", required=True, help="folder for the bench, pattern and log")
+    parser.add_argument("--simulate", required=True, help="command: FILE_LIST TOP LOG")
+    parser.add_argument("--balance", type=int, default=1, help="largest difference of chain lengths in flops")
+    args = parser.parse_args()
 
-modules = read_netlists(args.netlist)
-if args.top not in modules:
-    fail(f"no module {args.top} in {', '.join(args.netlist)}")
-top = modules[args.top]
-for port in ("scan_in", "scan_out", args.clock):
-    if port not in top.ports:
-        fail(f"{args.top} has no port {port}")
-chains = len(port_bits(top, "scan_in"))
-if len(port_bits(top, "scan_out")) != chains:
-    fail("scan_in and scan_out differ in width")
+    modules = read_netlists(args.netlist)
+    if args.top not in modules:
+        fail(f"no module {args.top} in {', '.join(args.netlist)}")
+    top = modules[args.top]
+    for port in ("scan_in", "scan_out", args.clock):
+        if port not in top.ports:
+            fail(f"{args.top} has no port {port}")
+    chains = len(port_bits(top, "scan_in"))
+    if len(port_bits(top, "scan_out")) != chains:
+        fail("scan_in and scan_out differ in width")
 
-# structure of each chain
-problems = []
-expected = {}
-traced = set()
-for index in range(chains):
-    source, flops, inversions, latches, broken = trace(modules, args.top, index)
-    traced.update(flops)
-    if broken:
-        problems.append(f"chain {index} is broken after {len(flops)} flops: {broken}")
-        print(f"scan_shift chain {index}: broken after {len(flops)} flops, {broken}")
-        continue
-    if source != index:
-        problems.append(f"chain {index} starts at scan_in[{source}]")
-    expected[index] = (source, len(flops), inversions % 2)
-    print(f"scan_shift chain {index}: scan_in[{source}] to scan_out[{index}], "
-          f"{len(flops)} flops, {inversions} inversions, {latches} lockup latches")
+    # structure of each chain
+    problems = []
+    expected = {}
+    traced = set()
+    for index in range(chains):
+        source, flops, inversions, latches, broken = trace(modules, args.top, index)
+        traced.update(flops)
+        if broken:
+            problems.append(f"chain {index} is broken after {len(flops)} flops: {broken}")
+            print(f"scan_shift chain {index}: broken after {len(flops)} flops, {broken}")
+            continue
+        if source != index:
+            problems.append(f"chain {index} starts at scan_in[{source}]")
+        expected[index] = (source, len(flops), inversions % 2)
+        print(f"scan_shift chain {index}: scan_in[{source}] to scan_out[{index}], "
+              f"{len(flops)} flops, {inversions} inversions, {latches} lockup latches")
 
-total = scan_flops(modules, args.top)
-print(f"scan_shift flops on chains {len(traced)} of {total}")
-if len(traced) != total:
-    problems.append(f"{total - len(traced)} scan flops are on no chain")
-lengths = [length for _, length, _ in expected.values()]
-if lengths and max(lengths) - min(lengths) > args.balance:
-    problems.append(f"chains of {min(lengths)} to {max(lengths)} flops, not balanced within {args.balance}")
+    total = scan_flops(modules, args.top)
+    print(f"scan_shift flops on chains {len(traced)} of {total}")
+    if len(traced) != total:
+        problems.append(f"{total - len(traced)} scan flops are on no chain")
+    lengths = [length for _, length, _ in expected.values()]
+    if lengths and max(lengths) - min(lengths) > args.balance:
+        problems.append(f"chains of {min(lengths)} to {max(lengths)} flops, not balanced within {args.balance}")
 
-# pattern long enough to pass every flop with as many bits again
-longest = max(lengths, default=0)
-if longest == 0 and not problems:
-    fail("no chain holds a flop")
-cycles = max(2 * longest + 64, 128)
-generator = random.Random(7)
-pattern = [[generator.getrandbits(1) for _ in range(chains)] for _ in range(cycles)]
+    # pattern long enough to pass every flop with as many bits again
+    longest = max(lengths, default=0)
+    if longest == 0 and not problems:
+        fail("no chain holds a flop")
+    cycles = max(2 * longest + 64, 128)
+    generator = random.Random(7)
+    pattern = [[generator.getrandbits(1) for _ in range(chains)] for _ in range(cycles)]
 
-work = Path(args.work)
-work.mkdir(parents=True, exist_ok=True)
-pattern_file = work / "pattern.txt"
-pattern_file.write_text("".join("".join(str(bits[k]) for k in reversed(range(chains))) + "\n" for bits in pattern))
-holds = dict(item.split("=", 1) for item in args.hold)
-(work / "scan_shift_tb.sv").write_text(bench(args.top, top, args.clock, holds, cycles, pattern_file))
-file_list = work / "files.f"
-file_list.write_text("\n".join(map(str, [work / "scan_shift_tb.sv", *args.netlist, *args.model, *kit_models(work / "models")])) + "\n")
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    pattern_file = work / "pattern.txt"
+    pattern_file.write_text("".join("".join(str(bits[k]) for k in reversed(range(chains))) + "\n" for bits in pattern))
+    holds = dict(item.split("=", 1) for item in args.hold)
+    (work / "scan_shift_tb.sv").write_text(bench(args.top, top, args.clock, holds, cycles, pattern_file))
+    file_list = work / "files.f"
+    file_list.write_text("\n".join(map(str, [work / "scan_shift_tb.sv", *args.netlist, *args.model, *kit_models(work / "models")])) + "\n")
 
-log = work / "shift.log"
-run = subprocess.run([*args.simulate.split(), str(file_list), "scan_shift_tb", str(log)])
-try:
-    observed = {int(t): bits for t, bits in re.findall(r"^shift (\d+) ([01xXzZ]+)$", log.read_text(), re.M)}
-except OSError as error:
-    fail(f"cannot read the simulation log: {error}")
-if run.returncode != 0 or len(observed) != cycles:
-    fail(f"the simulation gave {len(observed)} of {cycles} cycles (exit {run.returncode}); see {log}")
+    log = work / "shift.log"
+    run = subprocess.run([*args.simulate.split(), str(file_list), "scan_shift_tb", str(log)])
+    try:
+        observed = {int(t): bits for t, bits in re.findall(r"^shift (\d+) ([01xXzZ]+)$", log.read_text(), re.M)}
+    except OSError as error:
+        fail(f"cannot read the simulation log: {error}")
+    if run.returncode != 0 or len(observed) != cycles:
+        fail(f"the simulation gave {len(observed)} of {cycles} cycles (exit {run.returncode}); see {log}")
 
-# every bit shifted in must leave the chain, after its length, with the chain's parity
-for index in range(chains):
-    output = [observed[t][chains - 1 - index] for t in range(cycles)]
-    if index not in expected:
-        tail = output[cycles // 2:]
-        print(f"scan_shift chain {index}: last {len(tail)} bits out are {tail.count('0')} zeros, "
-              f"{tail.count('1')} ones, {len(tail) - tail.count('0') - tail.count('1')} unknown")
-        continue
-    source, length, parity = expected[index]
-    lost = flipped = 0
-    for t in range(length, cycles):
-        bit = output[t]
-        if bit not in "01":
-            lost += 1
-        elif int(bit) != pattern[t - length][source] ^ parity:
-            flipped += 1
-    print(f"scan_shift chain {index}: {cycles - length} bits through, {lost} lost, {flipped} flipped")
-    if lost or flipped:
-        problems.append(f"chain {index} lost {lost} and flipped {flipped} of {cycles - length} bits")
+    # every bit shifted in must leave the chain, after its length, with the chain's parity
+    for index in range(chains):
+        output = [observed[t][chains - 1 - index] for t in range(cycles)]
+        if index not in expected:
+            tail = output[cycles // 2:]
+            print(f"scan_shift chain {index}: last {len(tail)} bits out are {tail.count('0')} zeros, "
+                  f"{tail.count('1')} ones, {len(tail) - tail.count('0') - tail.count('1')} unknown")
+            continue
+        source, length, parity = expected[index]
+        lost = flipped = 0
+        for t in range(length, cycles):
+            bit = output[t]
+            if bit not in "01":
+                lost += 1
+            elif int(bit) != pattern[t - length][source] ^ parity:
+                flipped += 1
+        print(f"scan_shift chain {index}: {cycles - length} bits through, {lost} lost, {flipped} flipped")
+        if lost or flipped:
+            problems.append(f"chain {index} lost {lost} and flipped {flipped} of {cycles - length} bits")
 
-for problem in problems:
-    print(f"  {problem}")
-if problems:
-    fail(f"{len(problems)} {'fault' if len(problems) == 1 else 'faults'} in {chains} chains")
-print(f"PASS scan_shift: {chains} chains of {min(lengths)} to {max(lengths)} flops shift without loss")
+    for problem in problems:
+        print(f"  {problem}")
+    if problems:
+        fail(f"{len(problems)} {'fault' if len(problems) == 1 else 'faults'} in {chains} chains")
+    print(f"PASS scan_shift: {chains} chains of {min(lengths)} to {max(lengths)} flops shift without loss")
+
+
+if __name__ == "__main__":
+    main()

@@ -5,16 +5,44 @@
 
 # Included by the Makefile after tools/tools.mk, whose LAYOUT_RUN and THREADS these rules use.
 
-CHECKS_DIR := $(BUILD)/checks
-CHECKS     := check-x_after_reset check-scan_shift check-slvt_share check-clock_tree \
-              check-flat_timing check-clock_cell_drop check-tile_latency
+# ----------------------------------------------------------------------------
+# Top under check
+# ----------------------------------------------------------------------------
 
-.PHONY: checks checks-rejects $(CHECKS) $(CHECKS:=-rejects)
+# The checks judge release 1.4's top unless TOP_SIGNOFF names another sign-off configuration
+# of it, such as the metal-only change's (bpe_top_eco). That top's final files stand in
+# TOP_LEVEL_DIR/final and its sign-off run in TOP_SIGNOFF_DIR. Release 1.4's top writes its
+# results where it always did, another top under its own folder (OUTPUT_DIR), and REPORTS_DIR
+# can gather both levels' reports in a folder of one's own.
+TOP_SIGNOFF     ?= bpe_top
+TOP_LEVEL_DIR   ?= $(BUILD)/$(TOP_SIGNOFF)
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP_SIGNOFF)
+BASE_TOP         = $(filter bpe_top,$(TOP_SIGNOFF))
+OUTPUT_DIR      ?= $(if $(BASE_TOP),$(BUILD),$(TOP_LEVEL_DIR))
+REPORTS_DIR     ?=
+
+# the folder of a level's layouts, its final layout's file of a kind, and its reports
+level_dir     = $(if $(filter bpe_top,$(1)),$(TOP_LEVEL_DIR),$(BUILD)/$(1))
+final_layout  = $(call level_dir,$(1))/final/$(1).$(2)
+level_reports = $(if $(REPORTS_DIR),$(REPORTS_DIR)/$(1),$(call level_dir,$(1))/reports)
+
+# the spares that a metal-only change took, one row each (instance, cell, cluster, role, net)
+USED_SPARES     ?= $(if $(BASE_TOP),,$(TOP_LEVEL_DIR)/reports/eco_spares.tsv)
+
+# The netlist's four-state run stands in for the RTL's on another top, whose RTL is not the
+# repository's.
+CHECKS_DIR    := $(OUTPUT_DIR)/checks
+SHARED_CHECKS := check-scan_shift check-slvt_share check-clock_tree check-flat_timing check-clock_cell_drop \
+                 check-tile_latency
+CHECKS        := $(if $(BASE_TOP),check-x_after_reset,check-x_after_reset_netlist) $(SHARED_CHECKS)
+ALL_CHECKS    := check-x_after_reset check-x_after_reset_netlist $(SHARED_CHECKS)
+
+.PHONY: checks checks-rejects $(ALL_CHECKS) $(ALL_CHECKS:=-rejects)
 
 checks:         $(CHECKS) spare-report
 checks-rejects: $(CHECKS:=-rejects) ir-maps-rejects cell-breakdown-rejects spare-report-rejects
 
-$(CHECKS) $(CHECKS:=-rejects): THREADS = 2
+$(ALL_CHECKS) $(ALL_CHECKS:=-rejects): THREADS = 2
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -28,20 +56,20 @@ TILE_BENCH      = $(call json_list,designs/bpe_tile.json,d["files"] + d["bench"]
 MEMORY_MODELS   = tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv
 
 # newest layout of a level among the stages given (LEVEL stands for the level), empty if none
-newest_layout   = $(lastword $(wildcard $(foreach stage,$(subst LEVEL,$(1),$(2)),$(BUILD)/$(1)/$(stage).odb)))
+newest_layout   = $(lastword $(wildcard $(foreach stage,$(subst LEVEL,$(1),$(2)),$(call level_dir,$(1))/$(stage).odb)))
 PLACED_STAGES   = 4_place 5_stitch 6_cts 7_route final/LEVEL eco/LEVEL
 STITCHED_STAGES = 5_stitch 6_cts 7_route final/LEVEL eco/LEVEL
 
 # the routed level's file of a kind (v, def, spef): the ECO's if there is one, else the final one
-routed = $(firstword $(wildcard $(BUILD)/$(1)/eco/$(1).$(2)) $(BUILD)/$(1)/final/$(1).$(2))
+routed = $(firstword $(wildcard $(call level_dir,$(1))/eco/$(1).$(2)) $(call level_dir,$(1))/final/$(1).$(2))
 
 TOP_NETLIST  ?= $(call routed,bpe_top,v)
 TILE_NETLIST ?= $(call routed,bpe_tile,v)
-TOP_SPEF     ?= $(BUILD)/signoff/bpe_top/parasitics/CORNER.spef
+TOP_SPEF     ?= $(TOP_SIGNOFF_DIR)/parasitics/CORNER.spef
 TILE_SPEF    ?= $(BUILD)/signoff/bpe_tile/parasitics/CORNER.spef
 TOP_DEF      ?= $(call routed,bpe_top,def)
 TILE_DEF     ?= $(call routed,bpe_tile,def)
-TOP_IR       ?= $(BUILD)/signoff/bpe_top/ir
+TOP_IR       ?= $(TOP_SIGNOFF_DIR)/ir
 TILE_IR      ?= $(BUILD)/signoff/bpe_tile/ir
 
 # ----------------------------------------------------------------------------
@@ -92,6 +120,37 @@ check-x_after_reset-rejects:
 	@printf '%s\n' $(TOP_SIM_FILES) tb/bpe_top_xcheck_tb.sv | sed 's|^rtl/|$(XCHECK_DIR)_fault/rtl/|' > $(XCHECK_DIR)_fault/files.f
 	@THREADS=$(THREADS) tools/xcheck_sim.sh $(XCHECK_DIR)_fault/files.f bpe_top_xcheck_tb $(XCHECK_DIR)_fault/sim.log
 	$(call must_fail,python3 scripts/check_x_after_reset.py $(XCHECK_DIR)_fault/sim.log,$(XCHECK_DIR)_fault/check.log,res_last without reset)
+
+# ----------------------------------------------------------------------------
+# x_after_reset_netlist: the same from the routed netlists, with the change's flag
+# ----------------------------------------------------------------------------
+
+XNET_DIR := $(CHECKS_DIR)/x_after_reset_netlist
+
+# $(1) top netlist, $(2) work folder. The spare flops that a change took are judged too, and
+# the run must have judged each of them.
+xnet_run = THREADS=$(THREADS) python3 scripts/x_after_reset_netlist.py --top-netlist $(1) --tile-netlist $(TILE_NETLIST) \
+           $(foreach model,$(MEMORY_MODELS),--model $(model)) $(if $(USED_SPARES),--spares $(USED_SPARES)) \
+           --work $(2) --simulate tools/xcheck_sim.sh
+xnet_expected = $(if $(USED_SPARES),$$(awk -F'\t' 'NR > 1 && $$2 ~ /^SDF/ { printf " --expect bpe_top.%s.QN", $$1 }' $(USED_SPARES)))
+
+check-x_after_reset_netlist:
+	@$(call xnet_run,$(TOP_NETLIST),$(XNET_DIR))
+	@python3 scripts/check_x_after_reset.py $(XNET_DIR)/sim.log $(xnet_expected)
+
+# The fault needs the change's flag flop, the first spare flop that its table lists.
+check-x_after_reset_netlist-rejects:
+	@test -s "$(USED_SPARES)" || { echo "FAIL: no table of used spares, whose flag flop the fault needs"; exit 1; }
+	@rm -rf $(XNET_DIR)_fault && mkdir -p $(XNET_DIR)_fault
+	@flop=$$(awk -F'\t' 'NR > 1 && $$2 ~ /^SDF/ { print $$1; exit }' $(USED_SPARES)); \
+	  test -n "$$flop" || { echo "FAIL: $(USED_SPARES) lists no spare flop"; exit 1; }; \
+	  sed "s/FLAG_FLOP/$$flop/" tests/cases/checks/x_after_reset_flag_loop.sed > $(XNET_DIR)_fault/flag_loop.sed
+	$(call plant,$(TOP_NETLIST),$(XNET_DIR)_fault/bpe_top.v,$(XNET_DIR)_fault/flag_loop.sed)
+	@$(call xnet_run,$(XNET_DIR)_fault/bpe_top.v,$(XNET_DIR)_fault)
+	$(call must_fail,python3 scripts/check_x_after_reset.py $(XNET_DIR)_fault/sim.log $(xnet_expected),\
+	  $(XNET_DIR)_fault/check.log,the flag flop's D on its own output)
+	@grep -q "^  unknown bpe_top\.spare_[0-9]*_flop[0-9]*\.QN " $(XNET_DIR)_fault/check.log \
+	  || { echo "FAIL: the flag flop's D on its own output was rejected for another cause"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # scan_shift: every chain of the tile, and of the top through its tiles
@@ -236,7 +295,8 @@ check-tile_latency-rejects:
 # ir-maps: sign-off's static drop of both rails, drawn for the README
 # ----------------------------------------------------------------------------
 
-IR_MAP_DIR := $(BUILD)/irmap
+IR_MAP_DIR := $(OUTPUT_DIR)/irmap
+IMAGES_DIR ?= doc/images
 
 # the commit of the checkout, marked when files differ from it
 COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
@@ -245,10 +305,10 @@ COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
 # The Makefile's shell runs with pipefail, so a failing map stops the rule through tee.
 ir-maps:
-	@mkdir -p $(IR_MAP_DIR) doc/images
-	@python3 scripts/ir_map.py --def $(BUILD)/bpe_tile/final/bpe_tile.def --ir $(TILE_IR) --bin 1 --out doc/images \
+	@mkdir -p $(IR_MAP_DIR) $(IMAGES_DIR)
+	@python3 scripts/ir_map.py --def $(call final_layout,bpe_tile,def) --ir $(TILE_IR) --bin 1 --out $(IMAGES_DIR) \
 	  --report $(TILE_IR)/../report.json --commit $(COMMIT) --data $(IR_MAP_DIR) | tee $(IR_MAP_DIR)/bpe_tile.log
-	@python3 scripts/ir_map.py --def $(BUILD)/bpe_top/final/bpe_top.def --ir $(TOP_IR) --bin 2 --out doc/images \
+	@python3 scripts/ir_map.py --def $(call final_layout,bpe_top,def) --ir $(TOP_IR) --bin 2 --out $(IMAGES_DIR) \
 	  --report $(TOP_IR)/../report.json --commit $(COMMIT) --data $(IR_MAP_DIR) | tee $(IR_MAP_DIR)/bpe_top.log
 
 ir-maps-rejects:
@@ -277,7 +337,8 @@ define breakdown_rejects
 endef
 
 # The case as written must pass with its 21 spares and 5 cells that serve them alone, so that
-# the planted names are what the faults fail on.
+# the planted names are what the faults fail on. With a spare that a change wired in and listed
+# it must pass again, so that leaving the spare off the table is what fails.
 cell-breakdown-rejects:
 	@mkdir -p $(BREAKDOWN_DIR)
 	@$(call BREAKDOWN_RUN,$(BREAKDOWN_CASE).v) > $(BREAKDOWN_DIR)/case.txt \
@@ -286,6 +347,18 @@ cell-breakdown-rejects:
 	  || { head -16 $(BREAKDOWN_DIR)/case.txt; echo "FAIL: the case does not count 21 spares and 5 serving cells"; exit 1; }
 	$(call breakdown_rejects,misnamed,a spare without the underscore after spare)
 	$(call breakdown_rejects,tie_split,a spare tie named after its load)
+	$(call plant,$(BREAKDOWN_CASE).v,$(BREAKDOWN_DIR)/used.v,tests/cases/checks/cell_breakdown_used_repeater.sed)
+	@printf 'instance\tcell\tcluster\trole\tnet\nspare_01_buf2\tBUFx2_ASAP7_75t_R\t01\trepeater\ta_repeated\n' \
+	  > $(BREAKDOWN_DIR)/used.tsv
+	@$(call BREAKDOWN_RUN,--used $(BREAKDOWN_DIR)/used.tsv $(BREAKDOWN_DIR)/used.v) > $(BREAKDOWN_DIR)/used.txt \
+	  || { tail -5 $(BREAKDOWN_DIR)/used.txt; echo "FAIL: the case with a used spare listed did not pass"; exit 1; }
+	@grep -q "^spare cells  *20 " $(BREAKDOWN_DIR)/used.txt && grep -q "^used spares  *1 " $(BREAKDOWN_DIR)/used.txt \
+	  || { head -16 $(BREAKDOWN_DIR)/used.txt; echo "FAIL: the case does not count 20 spares and 1 used spare"; exit 1; }
+	$(call plant,$(BREAKDOWN_DIR)/used.tsv,$(BREAKDOWN_DIR)_fault/unlisted.tsv,tests/cases/checks/cell_breakdown_used_unlisted.sed)
+	$(call must_fail,$(call BREAKDOWN_RUN,--used $(BREAKDOWN_DIR)_fault/unlisted.tsv $(BREAKDOWN_DIR)/used.v),\
+	  $(BREAKDOWN_DIR)_fault/unlisted.log,a used spare left off the change's table)
+	@grep -q "^FAIL cell_breakdown: spare_01_buf2 is wired into the logic .* not listed as used" \
+	  $(BREAKDOWN_DIR)_fault/unlisted.log || { echo "FAIL: a used spare left off the table was rejected for another cause"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # spare-report: each level's spare clusters, their reach and the slack near them
@@ -295,8 +368,10 @@ SPARE_DIR      := $(CHECKS_DIR)/spare_report
 SPARE_LEVELS   := bpe_tile bpe_top
 SPARE_FAULT    := tests/cases/checks/spare_report_cluster_removed.sed
 SPARE_FLOP_FAULT := tests/cases/checks/spare_report_flops_removed.sed
+SPARE_USE_FAULT  := tests/cases/checks/spare_report_unlisted_use.sed
 SPARE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 SPARE_LIBERTY   = $(SPARE_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+SPARE_PENDING  := signoff/pending
 
 .PHONY: spare-report spare-report-rejects
 
@@ -305,52 +380,68 @@ spare-report spare-report-rejects: THREADS = 4
 # $(1) level: its final layout extracted and timed at SS. A failed run leaves no table, and the
 # report then fails on the missing input.
 spare_slack_run = rm -f $(SPARE_DIR)/$(1).slack.tsv; \
-  LEVEL=$(1) SPEF=$(SPARE_DIR)/$(1).SS.spef SLACK=$(SPARE_DIR)/$(1).slack.tsv $(LAYOUT_RUN) scripts/spare_slack.tcl \
+  LEVEL=$(1) DATABASE=$(call final_layout,$(1),odb) DEF=$(call final_layout,$(1),def) SPEF=$(SPARE_DIR)/$(1).SS.spef \
+    SLACK=$(SPARE_DIR)/$(1).slack.tsv $(LAYOUT_RUN) scripts/spare_slack.tcl \
     > $(SPARE_DIR)/$(1).slack.log 2>&1 && grep "^spare_slack " $(SPARE_DIR)/$(1).slack.log \
   || { tail -5 $(SPARE_DIR)/$(1).slack.log; echo "spare_slack $(1): no slack table, see $(SPARE_DIR)/$(1).slack.log"; }
 
-# $(1) level, $(2) its DEF, $(3) the report; the top also reads the tile's abstract
+# $(1) level, $(2) its DEF, $(3) the report; the top also reads the tile's abstract, the table
+# of the spares that a change took and the pending list, which may hold its flop reach open.
+# A change routes its few nets apart, so the top keeps release 1.4's global route guides.
 spare_report_run = python3 scripts/spare_report.py $(1) --def $(2) --guides $(BUILD)/$(1)/reports/7_global_route.guides \
   --slack $(SPARE_DIR)/$(1).slack.tsv --tech-lef $(SPARE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  --lef $(KIT_LEFS) $$(test $(1) = bpe_top && echo $(BUILD)/bpe_tile/final/bpe_tile.lef) \
-  --rc $(SPARE_PLATFORM)/setRC.tcl --liberty $(SPARE_LIBERTY) --settings flow/$(1).tcl --report $(3)
+  --lef $(KIT_LEFS) $(if $(filter bpe_top,$(1)),$(BUILD)/bpe_tile/final/bpe_tile.lef) \
+  --rc $(SPARE_PLATFORM)/setRC.tcl --liberty $(SPARE_LIBERTY) --settings flow/$(1).tcl --report $(3) \
+  $(if $(filter bpe_top,$(1)),$(if $(USED_SPARES),--used $(USED_SPARES)) --pending $(SPARE_PENDING))
 
 # The layouts are not rebuilt here. Both levels are reported, and a miss at either fails the target.
 spare-report:
 	@mkdir -p $(SPARE_DIR)
 	@missed=0; \
-	for level in $(SPARE_LEVELS); do \
-	  $(call spare_slack_run,$$level); \
-	  $(call spare_report_run,$$level,$(BUILD)/$$level/final/$$level.def,$(BUILD)/$$level/reports/spares.txt) || missed=1; \
-	done; \
+	$(foreach level,$(SPARE_LEVELS),$(call spare_slack_run,$(level)); \
+	  $(call spare_report_run,$(level),$(call final_layout,$(level),def),$(call level_reports,$(level))/spares.txt) \
+	  || missed=1;) \
 	exit $$missed
 
 # The tile's layout as it stands must meet the reach, so that the removed cluster is what
 # fails. The top misses its flop reach as it stands, so there the removed flops must leave the
-# register domain with no spare flop at all, where the layout gives it one.
+# register domain with no spare flop at all, where the layout gives it one. A change's top
+# must show no spare wired in but left off its table, so that the planted one is what fails.
 spare-report-rejects:
 	@mkdir -p $(SPARE_DIR) $(SPARE_DIR)_fault
-	@test $(SPARE_DIR)/bpe_tile.slack.tsv -nt $(BUILD)/bpe_tile/final/bpe_tile.odb || { $(call spare_slack_run,bpe_tile); }
-	@$(call spare_report_run,bpe_tile,$(BUILD)/bpe_tile/final/bpe_tile.def,$(SPARE_DIR)_fault/case.txt) \
+	@test $(SPARE_DIR)/bpe_tile.slack.tsv -nt $(call final_layout,bpe_tile,odb) || { $(call spare_slack_run,bpe_tile); }
+	@$(call spare_report_run,bpe_tile,$(call final_layout,bpe_tile,def),$(SPARE_DIR)_fault/case.txt) \
 	  > $(SPARE_DIR)_fault/case.log 2>&1 || true
 	@grep -q "^PASS spare_report bpe_tile: reach to gates" $(SPARE_DIR)_fault/case.log \
 	  || { tail -5 $(SPARE_DIR)_fault/case.log; echo "FAIL: the tile misses the reach without a fault"; exit 1; }
-	$(call plant,$(BUILD)/bpe_tile/final/bpe_tile.def,$(SPARE_DIR)_fault/bpe_tile.def,$(SPARE_FAULT))
+	$(call plant,$(call final_layout,bpe_tile,def),$(SPARE_DIR)_fault/bpe_tile.def,$(SPARE_FAULT))
 	$(call must_fail,$(call spare_report_run,bpe_tile,$(SPARE_DIR)_fault/bpe_tile.def,$(SPARE_DIR)_fault/spares.txt),\
 	  $(SPARE_DIR)_fault/check.log,spare cluster 20 removed)
 	@grep -q "^FAIL spare_report bpe_tile: reach to gates" $(SPARE_DIR)_fault/check.log \
 	  || { echo "FAIL: spare cluster 20 removed was rejected for another cause"; exit 1; }
 	@sed -n '/^Cells out of reach/,/^$$/p' $(SPARE_DIR)_fault/check.log | head -6
-	@test $(SPARE_DIR)/bpe_top.slack.tsv -nt $(BUILD)/bpe_top/final/bpe_top.odb || { $(call spare_slack_run,bpe_top); }
-	@$(call spare_report_run,bpe_top,$(BUILD)/bpe_top/final/bpe_top.def,$(SPARE_DIR)_fault/top_case.txt) \
+	@test $(SPARE_DIR)/bpe_top.slack.tsv -nt $(call final_layout,bpe_top,odb) || { $(call spare_slack_run,bpe_top); }
+	@$(call spare_report_run,bpe_top,$(call final_layout,bpe_top,def),$(SPARE_DIR)_fault/top_case.txt) \
 	  > $(SPARE_DIR)_fault/top_case.log 2>&1 || true
 	@grep -q "^[A-Z]* spare_report bpe_top: reach to spare flops of reg_clk .*(spare_" $(SPARE_DIR)_fault/top_case.log \
 	  || { tail -5 $(SPARE_DIR)_fault/top_case.log; echo "FAIL: the top's register domain has no spare flop without a fault"; exit 1; }
-	$(call plant,$(BUILD)/bpe_top/final/bpe_top.def,$(SPARE_DIR)_fault/bpe_top.def,$(SPARE_FLOP_FAULT))
+	$(call plant,$(call final_layout,bpe_top,def),$(SPARE_DIR)_fault/bpe_top.def,$(SPARE_FLOP_FAULT))
 	$(call must_fail,$(call spare_report_run,bpe_top,$(SPARE_DIR)_fault/bpe_top.def,$(SPARE_DIR)_fault/top_spares.txt),\
 	  $(SPARE_DIR)_fault/top_check.log,spare flops of even clusters removed)
 	@grep -q "^FAIL spare_report bpe_top: reach to spare flops of reg_clk .*(no spare flop)" $(SPARE_DIR)_fault/top_check.log \
 	  || { echo "FAIL: spare flops of even clusters removed was rejected for another cause"; exit 1; }
+	$(if $(USED_SPARES),$(call spare_use_rejects))
+
+define spare_use_rejects
+	@! grep "^FAIL spare_report bpe_top: .* not listed as used" $(SPARE_DIR)_fault/top_case.log \
+	  || { echo "FAIL: the change's top has a spare wired in but not listed without a fault"; exit 1; }
+	$(call plant,$(call final_layout,bpe_top,def),$(SPARE_DIR)_fault/unlisted_use.def,$(SPARE_USE_FAULT))
+	$(call must_fail,$(call spare_report_run,bpe_top,$(SPARE_DIR)_fault/unlisted_use.def,$(SPARE_DIR)_fault/use_spares.txt),\
+	  $(SPARE_DIR)_fault/use_check.log,a spare wired in but not listed as used)
+	@grep -q "^FAIL spare_report bpe_top: spare_70_nand2 is wired into the logic .* not listed as used" \
+	  $(SPARE_DIR)_fault/use_check.log || { echo "FAIL: a spare wired in but not listed was rejected for another cause"; exit 1; }
+	@grep "spare cells .* available" $(SPARE_DIR)_fault/use_check.log
+endef
 
 # ----------------------------------------------------------------------------
 # repeater-report: the routed top's repeaters by the length of their links

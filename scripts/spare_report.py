@@ -6,13 +6,19 @@
 """Reports each spare cluster of a routed level and fails when the level misses its reach.
 
 Usage: spare_report.py LEVEL --def DEF --tech-lef LEF --lef LEF [LEF ...] --guides GUIDES
-       --slack TSV --rc SETRC --liberty LIB --settings TCL --report TXT
+       --slack TSV --rc SETRC --liberty LIB --settings TCL --report TXT [--used TSV] [--pending FILE]
 
 The report lists each cluster's place, cells, reach, the global route's usage around it and
 the setup slack of the registers that it serves beside the delay of a detour to it, and the
 same for each spare flop and the registers of its clock domain that it serves. The report
 file's name with .tsv gives the clusters as a table, with _flops.tsv the spare flops, and with
 _out_of_reach.tsv the cells beyond a target.
+
+After a metal-only change, --used names the spares that it took (instance, cell, cluster, role
+and net, one row each). They are listed apart and no longer count as spares, and every spare
+that the layout wires into the logic must be among them. A miss of the reach by clock domain
+that signoff/pending lists under the project's own key, no larger than the figure there, is
+reported as open.
 """
 
 import argparse
@@ -32,6 +38,15 @@ TARGETS = {
     "bpe_tile": {"gates": 15.0, "flops": 30.0},
     "bpe_top":  {"gates": 25.0, "domain_flops": 25.0},
 }
+
+# the row of signoff/pending that holds the top's reach to spare flops by clock domain open,
+# with a figure "DOMAIN registers up to N um" for each domain
+PENDING_KEY = "spare_flop_reach"
+PENDING_FIGURE = re.compile(r"`?(\w+)`? registers (?:lie )?up to ([0-9.]+) um")
+
+# the used spares' table, and the pins of a spare flop that stay on the clock and the chain
+USED_HEADER = ["instance", "cell", "cluster", "role", "net"]
+FLOP_KEPT_PINS = {"CLK", "SE", "SI"}
 
 # half width of the usage window in um, and the wire and gate of a detour
 WINDOW = 5.0
@@ -90,7 +105,14 @@ def read_lefs(paths):
                 in_properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
             elif words[:1] == ["MACRO"] and len(words) > 1:
                 name = words[1]
-                macros[name] = {"class": "", "size": None}
+                pin = None
+                macros[name] = {"class": "", "size": None, "pins": {}}
+            elif name and words[:1] == ["PIN"] and len(words) > 1:
+                pin = words[1]
+            elif name and pin and words[:1] == ["DIRECTION"] and len(words) > 1:
+                macros[name]["pins"][pin] = words[1].rstrip(";")
+            elif name and pin and words[:2] == ["END", pin]:
+                pin = None
             elif name and words[:1] == ["CLASS"]:
                 macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[:1] == ["SIZE"] and len(words) >= 4:
@@ -131,7 +153,7 @@ def signal_layers(settings):
 def read_def(path):
     """Units, die, tracks, GCell grid, placed components and the names of the nets."""
     layout = {"units": None, "die": None, "tracks": collections.defaultdict(set), "grid": {}, "components": [],
-              "nets": None, "pins": {}, "boxes": {}}
+              "nets": None, "pins": {}, "boxes": {}, "spare_nets": {}}
     connecting = False
     in_components = False
     in_nets = False
@@ -151,16 +173,20 @@ def read_def(path):
                     net = clean(found.group(1))
                     layout["nets"].add(net)
                     rest = found.group(2)
-                    connecting = sampled(net)
-                    if connecting:
-                        layout["pins"][net] = []
+                    connecting = True
+                    pins = []
                 elif connecting:
                     rest = line
                 if connecting:
                     head = rest.split("+", 1)
-                    layout["pins"][net] += [clean(inst) for inst, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
-                                            if inst != "PIN"]
+                    pins += [(clean(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
+                             if inst != "PIN"]
                     connecting = len(head) == 1 and ";" not in rest
+                    if not connecting:
+                        if sampled(net):
+                            layout["pins"][net] = [inst for inst, _ in pins]
+                        if any(inst.startswith("spare") for inst, _ in pins):
+                            layout["spare_nets"][net] = pins
                 continue
             if in_components:
                 if line.startswith("END COMPONENTS"):
@@ -251,7 +277,8 @@ def cell_centres(layout, macros, path):
 # Clusters
 # ----------------------------------------------------------------------------
 
-def spare_clusters(cells):
+def spare_clusters(cells, used):
+    """Clusters of the spares as built, with the cells that the change left available."""
     clusters = collections.defaultdict(list)
     for name, master, x, y, kind in cells:
         if kind != "spare":
@@ -269,18 +296,24 @@ def spare_clusters(cells):
     if not clusters:
         fail("the layout holds no spare cells")
     result = {}
+    used_up = []
     for number in sorted(clusters):
         members = clusters[number]
         types = collections.Counter(cell for _, cell, _, _ in members)
         gates = [(x, y) for _, cell, x, y in members if cell != FLOP and cell not in TIES]
-        flops = [(name, x, y) for name, cell, x, y in members if cell == FLOP]
+        free_gates = [name for name, cell, _, _ in members if cell != FLOP and cell not in TIES and name not in used]
+        flops = [(name, x, y) for name, cell, x, y in members if cell == FLOP and name not in used]
         if not gates:
             misses.append(f"cluster {number} holds no gates")
             continue
+        if not free_gates:
+            used_up.append(number)
+            continue
         result[number] = {
-            "types": types,
+            "types": collections.Counter(cell for name, cell, _, _ in members if name not in used),
+            "used": sum(name in used for name, _, _, _ in members),
             "centre": (sum(x for x, _ in gates) / len(gates), sum(y for _, y in gates) / len(gates)),
-            "gates": len(gates),
+            "gates": len(free_gates),
             "flops": flops,
         }
         # enable, reset gate and inverter beside each flop, and one tie of each kind
@@ -292,7 +325,91 @@ def spare_clusters(cells):
         for tie in TIES:
             if types[tie] != 1:
                 misses.append(f"cluster {number} holds {types[tie]} {tie}, not one")
-    return result
+    return result, used_up
+
+
+# ----------------------------------------------------------------------------
+# Spares used by a metal-only change
+# ----------------------------------------------------------------------------
+
+def wired_spares(cells, layout, macros):
+    """The spares that the layout wires into the logic, each with a pin that shows it: an input
+    off its cluster's tie nets (a flop's clock and scan pins aside, which stay on the tree and
+    the chain), a gate's output on a net, or a tie whose net reaches another cluster's cells."""
+    masters = {name: master for name, master, _, _, kind in cells if kind == "spare" and SPARE.match(name)}
+    cluster_of = {name: int(SPARE.match(name).group(1)) for name in masters}
+    nets_of = collections.defaultdict(dict)
+    for net, pins in layout["spare_nets"].items():
+        for inst, pin in pins:
+            if inst in masters:
+                nets_of[inst][pin] = net
+    tie_nets = collections.defaultdict(set)
+    for name, master in masters.items():
+        if master.startswith(TIES):
+            tie_nets[cluster_of[name]].update(nets_of[name].values())
+
+    wired = {}
+    for name, master in sorted(masters.items()):
+        own = tie_nets[cluster_of[name]]
+        if master.startswith(TIES):
+            for net in sorted(nets_of[name].values()):
+                stranger = next((f"{inst} {pin}" for inst, pin in layout["spare_nets"][net]
+                                 if cluster_of.get(inst) != cluster_of[name]), None)
+                if stranger:
+                    wired[name] = f"its net {net} reaches {stranger}"
+            continue
+        for pin, direction in sorted(macros[master]["pins"].items()):
+            net = nets_of[name].get(pin)
+            if direction == "INPUT" and not (master.startswith(FLOP) and pin in FLOP_KEPT_PINS) and net not in own:
+                wired[name] = f"{pin} on {net}" if net else f"{pin} on no net"
+                break
+            if direction == "OUTPUT" and not master.startswith(FLOP) and net:
+                wired[name] = f"{pin} drives {net}"
+                break
+    return wired
+
+
+def read_used(path, cells):
+    """The change's table of used spares, checked against the layout's spares."""
+    masters = {name: master for name, master, _, _, kind in cells if kind == "spare"}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read the used spares: {error}")
+    if not lines or lines[0].split("\t") != USED_HEADER:
+        fail(f"{path} does not start with the header {', '.join(USED_HEADER)}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(USED_HEADER) or not all(fields):
+            fail(f"{path}:{number}: unparsable line '{line[:80]}'")
+        name, cell, cluster, role, net = fields
+        if name in used:
+            misses.append(f"{path} lists {name} twice")
+        elif name not in masters:
+            misses.append(f"{path} lists {name}, which is no spare of the layout")
+        elif cell not in (masters[name], masters[name][:-len(SPARE_FLAVOR)]):
+            misses.append(f"{path} lists {name} as {cell}, where the layout holds {masters[name]}")
+        elif not cluster.isdigit() or int(cluster) != int(SPARE.match(name).group(1)):
+            misses.append(f"{path} lists {name} in cluster {cluster}")
+        used[name] = {"cell": masters.get(name, cell), "cluster": cluster, "role": role, "net": net}
+    if not used:
+        misses.append(f"{path} lists no spare")
+    return used
+
+
+def read_pending(path):
+    """The figure of each clock domain that signoff/pending holds open, or None without a row."""
+    if not path or not Path(path).is_file():
+        return None
+    for line in open(path).read().splitlines():
+        words = line.split(None, 1)
+        if words and words[0] == PENDING_KEY:
+            figures = {domain: float(value) for domain, value in PENDING_FIGURE.findall(line)}
+            if not figures:
+                fail(f"{path}: the row {PENDING_KEY} gives no figure 'DOMAIN registers up to N um'")
+            return figures
+    return None
 
 
 def type_list(counts):
@@ -531,6 +648,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="slow Liberty holding the detour's gate")
     parser.add_argument("--settings", required=True, help="the level's layout settings")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", help="the metal-only change's table of used spares")
+    parser.add_argument("--pending", help="signoff/pending, whose project row may hold the reach by domain open")
     args = parser.parse_args()
 
     targets = TARGETS[args.level]
@@ -539,8 +658,22 @@ def main():
     macros = read_lefs(args.lef)
     layout = read_def(args.def_path)
     cells = cell_centres(layout, macros, args.def_path)
-    clusters = spare_clusters(cells)
+    found_before = len(misses)
+    used = read_used(args.used, cells) if args.used else {}
+
+    # every spare that the layout wires into the logic must be listed as used, and every one
+    # listed must be wired, or the figures below count a used spare as available
+    wired = wired_spares(cells, layout, macros) if args.used else {}
+    for name in sorted(set(wired) - set(used)):
+        misses.append(f"{name} is wired into the logic ({wired[name]}) but not listed as used in {args.used}, "
+                      f"so it counts as available")
+    for name in sorted(set(used) - set(wired)):
+        misses.append(f"{name} is listed as used in {args.used}, but every input is still on its cluster's ties")
+    accounting = misses[found_before:]
+
+    clusters, used_up = spare_clusters(cells, set(used))
     numbers = sorted(clusters)
+    pending = read_pending(args.pending) if "domain_flops" in targets else None
 
     # nearest cluster's gates, and nearest spare flop, of every standard cell
     standard = [(name, x, y) for name, _, x, y, kind in cells if kind == "standard"]
@@ -589,7 +722,7 @@ def main():
         cluster = clusters[number]
         served = numpy.flatnonzero(nearest == index)
         row = {"cluster": number, "x": cluster["centre"][0], "y": cluster["centre"][1],
-               "cells": sum(cluster["types"].values()), "types": type_list(cluster["types"]),
+               "cells": sum(cluster["types"].values()), "types": type_list(cluster["types"]), "taken": cluster["used"],
                "served": len(served), "reach": 0.0, "farthest": "-", "flop_reach": None,
                "used": None, "available": None, "registers": 0, "slack": None}
         if len(served):
@@ -682,7 +815,10 @@ def main():
     text.append(f"{DETOUR_GATE} in the SS Liberty. Margin is slack less detour.")
     text.append("")
 
-    header = (f"{'cluster':>7} {'x um':>7} {'y um':>7} {'cells':>5} {'served':>6} {'reach um':>8} {'flop um':>7} "
+    if args.used:
+        text.append("Cells are the spares left available; used counts those that the change took.")
+    taken_head = f"{'used':>5} " if args.used else ""
+    header = (f"{'cluster':>7} {'x um':>7} {'y um':>7} {'cells':>5} {taken_head}{'served':>6} {'reach um':>8} {'flop um':>7} "
               f"{'usage':>13} {'regs':>5} {'slack ps':>8} {'detour ps':>9} {'margin ps':>9}  farthest cell; cells by type")
     text.append(header)
     for row in rows:
@@ -691,7 +827,8 @@ def main():
         flop_text = "-" if row["flop_reach"] is None else f"{row['flop_reach']:.1f}"
         slack_text = "-" if row["slack"] is None else f"{row['slack']:.1f}"
         margin_text = "-" if row["slack"] is None else f"{row['slack'] - row['detour']:.1f}"
-        text.append(f"{row['cluster']:>7} {row['x']:>7.2f} {row['y']:>7.2f} {row['cells']:>5} {row['served']:>6} "
+        taken = f"{row['taken']:>5} " if args.used else ""
+        text.append(f"{row['cluster']:>7} {row['x']:>7.2f} {row['y']:>7.2f} {row['cells']:>5} {taken}{row['served']:>6} "
                     f"{row['reach']:>8.1f} {flop_text:>7} {usage_text + share:>13} {row['registers']:>5} "
                     f"{slack_text:>8} {row['detour']:>9.1f} {margin_text:>9}  {row['farthest']}; {row['types']}")
     text.append("")
@@ -710,6 +847,15 @@ def main():
                         f"{margin_text:>9}  {row['farthest']}")
         text.append("")
 
+    if args.used:
+        text.append(f"Spares used by the change, from {args.used}, with the pin that shows each one wired in the")
+        text.append("layout. They are no longer spares, so the figures above leave them out.")
+        text.append(f"{'spare':>16} {'cell':<22} {'cluster':>7}  {'role':<14} {'net':<20} wired")
+        for name, row in sorted(used.items()):
+            text.append(f"{name:>16} {row['cell']:<22} {row['cluster']:>7}  {row['role']:<14} {row['net']:<20} "
+                        f"{wired.get(name, 'no')}")
+        text.append("")
+
     # level summary and verdicts
     all_types = collections.Counter()
     for number in numbers:
@@ -726,7 +872,7 @@ def main():
     else:
         verdicts.append(f"PASS spare_report {args.level}: {gate_line}")
     summary = [("clusters", str(len(numbers))),
-               ("spare cells", str(sum(all_types.values()))),
+               ("spare cells", str(sum(all_types.values())) + (" available" if args.used else "")),
                ("spares by type", type_list(all_types)),
                ("served cells", str(len(names))),
                ("largest reach", f"{reach[worst]:.1f} um to {names[worst]} (cluster {numbers[nearest[worst]]}), "
@@ -748,24 +894,44 @@ def main():
         if slack is None:
             verdicts.append(f"FAIL spare_report {args.level}: reach to spare flops by domain not measured, "
                             f"since the slack table gives the clocks")
+        # A miss that the pending row lists, at no more than its figure as printed, is open.
+        listed_open = False
+        any_missed = False
         for domain, (distance, register, flop, count) in sorted(domain_reach.items()):
             line = (f"reach to spare flops of {domain} {distance:.1f} um at {register} ({flop}), "
                     f"{count} registers, target {targets['domain_flops']:g} um")
+            missed = distance > targets["domain_flops"]
+            any_missed = any_missed or missed
+            listed = None if pending is None else pending.get(domain)
+            is_open = missed and listed is not None and float(f"{distance:.1f}") <= listed
             summary.append((f"flop reach, {domain}", f"{distance:.1f} um to {register} ({flop}), {count} registers, "
-                            f"{'MISS' if distance > targets['domain_flops'] else 'PASS'}"))
-            if distance > targets["domain_flops"]:
-                verdicts.append(f"FAIL spare_report {args.level}: {line}")
+                            f"{'MISS' if missed else 'PASS'}" + (f", open in {args.pending}" if is_open else "")))
+            if is_open:
+                listed_open = True
+                verdicts.append(f"OPEN spare_report {args.level}: {line}, listed in {args.pending} as "
+                                f"{PENDING_KEY} up to {listed:g} um")
+            if missed:
+                if not is_open:
+                    verdicts.append(f"FAIL spare_report {args.level}: {line}" + (
+                        "" if listed is None else f", above the {listed:g} um that {args.pending} lists"))
                 out_of_reach += [(f"flops of {domain}", name, span, nearest_name)
                                  for name, span, nearest_name in domain_far.get(domain, [(register, distance, flop)])
                                  if span > targets["domain_flops"]]
             else:
                 verdicts.append(f"PASS spare_report {args.level}: {line}")
+        if pending is not None and not any_missed:
+            misses.append(f"{args.pending} holds {PENDING_KEY} open, but every clock domain meets its reach, "
+                          f"so the row must go")
     if flop_rows:
         counts = collections.Counter(row["domain"] for row in flop_rows)
         summary.append(("spare flops", ", ".join(f"{domain} {count}" for domain, count in sorted(counts.items()))))
         flops_short = [row for row in flop_rows if row["slack"] is not None and row["slack"] < row["detour"]]
         summary.append(("flop detour over slack", f"{len(flops_short)} flops" + (
             f" ({', '.join(row['flop'] for row in flops_short)})" if flops_short else "")))
+    if args.used:
+        summary.append(("used by the change", f"{len(used)} ({', '.join(sorted(used))})"))
+        if used_up:
+            summary.append(("clusters used up", ", ".join(str(number) for number in used_up)))
     short = [row for row in rows if row["slack"] is not None and row["slack"] < row["detour"]]
     summary.append(("detour over slack", f"{len(short)} clusters" + (
         f" ({', '.join(str(row['cluster']) for row in short)})" if short else "")))
@@ -786,8 +952,15 @@ def main():
         text.append("")
     for miss in misses:
         verdicts.append(f"FAIL spare_report {args.level}: {miss}")
+    if args.used and not accounting:
+        verdicts.append(f"PASS spare_report {args.level}: {len(used)} spares used by the change, each wired and "
+                        f"listed apart from the available ones")
     if not any(verdict.startswith("FAIL") for verdict in verdicts):
-        verdicts.append(f"PASS spare_report {args.level}: {len(numbers)} clusters in reach, mix and inputs complete")
+        complete = f"{len(numbers)} clusters in reach, mix and inputs complete"
+        if any(verdict.startswith("OPEN") for verdict in verdicts):
+            verdicts.append(f"OPEN spare_report {args.level}: {complete}, reach by clock domain open")
+        else:
+            verdicts.append(f"PASS spare_report {args.level}: {complete}")
     text += verdicts
 
     # ------------------------------------------------------------------------
