@@ -31,3 +31,19 @@ bpe_top,setup_slack_ns,0.038381
 bpe_top,synth_cells,11420
 bpe_top,timed_endpoints,31284
 bpe_top,wire_length_um,790671
+bpe_top_eco,bench_macs_per_cycle,94.74
+bpe_top_eco,bench_workload_from_ns,1296.54
+bpe_top_eco,bench_workload_to_ns,2820.64
+bpe_top_eco,cell_area_um2,3842.72
+bpe_top_eco,core_area_um2,121559
+bpe_top_eco,die_area_um2,124043
+bpe_top_eco,excepted_endpoints,374
+bpe_top_eco,exceptions,10
+bpe_top_eco,hold_slack_ns,0.009312
+bpe_top_eco,max_delays_ns,1.176
+bpe_top_eco,period_ns,1.176
+bpe_top_eco,power_mw,144.826
+bpe_top_eco,setup_slack_ns,0.033462
+bpe_top_eco,synth_cells,11420
+bpe_top_eco,timed_endpoints,31286
+bpe_top_eco,wire_length_um,791293
