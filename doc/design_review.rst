@@ -10,10 +10,12 @@ first review and S1 to S5 from a second review of the corrected architecture. A 
 that moves stage A's products onto the lanes' multipliers and redraws the tile and the top, gives A1 to A3, and a fourth, of
 release 1.2's plan for the top's hold buffers, repeaters and tile clock pins, gives B1 to B5, and a fifth, of release
 1.3's plan for spare cell clusters in both levels, gives C1 to C5, and a sixth, of release 1.4's plan for the base
-layers (the tile clock pins' own tree, the timing models and the top's spares), gives D1 to D8. High marks a
-wrong result or a missed target, and medium a fault limited to a corner case, a test step or a size estimate. The fix
-is the one that the specification and the interface specification now state, and for A1 to A3 also the one that the
-RTL and the layout scripts now build. The last column names the testbench runs (the specification, section 12.2), the
+layers (the tile clock pins' own tree, the timing models and the top's spares), gives D1 to D8. A seventh, of release
+1.5's plan for ``STATUS.core_reset`` made by a metal-only change on release 1.4's top, gives E1 to E6. High marks a
+wrong result or a missed target, medium a fault limited to a corner case, a test step or a size estimate, and low a
+fault that makes a check or a fallback fail without hiding a fault of the design. The fix is the one that the
+specification and the interface specification now state, and for A1 to A3 also the one that the RTL and the layout
+scripts now build. The last column names the testbench runs (the specification, section 12.2), the
 project's checks (section 12.3) and the run records that cover each case.
 
 .. list-table::
@@ -298,3 +300,57 @@ project's checks (section 12.3) and the run records that cover each case.
      - The layout tool's timer was the one off the table and can be set to each input alone, so no cell of the tile
        changed and the check passes.
      - ``make handoff-readback`` (run handoff_1_4b)
+   * - E1
+     - The router moves neighbouring wires and clock trunks when the changed nets are routed, so a tile pin's branch
+       can shift by a few ps and take that hold from the links into its tile, while the frozen check, which compares
+       the tree's cells, places and sinks, still passes.
+     - high
+     - The changed nets are routed in a scratch run from release 1.4's final DEF with every other net held as
+       special wiring, and their wiring is spliced into the ECO's DEF. Every other net keeps release 1.4's wiring,
+       and sign-off's figure of rerouted nets equals the number of changed nets (specification, section 14.3).
+     - the frozen check on ``bpe_top_eco``, with 30 nets rerouted for 30 changed nets and no change to the clock tree
+       (run signoff_eco_1_5), and the clock-tree check on the ECO's top (run checks_eco_1_5 against checks_1_4).
+       Its pins, earliest flops, insertion and top's part equal release 1.4's. The alignment at SS is +6.4 ps
+       against +6.3 ps, through the new wires' coupling to two clock trunk wires, and stays listed as a miss of the
+       target (specification, section 14.5).
+   * - E2
+     - An OA21 with an inverter on the spare flop's QN stores the flag's complement, and the other wiring clears the
+       flag during reset, so the ECO's netlist is not equal to the patched RTL register by register.
+     - medium
+     - The spare flop holds the flag itself. Its D is an AOI22xp5 of the synchronized reset and QN with the delayed
+       clear, whose ``perform`` term contains the reset, so the next state is 1 in reset whatever the clear. The
+       checkers match the flop with the RTL's flag register without a pairing by name (specification, section 14.2).
+     - sign-off's equivalence and RTL checks on ``bpe_top_eco``, 5,616 of 5,616 registers with nothing undecided
+       (run signoff_eco_1_5). The project's own equivalence check was tried on the top and did not serve, since it
+       found no partner for 11,279 registers, so it is not run on the top.
+   * - E3
+     - An OR at the D of ``read_data[3]`` bypasses its load enable. A core reset while a ``STATUS`` read's acknowledge
+       crosses flips the read data, and the register domain's address reaches a core flop outside the perform term.
+     - medium
+     - The flag enters the read multiplexer's bit-3 leg through an OA21x2 on the OA332's C2 input, whose C1 is the
+       inverted ``perform`` term, so ``read_data[3]`` loads only in the cycle in which the access is performed
+       (specification, section 14.2; interface specification, section 6).
+     - the core reset during a crossing ``STATUS`` read in ``+test=core_reset_flag``, and sign-off's crossings check
+       and equivalence check on ``bpe_top_eco`` (run signoff_eco_1_5)
+   * - E4
+     - The frozen check's start was the layout tool's database, which sign-off's tools cannot read, so the check fails
+       on every run.
+     - medium
+     - The ``[frozen]`` start is release 1.4's final top DEF, rebuilt from the repository.
+     - the frozen check on ``bpe_top_eco`` (run signoff_eco_1_5) and in the release run, not yet run (run
+       release_1_5)
+   * - E5
+     - The locked bench reads its cases from the repository's root, which keep release 1.4's values, so the patched
+       bench compares the ECO's ``STATUS`` reads with the old expected files and finds no file for the new case.
+     - low
+     - The patch points the copy's bench at the copy's cases through the define ``CASE_FOLDER`` in the ECO's design
+       file. The locked bench and cases stay as they are and keep judging release 1.4.
+     - sign-off's bench check on ``bpe_top_eco``, whose 12 runs pass (run signoff_eco_1_5), among them
+       ``+test=core_reset_flag``
+   * - E6
+     - The fallback with new cells cannot pass a frozen table that keeps the base layers and counts no added cell.
+     - low
+     - The fallback has a ``[frozen]`` table of its own, which keeps the placement, the ports, the pins and the
+       outline and lists the new cells and the fill cells that they replace under ``except``, each with its reason.
+       It is used only if the metal-only form misses timing (specification, section 14.5).
+     - No run. The fallback was not used, because the metal-only form met timing, so its frozen check was not run.

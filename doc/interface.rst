@@ -222,6 +222,7 @@ until the core's acknowledge of the previous one has returned to 0.
 ----------------
 
 The registers are in the core domain, at the word addresses below. Addresses 0x08 to 0x3F read 0 and ignore writes.
+The reset values are those that a core reset gives. A register reset alone changes none of them (section 5.2).
 
 =======  =============  ===============  ==========================
 Address  Name           Access           Reset value
@@ -232,11 +233,14 @@ Address  Name           Access           Reset value
 0x03     ``SCALE``      read and write   0x3F800000 (1.0)
 0x04     ``INV_LEN``    read and write   0x3E800000 (0.25)
 0x05     ``CONTROL``    read and write   0x00000000
-0x06     ``STATUS``     read, write 1    0x00000000
+0x06     ``STATUS``     read, write 1    0x00000008
                         to clear
 0x07     ``SIGNATURE``  read, write      0x00000000
                         clears
 =======  =============  ===============  ==========================
+
+The reset value of ``STATUS`` holds ``STATUS.core_reset``, which release 1.5 adds (section 4.5). Release 1.4's top
+(commit bc56548) has no such bit, and its ``STATUS`` reads 0x00000000 after a core reset.
 
 4.3 Fields
 ----------
@@ -260,6 +264,7 @@ Register       Bits    Field           Meaning
                                        It falls at every statistics load beat and after pass 1 of every layer-norm
                                        group, and rises once the read-ahead has filled the eight registers again.
                                        Section 5.1 gives its value after a core reset.
+``STATUS``     3       core_reset      set by every core reset, cleared by a write with bit 3 = 1, section 4.5.
 ``SIGNATURE``  31:0    signature       memory signature (the specification, section 5.8). A write of any value
                                        clears it.
 =============  ======  ==============  ==============================================================================
@@ -275,6 +280,28 @@ A write to ``MODE``, ``ROW_LEN``, ``SCALE``, ``INV_LEN``, ``CONTROL`` or ``SIGNA
 while busy is 1, or when its value is invalid as section 4.3 gives. A refused write changes nothing but sets
 ``STATUS.refused``, and it is acknowledged like any other access. Writes to ``STATUS`` are always performed. The unit
 is to be configured only while it is idle.
+
+4.5 Core-Reset Flag
+-------------------
+
+A core reset alone returns ``MODE``, ``ROW_LEN``, ``SCALE``, ``INV_LEN`` and ``CONTROL`` to their reset values while
+the register port stays up. ``STATUS.core_reset`` shows that this has happened. The flag is set at every rising edge of
+``clk`` at which the core is in reset, so every core reset sets it, whatever its length. It then holds 1 until a write
+to ``STATUS`` with bit 3 = 1 is performed, which clears it. A write to ``STATUS`` with bit 3 = 0 leaves it, and so does
+a register reset alone. Bits 1 and 3 of a write to ``STATUS`` act independently, so a write of 0x0000000A clears both
+``STATUS.refused`` and ``STATUS.core_reset``.
+
+A read returns the flag's value in the core cycle in which the access is performed, like the other bits of ``STATUS``.
+``STATUS`` therefore reads 0x00000008 after a core reset until another of its bits rises (section 5.1). No access is
+performed while the core is in reset, so a set never meets a clear or a read in one cycle. A write performed before a
+core reset and undone by it (section 6) leaves the flag at 1.
+
+A driver that clears the flag before it writes the configuration, and reads ``STATUS`` after its last write, finds bit
+3 at 1 when a core reset came between the clear and the read. The configuration is then to be written again.
+
+The flag belongs to release 1.5, whose top adds it by a metal-only change on release 1.4's top (the specification,
+section 14). Release 1.4's top (commit bc56548) has no flag, and its ``STATUS`` bit 3 reads 0 in every case of this
+document.
 
 5 Resets
 ========
@@ -294,6 +321,8 @@ beats in flight                                        lost wherever they stand,
 ``s_axis_tready``, ``m_axis_tvalid``                   0 in any cycle in which ``rst_n`` is 0, and 0 until at least one
                                                        cycle after the logic leaves reset
 registers                                              reset values (section 4.2), ``STATUS.refused`` 0
+``STATUS.core_reset``                                  1 from the first rising edge of ``clk`` in reset, and held at 1
+                                                       after it until a write clears it (section 4.5)
 load counters, row index q                             0
 holding registers of row statistics                    empty, then filled by the read-ahead from whatever the
                                                        statistics memory holds, so ``STATUS.full`` can read 1
@@ -316,6 +345,7 @@ Item                                                   Outcome
                                                        is 0, until a new access completes
 handshake state of the register domain                 cleared
 core registers and all stream traffic                  unaffected
+``STATUS.core_reset``                                  kept, whether 0 or 1
 core access already started                            completes in the core, unseen at the port
 next request                                           accepted once the core's acknowledge is 0
 =====================================================  =====================================================================
@@ -330,7 +360,8 @@ their domains.
 ====================
 
 The table lists every pair of requests that can meet on one address or resource, with the outcome. Where the outcome
-depends on an order that the user cannot see, the table says that the order is free.
+depends on an order that the user cannot see, the table says that the order is free. The rows on ``STATUS.core_reset``
+give release 1.5's behaviour. Release 1.4's top reads bit 3 of ``STATUS`` as 0 in each of them.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +390,8 @@ depends on an order that the user cannot see, the table says that the order is f
        accepted either applies to that group or is refused. The order is free.
    * - Register read and the unit's own update of that register (``STATUS``, ``SIGNATURE``)
      - The read returns the value in the core cycle in which it is performed. The order against an update in that
-       cycle is free.
+       cycle is free. ``STATUS.core_reset`` is set only while the core is in reset, when no access is performed, so a
+       read never meets its setting.
    * - Write to ``SIGNATURE`` and the fold of a beat sent before it
      - After an accepted write the signature holds only folds of beats sent after the write.
    * - Two register requests
@@ -379,6 +411,29 @@ depends on an order that the user cannot see, the table says that the order is f
        the value before or after the reset. The order is free.
    * - Core reset and a register request in phase 3 or 4
      - The access completes normally and is not repeated.
+   * - Core reset and a write to ``STATUS`` in phase 1
+     - A write raised during the reset waits and is performed after the core leaves reset. With bit 3 = 1 it clears
+       the flag that the reset set, and ``STATUS.core_reset`` reads 0. With bit 3 = 0 the flag stays 1.
+   * - Core reset and a write to ``STATUS`` in phase 2
+     - Performed exactly once. If the core had performed it, the reset sets the flag after it, and
+       ``STATUS.core_reset`` reads 1. If not, it is performed after the core leaves reset, and with bit 3 = 1 it clears
+       the flag that the reset set. A write with bit 3 = 0 therefore leaves the flag at 1, and one with bit 3 = 1
+       leaves it at 1 or 0. The order is free. After a write with bit 3 = 1, a later read of 1 shows that the reset
+       followed the write.
+   * - Core reset and a write to ``STATUS`` in phase 3 or 4
+     - The write was performed before the reset and is not repeated. The reset sets the flag, which then reads 1.
+   * - Core reset and a read of ``STATUS`` in phase 2 that the core has not performed
+     - Performed after the core leaves reset, on the reset values, so bit 3 reads 1.
+   * - Core reset and a read of ``STATUS`` in phase 2 that the core has performed, while its acknowledge crosses to
+       the register domain
+     - The read data were loaded in the core cycle in which the access was performed, and the reset changes neither
+       them nor ``reg_rdata``. The read returns bit 3 as it stood in that cycle, 0 if the flag had been cleared. The
+       next read returns 1.
+   * - Core reset and a read of ``STATUS`` in phase 2, as the user sees it
+     - The user cannot tell the two cases above apart, so bit 3 reads the flag's value before the reset or 1. The
+       order is free.
+   * - Core reset and a read of ``STATUS`` in phase 3 or 4
+     - ``reg_rdata`` keeps the value read before the reset. The next read returns bit 3 = 1.
    * - Register reset and a register request in phase 1
      - No effect.
    * - Register reset and a register request in phase 2
@@ -392,12 +447,16 @@ depends on an order that the user cannot see, the table says that the order is f
      - ``reg_ack`` falls and the access is complete.
    * - Register reset and stream traffic
      - No effect on either stream.
+   * - Register reset and ``STATUS.core_reset``
+     - The flag keeps its value. A write to ``STATUS`` with bit 3 = 1 that meets a register reset in phase 2 or 3 is
+       performed as those rows give, and a clear performed twice leaves the same value as one.
    * - Input beat in the first cycle after a core reset
      - Not accepted until ``s_axis_tready`` rises, no earlier than the third rising edge of ``clk`` after ``rst_n``
        rises. It is then accepted and processed with the reset values of the registers. A first layer-norm group
        waits until the holding registers are full.
    * - Register request in the first cycle after a core reset
-     - Performed once the core leaves reset, on the reset values, and acknowledged.
+     - Performed once the core leaves reset, on the reset values, and acknowledged. A read of ``STATUS`` returns bit
+       3 = 1.
    * - Register request in the first cycle after a register reset
      - Performed once the core's acknowledge of any earlier access is 0, and acknowledged.
    * - Tile reset and a west beat

@@ -96,3 +96,11 @@ signoff_top_1_4,bpe_top,signoff,0.038,0.000,0.0093,0,0,26743,3842.7,c51b3cd,whol
 checks_1_4,both,checks,0.038,0.000,0.0093,,,,,c51b3cd,make signoff's checks: pins 5.5 / 5.7 / 6.3 ps; flops 4.8 / 5.2 / 6.0 ps; gap +6.3 / -1.5 / -5.2 ps; top's part 309.0 ps; block skew 34.2 / 39.8 / 43.9 ps; flat setup SS +37.6 ps hold FF +9.0 / +9.3 ps; spare report FAIL on the top's flop reach (clk 510.0 um, reg_clk 34.8 um); every other check PASS; rejects of clock_tree, spare_report and handoff reject their faults
 handoff_1_4b,both,handoff,,,,,,,,c51b3cd,read-back at SS / TT / FF: every model check within 1.0 ps; tile views 3.3 / 1.9 / 0.8 ps, top views within 1.6 ps of sign-off; PASS
 release_1_4,both,signoff,0.038,0.000,0.0093,0,0,26743,3842.7,bc56548,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; record 18 of 18 at each; layouts byte for byte as the checkout's build of c51b3cd; every check passes but the spare report's top flop reach (exit 2); read-back PASS at SS / TT / FF; 48.7 min
+eco_1_5a,bpe_top_eco,eco,0.025,0.000,-0.1302,0,0,26743,3842.7,06dfb9c,first metal-only form: select undelayed; hold in shift mode -130.2 ps at FF from access_data[3] to the flag; 17 changed nets
+eco_1_5b,bpe_top_eco,eco,-0.1918,,0.0574,0,0,26743,3842.7,-,hold cell and five inverter pairs after the flag's AOI22; flat setup at SS -191.8 ps from the core reset through the chain; not kept
+eco_1_5c,bpe_top_eco,eco,0.0001,,0.0322,0,0,26743,3842.7,-,delay on the select alone with the first perform and reset nets tapped; flat setup at SS +0.1 ps; not kept
+eco_1_5d,bpe_top_eco,eco,0.0327,,0.0334,0,0,26743,3842.7,-,as kept with clock wires above M2 held 0.1 um wider in the scratch route; alignment at SS still +6.4 ps; not kept
+eco_1_5e,bpe_top_eco,eco,,,,,13,26743,3842.7,-,as kept with clock wires above M2 held 0.3 um wider; 13 routing violations in the scratch route
+signoff_eco_1_5,bpe_top_eco,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,a9d0eec,whole sign-off with --record; SIGNOFF PASS 31 passed; frozen: 0 cells added removed resized or moved, 30 nets rerouted = 30 changed nets; equiv and rtl 5616 of 5616 registers; DEF 5ac15647 GDS f5f06f5b netlist 9418e388
+checks_eco_1_5,bpe_top_eco,checks,0.0338,0.000,0.0091,,,,,26cd01d,project checks on the ECO top: pins 5.5 / 5.7 / 6.3 ps; alignment +6.4 / -1.5 / -5.2 ps; insertion 482.8 ps; block skew 34.2 / 39.8 / 43.8 ps; flat setup SS +33.8 ps hold FF +9.1 / +9.3 ps; four-state netlist 0 unknown; scan 8 chains; spare report OPEN on flop reach only; read-back within 1.1 ps; every check PASS
+eco_paths_1_5,bpe_top_eco,eco,0.0338,,0.0323,,,,,26cd01d,slack through the 30 changed nets flat: setup SS +33.8 ps (read leg); hold FF +44.5 ps func and +32.3 ps shift
