@@ -337,8 +337,8 @@ project's checks (section 12.3) and the run records that cover each case.
        on every run.
      - medium
      - The ``[frozen]`` start is release 1.4's final top DEF, rebuilt from the repository.
-     - the frozen check on ``bpe_top_eco`` (run signoff_eco_1_5) and in the release run, not yet run (run
-       release_1_5)
+     - the frozen check on ``bpe_top_eco`` (run signoff_eco_1_5) and in the release run (run release_1_5), both
+       PASS with 30 nets rerouted
    * - E5
      - The locked bench reads its cases from the repository's root, which keep release 1.4's values, so the patched
        bench compares the ECO's ``STATUS`` reads with the old expected files and finds no file for the new case.

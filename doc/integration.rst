@@ -583,5 +583,5 @@ tree, the ports, the pins and the outline (the specification, section 14.5). ``m
 
 The ECO's sign-off with ``--record`` gave SIGNOFF PASS with 31 checks passed (run signoff_eco_1_5), and the project's
 checks on the ECO's top all passed but the spare flop reach, which stays open as in release 1.4 (run checks_eco_1_5).
-The release run from a clone, ``make signoff SIGNOFF_ARGS=--release`` (run release_1_5), had not been run for these
-notes.
+The release run from a clone, ``make signoff SIGNOFF_ARGS=--release`` (run release_1_5), gave SIGNOFF PASS for
+``bpe_tile`` and ``bpe_top_eco`` with the release bars, and ended with status 0 with the spare flop reach open.

@@ -2035,7 +2035,7 @@ Figure                                  Target           Release 1.4 (run)      
 ======================================  ===============  ==============================  ==============================
 sign-off of the top                     SIGNOFF PASS     PASS (signoff_top_1_4), with    PASS, 31 checks passed
                                                          ``--release`` (release_1_4)     (signoff_eco_1_5), with
-                                                                                         ``--release`` not yet run
+                                                                                         ``--release`` 32 passed
                                                                                          (release_1_5)
 cells added, removed, resized or moved  0                                                0 (signoff_eco_1_5)
 rerouted nets                           the changed                                      30, the 30 changed nets
@@ -2060,7 +2060,7 @@ block skew                              release 1.4's    34.2, 39.8, 43.9 (check
 top's part of the latest tile pin, SS   release 1.4's    309.0 (checks_1_4)              309.0 (checks_eco_1_5)
 tile layout                             release 1.4's,   PASS (signoff_tile_1_4)         release 1.4's unchanged, PASS
                                         byte for byte                                    (signoff_tile_1_4)
-release 1.4's layouts from a clone      byte for byte    byte for byte (release_1_4)     not yet run (release_1_5)
+release 1.4's layouts from a clone      byte for byte    byte for byte (release_1_4)     byte for byte (release_1_5)
 ======================================  ===============  ==============================  ==============================
 
 The clock alignment misses its target at SS. The top registers' mean against the tiles' earliest flops' mean is +6.4 ps

@@ -104,3 +104,5 @@ eco_1_5e,bpe_top_eco,eco,,,,,13,26743,3842.7,-,as kept with clock wires above M2
 signoff_eco_1_5,bpe_top_eco,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,a9d0eec,whole sign-off with --record; SIGNOFF PASS 31 passed; frozen: 0 cells added removed resized or moved, 30 nets rerouted = 30 changed nets; equiv and rtl 5616 of 5616 registers; DEF 5ac15647 GDS f5f06f5b netlist 9418e388
 checks_eco_1_5,bpe_top_eco,checks,0.0338,0.000,0.0091,,,,,26cd01d,project checks on the ECO top: pins 5.5 / 5.7 / 6.3 ps; alignment +6.4 / -1.5 / -5.2 ps; insertion 482.8 ps; block skew 34.2 / 39.8 / 43.8 ps; flat setup SS +33.8 ps hold FF +9.1 / +9.3 ps; four-state netlist 0 unknown; scan 8 chains; spare report OPEN on flop reach only; read-back within 1.1 ps; every check PASS
 eco_paths_1_5,bpe_top_eco,eco,0.0338,,0.0323,,,,,26cd01d,slack through the 30 changed nets flat: setup SS +33.8 ps (read leg); hold FF +44.5 ps func and +32.3 ps shift
+ci_1_5,both,ci,,,,,,,,26cd01d,.ci/run on a clean clone with an empty home: make test passed; 14.9 min while the release run shared the cores
+release_1_5,both,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,26cd01d,fresh clone: make signoff SIGNOFF_ARGS=--release; bpe_tile SIGNOFF PASS 28; bpe_top_eco SIGNOFF PASS 32; record 18 of 18 each; frozen 0 cells changed 30 nets rerouted; release 1.4 layouts and the ECO's byte for byte; every check PASS, spare flop reach OPEN (signoff/pending); exit 0; 82.0 min

@@ -7,114 +7,120 @@ request and acknowledge register port. Each tile has three dot-product lanes of 
 accumulation, so the unit performs 96 multiply-accumulates per cycle in matrix mode, and an elementwise unit for
 the second pass of softmax and layer-norm backward. The target is ASAP7 at 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
-![Routed top: eight tiles in one column, the memory column at the west](doc/images/bpe_top.png)
+![Routed top of release 1.5: eight tiles in one column, the memory column at the west](doc/images/bpe_top.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the integration notes in
 `doc/integration.rst` and the review table in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.4 is commit bc56548 (tag `v1.4`); its release run is recorded in `runs/release_1_4.rst`.** It lays the top
-out again so that the first metal-only change starts from base layers that meet the targets of releases 1.2 and 1.3
-(specification, sections 7.2 and 13). The function, the RTL, the netlists, the ports, the outlines, the pins and the
-tile's layout stay as in release 1.3 (commit f57e1d3); the tile's final DEF, GDS and netlist are release 1.3's byte for
-byte. What changed:
+**Release 1.5 is commit 26cd01d (tag `v1.5`); its release run is recorded in `runs/release_1_5.rst`.** It adds
+`STATUS` bit 3, `core_reset`, which every core reset sets and a write to `STATUS` with bit 3 = 1 clears
+(`doc/interface.rst`, section 4.5), as a metal-only change on release 1.4's top (commit bc56548). The repository's RTL,
+benches, cases, constraints and flow scripts stay release 1.4's and rebuild its layouts byte for byte; make checks them
+against `signoff/release_1_4.sha256`. The change is:
 
-- the tiles' clock pins stay out of the clock tree builder's build and get a binary tree of their own along the tile
-  column, whose root also feeds the top's registers' tree over a wire that the pin stage sizes on the routed wires,
-  so that the top's registers meet the tiles' earliest flops at SS, TT and FF (`flow/block_clock_tree.tcl`,
-  `flow/clock_pins.tcl`, `runs/tile_clock_tree_1_4.rst`);
-- the route stage routes again, without its non-default rule, any net whose metal closes a ring through a cell's pin,
-  the marker that had stopped this form in release 1.3;
-- both levels' timing models time each input of a gate alone, as sign-off's timer does, and the hand-off read-back
-  compares SS, TT and FF (`runs/models_1_4.rst`);
-- the spare report reads guides written after the repairs on global routes and holds every top register to a spare
-  flop of its own clock domain within 25 um.
+- patches in `eco/` (RTL, model, bench and cases) that make applies to a copy in `build/bpe_top_eco/src`, with the
+  copy synthesized by the top's own synthesis step for sign-off's equivalence check;
+- a scripted stage on release 1.4's final top DEF (`flow/metal_eco.tcl`) that finds the register file's nets, the
+  nearest spare clusters and the nearest `clk` spare flop by tracing the netlist, moves 15 spare cells' inputs from
+  their tie nets to the change's nets, routes the 30 changed nets in a scratch run with every other net held as
+  special wiring, and splices their wiring into release 1.4's DEF (`flow/splice_nets.py`), so that every other net
+  keeps release 1.4's wiring;
+- its own sign-off configuration, `signoff/bpe_top_eco.toml`, with the locked `signoff/bpe_top_eco.limits.toml` and
+  a `[frozen]` table whose start is release 1.4's final top DEF and which keeps the base layers, the clock tree, the
+  ports, the pins and the outline.
 
-The whole sign-off with `--record` on the layouts of commit c51b3cd (runs signoff_tile_1_4 and signoff_top_1_4) gave
-SIGNOFF PASS at both levels, and `runs/signoff.csv` holds its figures. The release run, `make signoff
-SIGNOFF_ARGS=--release` from a fresh clone of bc56548 with an empty build folder (run release_1_4), gave SIGNOFF PASS
-with nothing open at both levels and the same layouts byte for byte; the project's checks ran as run checks_1_4 and
-the read-back as run handoff_1_4b. `make signoff` ends with status 2 on one target, the top's spare flop reach
-(below). Each figure names its run: sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`,
-bench figures name the run by its plusarg, and the project's checks by their make targets.
+The flag's select, which comes from the register domain, passes a spare hold cell and four spare inverter pairs, since
+in shift mode the register domain's tree runs 130 to 140 ps ahead of the core's; the first form without them missed
+hold by 130 ps (`runs/eco_1_5.rst`). The picture shows the changed region, the used spares by role and each changed
+net (`make eco-picture`, layout of run signoff_eco_1_5).
+
+![The ECO: changed nets and used spares](doc/images/bpe_top_eco.png)
+
+The whole sign-off of `bpe_top_eco` with `--record` (run signoff_eco_1_5) gave SIGNOFF PASS, and `runs/signoff.csv`
+holds its figures; the project's checks on the ECO's top ran as run checks_eco_1_5. The release run, `make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of 26cd01d with an empty build folder (run release_1_5), gave SIGNOFF PASS with nothing open for `bpe_tile` and `bpe_top_eco`, with
+release 1.4's layouts and the ECO's byte for byte as the checkout's; `make signoff` ended with status 0 and its last
+line `OPEN in spare-report (listed in signoff/pending), not signed off`, which is the one open target below.
+Each figure names its run: sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`, bench
+figures name the run by its plusarg, and the project's checks by their make targets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup slack at SS, both modes | at least 0 | tile +0.040 ns, top +0.038 ns; TNS 0 | signoff_tile_1_4, signoff_top_1_4 |
-| hold slack at FF, both modes | at least +5 ps (release 1.2) | tile +7.2 ps, top +9.6 ps (func) and +9.3 ps (shift); TNS 0 | signoff_tile_1_4, signoff_top_1_4 |
-| flat timing across the hierarchy, SS and FF | setup at least 0, hold at FF at least +5 ps | setup +37.6 ps at SS; hold +9.0 ps (func) and +9.3 ps (shift) at FF | `make check-flat_timing` (checks_1_4) |
-| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 0.885% / 0.961%, tile 0.173% / 0.161% (VDD / VSS) | signoff_top_1_4, signoff_tile_1_4 |
-| flat drop at clock buffers and gates | at most 1.6%, and 0.2% of the tile's own | 0.384% (VDD) and 0.376% (VSS) in a tile, 0.173% of its own; 0.950% at the top's own | `make check-clock_cell_drop` (checks_1_4) |
-| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 482.8, 28.0 and 34.2 ps at SS | `make check-clock_tree` (checks_1_4) |
-| tile clock pins and the tiles' earliest flops apart (release 1.2) | 12.5 ps at SS, TT and FF | pins 5.5, 5.7 and 6.3 ps; flops 4.8, 5.2 and 6.0 ps | `make check-clock_tree` (checks_1_4) |
-| top's registers' mean against the tiles' earliest flops' mean (release 1.4) | within 10 ps at SS, TT and FF | +6.3, -1.5 and -5.2 ps | `make check-clock_tree` (checks_1_4) |
-| top's part of the latest tile clock pin | at most 320 ps at SS | 309.0 ps | `make check-clock_tree` (checks_1_4) |
-| top's own non-spare placed cells, without taps (release 1.2) | at most 26,910 | 26,743; spares apart | `make cell-breakdown` (signoff_top_1_4) |
-| spares, share of the placed cells (release 1.3) | about 1% (tile), 2 to 3% (top's own) | 343 (1.08%), 578 (2.16%); 0 cells serving spares alone | `make cell-breakdown` (signoff_tile_1_4, signoff_top_1_4) |
-| spare reach to gates, centre to centre (release 1.3) | tile 15 um and 30 um to a flop, top 25 um | tile 14.1 and 28.4 um, top 23.7 um | `make spare-report` (checks_1_4) |
-| top register to a spare flop of its domain (release 1.4) | 25 um | **missed**: `clk` 510.0 um, `reg_clk` 34.8 um | `make spare-report` (checks_1_4) |
-| hand-off models and views against flat timing and sign-off | within 5 ps at SS, TT and FF | models within 1.0 ps; views within 3.3 ps | `make handoff-readback` (handoff_1_4b) |
-| DRC, LVS, routing | clean | tile clean; top clean | signoff_tile_1_4, signoff_top_1_4 |
-| die area | tile 8,371 um2, top 130,334 um2 | 7,552.7 and 124,043.3 um2 | signoff_tile_1_4, signoff_top_1_4 |
-| power at the workload | | tile 7.82 mW, block 144.8 mW | signoff_tile_1_4, signoff_top_1_4 |
+| ECO's frozen check | no cell added, removed, resized or moved; rerouted nets equal the changed nets | 0, 0, 0, 0; 30 nets rerouted, 30 changed | signoff_eco_1_5 |
+| equivalence of the ECO's netlist with the patched RTL | proved | 5,616 of 5,616 registers, 612 outputs, nothing undecided (equiv and rtl) | signoff_eco_1_5 |
+| setup slack at SS, both modes | at least 0 | tile +0.040 ns, ECO top +0.033 ns; TNS 0 | signoff_tile_1_4, signoff_eco_1_5 |
+| hold slack at FF, both modes | at least +5 ps (release 1.2) | tile +7.2 ps, ECO top +9.6 ps (func) and +9.3 ps (shift); TNS 0 | signoff_tile_1_4, signoff_eco_1_5 |
+| flat timing across the hierarchy, SS and FF | setup at least 0, hold at FF at least +5 ps | setup +33.8 ps at SS; hold +9.1 ps (func) and +9.3 ps (shift) at FF | `make check-flat_timing` (checks_eco_1_5) |
+| slack through the changed nets, flat | setup at least 0, hold at FF at least +5 ps | setup +33.8 ps at SS; hold +44.5 ps (func) and +32.3 ps (shift) at FF | `make eco-paths` (eco_paths_1_5) |
+| clock-tree figures equal to release 1.4's | pins 5.5 / 5.7 / 6.3 ps, alignment +6.3 / -1.5 / -5.2 ps, insertion 482.8 ps, block skew 34.2 ps | pins 5.5 / 5.7 / 6.3 ps, alignment **+6.4** / -1.5 / -5.2 ps, insertion 482.8 ps, block skew 34.2 ps | `make check-clock_tree` (checks_eco_1_5) |
+| tile clock pins and the tiles' earliest flops apart (release 1.2) | 12.5 ps at SS, TT and FF | pins 5.5, 5.7 and 6.3 ps; flops 4.8, 5.2 and 6.0 ps | `make check-clock_tree` (checks_eco_1_5) |
+| top's part of the latest tile clock pin | at most 320 ps at SS | 309.0 ps | `make check-clock_tree` (checks_eco_1_5) |
+| static IR drop per rail at the workload | top 1.4%, tile 0.4% | top 0.885% / 0.961%, tile 0.173% / 0.161% (VDD / VSS) | signoff_eco_1_5, signoff_tile_1_4 |
+| flat drop at clock buffers and gates | at most 1.6%, and 0.2% of the tile's own | 0.384% (VDD) and 0.376% (VSS) in a tile, 0.173% of its own; 0.950% at the top's own | `make check-clock_cell_drop` (checks_eco_1_5) |
+| clock insertion, skew in a tile, skew across the block | 600 ps, 80 ps, 100 ps | 482.8, 28.0 and 34.2 ps at SS | `make check-clock_tree` (checks_eco_1_5) |
+| top's own non-spare placed cells, without taps (release 1.2) | at most 26,910 | 26,743, as release 1.4 | `make cell-breakdown` (checks_eco_1_5) |
+| spares (release 1.3) | about 1% (tile), 2 to 3% (top's own) | tile 343 (1.08%); top 563 left (2.1%) and 15 used by the change | `make cell-breakdown` (checks_eco_1_5) |
+| spare reach to gates, centre to centre (release 1.3) | tile 15 um and 30 um to a flop, top 25 um | tile 14.1 and 28.4 um, top 23.7 um | `make spare-report` (checks_eco_1_5) |
+| top register to a spare flop of its domain (release 1.4) | 25 um | **open**: `clk` 510.0 um, `reg_clk` 34.8 um, in `signoff/pending` | `make spare-report` (checks_eco_1_5) |
+| hand-off models and views against flat timing and sign-off | within 5 ps at SS, TT and FF | top's model within 1.1 ps, top's views within 0.4 ps, tile's as release 1.4 | `make handoff-readback` (checks_eco_1_5) |
+| DRC, LVS, routing | clean | tile clean; ECO top clean | signoff_tile_1_4, signoff_eco_1_5 |
+| die area | tile 8,371 um2, top 130,334 um2 | 7,552.7 and 124,043.3 um2 | signoff_tile_1_4, signoff_eco_1_5 |
+| power at the workload | | tile 7.82 mW, block 144.8 mW | signoff_tile_1_4, signoff_eco_1_5 |
 | tile latency, fixed in every mode | at most 13 cycles | 12 | tile bench `+test=latency`, `make check-tile_latency` |
-| sustained multiply-accumulates per cycle | at least 92 | 94.74 | top bench `+test=workload` |
+| sustained multiply-accumulates per cycle | at least 92 | 94.74 | ECO bench `+test=workload` (signoff_eco_1_5) |
 | tile's synthesized cell area (release 1.1) | 10% below release 1.0's 4,276.3 um2 | 3,847.2 um2, 10.04% below | synth_trial_1_1 |
-| tile cells | synthesized at most 48,000 (estimate 24,000) | 30,130 synthesized, 31,768 placed and 343 spares | synth_trial_1_1, signoff_tile_1_4 |
-| top's own cells | synthesized at most 28,000 (estimate 14,000) | 11,420 synthesized, 26,743 placed and 578 spares | signoff_top_1_4 |
-| block cells | about 206,000 placed | 280,887 placed and 3,322 spares, 252,460 synthesized (specification, section 11.2) | signoff_tile_1_4, signoff_top_1_4 |
-| SLVT share at each level | at most 32% | tile 0%, top 0.04% (10 cells) | `make check-slvt_share` |
+| block cells | about 206,000 placed | 280,887 placed and 3,322 spares, of which 15 used (specification, section 11.2) | signoff_tile_1_4, signoff_eco_1_5 |
+| SLVT share at each level | at most 32% | tile 0%, top 0.04% (10 cells) | `make check-slvt_share` (checks_eco_1_5) |
 | tile outline | 2:1 at 58% | 61.452 x 122.904 um, 58.0% | `make check-floorplan-bpe_tile` |
 | block outline, channels | at least 116 um wide, channels at most 10 um | 120.204 x 1,031.940 um, 5.98 to 6.02 um | `make check-floorplan-bpe_top` |
-| scan chains, shift at gate level | every functional and spare flop on a chain, no lost or flipped bit | tile 6 chains of 605 to 606, top 8 of 4,330 to 4,331 | `make check-scan_shift` |
-| no control output unknown after reset | none | none of 61 over 308 cycles | `make check-x_after_reset` |
-| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; top 100% and 99.7% | signoff_tile_1_3 (benches and RTL unchanged) |
+| scan chains, shift at gate level | every functional and spare flop on a chain, no lost or flipped bit | tile 6 chains of 605 to 606, ECO top 8 of 4,330 to 4,331 | `make check-scan_shift` (checks_eco_1_5) |
+| no control output unknown after reset, on the ECO's netlist | none | none of 60 over 308 cycles; the flag's flop known | `make check-x_after_reset_netlist` (checks_eco_1_5) |
+| the flag's case and every case of the patched bench | pass | 12 runs pass; only bit 3 of 59 `STATUS` reads differs from release 1.4's cases | ECO bench `+test=core_reset_flag`, `make eco-case-diff` |
+| code coverage of the benches | | tile 99.5% of lines, 99.0% of branches; ECO top 100% and 99.7% | signoff_tile_1_3, signoff_eco_1_5 |
 | mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_1_4 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_top_1_4 |
+| mutants caught, ECO top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_eco_1_5 |
 
-Releases are named by commit, since a tag is not carried into every checkout. Release 1.4 is commit bc56548 (`v1.4`),
-release 1.3 is commit f57e1d3 (`v1.3`,
+Releases are named by commit, since a tag is not carried into every checkout. Release 1.5 is commit 26cd01d (`v1.5`),
+release 1.4 is commit bc56548 (`v1.4`, `runs/release_1_4.rst`), release 1.3 is commit f57e1d3 (`v1.3`,
 `runs/release_1_3.rst`), release 1.2 is commit 8956256 (`runs/release_1_2.rst`), release 1.1 is commit 9738797
-(`runs/release_1_1.rst`) and release 1.0 is commit c8afb9f (`runs/release_1_0.rst`). The next release, the first
-metal-only change, will be judged by sign-off's `frozen` check against release 1.4's final layouts, which rebuild byte
-for byte from its commit.
+(`runs/release_1_1.rst`) and release 1.0 is commit c8afb9f (`runs/release_1_0.rst`). Releases 1.0 to 1.4 build from
+their commits, and release 1.4's layouts rebuild byte for byte from this one.
 
 What stays open, estimated or judged only in part:
 
-- The top's registers miss the release 1.4 target of a spare flop of their own clock domain within 25 um: the `clk`
-  registers lie up to 510.0 um and the `reg_clk` registers up to 34.8 um from one, and `make spare-report` fails, so
-  `make signoff` ends with status 2. The top keeps release 1.3's six spare flops, which hang on ungated clock leaves
-  that drive flops. Most top registers stand behind clock gates, and in release 1.4's layout only four clusters lie
-  within 20 um of such a leaf. A flop in every cluster among registers, each on a clock buffer of its own fed from the
-  nearest such leaf, took feeds of up to 282 um and a block skew of 322 ps (run tree_1_4g); flops on the nets into the
-  clock gates, which arrive 20 to 230 ps before the flops at SS, gave a block skew of 219.6 ps, and grids chosen from
-  one layout missed the gate reach on the next (runs spares_1_4a and spares_1_4b, at four threads). The plan's remedy
-  for the strips (finding D7) and the block skew limit conflict.
-- Clusters 21 and 22 serve registers with 41.2 and 37.6 ps of setup slack at SS, 5.6 and 13.4 ps less than their
-  detours of 46.8 and 51.0 ps, and four of the six spare flops have less slack than their detours. 13 top clusters stand
-  in rows that hold no cell. The clusters keep release 1.3's places, since grids chosen again did not carry over to
-  the placement they caused. The detour estimate is an Elmore figure for M2 and M3, not a routed result.
-- The tile's seven spare flops are listed with their slack against their detours, six of them under it (for example
-  `spare_07_flop0`, 46.2 ps against 65.9 ps); the tile's layout is release 1.3's and was not changed for it.
-- The pin stage measures the alignment of the top's registers on its own extraction at SS and FF only; TT lies between
-  them in every run, and the flat check judges all three.
+- **Not signed off in full: the spare flop reach.** The top's registers miss the release 1.4 target of a spare flop of
+  their own clock domain within 25 um: the `clk` registers lie up to 510.0 um and the `reg_clk` registers up to 34.8
+  um from one. Three attempts missed it (own clock buffers fed from far leaves gave a block skew of 322 ps, run
+  tree_1_4g; flops on the nets into the clock gates came 20 to 230 ps early; grids chosen again from one layout missed
+  the gate reach on the next, runs spares_1_4a and spares_1_4b). It stands in `signoff/pending` under the project's
+  key `spare_flop_reach`; the spare report prints it as OPEN, and `make signoff` ends with its table's OPEN line, not
+  a pass. Sign-off's own checks do not measure it, so SIGNOFF PASS at both configurations does not cover it.
+- The clock-tree figures equal release 1.4's but one: the top's registers' mean against the tiles' earliest flops
+  reads +6.4 ps at SS against +6.3 ps. The changed nets couple to two trunk nets of the core's tree (0.16 and 0.22 fF
+  in the extraction); the clock wiring and cells are release 1.4's. Holding clock wires 0.1 um wider in the scratch
+  route left +6.4 ps, and 0.3 um did not route (runs eco_1_5d and eco_1_5e).
+- The project's own equivalence script serves the tile only. Run on the ECO's top with the memories and tiles as black
+  boxes, it matched no register names and was not kept; sign-off's equiv and rtl checks prove the ECO's netlist.
+- No mutant of the locked draw lands in the flag's logic; four hand-made RTL faults, each caught by the case
+  `core_reset_flag`, stand in. The case sweeps a `STATUS` read against a core reset where the order is free, and
+  nothing asserts that one read is still performed before the reset.
+- Clusters 21 and 22 serve registers with less setup slack at SS than their detours, four of the six top spare flops
+  have less slack than their detours, and 13 top clusters stand in rows that hold no cell (release 1.4's record). The
+  tile's seven spare flops are listed likewise, six of them under their detours.
 - The tile's netlist, SPEF and SDC read 3.3 ps below sign-off at SS in the hand-off read-back, since the hand-off SDC
   counts every port delay from one register for all corners (`runs/models_1_4.rst`); within the 5 ps tolerance.
 - Sign-off's RTL check leaves 366 of the tile's 10,950 compare points undecided and tests them on 20,000 random cycles
-  (run release_1_3). They are registers loaded by products and by the lanes' signed sums, whose restructured arithmetic
-  its prover cannot match to the RTL; no register is merged, moved or renamed (specification, section 12.4). The
-  project's own equivalence check proves the placed netlist.
+  (run release_1_3); the project's own equivalence check proves the tile's placed netlist.
 - Sign-off's DRC runs on a drawn sample of windows and takes the memories as their LEF pins. The kit has no LVS deck,
   so LVS traces the metal to the cells' pins without extracting devices, and it has no antenna rules.
 - The memories have typical-only timing views and placeholder power, so every path through a memory, the block's
   power and its drop are estimates.
 - The block holds 280,887 placed cells and 3,322 spares against the plan's 206,000, which the specification (section
-  11.2) restates. The floorplan's long links remain the repeaters' cause.
-- The control mutant of release 1.1 that survived is caught by the case `+test=held_row_ends`, now in the lock; its hit
-  rests on how the rows meet the hold, and no assertion in the design guards it.
-- The lock has no limits for the targets of releases 1.2 to 1.4 (pins, alignment, hold, cells, spares and reach); the
-  project's checks and reports measure them. Nothing stands in `signoff/pending`.
+  11.2) restates.
+- The lock has no limits for the targets of releases 1.2 to 1.5 (pins, alignment, hold, cells, spares, reach and the
+  ECO's figures); the project's checks and reports measure them.
 
 Drop maps of both rails under the power virus (the workload run `+test=workload`, at the power above), the worst drop
 of each 1 um (tile) or 2 um (top) bin, from no drop (blue) to the map's worst (red). `make ir-maps` draws them and
@@ -131,7 +137,9 @@ The routed tile is in `doc/images/bpe_tile.png`.
 
 `make handoff` writes the views of both levels from the final layouts under `build/handoff/LEVEL/`, with a manifest
 `build/handoff/manifest.tsv` that lists each file's level, kind, corner, mode, checksum and commit. They are not
-committed. The integration notes (section 2) describe each file.
+committed. The integration notes (section 2) describe each file. Release 1.5's views, with the ECO's top, are
+written by `make handoff TOP_SIGNOFF=bpe_top_eco` under `build/bpe_top_eco/handoff/LEVEL/`, as `make signoff` does
+(integration notes, section 12.2).
 
 | View | Files of each level |
 |---|---|
@@ -151,13 +159,18 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst` (everything that names them lives in
 `tools/`), OpenROAD with OpenSTA, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (default `/opt/orfs/flow`). `.ci/run` installs the packages that CI needs and runs the test command,
-which took 14 minutes in a clean clone on this machine's 15 cores while other runs shared them (commit 507782f).
-The layout steps also run `openroad` for extraction.
+which took 14.9 minutes in a clean clone of release 1.5's commit 26cd01d with an empty home on this machine's 15 cores
+while the release run shared them (run ci_1_5). The layout steps also run `openroad` for extraction.
 
-    make test            # the test command: model checks, both benches with coverage and mutants,
-                         # the tile's flow to placement with its checks, the early sign-off of both levels
-    make signoff         # both levels to GDS, the whole sign-off of each, the project's checks, drop maps,
-                         # pictures, cells by kind, and the hand-off views read back against sign-off
+    make test            # the test command: model checks, both benches with coverage and mutants, the
+                         # ECO's patched bench, the tile's flow to placement with its checks, the early
+                         # sign-off of both levels
+    make signoff         # the tile, release 1.4's top and the ECO to GDS, release 1.4's layouts against their
+                         # sums, the whole sign-off of bpe_tile and bpe_top_eco, the project's checks on the
+                         # ECO's top, drop maps, pictures, cells by kind and the hand-off read-back
+    make signoff-top-base  # the same for release 1.4's top (signoff/bpe_top.toml)
+    make eco-layout      # the metal-only change on release 1.4's final top, in build/bpe_top_eco/
+    make eco-paths       # slack through the changed nets; make eco-picture draws them
     make tile-final      # one level to GDS; each stage keeps its database under build/LEVEL/
     make top-final
     make checks          # the project's own checks; checks-rejects plants a fault in each and must see it fail
@@ -181,6 +194,7 @@ files, and a stage runs again when the content of its inputs changes.
 | `tests/cases/` | generated vectors and the planted faults of the project's checks |
 | `constraints/` | one SDC per level for the func and shift modes |
 | `flow/` | one Tcl script per stage of the layout flow |
+| `eco/` | release 1.5's patches of the RTL, model, bench and cases, applied to a copy in the build folder |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and the drop maps |
 | `signoff/` | sign-off configurations, the locked limits and the bump feed points |
