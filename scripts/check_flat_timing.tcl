@@ -7,10 +7,15 @@ set check_name flat_timing
 source scripts/flat_design.tcl
 
 # ----------------------------------------------------------------------------
-# Worst and total negative slack
+# Worst slack against the bars
 # ----------------------------------------------------------------------------
 
-set misses {}
+# the specification's bars: hold at FF at least the margin, every other slack at least 0
+set hold_margin_ps 5.0
+
+set run     "$corner $::env(SIGNOFF_MODE)"
+set misses  {}
+set figures {}
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
   set total [sta::total_negative_slack_cmd $side]
@@ -19,9 +24,11 @@ foreach {check side} {setup max hold min} {
   }
   set worst_ps [expr {$worst * 1e12}]
   set total_ps [expr {$total * 1e12}]
-  puts [format "$check_name $corner $::env(SIGNOFF_MODE) %-5s WNS %8.1f ps  TNS %10.1f ps" $check $worst_ps $total_ps]
-  if {$worst_ps < 0} {
-    lappend misses [format "%s WNS %.1f ps" $check $worst_ps]
+  set bar_ps   [expr {$check eq "hold" && $corner eq "FF" ? $hold_margin_ps : 0.0}]
+  puts [format "$check_name $run %-5s WNS %8.1f ps  TNS %10.1f ps  bar %+.1f ps" $check $worst_ps $total_ps $bar_ps]
+  lappend figures [format "%s %+.1f ps (bar %+.1f)" $check $worst_ps $bar_ps]
+  if {$worst_ps < $bar_ps} {
+    lappend misses [format "%s WNS %+.1f ps below %+.1f ps" $check $worst_ps $bar_ps]
   }
 }
 
@@ -34,9 +41,9 @@ with_output_to_variable paths {
 set file [open $report w]
 puts $file $paths
 close $file
-puts "$check_name $corner worst paths in $report"
+puts "$check_name $run worst paths in $report"
 
 if {[llength $misses]} {
-  flat_fail "$corner $::env(SIGNOFF_MODE): [join $misses {, }]"
+  flat_fail "$run: [join $misses {, }]"
 }
-puts "PASS $check_name $corner $::env(SIGNOFF_MODE)"
+puts "PASS $check_name $run: [join $figures {, }]"

@@ -214,17 +214,23 @@ flat_run = CORNER=$(2) MODE=$(3) TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(4) TO
 flat_run_top = CORNER=$(2) MODE=$(3) TOP_NETLIST=$(4) TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(subst CORNER,$(2),$(TOP_SPEF)) \
                TILE_SPEF=$(subst CORNER,$(2),$(TILE_SPEF)) REPORTS=$(5) $(LAYOUT_RUN) $(1)
 
-# every corner and mode is run, and the check fails after all of them if any failed
-define flat_check
-	@mkdir -p $(FLAT_DIR)
-	@missed=0; \
+# $(1) check, $(2) its runs (CORNER/MODE), $(3) command of one run, which finds them in the
+# shell variables corner and mode, $(4) folder of the logs. Every run is made, and the check
+# fails after all of them if any failed or gave no verdict.
+define each_run
+	@mkdir -p $(4)
+	@failed=""; \
 	for run in $(2); do \
-	  corner=$${run%/*}; mode=$${run#*/}; log=$(FLAT_DIR)/$(1).$$corner.$$mode.log; \
-	  $(call flat_run,scripts/check_$(1).tcl,$$corner,$$mode,$(TILE_NETLIST),$(FLAT_DIR)) > $$log 2>&1 || missed=1; \
-	  grep "^$(1) \|^FAIL\|^PASS" $$log || { tail -5 $$log; echo "FAIL $(1): $$corner $$mode gave no verdict"; missed=1; }; \
+	  corner=$${run%/*}; mode=$${run#*/}; log=$(4)/$(1).$$corner.$$mode.log; status=0; \
+	  $(3) > $$log 2>&1 || status=1; \
+	  grep "^$(1) \|^FAIL\|^PASS" $$log || { tail -5 $$log; echo "FAIL $(1): $$corner $$mode gave no verdict"; status=1; }; \
+	  test $$status = 0 || failed="$$failed $$run"; \
 	done; \
-	exit $$missed
+	if [ -n "$$failed" ]; then echo "FAIL $(1): missed in$$failed"; exit 1; fi; \
+	echo "PASS $(1): every run of $(2)"
 endef
+
+flat_check = $(call each_run,$(1),$(2),$(call flat_run,scripts/check_$(1).tcl,$$corner,$$mode,$(TILE_NETLIST),$(FLAT_DIR)),$(FLAT_DIR))
 
 check-clock_tree:
 	$(call flat_check,clock_tree,SS/func TT/func FF/func)
@@ -247,6 +253,11 @@ check-flat_timing-rejects:
 	$(call plant,$(TILE_NETLIST),$(FLAT_DIR)_fault/slow_root.v,tests/cases/checks/flat_timing_slow_tile_root.sed)
 	$(call must_fail,$(call flat_run,scripts/check_flat_timing.tcl,FF,func,$(FLAT_DIR)_fault/slow_root.v,$(FLAT_DIR)_fault),\
 	  $(FLAT_DIR)_fault/flat_timing.log,the tile's clock root made a delay cell)
+	$(call plant,$(TOP_NETLIST),$(FLAT_DIR)_fault/fast_port_buffer.v,tests/cases/checks/flat_timing_fast_port_buffer.sed)
+	$(call must_fail,$(call flat_run_top,scripts/check_flat_timing.tcl,FF,func,$(FLAT_DIR)_fault/fast_port_buffer.v,$(FLAT_DIR)_fault),\
+	  $(FLAT_DIR)_fault/flat_timing_margin.log,a stronger buffer on the worst hold path's port)
+	@grep -q "^FAIL flat_timing: FF func: hold WNS +[0-4]\.[0-9] ps below +[0-9.]* ps$$" $(FLAT_DIR)_fault/flat_timing_margin.log \
+	  || { echo "FAIL: a stronger buffer on the worst hold path's port was not rejected by the margin alone"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # clock_cell_drop: sign-off's drop maps of both levels, added up
