@@ -32,23 +32,45 @@ eco-layout: $(ECO_BUILD)/final/bpe_top.gds
 
 # Flat with the tiles, on sign-off's parasitics of the ECO's run; the run must come first.
 ECO_SIGNOFF := $(BUILD)/signoff/bpe_top_eco
+ECO_NETS    := $(ECO_BUILD)/reports/changed_nets.txt
+ECO_NETLIST := $(ECO_BUILD)/final/bpe_top.v
 
-eco_paths_run = CORNER=$(1) MODE=$(2) TOP_NETLIST=$(ECO_BUILD)/final/bpe_top.v \
+# $(1) corner, $(2) mode, $(3) top netlist, $(4) list of changed nets, $(5) folder of the reports
+eco_paths_run = CORNER=$(1) MODE=$(2) TOP_NETLIST=$(3) \
   TILE_NETLIST=$(BUILD)/bpe_tile/final/bpe_tile.v TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$(1).spef \
-  TILE_SPEF=$(BUILD)/signoff/bpe_tile/parasitics/$(1).spef REPORTS=$(ECO_BUILD)/reports \
-  ECO_NETS=$(ECO_BUILD)/reports/changed_nets.txt ECO_SLACK=$(ECO_BUILD)/reports/eco_paths.$(1).$(2).tsv \
+  TILE_SPEF=$(BUILD)/signoff/bpe_tile/parasitics/$(1).spef REPORTS=$(5) \
+  ECO_NETS=$(4) ECO_SLACK=$(5)/eco_paths.$(1).$(2).tsv \
   $(LAYOUT_RUN) scripts/eco_paths.tcl
 
-.PHONY: eco-paths
+.PHONY: eco-paths eco-paths-rejects
 eco-paths:
-	@mkdir -p $(ECO_BUILD)/logs
-	@status=0; \
-	for run in SS/func FF/func SS/shift FF/shift; do \
-	  corner=$${run%/*}; mode=$${run#*/}; log=$(ECO_BUILD)/logs/eco_paths.$$corner.$$mode.log; \
-	  $(call eco_paths_run,$$corner,$$mode) > $$log 2>&1 || { tail -5 $$log; status=1; }; \
-	  grep "^eco_paths" $$log | grep -v "untimed.*untimed" || status=1; \
-	done; \
-	exit $$status
+	$(call each_run,eco_paths,SS/func FF/func SS/shift FF/shift,\
+	  $(call eco_paths_run,$$corner,$$mode,$(ECO_NETLIST),$(ECO_NETS),$(ECO_BUILD)/reports),$(ECO_BUILD)/logs)
+
+ECO_FAULT_DIR := $(ECO_BUILD)/checks/eco_paths_fault
+
+# $(1) fault in tests/cases/checks, $(2) corner, $(3) mode, $(4) what it plants, $(5) the
+# verdict that it must give, which names the bar that it misses
+define eco_paths_rejects
+	$(call plant,$(ECO_NETLIST),$(ECO_FAULT_DIR)/$(1).v,tests/cases/checks/eco_paths_$(1).sed)
+	$(call must_fail,$(call eco_paths_run,$(2),$(3),$(ECO_FAULT_DIR)/$(1).v,$(ECO_NETS),$(ECO_FAULT_DIR)/$(1)),\
+	  $(ECO_FAULT_DIR)/$(1).log,$(4))
+	@grep -q "$(strip $(5))" $(ECO_FAULT_DIR)/$(1).log || { echo "FAIL: $(4) was rejected for another cause"; exit 1; }
+endef
+
+eco-paths-rejects: THREADS = 2
+
+# The hold fault must land between 0 and the margin, so that the margin alone rejects it.
+eco-paths-rejects:
+	$(call eco_paths_rejects,slow_read_leg,SS,func,a delay cell before the old bit-3 read leg,\
+	  ^FAIL eco_paths: SS func: eco_status_leg setup -)
+	$(call eco_paths_rejects,fast_hold_cells,FF,shift,the hold cells after access_data[3] made SLVT,\
+	  ^FAIL eco_paths: FF shift: _00142_ hold +[0-4]\.[0-9] ps below +[0-9.]* ps$$)
+	$(call eco_paths_rejects,open_read_leg,FF,func,the new read leg left off the read multiplexer,\
+	  ^FAIL eco_paths: FF func: eco_status_leg is not a tie net and has no timed path)
+
+# The change's check joins the other checks' rejects where they judge the change's top.
+checks-rejects: $(if $(BASE_TOP),,eco-paths-rejects)
 
 # ----------------------------------------------------------------------------
 # Picture

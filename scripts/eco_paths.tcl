@@ -11,24 +11,65 @@ source scripts/flat_design.tcl
 set nets_file [flat_input ECO_NETS]
 set table     $::env(ECO_SLACK)
 
-# A tie net reaches only unused spare inputs and has no timed path.
-set rows {}
+# the specification's bars: hold at FF at least the margin, setup and hold elsewhere at least 0
+set hold_margin_ps 5.0
+
+set run  "$corner $::env(SIGNOFF_MODE)"
+set bars [dict create setup 0.0 hold [expr {$corner eq "FF" ? $hold_margin_ps : 0.0}]]
+
+# ----------------------------------------------------------------------------
+# Slack through each changed net
+# ----------------------------------------------------------------------------
+
+# A tie net reaches only unused spare inputs and has no timed path. Any other net must carry
+# a timed path on one side at least, since a register-domain signal crosses to the core
+# untimed on the other in func mode.
+set rows   {}
+set misses {}
+set worst  [dict create setup {} hold {}]
 set file [open $nets_file]
 foreach name [split [string trim [read $file]] \n] {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
     flat_fail "changed net $name is not in the netlist"
   }
+
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set tie [expr {[llength $drivers] > 0}]
+  foreach driver $drivers {
+    if {![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set tie 0
+    }
+  }
+
   foreach side {setup hold} delay {max min} {
     set path [lindex [find_timing_paths -through $net -path_delay $delay] 0]
     set value [expr {$path eq "" ? "" : [get_property $path slack]}]
-    set $side [expr {[string is double -strict $value] ? [format %.1f $value] : "untimed"}]
+    if {![string is double -strict $value]} {
+      set $side untimed
+      continue
+    }
+    set slack_ps $value
+    set $side [format %.1f $slack_ps]
+    set bar_ps [dict get $bars $side]
+    if {$slack_ps < $bar_ps} {
+      lappend misses [format "%s %s %+.1f ps below %+.1f ps" $name $side $slack_ps $bar_ps]
+    }
+    set least [dict get $worst $side]
+    if {$least eq "" || $slack_ps < [lindex $least 0]} {
+      dict set worst $side [list $slack_ps $name]
+    }
   }
+  if {!$tie && $setup eq "untimed" && $hold eq "untimed"} {
+    lappend misses "$name is not a tie net and has no timed path"
+  }
+
   lappend rows [list $name $setup $hold]
-  puts [format "eco_paths $corner $::env(SIGNOFF_MODE) %-28s setup %8s ps  hold %8s ps" $name $setup $hold]
+  puts [format "eco_paths $run %-28s setup %8s ps  hold %8s ps%s" $name $setup $hold [expr {$tie ? "  tie" : ""}]]
 }
 close $file
 
+file mkdir [file dirname $table]
 set out [open $table w]
 puts $out "net\tcorner\tmode\tsetup_ps\thold_ps"
 foreach row $rows {
@@ -53,4 +94,22 @@ with_output_to_variable paths {
 set file [open $report w]
 puts $file $paths
 close $file
-puts "eco_paths $corner: [llength $rows] nets, paths in $report"
+puts "eco_paths $run: [llength $rows] nets, paths in $report"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+set figures {}
+foreach side {setup hold} {
+  set least [dict get $worst $side]
+  if {$least eq ""} {
+    lappend misses "no changed net has a timed $side path"
+    continue
+  }
+  lappend figures [format "%s %+.1f ps at %s (bar %+.1f)" $side {*}$least [dict get $bars $side]]
+}
+if {[llength $misses]} {
+  flat_fail "$run: [join $misses {, }]"
+}
+puts "PASS $check_name $run: [join $figures {, }]"
