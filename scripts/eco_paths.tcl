@@ -42,14 +42,19 @@ foreach name [split [string trim [read $file]] \n] {
     }
   }
 
+  # one path for each path group, of which the least slack counts
   foreach side {setup hold} delay {max min} {
-    set path [lindex [find_timing_paths -through $net -path_delay $delay] 0]
-    set value [expr {$path eq "" ? "" : [get_property $path slack]}]
-    if {![string is double -strict $value]} {
+    set slack_ps ""
+    foreach path [find_timing_paths -through $net -path_delay $delay] {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && ($slack_ps eq "" || $slack < $slack_ps)} {
+        set slack_ps $slack
+      }
+    }
+    if {$slack_ps eq ""} {
       set $side untimed
       continue
     }
-    set slack_ps $value
     set $side [format %.1f $slack_ps]
     set bar_ps [dict get $bars $side]
     if {$slack_ps < $bar_ps} {
