@@ -1594,12 +1594,16 @@ Target                         Checks
 ``check-slvt_share``           SLVT share at most 32% of the cells at each level
 ``check-clock_tree``           insertion delay and skew (section 7.2) at the SS, TT and FF corners
 ``check-flat_timing``          timing across the hierarchy, both routed levels linked flat with their
-                               parasitics, func and shift at SS and FF
+                               parasitics, func and shift at SS and FF, with setup and hold slack at
+                               least 0 and hold slack at FF at least +5 ps
 ``check-clock_cell_drop``      the drop at clock cells, the two levels' maps added (section 8.2)
 ``check-tile_latency``         L in every mode from six runs of the tile's testbench (section 4.4)
 ``check-floorplan-LEVEL``      utilization, outline, keep-outs, pin sides and layers, macro orientation,
                                channels, routing and grid layers, scan flops and chains (sections 6
                                and 9)
+``eco-paths``                  the worst slack through each net of the metal-only change (section 14),
+                               linked flat as above, against the same bars, and a timed path through
+                               every changed net but the tie nets
 =============================  ==========================================================================
 
 The checks gave the results below on the RTL and on the routed layouts of the runs signoff_tile_1_2b and
@@ -1618,7 +1622,7 @@ Target                         Result (run checks_1_2b)
                                earliest flops within 10.2, 10.5 and 12.3 ps
 ``check-flat_timing``          func: setup +31.6 ps and hold +33.3 ps at SS, setup +298.1 ps and hold
                                +7.1 ps at FF; shift: setup +1,554.1 ps and hold +33.3 ps at SS, setup
-                               +1,743.4 ps and hold +6.4 ps at FF; no negative slack
+                               +1,743.4 ps and hold +6.4 ps at FF; every slack above its bar
 ``check-clock_cell_drop``      flat drop at a tile's clock cells at most 0.373% (VDD) and 0.386% (VSS),
                                where the tile's own grid gives at most 0.162% (VDD) and 0.172% (VSS) (run
                                signoff_tile_1_2b); the top's clock cells at most 0.897% (VDD) and 0.837%
@@ -1635,6 +1639,10 @@ handoff-readback-rejects`` rejected its three planted views, ``make unit-table-r
 ``make check-flow-faults`` the planted narrow block along with its other faults (run checks_1_1). On release 1.2's
 layouts ``make checks-rejects handoff-readback-rejects`` again rejected the planted fault of every check, of the drop
 maps and the three planted views (run checks_1_2b); the unit table's and the flow's planted faults were not run again.
+On release 1.5's layouts ``make check-flat_timing-rejects eco-paths-rejects TOP_SIGNOFF=bpe_top_eco`` rejected a flat
+hold slack of +2.9 ps at FF and a hold slack of +3.4 ps through a changed net, both between 0 and the margin, as well
+as a negative setup slack through a changed net and a changed net without a timed path (runs hold_bars_flat_1_5 and
+hold_bars_eco_paths_1_5).
 
 12.4 Sign-off
 -------------

@@ -106,3 +106,6 @@ checks_eco_1_5,bpe_top_eco,checks,0.0338,0.000,0.0091,,,,,26cd01d,project checks
 eco_paths_1_5,bpe_top_eco,eco,0.0338,,0.0323,,,,,26cd01d,slack through the 30 changed nets flat: setup SS +33.8 ps (read leg); hold FF +44.5 ps func and +32.3 ps shift
 ci_1_5,both,ci,,,,,,,,26cd01d,.ci/run on a clean clone with an empty home: make test passed; 14.9 min while the release run shared the cores
 release_1_5,both,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,26cd01d,fresh clone: make signoff SIGNOFF_ARGS=--release; bpe_tile SIGNOFF PASS 28; bpe_top_eco SIGNOFF PASS 32; record 18 of 18 each; frozen 0 cells changed 30 nets rerouted; release 1.4 layouts and the ECO's byte for byte; every check PASS, spare flop reach OPEN (signoff/pending); exit 0; 82.0 min
+hold_bars_1_5,both,build,,,,,,,,6db6cdf,release 1.5's layouts at 8 threads: release 1.4's tile and top byte for byte (release_1_4.sha256); ECO DEF 5ac15647 GDS f5f06f5b netlist 9418e388; signoff --only parasitics on bpe_tile (202 s) and bpe_top_eco (737 s): SIGNOFF PARTIAL with 3 of 3 items each
+hold_bars_flat_1_5,bpe_top_eco,checks,0.0338,0.000,0.0091,,,,,6db6cdf,make check-flat_timing TOP_SIGNOFF=bpe_top_eco with hold at FF held to +5 ps: setup SS +33.8 ps; hold FF +9.1 ps func and +9.3 ps shift; PASS; planted stronger port buffer rejected at hold FF +2.9 ps
+hold_bars_eco_paths_1_5,bpe_top_eco,eco,0.0338,,0.0323,,,,,85e9f6e,make eco-paths with setup 0 and hold at FF +5 ps and no untimed net but ties: setup SS +33.8 ps; hold FF +44.5 ps func and +32.3 ps shift; 9 tie nets untimed; PASS; planted faults rejected: setup SS -87.2 ps; hold FF shift +3.4 ps; open read leg
