@@ -12,8 +12,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/lanes.mk
 include flow/handoff.mk
-include eco/source.mk
-include flow/metal_eco.mk
+include tb/top_bench.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -119,7 +118,7 @@ $(BUILD)/bpe_tile/reports/final.png: $(BUILD)/bpe_tile/picture_final.sig
 
 # The top's column is drawn lying down, with the tile's cells inside each tile, so that its
 # tiles and memories have room for their names. The top is the one that the checks judge
-# (TOP_LEVEL_DIR in scripts/checks.mk), release 1.4's unless another is named.
+# (TOP_LEVEL_DIR in scripts/checks.mk).
 TOP_PICTURE = python3 scripts/top_picture.py --def $(TOP_LEVEL_DIR)/final/bpe_top.def \
               --tile-def $(BUILD)/bpe_tile/final/bpe_tile.def
 
@@ -200,7 +199,7 @@ check-flow-faults: $(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/2_pdn.odb
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all ci test model-check function-tile function-top function-eco synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-spares tile-place tile-abstract \
+.PHONY: all ci test model-check function-tile function-top synth-tile synth-top tile-floorplan tile-pdn tile-scan tile-spares tile-place tile-abstract \
         tile-picture tile-picture-final top-picture-final top-floorplan top-pdn top-scan top-spares top-place top-picture top-bumps equivalence-tile \
         early-tile early-top check-flow-faults versions signoff pictures \
         handoff handoff-readback handoff-readback-rejects
@@ -240,12 +239,10 @@ early-top: $(BUILD)/bpe_top/synth/bpe_top.v
 # Sign-off of the release
 # ----------------------------------------------------------------------------
 
-# Release 1.5 is release 1.4's tile and the metal-only change on release 1.4's top. The
-# prerequisites build both levels, release 1.4's top and the change to GDS. The steps then
-# compare release 1.4's layouts with their sums, sign off the tile, whose run the top's check
-# of its levels reads, and the change, and run the project's own checks on the change's top,
-# the drop maps, pictures, cell breakdown and the hand-off views read back against sign-off.
-# signoff-top-base signs off release 1.4's top with its checks in the same way.
+# The prerequisites build both levels to GDS. The steps then compare the tile's layout with
+# release 1.4's sums, since its netlist has not changed, sign off the tile, whose run the top's
+# check of its levels reads, and the top, and run the project's own checks on the top, the drop
+# maps, pictures, cell breakdown and the hand-off views read back against sign-off.
 #
 # Each step runs even where one before it fails, with its output in STEPS_DIR/STEP.log, and
 # the table at the end gives each step's verdict. A step is open where all that it missed
@@ -256,14 +253,11 @@ STEPS_DIR     = $(BUILD)/signoff_steps/$@
 
 # The steps' own makes take the layouts that the prerequisites built as they are.
 BUILT_AS_IS = $(foreach file,$(BUILD)/bpe_tile/4_place.odb $(BUILD)/bpe_top/4_place.odb $(BUILD)/bpe_tile/final/bpe_tile.gds \
-                $(BUILD)/bpe_top/final/bpe_top.gds $(BUILD)/bpe_top_eco/final/bpe_top.gds,-o $(file))
+                $(BUILD)/bpe_top/final/bpe_top.gds,-o $(file))
 
-# the project's own checks and views, with the four-state run on the RTL for release 1.4's top
-# and on the routed netlist for the change's, whose RTL is a patched copy
-CHECK_STEPS = $(SHARED_CHECKS) spare-report check-floorplan-bpe_tile check-floorplan-bpe_top ir-maps pictures \
-              cell-breakdown handoff-readback
-BASE_STEPS  = check-x_after_reset $(CHECK_STEPS)
-ECO_STEPS   = check-x_after_reset_netlist $(CHECK_STEPS) eco-paths eco-picture
+# the project's own checks and views
+TOP_STEPS = check-x_after_reset $(SHARED_CHECKS) spare-report check-floorplan-bpe_tile check-floorplan-bpe_top \
+            ir-maps pictures cell-breakdown handoff-readback
 
 # $(1) step, $(2) its command
 define signoff_step
@@ -295,22 +289,13 @@ define signoff_table
 	echo "$@: PASS in all $(words $(1)) steps"
 endef
 
-.PHONY: signoff-top-base
-
-signoff: tile-final tile-views top-final top-bumps eco-layout eco-synth
+signoff: tile-final tile-views top-final top-bumps top-bench
 	@rm -rf $(STEPS_DIR)
-	$(call signoff_step,release_1_4_layouts,sha256sum --check --strict signoff/release_1_4.sha256)
-	$(call signoff_step,signoff_bpe_tile,signoff run signoff/bpe_tile.toml $(SIGNOFF_ARGS))
-	$(call signoff_step,signoff_bpe_top_eco,signoff run signoff/bpe_top_eco.toml $(SIGNOFF_ARGS))
-	$(foreach step,$(ECO_STEPS),$(call signoff_check_step,$(step),TOP_SIGNOFF=bpe_top_eco))
-	$(call signoff_table,release_1_4_layouts signoff_bpe_tile signoff_bpe_top_eco $(ECO_STEPS))
-
-signoff-top-base: tile-final tile-views top-final top-bumps
-	@rm -rf $(STEPS_DIR)
+	$(call signoff_step,tile_layout_1_4,grep ' build/bpe_tile/' signoff/release_1_4.sha256 | sha256sum --check --strict)
 	$(call signoff_step,signoff_bpe_tile,signoff run signoff/bpe_tile.toml $(SIGNOFF_ARGS))
 	$(call signoff_step,signoff_bpe_top,signoff run signoff/bpe_top.toml $(SIGNOFF_ARGS))
-	$(foreach step,$(BASE_STEPS),$(call signoff_check_step,$(step),TOP_SIGNOFF=bpe_top))
-	$(call signoff_table,signoff_bpe_tile signoff_bpe_top $(BASE_STEPS))
+	$(foreach step,$(TOP_STEPS),$(call signoff_check_step,$(step),TOP_SIGNOFF=bpe_top))
+	$(call signoff_table,tile_layout_1_4 signoff_bpe_tile signoff_bpe_top $(TOP_STEPS))
 
 # Routed cells of each level by the step that made them
 KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -347,14 +332,10 @@ model-check:
 function-tile:
 	signoff run signoff/bpe_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bpe_tile.function
 
-function-top:
+function-top: top-bench
 	signoff run signoff/bpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bpe_top.function
 
-# the ECO's patched copy on its bench
-function-eco: eco-source
-	signoff run signoff/bpe_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/bpe_top_eco.function
-
-test: model-check function-tile function-top function-eco ci
+test: model-check function-tile function-top top-case-diff top-case-diff-rejects ci
 
 # the tile through placement, its floorplan rules and equivalence, and both levels' early checks
 ci: tile-place check-floorplan-bpe_tile equivalence-tile check-flow-faults early-tile early-top

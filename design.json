@@ -64,12 +64,15 @@
       "tb/models/AO22x2_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_256x32.sv",
-      "tb/bpe_top_tb.sv"
+      "build/top_bench/tb/bpe_top_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "build/top_bench/tests/cases/top"
     ],
+    "defines": {
+      "CASE_FOLDER": "\"build/top_bench/tests/cases/top/\""
+    },
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -82,7 +85,8 @@
       "+test=resets",
       "+test=specials",
       "+test=review_cases",
-      "+test=held_row_ends"
+      "+test=held_row_ends",
+      "+test=core_reset_flag"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,7 @@
 # The views are read from the final layouts as they stand, like the checks, and follow their
 # content through the signatures; make tile-final tile-views top-final builds them first. The
 # top is the one that the checks judge (TOP_SIGNOFF in scripts/checks.mk), whose views go to
-# its own folder where it is not release 1.4's.
+# its own folder where it is not bpe_top.
 
 HANDOFF_DIR   := $(OUTPUT_DIR)/handoff
 HANDOFF_FAULT := $(OUTPUT_DIR)/handoff_fault

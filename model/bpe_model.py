@@ -211,9 +211,10 @@ ADDRESS_SIGNATURE = 0x07
 
 ID_BASE = 0x42504500
 
-STATUS_BUSY     = 1 << 0
-STATUS_REFUSED  = 1 << 1
-STATUS_FULL     = 1 << 2
+STATUS_BUSY       = 1 << 0
+STATUS_REFUSED    = 1 << 1
+STATUS_FULL       = 1 << 2
+STATUS_CORE_RESET = 1 << 3
 
 RESET_ROW_LEN = 4
 RESET_SCALE   = 0x3F800000
@@ -262,6 +263,7 @@ class TopModel:
         self.exercise = 0
         self.refused = 0
         self.signature = 0
+        self.core_reset = 1
 
         self.weight_address = 0
         self.saved_address = 0
@@ -289,7 +291,8 @@ class TopModel:
         full = 0 if self.statistics_load_open else 1
         return ((1 if self.busy else 0)
                 | (self.refused << 1)
-                | (full << 2))
+                | (full << 2)
+                | (self.core_reset << 3))
 
     def reg_read(self, address):
         values = {
@@ -313,6 +316,8 @@ class TopModel:
         if address == ADDRESS_STATUS:
             if data & STATUS_REFUSED:
                 self.refused = 0
+            if data & STATUS_CORE_RESET:
+                self.core_reset = 0
             return True
         if address not in (ADDRESS_MODE, ADDRESS_ROW_LEN, ADDRESS_SCALE,
                            ADDRESS_INV_LEN, ADDRESS_CONTROL, ADDRESS_SIGNATURE):

@@ -44,6 +44,7 @@ from bpe_model import (
     MODE_MATRIX,
     MODE_SOFTMAX,
     STATUS_BUSY,
+    STATUS_CORE_RESET,
     STATUS_FULL,
     STATUS_REFUSED,
     STATISTICS_GROUPS,
@@ -1229,7 +1230,7 @@ def held_beats_guard(case):
         case.group()
     case.wait_accepted(case.pushed)
     case.write(ADDRESS_ROW_LEN, 8, traffic=True, refused_by_busy=True)
-    case.read(ADDRESS_STATUS, traffic=True, expected=STATUS_BUSY | STATUS_REFUSED | STATUS_FULL)
+    case.read(ADDRESS_STATUS, traffic=True, expected=case.model.status() | STATUS_BUSY)
     case.sink(ALWAYS)
     case.idle()
     case.read(ADDRESS_ROW_LEN)
@@ -1900,8 +1901,7 @@ def test_review_cases():
     case.matrix_group(beats=160)
     case.wait_blocked(40)
     case.write(ADDRESS_MODE, MODE_SOFTMAX, traffic=True, refused_by_busy=True)
-    case.read(ADDRESS_STATUS, traffic=True,
-              expected=STATUS_BUSY | STATUS_REFUSED | STATUS_FULL)
+    case.read(ADDRESS_STATUS, traffic=True, expected=case.model.status() | STATUS_BUSY)
     case.read(ADDRESS_MODE, traffic=True)
     case.sink(ALWAYS)
     case.idle()
@@ -1926,18 +1926,141 @@ def test_review_cases():
     return case
 
 
+def test_core_reset_flag():
+    case = Case("core_reset_flag")
+    case.load_weight(case.random_weights(16))
+    case.load_saved(case.random_activations(16))
+    case.load_statistics(case.random_statistics(DEPTH))
+    case.idle()
+
+    # set by the reset at the start, kept by writes without bit 3
+    case.read(ADDRESS_STATUS)
+    for value in (0x00000000, STATUS_REFUSED, 0xFFFFFFF7):
+        case.write(ADDRESS_STATUS, value)
+        case.read(ADDRESS_STATUS)
+
+    # kept by writes of all ones to the addresses one bit away from STATUS
+    for address in (0x07, 0x04, 0x02, 0x0E, 0x16, 0x26):
+        case.write(address, MASK_32)
+        case.read(ADDRESS_STATUS)
+    case.configure(inverse_length=inverse(4))
+
+    # cleared by a write with bit 3 = 1, alone or with every bit
+    case.write(ADDRESS_STATUS, STATUS_CORE_RESET)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_STATUS, STATUS_CORE_RESET)
+    case.read(ADDRESS_STATUS)
+    case.core_reset(loss=False)
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_MODE, 3)
+    case.write(ADDRESS_STATUS, MASK_32)
+    case.read(ADDRESS_STATUS)
+
+    # a register reset alone leaves the flag, clear or set
+    case.reg_reset()
+    case.read(ADDRESS_STATUS)
+    case.core_reset(loss=False, assert_phase=30, cycles=2, release_phase=200)
+    case.reg_reset(assert_phase=10, cycles=3, release_phase=120)
+    case.read(ADDRESS_STATUS)
+
+    # register resets in mid-traffic, then a core reset, with a STATUS read raised during
+    # the core reset and performed in the first core cycle after it
+    case.configure(mode=MODE_MATRIX, row_length=16)
+    case.write(ADDRESS_STATUS, STATUS_CORE_RESET)
+    case.sink(BURSTS, 8, 3)
+    case.source(RANDOM, 70)
+    base = case.pushed
+    for group in range(16):
+        case.note = "matrix before a core reset group %d" % group
+        case.group()
+    case.wait_accepted(base + 10)
+    case.read(ADDRESS_STATUS, mask=~STATUS_BUSY & MASK_32, traffic=True)
+    case.reg_reset(assert_phase=100, cycles=2, release_phase=60)
+    case.read(ADDRESS_STATUS, mask=~STATUS_BUSY & MASK_32, traffic=True)
+    case.wait_accepted(base + 30)
+    case.core_reset(assert_phase=45, cycles=60, release_phase=170, wait=False)
+    case.sink(ALWAYS)
+    case.source(ALWAYS)
+    case.read(ADDRESS_STATUS, mask=~STATUS_FULL & MASK_32, flags=NO_WAIT, traffic=True)
+    case.wait_reset()
+    case.reg_sync()
+    case.read(ADDRESS_STATUS)
+    case.configure(row_length=8)
+    case.sink(RANDOM, 60)
+    for group in range(6):
+        case.note = "matrix after a core reset group %d" % group
+        case.group()
+    case.wait_accepted(case.pushed - 12)
+    case.reg_reset(assert_phase=200, cycles=1, release_phase=30)
+    case.read(ADDRESS_STATUS, mask=~STATUS_BUSY & MASK_32, traffic=True)
+    case.sink(ALWAYS)
+    case.idle()
+
+    # a clear raised during a core reset is performed in the first core cycle after it
+    case.core_reset(loss=False, assert_phase=150, cycles=60, release_phase=70, wait=False)
+    case.write(ADDRESS_STATUS, STATUS_CORE_RESET, flags=NO_WAIT)
+    case.wait_reset()
+    case.reg_sync()
+    case.read(ADDRESS_STATUS)
+
+    # A clear met by a core reset in phase 2 is performed before the reset, which sets the
+    # flag again, or after it. The order is free.
+    for number, delay in enumerate((0, 3, 6, 10, 14, 18, 22, 27, 33, 40)):
+        case.write(ADDRESS_STATUS, STATUS_CORE_RESET, flags=NO_WAIT)
+        if delay:
+            case.wait_cycles(delay)
+        case.core_reset(loss=False, assert_phase=(delay * 29) % 250 + 3, cycles=2 + number % 3,
+                        release_phase=(delay * 61) % 250 + 3)
+        case.reg_sync()
+        status = case.model.status()
+        case.read(ADDRESS_STATUS, flags=CHOOSE, expected=status,
+                  alternative=status & ~STATUS_CORE_RESET)
+
+    # a clear acknowledged before a core reset is undone by it
+    case.write(ADDRESS_STATUS, STATUS_CORE_RESET, flags=HOLD)
+    case.core_reset(loss=False, assert_phase=90, cycles=6, release_phase=20)
+    case.release()
+    case.read(ADDRESS_STATUS)
+
+    # A read met by a core reset while its acknowledge crosses keeps the value of the cycle
+    # in which it was performed: refused without the flag. A read performed after the reset
+    # returns the flag without refused, and full is left out, because it can still be low.
+    for number, delay in enumerate((6, 10, 14, 18, 22, 26, 30, 34, 38)):
+        case.write(ADDRESS_MODE, 3)
+        case.write(ADDRESS_STATUS, STATUS_CORE_RESET)
+        case.read(ADDRESS_STATUS, mask=~STATUS_FULL & MASK_32, flags=NO_WAIT | CHOOSE,
+                  expected=case.model.status(), alternative=STATUS_CORE_RESET)
+        case.wait_cycles(delay)
+        case.core_reset(loss=False, assert_phase=(delay * 47) % 250 + 3, cycles=1 + number % 4,
+                        release_phase=(delay * 17) % 250 + 3)
+        case.reg_sync()
+
+    # the same read with its acknowledge seen before the core reset
+    case.write(ADDRESS_MODE, 3)
+    case.write(ADDRESS_STATUS, STATUS_CORE_RESET)
+    case.read(ADDRESS_STATUS, flags=HOLD)
+    case.core_reset(loss=False, assert_phase=40, cycles=3, release_phase=100)
+    case.release()
+    case.read(ADDRESS_STATUS)
+    case.write(ADDRESS_STATUS, MASK_32)
+    case.read(ADDRESS_STATUS)
+    case.finish()
+    return case
+
+
 TESTS = {
-    "workload":      test_workload,
-    "softmax":       test_softmax,
-    "layer_norm":    test_layer_norm,
-    "row_lengths":   test_row_length,
-    "backpressure":  test_backpressure,
-    "loads":         test_loads,
-    "registers":     test_registers,
-    "resets":        test_resets,
-    "specials":      test_specials,
-    "review_cases":  test_review_cases,
-    "held_row_ends": test_held_row_ends,
+    "workload":        test_workload,
+    "softmax":         test_softmax,
+    "layer_norm":      test_layer_norm,
+    "row_lengths":     test_row_length,
+    "backpressure":    test_backpressure,
+    "loads":           test_loads,
+    "registers":       test_registers,
+    "resets":          test_resets,
+    "specials":        test_specials,
+    "review_cases":    test_review_cases,
+    "held_row_ends":   test_held_row_ends,
+    "core_reset_flag": test_core_reset_flag,
 }
 
 

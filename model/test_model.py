@@ -385,22 +385,41 @@ def top_registers():
     check("row_len reset", top.reg_read(ADDRESS_ROW_LEN), 4)
     check("scale reset", top.reg_read(ADDRESS_SCALE), 0x3F800000)
     check("inv_len reset", top.reg_read(ADDRESS_INV_LEN), 0x3E800000)
-    check("status reset", top.reg_read(ADDRESS_STATUS), 0b100)
+    check("status reset", top.reg_read(ADDRESS_STATUS), 0b1100)
     check("unlisted", top.reg_read(0x3F), 0)
     check("mode 3 refused", top.reg_write(ADDRESS_MODE, 3), False)
     check("row_len 6 refused", top.reg_write(ADDRESS_ROW_LEN, 6), False)
     check("row_len 1028 refused", top.reg_write(ADDRESS_ROW_LEN, 1028), False)
     check("row_len 0 refused", top.reg_write(ADDRESS_ROW_LEN, 0), False)
     check("row_len kept", top.reg_read(ADDRESS_ROW_LEN), 4)
-    check("refused set", top.reg_read(ADDRESS_STATUS), 0b110)
+    check("refused set", top.reg_read(ADDRESS_STATUS), 0b1110)
     check("status w1c", top.reg_write(ADDRESS_STATUS, 0b010), True)
-    check("refused cleared", top.reg_read(ADDRESS_STATUS), 0b100)
+    check("refused cleared", top.reg_read(ADDRESS_STATUS), 0b1100)
     check("row_len 1024", top.reg_write(ADDRESS_ROW_LEN, 1024), True)
     check("row_len read", top.reg_read(ADDRESS_ROW_LEN), 1024)
     check("control", top.reg_write(ADDRESS_CONTROL, 0xFFFFFFFF), True)
     check("control read", top.reg_read(ADDRESS_CONTROL), 1)
     top.reset_core()
     check("core reset registers", top.reg_read(ADDRESS_ROW_LEN), 4)
+
+
+@test
+def top_core_reset_flag():
+    top = TopModel()
+    check("flag after reset", top.reg_read(ADDRESS_STATUS) & 0b1000, 0b1000)
+    check("write without bit 3", top.reg_write(ADDRESS_STATUS, 0xFFFFFFF7), True)
+    check("flag kept", top.reg_read(ADDRESS_STATUS), 0b1100)
+    top.reg_write(ADDRESS_SIGNATURE, 0xFFFFFFFF)
+    top.reg_write(0x0E, 0xFFFFFFFF)
+    check("flag kept by other addresses", top.reg_read(ADDRESS_STATUS), 0b1100)
+    top.reset_reg()
+    check("flag kept by a register reset", top.reg_read(ADDRESS_STATUS), 0b1100)
+    check("clear", top.reg_write(ADDRESS_STATUS, 0b1000), True)
+    check("flag cleared", top.reg_read(ADDRESS_STATUS), 0b0100)
+    top.reset_reg()
+    check("clear kept by a register reset", top.reg_read(ADDRESS_STATUS), 0b0100)
+    top.reset_core()
+    check("flag set by a core reset", top.reg_read(ADDRESS_STATUS), 0b1100)
 
 
 @test
@@ -435,9 +454,9 @@ def top_refusal_mid_group():
     check("signature write refused", top.reg_write(ADDRESS_SIGNATURE, 0), False)
     check("status write performed", top.reg_write(ADDRESS_STATUS, 0), True)
     check("mode kept", top.reg_read(ADDRESS_MODE), 0)
-    check("refused", top.reg_read(ADDRESS_STATUS), 0b111)
+    check("refused", top.reg_read(ADDRESS_STATUS), 0b1111)
     check("second beat ends the group", len(top.stream_beat(random_beat(), DEST_DATA, 0)), 1)
-    check("idle", top.reg_read(ADDRESS_STATUS), 0b110)
+    check("idle", top.reg_read(ADDRESS_STATUS), 0b1110)
     check("mode write accepted", top.reg_write(ADDRESS_MODE, MODE_SOFTMAX), True)
 
 

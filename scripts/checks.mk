@@ -9,11 +9,11 @@
 # Top under check
 # ----------------------------------------------------------------------------
 
-# The checks judge release 1.4's top unless TOP_SIGNOFF names another sign-off configuration
-# of it, such as the metal-only change's (bpe_top_eco). That top's final files stand in
-# TOP_LEVEL_DIR/final and its sign-off run in TOP_SIGNOFF_DIR. Release 1.4's top writes its
-# results where it always did, another top under its own folder (OUTPUT_DIR), and REPORTS_DIR
-# can gather both levels' reports in a folder of one's own.
+# The checks judge the top unless TOP_SIGNOFF names another sign-off configuration of it,
+# such as release 1.5's metal-only change (bpe_top_eco, built at commit 26cd01d). That top's
+# final files stand in TOP_LEVEL_DIR/final and its sign-off run in TOP_SIGNOFF_DIR. bpe_top
+# writes its results straight under the build folder, another top under its own folder
+# (OUTPUT_DIR), and REPORTS_DIR can gather both levels' reports in a folder of one's own.
 TOP_SIGNOFF     ?= bpe_top
 TOP_LEVEL_DIR   ?= $(BUILD)/$(TOP_SIGNOFF)
 TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP_SIGNOFF)
@@ -398,7 +398,7 @@ spare_slack_run = rm -f $(SPARE_DIR)/$(1).slack.tsv; \
 
 # $(1) level, $(2) its DEF, $(3) the report; the top also reads the tile's abstract, the table
 # of the spares that a change took and the pending list, which may hold its flop reach open.
-# A change routes its few nets apart, so the top keeps release 1.4's global route guides.
+# A metal-only change routes its few nets apart, so its top keeps its base layout's global route guides.
 spare_report_run = python3 scripts/spare_report.py $(1) --def $(2) --guides $(BUILD)/$(1)/reports/7_global_route.guides \
   --slack $(SPARE_DIR)/$(1).slack.tsv --tech-lef $(SPARE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   --lef $(KIT_LEFS) $(if $(filter bpe_top,$(1)),$(BUILD)/bpe_tile/final/bpe_tile.lef) \
