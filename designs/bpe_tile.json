@@ -46,6 +46,7 @@
       "+test=stalls",
       "+test=latency",
       "+test=reset",
+      "+test=shift",
       "+test=stall_random",
       "+test=workload"
     ],

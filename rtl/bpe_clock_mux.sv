@@ -18,7 +18,10 @@ module bpe_clock_mux (
   assign select_functional = ~select_scan;
 
   // The kit has no multiplexer cell, so an AND-OR cell selects the clock.
-  // The select inputs are static within a mode, so the output cannot glitch.
+  // scan_en changes between shift and capture, and test_mode between test
+  // and functional use. The output cannot glitch only because every clock
+  // is low whenever scan_en or test_mode changes (integration notes,
+  // section 8.2).
   AO22x2_ASAP7_75t_L u_cell (
     .A1 (functional_clk),
     .A2 (select_functional),

@@ -132,10 +132,10 @@ module bpe_constant_unit
 
   // The row sums must come at least four enabled cycles after the latch, once
   // k is formed, and the next latch only after the last product.
-  sums_after_k : assert property (@(posedge clk) disable iff (!rst_n)
+  sums_after_k : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     sums_event && layer_norm |-> !(busy && job_q == JOB_K));
 
-  latch_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+  latch_when_idle : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     latch_event |-> !busy && next_job_q == JOB_K);
 
   // ==========================================================================

@@ -245,13 +245,13 @@ module bpe_elementwise
 
   // K is read in stages 0 and 1, C1 in stages 1 and 2, C2 in stage FIRST_B - 1.
   // A beat still to read a constant must see the value that stood at its stage 0.
-  factor_held : assert property (@(posedge clk) disable iff (!rst_n)
+  factor_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     valid[0] |=> factor === $past(factor));
 
-  offset_held : assert property (@(posedge clk) disable iff (!rst_n)
+  offset_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     |valid[FIRST_A:0] |=> offset === $past(offset));
 
-  slope_held : assert property (@(posedge clk) disable iff (!rst_n)
+  slope_held : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     |valid[FIRST_B-2:0] |=> slope === $past(slope));
 
 endmodule

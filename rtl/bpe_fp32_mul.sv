@@ -57,7 +57,7 @@ module bpe_fp32_mul (
     end
   end
 
-  start_when_free : assert property (@(posedge clk) disable iff (!rst_n)
+  start_when_free : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     enable && start |-> !accumulate);
 
   // ==========================================================================

@@ -83,6 +83,6 @@ module bpe_output_fifo
   assign room      = count <= COUNT_WIDTH'(DEPTH - HEADROOM);
 
   // the headroom must hold every beat written after the decision
-  overflow_check : assert property (@(posedge clk) disable iff (!reset_n) !(write && !read && count == COUNT_WIDTH'(DEPTH)));
+  overflow_check : assert property (@(posedge clk) disable iff (!reset_n || scan_en) !(write && !read && count == COUNT_WIDTH'(DEPTH)));
 
 endmodule

@@ -187,7 +187,7 @@ module bpe_product_sum #(
     assign products[16*k +: 16] = product_1_q[k];
   end
 
-  share_alone : assert property (@(posedge clk) disable iff (!rst_n)
+  share_alone : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !(in_valid && share_select) && !(share && !share_select));
 
   // ==========================================================================

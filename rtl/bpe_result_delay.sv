@@ -64,7 +64,7 @@ module bpe_result_delay #(
   assign out_data              = data_q[STAGES];
   assign out_last              = last_q[STAGES];
 
-  one_result : assert property (@(posedge clk) disable iff (!rst_n)
+  one_result : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !(lane_valid && elementwise_valid));
 
 endmodule

@@ -354,16 +354,16 @@ module bpe_tile
   // ==========================================================================
 
   // link rule
-  link_matrix : assert property (@(posedge clk) disable iff (!rst_n)
+  link_matrix : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     grad_valid && grad_mode == MODE_MATRIX |-> wt_valid && !opnd_valid);
 
-  link_rows : assert property (@(posedge clk) disable iff (!rst_n)
+  link_rows : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     grad_valid && grad_mode != MODE_MATRIX |-> wt_valid && opnd_valid);
 
-  link_alone : assert property (@(posedge clk) disable iff (!rst_n)
+  link_alone : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !grad_valid |-> !wt_valid && !opnd_valid);
 
-  mode_known : assert property (@(posedge clk) disable iff (!rst_n)
+  mode_known : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     grad_valid |-> grad_mode != 2'd3);
 
   // Enabled cycles since the last pass-1 beat, and the row that pass 2 may follow.
@@ -396,23 +396,23 @@ module bpe_tile
     end
   end
 
-  pass_gap : assert property (@(posedge clk) disable iff (!rst_n)
+  pass_gap : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     consume && grad_pass |-> gap_count_q == GAP_WIDTH'(PASS_GAP));
 
-  pass_order : assert property (@(posedge clk) disable iff (!rst_n)
+  pass_order : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     consume && grad_pass |-> pass_two_open_q && grad_mode == pass_one_mode_q);
 
   // internal agreement
-  sums_together : assert property (@(posedge clk) disable iff (!rst_n)
+  sums_together : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     (lane_sum_valid & ~{LANES{lane_sum_valid[0]}}) == '0);
 
-  lanes_agree : assert property (@(posedge clk) disable iff (!rst_n)
+  lanes_agree : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     lane_result_valid == {LANES{lane_result_valid[0]}});
 
-  east_single : assert property (@(posedge clk) disable iff (!rst_n)
+  east_single : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !(lane_result_valid[0] && elementwise_valid));
 
-  constants_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+  constants_in_time : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     pass_two |-> constants_ready);
 
 endmodule

@@ -402,11 +402,11 @@ module bpe_top
   // ==========================================================================
 
   // the tiles run in lockstep
-  tiles_in_lockstep : assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  tiles_in_lockstep : assert property (@(posedge core_clk) disable iff (!core_reset_n || test_mode || scan_en)
     (res_valid == '0) || ((res_valid == '1) && ((res_last == '0) || (res_last == '1))));
 
   // every tile's west ready equals the top's enable
-  ready_matches_enable : assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  ready_matches_enable : assert property (@(posedge core_clk) disable iff (!core_reset_n || test_mode || scan_en)
     (grad_ready == {TILES{enable}}) && (opnd_ready == {TILES{enable}}) && (wt_ready == {TILES{enable}}));
 
 endmodule

@@ -20,6 +20,7 @@ module bpe_tile_tb;
   localparam int    BEATS_MAX     = 4096;
   localparam int    RESULTS_MAX   = 4096;
   localparam int    RESET_CYCLES  = 8;
+  localparam int    SHIFT_CYCLES  = 100;
   localparam int    DRAIN_CYCLES  = 40;
   localparam int    IDLE_LIMIT    = 2000;
   localparam int    ERRORS_SHOWN  = 20;
@@ -125,6 +126,7 @@ module bpe_tile_tb;
   bit           file_stalls;
   bit           random_stalls;
   bit           workload;
+  bit           shift_before_reset;
   int           seed;
   real          period_ns;
 
@@ -145,6 +147,8 @@ module bpe_tile_tb;
   int                   reset_pending_len;
   int                   reset_left;
   int                   resets_in_traffic;
+  int                   shift_left;
+  logic                 edge_in_shift;
   logic [MASK_BITS-1:0] stall_mask;
   logic [63:0]          junk_state;
 
@@ -247,6 +251,7 @@ module bpe_tile_tb;
     file_stalls   = 1'b1;
     random_stalls = 1'b0;
     workload      = 1'b0;
+    shift_before_reset = 1'b0;
     case (test)
       "matrix", "softmax", "layer_norm", "mixed", "specials", "stalls", "latency", "reset": begin
         case_name = test;
@@ -254,6 +259,10 @@ module bpe_tile_tb;
       "stall_random": begin
         case_name     = "mixed";
         random_stalls = 1'b1;
+      end
+      "shift": begin
+        case_name          = "reset";
+        shift_before_reset = 1'b1;
       end
       "workload": begin
         case_name   = "matrix";
@@ -292,14 +301,38 @@ module bpe_tile_tb;
 
     cycle = cycle + 1;
     stall_mask = stall_mask >> 1;
+    edge_in_shift = scan_en;
 
     // reset schedule
     if (reset_wait > 0) begin
       reset_wait = reset_wait - 1;
       if (reset_wait == 0) begin
         reset_left = reset_pending_len;
+        if (shift_before_reset) begin
+          shift_left = SHIFT_CYCLES;
+        end
       end
     end
+
+    // Scan shift ahead of the reset: every gated clock runs, and every input
+    // is at random as the tester may drive it, with rst_n at 1.
+    if (shift_left > 0) begin
+      shift_left = shift_left - 1;
+      scan_en    = 1'b1;
+      rst_n      = 1'b1;
+      scan_in    = 6'(next_junk());
+      {grad_valid, opnd_valid, wt_valid, res_ready} = 4'(next_junk());
+      grad_data  = next_junk();
+      {grad_last, grad_pass, grad_mode} = 4'(next_junk());
+      opnd_data  = next_junk();
+      opnd_scale = 32'(next_junk());
+      for (int lane = 0; lane < LANES; lane++) begin
+        wt_data[64*lane +: 64] = next_junk();
+      end
+      return;
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
     if (reset_left > 0) begin
       rst_n      = 1'b0;
       reset_left = reset_left - 1;
@@ -440,7 +473,18 @@ module bpe_tile_tb;
   task automatic sample_cycle();
     logic expected_enable;
 
-    if (judging) begin
+    // Nothing crosses at an edge in shift, and a reset after the shift loses
+    // every result not yet transferred
+    if (judging && (edge_in_shift || scan_en)) begin
+      if (rst_n == 1'b0) begin
+        while (result_pointer <= result_count && int'(result_at(result_pointer).beat) <= last_accepted) begin
+          dropped        = dropped + 1;
+          result_pointer = result_pointer + 1;
+        end
+        presented = 1'b0;
+      end
+      last_progress = cycle;
+    end else if (judging) begin
 
       // link handshake and ready latency of one cycle
       if ($isunknown({grad_ready, opnd_ready, wt_ready, res_valid})) begin
@@ -593,6 +637,8 @@ module bpe_tile_tb;
     reset_pending_len  = 0;
     reset_left         = RESET_CYCLES;
     resets_in_traffic  = 0;
+    shift_left         = 0;
+    edge_in_shift      = 1'b0;
     stall_mask         = '0;
     judging            = 1'b0;
     enabled_edges      = 0;
