@@ -99,6 +99,8 @@ module bpe_sequencer
 
   // row statistics
   logic                  statistics_loading;
+  logic                  pass_one_open;
+  logic                  restart;
   logic [4:0]            group;
   logic [SLOT_WIDTH:0]   fill_count;
   logic                  exercise_read;
@@ -255,9 +257,17 @@ module bpe_sequencer
     assign holding_load[t] = landing & ~statistics_load & (landing_slot == t);
   end
 
+  // A layer-norm pass 1 that has sent a beat has its group's row statistics
+  // in the holding registers, since its first beat waited for them, and the
+  // tiles latch them with its last beat. A statistics load in that time keeps
+  // them and marks the restart, and the end of the pass then starts the next
+  // group from the first row of the new contents instead of the next row.
+  assign pass_one_open = layer_norm & ~pass_two & (beat_index != '0);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       statistics_loading <= 1'b0;
+      restart            <= 1'b0;
       group              <= '0;
       fill_count         <= '0;
       holding_full       <= 1'b0;
@@ -267,10 +277,16 @@ module bpe_sequencer
       if (statistics_load) begin
         statistics_loading <= ~head_last;
         group              <= '0;
-        fill_count         <= '0;
-        holding_full       <= 1'b0;
+        if (pass_one_open) begin
+          restart <= 1'b1;
+        end else begin
+          restart      <= 1'b0;
+          fill_count   <= '0;
+          holding_full <= 1'b0;
+        end
       end else if (pass_one_end & layer_norm) begin
-        group        <= group + 1'b1;
+        restart      <= 1'b0;
+        group        <= restart ? '0 : group + 1'b1;
         fill_count   <= '0;
         holding_full <= 1'b0;
       end else begin
