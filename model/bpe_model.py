@@ -271,6 +271,7 @@ class TopModel:
         self.statistics_load_open = False
 
         self.row_index = 0
+        self.restart = False
         self.holding = [None] * TILES
         self.tiles = [TileModel(self.lanes) for _ in range(TILES)]
         self.group = None
@@ -288,7 +289,8 @@ class TopModel:
         return self.group is not None
 
     def status(self):
-        full = 0 if self.statistics_load_open else 1
+        # full between beats, except in an open load that emptied them
+        full = 0 if self.statistics_load_open and not self.restart else 1
         return ((1 if self.busy else 0)
                 | (self.refused << 1)
                 | (full << 2)
@@ -369,14 +371,17 @@ class TopModel:
             return []
 
         if tdest == DEST_STATISTICS:
-            if self.group is not None and self.group["mode"] == MODE_LAYER_NORM \
-                    and self.group["beat"] < self.group["beats_per_row"]:
-                raise ModelError("statistics load inside the pass 1 of a layer-norm group")
             self.statistics[self.statistics_address] = tdata & MASK_32
             self.statistics_address = 0 if tlast else (self.statistics_address + 1) % DEPTH
             self.row_index = 0
-            self.holding = [None] * TILES
             self.statistics_load_open = not tlast
+
+            # A layer-norm pass 1 that has sent a beat keeps the words it started
+            # with, and its end starts the next group from q = 0.
+            if self.pass_one_open():
+                self.restart = True
+            else:
+                self.holding = [None] * TILES
             return []
 
         if tdest != DEST_DATA:
@@ -399,6 +404,11 @@ class TopModel:
             "wt_data":        (self.inverse_length << 32) | self.scale,
         }
 
+    def pass_one_open(self):
+        group = self.group
+        return (group is not None and group["mode"] == MODE_LAYER_NORM
+                and 0 < group["beat"] < group["beats_per_row"])
+
     def read(self, memory, address, name):
         word = memory[address]
         if word is None:
@@ -406,8 +416,6 @@ class TopModel:
         return word
 
     def fill_holding(self):
-        if self.statistics_load_open:
-            raise ModelError("layer-norm group waits for an open statistics load behind it")
         for tile in range(TILES):
             self.holding[tile] = self.read(self.statistics, 8 * self.row_index + tile, "statistics")
 
@@ -418,6 +426,8 @@ class TopModel:
         mode = group["mode"]
         beats_per_row = group["beats_per_row"]
         index = group["beat"]
+        if mode == MODE_LAYER_NORM and self.statistics_load_open:
+            raise ModelError("layer-norm beat inside an open statistics load")
         grad_pass = 0 if index < beats_per_row else 1
         j = index % beats_per_row
         grad_last = 1 if j == beats_per_row - 1 else 0
@@ -449,7 +459,8 @@ class TopModel:
 
         # row statistics index after a layer-norm pass 1
         if mode == MODE_LAYER_NORM and index == beats_per_row - 1:
-            self.row_index = (self.row_index + 1) % STATISTICS_GROUPS
+            self.row_index = 0 if self.restart else (self.row_index + 1) % STATISTICS_GROUPS
+            self.restart = False
             self.holding = [None] * TILES
 
         group["beat"] += 1

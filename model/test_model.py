@@ -537,6 +537,122 @@ def top_layer_norm_statistics():
         check("open statistics load raises", "ModelError", "ModelError")
 
 
+def slice_words(beat):
+    return [(beat >> (64 * tile)) & (2**64 - 1) for tile in range(TILES)]
+
+
+def layer_norm_outputs(statistics_words, saved_beats, grad_beats, inverse_length):
+    """Output beats of one layer-norm group, tile t with row statistic statistics_words[t]."""
+    data = [0] * len(grad_beats)
+    for tile in range(TILES):
+        g = [slice_words(beat)[tile] for beat in grad_beats]
+        x = [slice_words(beat)[tile] for beat in saved_beats]
+        results = layer_norm_rows(g, x, statistics_words[tile], f(1.0), inverse_length)
+        for j, result in enumerate(results):
+            data[j] |= result[0] << (64 * tile)
+    last = len(grad_beats) - 1
+    return [(word, (1 << 64) - 1, 1 if j == last else 0) for j, word in enumerate(data)]
+
+
+def layer_norm_stream(top, grad_beats, load_after=None, load=()):
+    """One layer-norm group, with statistics load beats after beat load_after of both passes."""
+    outputs = []
+    for index, beat in enumerate(grad_beats + grad_beats):
+        outputs += top.stream_beat(beat, DEST_DATA, 0)
+        if index == load_after:
+            for k, value in enumerate(load):
+                top.stream_beat(value, DEST_STATISTICS, 1 if k == len(load) - 1 else 0)
+    return outputs
+
+
+def layer_norm_top(length, statistics):
+    top = TopModel()
+    saved = [random_beat() for _ in range(length // 4)]
+    load(top, DEST_SAVED, saved)
+    load(top, DEST_STATISTICS, statistics)
+    top.reg_write(ADDRESS_MODE, MODE_LAYER_NORM)
+    top.reg_write(ADDRESS_ROW_LEN, length)
+    top.reg_write(ADDRESS_INV_LEN, f(4.0 / length))
+    return top, saved
+
+
+@test
+def top_statistics_load_in_pass_one():
+    # ROW_LEN 8, one load beat after the first pass-1 beat of the second group
+    statistics = [f(1.0 + k / 64.0) for k in range(32)]
+    top, saved = layer_norm_top(8, statistics)
+    grads = [[random_beat(), random_beat()] for _ in range(4)]
+    new_word = f(3.5)
+    outputs = layer_norm_stream(top, grads[0])
+    check("group before the load, q=0", outputs, layer_norm_outputs(statistics[0:8], saved, grads[0], f(0.5)))
+    outputs = layer_norm_stream(top, grads[1], load_after=0, load=[new_word])
+    check("group around the load keeps q=1", outputs,
+          layer_norm_outputs(statistics[8:16], saved, grads[1], f(0.5)))
+    outputs = layer_norm_stream(top, grads[2])
+    check("next group from q=0 of the new words", outputs,
+          layer_norm_outputs([new_word] + statistics[1:8], saved, grads[2], f(0.5)))
+    outputs = layer_norm_stream(top, grads[3])
+    check("then q=1", outputs, layer_norm_outputs(statistics[8:16], saved, grads[3], f(0.5)))
+
+
+@test
+def top_statistics_load_placements():
+    statistics = [f(1.0 + k / 64.0) for k in range(40)]
+    new_words = [f(2.0 + k / 64.0) for k in range(12)]
+    length = 16
+    cases = [(position, count) for position in range(8) for count in (1, 5, 12)]
+    for position, count in cases:
+        top, saved = layer_norm_top(length, statistics)
+        grads = [[random_beat() for _ in range(4)] for _ in range(4)]
+        label = "load of %d after beat %d" % (count, position)
+        written = new_words[:count] + statistics[count:]
+        layer_norm_stream(top, grads[0])
+        outputs = layer_norm_stream(top, grads[1], load_after=position, load=new_words[:count])
+
+        # Inside pass 1 or after it the group keeps q=1. Inside pass 2 its r is latched.
+        check(label + ", running group", outputs,
+              layer_norm_outputs(statistics[8:16], saved, grads[1], f(0.25)))
+        outputs = layer_norm_stream(top, grads[2])
+        check(label + ", next group q=0", outputs,
+              layer_norm_outputs(written[0:8], saved, grads[2], f(0.25)))
+        outputs = layer_norm_stream(top, grads[3])
+        check(label + ", then q=1", outputs,
+              layer_norm_outputs(written[8:16], saved, grads[3], f(0.25)))
+
+
+def check_data_beat_raises(name, top, tdata):
+    try:
+        top.stream_beat(tdata, DEST_DATA, 0)
+        check(name, "no error", "ModelError")
+    except ModelError:
+        check(name, "ModelError", "ModelError")
+
+
+@test
+def top_statistics_load_full_flag():
+    statistics = [f(1.0 + k / 64.0) for k in range(16)]
+    top, saved = layer_norm_top(12, statistics)
+    grads = [random_beat() for _ in range(3)]
+
+    # an open load inside pass 1 keeps the holding registers full
+    top.stream_beat(grads[0], DEST_DATA, 0)
+    top.stream_beat(f(5.0), DEST_STATISTICS, 0)
+    check("busy and full in an open load inside pass 1", top.reg_read(ADDRESS_STATUS) & 0b101, 0b101)
+    top.stream_beat(f(6.0), DEST_STATISTICS, 0)
+    check("full kept by the next load beat", top.reg_read(ADDRESS_STATUS) & 0b100, 0b100)
+    check_data_beat_raises("pass-1 beat inside an open load raises", top, grads[1])
+
+    # the same load between the passes empties them
+    top, saved = layer_norm_top(12, statistics)
+    for beat in grads:
+        top.stream_beat(beat, DEST_DATA, 0)
+    top.stream_beat(f(5.0), DEST_STATISTICS, 0)
+    check("full low in an open load after pass 1", top.reg_read(ADDRESS_STATUS) & 0b100, 0)
+    check_data_beat_raises("pass-2 beat inside an open load raises", top, grads[0])
+    top.stream_beat(f(6.0), DEST_STATISTICS, 1)
+    check("full after the load", top.reg_read(ADDRESS_STATUS) & 0b100, 0b100)
+
+
 @test
 def top_softmax():
     top = TopModel()
