@@ -86,7 +86,7 @@
       "+test=specials",
       "+test=review_cases",
       "+test=held_row_ends",
-      "+test=core_reset_flag"
+      "+test=added_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import copy
 import random
 import sys
 import zlib
@@ -50,6 +51,7 @@ from bpe_model import (
     STATISTICS_GROUPS,
     TILES,
     TopModel,
+    slice_64,
 )
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -1926,8 +1928,7 @@ def test_review_cases():
     return case
 
 
-def test_core_reset_flag():
-    case = Case("core_reset_flag")
+def core_reset_flag_section(case):
     case.load_weight(case.random_weights(16))
     case.load_saved(case.random_activations(16))
     case.load_statistics(case.random_statistics(DEPTH))
@@ -2044,6 +2045,174 @@ def test_core_reset_flag():
     case.read(ADDRESS_STATUS)
     case.write(ADDRESS_STATUS, MASK_32)
     case.read(ADDRESS_STATUS)
+
+
+# ============================================================================
+# Statistics loads inside a layer-norm group
+# ============================================================================
+
+# A group keeps the row statistics that it latched at its first beat, and the
+# group after a load starts from q = 0. The same load placed behind pass 1
+# gives the same beats, and placed in front of the group it gives the beats
+# of a design that takes the new words too early. Every placement is checked
+# against both before it is written, so each group from the one that meets
+# the load on shows a shift in every tile.
+
+def fresh_statistics(case, count, used):
+    """count row statistics that differ from every earlier word in their upper 16 bits.
+
+    Words that differ only below the BF16 precision of the results can give
+    the same beats, which would hide a load taken too early.
+    """
+    values = []
+    while len(values) < count:
+        value = fp32(case.rng, 124, 130)
+        if value >> 16 not in used:
+            used.add(value >> 16)
+            values.append(value)
+    return values
+
+
+def statistics_beats(case, values):
+    last = len(values) - 1
+    return [(value | (case.rng.getrandbits(480) << 32), DEST_STATISTICS, int(k == last))
+            for k, value in enumerate(values)]
+
+
+def stream_outputs(model, stream):
+    outputs = []
+    for item in stream:
+        if item[1] is not None:
+            outputs += model.stream_beat(*item[:3])
+    return outputs
+
+
+def tile_slices(outputs, tile):
+    return [slice_64(tdata, tile) for tdata, _, _ in outputs]
+
+
+def statistics_placement(case, label, loads, before=0, after=2, status_after=None):
+    """before + 1 + after layer-norm groups, with the loads {position: beats} in group before.
+
+    Position k places a load behind beat k of that group's two passes. A STATUS
+    read follows beat status_after of the first load, once it has reached the
+    unit.
+    """
+    count = case.beats_per_row()
+    groups = before + 1 + after
+    gradients = [[gradient_beat(case.rng) for _ in range(count)] for _ in range(groups)]
+
+    # stream items (tdata, tdest, tlast, note), a read as (note, None)
+    stream = []
+    moved_behind = []
+    moved_front = []
+    read_placed = False
+    for group in range(groups):
+        note = "%s group %d" % (label, group)
+        position_loads = loads if group == before else {}
+        if position_loads:
+            moved_front += [beat + (note,) for position in sorted(position_loads)
+                            for beat in position_loads[position]]
+        for index, tdata in enumerate(gradients[group] + gradients[group]):
+            beat = (tdata, DEST_DATA, 0, note)
+            stream.append(beat)
+            moved_behind.append(beat)
+            moved_front.append(beat)
+            for k, load_beat in enumerate(position_loads.get(index, [])):
+                stream.append(load_beat + (note,))
+                if status_after == k and not read_placed:
+                    stream.append((note, None))
+                    read_placed = True
+            if position_loads and index == count - 1:
+                moved_behind += [beat + (note,) for position in sorted(position_loads)
+                                 for beat in position_loads[position]]
+
+    # the outcome against the load behind pass 1 and in front of the group
+    expected = stream_outputs(copy.deepcopy(case.model), stream)
+    behind = stream_outputs(copy.deepcopy(case.model), moved_behind)
+    front = stream_outputs(copy.deepcopy(case.model), moved_front)
+    assert expected == behind, "%s: differs from the load behind pass 1" % label
+    checked = expected[before * count:]
+    shifted = front[before * count:]
+    for group in range(after + 1):
+        part = slice(group * count, (group + 1) * count)
+        for tile in range(TILES):
+            assert tile_slices(checked[part], tile) != tile_slices(shifted[part], tile), \
+                "%s: group %d tile %d shows no shift" % (label, before + group, tile)
+
+    # program
+    first = len(case.expected)
+    for item in stream:
+        if item[1] is None:
+            case.wait_accepted(case.pushed)
+            case.wait_cycles(8)
+            case.read(ADDRESS_STATUS, traffic=True)
+            case.reg_sync()
+            continue
+        case.note = item[3]
+        case.beat(item[1], item[2], item[0])
+    assert [beat[:3] for beat in case.expected[first:]] == expected, "%s: model replay differs" % label
+
+
+def statistics_in_pass_one_section(case):
+    used = set()
+    case.load_saved(case.random_activations(8))
+    case.load_statistics(fresh_statistics(case, DEPTH, used))
+    case.configure(mode=MODE_LAYER_NORM, row_length=8, inverse_length=inverse(8))
+    case.read(ADDRESS_STATUS)
+
+    # loads of 1 to 12 beats behind every pass-1 beat but the last
+    for length in (8, 16):
+        case.configure(row_length=length, inverse_length=inverse(length))
+        count = case.beats_per_row()
+        for position in range(count - 1):
+            if length == 16 and position == 1:
+                case.sink(BURSTS, 5, 2)
+            for beats in range(1, 13):
+                label = "len %d load of %d behind pass-1 beat %d" % (length, beats, position)
+                loads = {position: statistics_beats(case, fresh_statistics(case, beats, used))}
+                status_after = 4 if beats == 12 and position == 0 else None
+                statistics_placement(case, label, loads, before=beats % 3, status_after=status_after)
+            case.sink(ALWAYS)
+
+        # behind the last pass-1 beat, and inside pass 2
+        for position, beats in ((count - 1, 1), (count - 1, 9), (count, 1), (2 * count - 2, 12)):
+            label = "len %d load of %d behind beat %d of both passes" % (length, beats, position)
+            loads = {position: statistics_beats(case, fresh_statistics(case, beats, used))}
+            status_after = 2 if beats == 9 else None
+            statistics_placement(case, label, loads, status_after=status_after)
+
+    # two loads in one pass 1, and a load with weight beats between its beats
+    values = fresh_statistics(case, 10, used)
+    statistics_placement(case, "len 16 loads behind pass-1 beats 0 and 2",
+                         {0: statistics_beats(case, values[:4]), 2: statistics_beats(case, values[4:])})
+    load_beats = statistics_beats(case, fresh_statistics(case, 6, used))
+    weights = [(join(lane_words), DEST_WEIGHT, int(k == 2))
+               for k, lane_words in enumerate(case.random_weights(3))]
+    mixed = load_beats[:2] + weights[:2] + load_beats[2:5] + weights[2:] + load_beats[5:]
+    statistics_placement(case, "len 16 load mixed with weight beats behind pass-1 beat 1", {1: mixed})
+
+    case.idle()
+    case.read(ADDRESS_STATUS)
+
+
+# ============================================================================
+# Cases added since release 1.4
+# ============================================================================
+
+# The bench takes twelve runs at most, so the cases added since release 1.4
+# share one. Between them a core reset restores the registers and the load
+# addresses of power-on, and the stream returns to steady valid and ready.
+# Only the memories carry over.
+
+def test_added_cases():
+    case = Case("added_cases")
+    core_reset_flag_section(case)
+
+    case.core_reset(loss=False)
+    case.sink(ALWAYS)
+    case.source(ALWAYS)
+    statistics_in_pass_one_section(case)
     case.finish()
     return case
 
@@ -2060,7 +2229,7 @@ TESTS = {
     "specials":        test_specials,
     "review_cases":    test_review_cases,
     "held_row_ends":   test_held_row_ends,
-    "core_reset_flag": test_core_reset_flag,
+    "added_cases":     test_added_cases,
 }
 
 
