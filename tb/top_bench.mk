@@ -8,10 +8,11 @@
 # The locked top bench and cases expect STATUS bit 3 to read 0, as in release 1.4. Since
 # release 1.5 every core reset sets it, so the bench runs on a copy in build/top_bench. Two
 # patches make the copy: the bench takes its case folder from a define
-# (eco/core_reset_flag_bench.patch), and the STATUS reads expect the flag, with the flag's own
-# case added (eco/core_reset_flag_cases.patch). design.json names the copy.
+# (tb/top_bench_case_folder.patch), and the STATUS reads of the locked cases expect the flag
+# (tests/cases/top_core_reset_reads.patch). The copy also holds the case added_cases, which
+# is committed beside the locked cases. design.json names the copy.
 TOP_BENCH_DIR     := $(BUILD)/top_bench
-TOP_BENCH_PATCHES := eco/core_reset_flag_bench.patch eco/core_reset_flag_cases.patch
+TOP_BENCH_PATCHES := tb/top_bench_case_folder.patch tests/cases/top_core_reset_reads.patch
 
 .PHONY: top-bench top-case-diff top-case-diff-rejects
 
