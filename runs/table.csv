@@ -47,7 +47,7 @@ checks_1_2,both,checks,0.031,0.000,-0.002,,,,,2d3fb98,flat setup SS +30.5 ps; fl
 extraction_probe_1_2,bpe_top,timing,,,-0.001,,,,,2d3fb98,final layout of signoff_top_1_2 timed in the layout tool on its own extraction and on sign-off's SPEF: worst shift hold at FF +10.9 ps against -0.8 ps; tile pins 5.6 to 17.0 ps later on sign-off's; OpenROAD's extraction of the final DEF equals sign-off's SPEF line for line
 signoff_top_1_2a,bpe_top,signoff,0.032,0.000,0.006,0,0,26767,3788.9,c2dc3f2,whole sign-off PASS (no --record); pin stage and last hold stage on OpenROAD's extraction; 42 hold cells for 53 ends
 checks_1_2a,both,checks,0.032,0.000,-0.003,,,,,c2dc3f2,tile pins 10.2 / 10.6 / 12.1 ps apart at SS / TT / FF; earliest flops 10.2 / 10.5 / 12.3 ps; flat hold FF func +7.1 ps and shift -3.0 ps (FAIL: register port outputs; 19 ports under +5 ps)
-repeaters_1_1,bpe_top,repeaters,,,,,,31659,4189.0,9738797,release 1.1's top rebuilt; make repeater-report: 12963 repeaters on 3994 links, 7656 on 1020 links over 200 um; hops median 71.3 um; estimate 32.3 ohm/um against 23.9 on the long links' layers
+repeaters_1_1,bpe_top,repeaters,,,,,,31659,4189.0,9738797,"release 1.1's top rebuilt; make repeater-report: 12963 repeaters on 3994 links, 7656 on 1020 links over 200 um; hops median 71.3 um; estimate 32.3 ohm/um against 23.9 on the long links' layers"
 signoff_tile_1_2b,bpe_tile,signoff,0.034,0.000,0.010,0,0,31980,4323.3,eb5577a,whole sign-off PASS with --record; figures equal signoff_tile_1_1
 signoff_top_1_2b,bpe_top,signoff,0.032,0.000,0.006,0,0,26789,3790.5,eb5577a,whole sign-off PASS with --record; hold FF func +7.0 ps shift +6.1 ps; ir 0.944% VDD 0.841% VSS; 144.9 mW; hold buffers 2138; mutants 28/30 and 20/20
 checks_1_2b,both,checks,0.032,0.000,0.006,,,,,eb5577a,layouts of eb5577a built at df099ff; every check passes; pins 10.2 / 10.6 / 12.1 ps; flat setup SS +31.6 ps; flat hold FF +7.1 (func) +6.4 (shift) ps; clock-cell drop top 0.897%; checks-rejects and handoff-readback-rejects reject every planted fault
@@ -93,19 +93,19 @@ spares_1_4b,bpe_top,final,,,0.0075,,0,27014,,-,THREADS=4: grid from spares_1_4a'
 tree_1_4k,bpe_top,route,0.032,0.000,0.009,,0,26743,,c51b3cd,release 1.4's flow: the pin stage reads the tiles' mean again for every trial and routes the best trials in turn; branch 64 um with BUFx16f SLVT; pin stage pins 3.2 / 4.3 ps; gap +5.7 / -5.7 ps
 signoff_tile_1_4,bpe_tile,signoff,0.040,0.000,0.0072,0,0,31768,4349.2,c51b3cd,whole sign-off PASS with --record; layout byte for byte release 1.3's
 signoff_top_1_4,bpe_top,signoff,0.038,0.000,0.0093,0,0,26743,3842.7,c51b3cd,whole sign-off PASS with --record; hold FF func +9.6 ps shift +9.3 ps; ir 0.961% (VSS); 144.8 mW; 2017 hold cells; 325 clock cells; clock slew 32.1 ps
-checks_1_4,both,checks,0.038,0.000,0.0093,,,,,c51b3cd,make signoff's checks: pins 5.5 / 5.7 / 6.3 ps; flops 4.8 / 5.2 / 6.0 ps; gap +6.3 / -1.5 / -5.2 ps; top's part 309.0 ps; block skew 34.2 / 39.8 / 43.9 ps; flat setup SS +37.6 ps hold FF +9.0 / +9.3 ps; spare report FAIL on the top's flop reach (clk 510.0 um, reg_clk 34.8 um); every other check PASS; rejects of clock_tree, spare_report and handoff reject their faults
-handoff_1_4b,both,handoff,,,,,,,,c51b3cd,read-back at SS / TT / FF: every model check within 1.0 ps; tile views 3.3 / 1.9 / 0.8 ps, top views within 1.6 ps of sign-off; PASS
+checks_1_4,both,checks,0.038,0.000,0.0093,,,,,c51b3cd,"make signoff's checks: pins 5.5 / 5.7 / 6.3 ps; flops 4.8 / 5.2 / 6.0 ps; gap +6.3 / -1.5 / -5.2 ps; top's part 309.0 ps; block skew 34.2 / 39.8 / 43.9 ps; flat setup SS +37.6 ps hold FF +9.0 / +9.3 ps; spare report FAIL on the top's flop reach (clk 510.0 um, reg_clk 34.8 um); every other check PASS; rejects of clock_tree, spare_report and handoff reject their faults"
+handoff_1_4b,both,handoff,,,,,,,,c51b3cd,"read-back at SS / TT / FF: every model check within 1.0 ps; tile views 3.3 / 1.9 / 0.8 ps, top views within 1.6 ps of sign-off; PASS"
 release_1_4,both,signoff,0.038,0.000,0.0093,0,0,26743,3842.7,bc56548,fresh clone: make signoff SIGNOFF_ARGS=--release; SIGNOFF PASS at both levels with the release bars; record 18 of 18 at each; layouts byte for byte as the checkout's build of c51b3cd; every check passes but the spare report's top flop reach (exit 2); read-back PASS at SS / TT / FF; 48.7 min
 eco_1_5a,bpe_top_eco,eco,0.025,0.000,-0.1302,0,0,26743,3842.7,06dfb9c,first metal-only form: select undelayed; hold in shift mode -130.2 ps at FF from access_data[3] to the flag; 17 changed nets
 eco_1_5b,bpe_top_eco,eco,-0.1918,,0.0574,0,0,26743,3842.7,-,hold cell and five inverter pairs after the flag's AOI22; flat setup at SS -191.8 ps from the core reset through the chain; not kept
 eco_1_5c,bpe_top_eco,eco,0.0001,,0.0322,0,0,26743,3842.7,-,delay on the select alone with the first perform and reset nets tapped; flat setup at SS +0.1 ps; not kept
 eco_1_5d,bpe_top_eco,eco,0.0327,,0.0334,0,0,26743,3842.7,-,as kept with clock wires above M2 held 0.1 um wider in the scratch route; alignment at SS still +6.4 ps; not kept
 eco_1_5e,bpe_top_eco,eco,,,,,13,26743,3842.7,-,as kept with clock wires above M2 held 0.3 um wider; 13 routing violations in the scratch route
-signoff_eco_1_5,bpe_top_eco,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,a9d0eec,whole sign-off with --record; SIGNOFF PASS 31 passed; frozen: 0 cells added removed resized or moved, 30 nets rerouted = 30 changed nets; equiv and rtl 5616 of 5616 registers; DEF 5ac15647 GDS f5f06f5b netlist 9418e388
+signoff_eco_1_5,bpe_top_eco,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,a9d0eec,"whole sign-off with --record; SIGNOFF PASS 31 passed; frozen: 0 cells added removed resized or moved, 30 nets rerouted = 30 changed nets; equiv and rtl 5616 of 5616 registers; DEF 5ac15647 GDS f5f06f5b netlist 9418e388"
 checks_eco_1_5,bpe_top_eco,checks,0.0338,0.000,0.0091,,,,,26cd01d,project checks on the ECO top: pins 5.5 / 5.7 / 6.3 ps; alignment +6.4 / -1.5 / -5.2 ps; insertion 482.8 ps; block skew 34.2 / 39.8 / 43.8 ps; flat setup SS +33.8 ps hold FF +9.1 / +9.3 ps; four-state netlist 0 unknown; scan 8 chains; spare report OPEN on flop reach only; read-back within 1.1 ps; every check PASS
 eco_paths_1_5,bpe_top_eco,eco,0.0338,,0.0323,,,,,26cd01d,slack through the 30 changed nets flat: setup SS +33.8 ps (read leg); hold FF +44.5 ps func and +32.3 ps shift
 ci_1_5,both,ci,,,,,,,,26cd01d,.ci/run on a clean clone with an empty home: make test passed; 14.9 min while the release run shared the cores
-release_1_5,both,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,26cd01d,fresh clone: make signoff SIGNOFF_ARGS=--release; bpe_tile SIGNOFF PASS 28; bpe_top_eco SIGNOFF PASS 32; record 18 of 18 each; frozen 0 cells changed 30 nets rerouted; release 1.4 layouts and the ECO's byte for byte; every check PASS, spare flop reach OPEN (signoff/pending); exit 0; 82.0 min
+release_1_5,both,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,26cd01d,"fresh clone: make signoff SIGNOFF_ARGS=--release; bpe_tile SIGNOFF PASS 28; bpe_top_eco SIGNOFF PASS 32; record 18 of 18 each; frozen 0 cells changed 30 nets rerouted; release 1.4 layouts and the ECO's byte for byte; every check PASS, spare flop reach OPEN (signoff/pending); exit 0; 82.0 min"
 hold_bars_1_5,both,build,,,,,,,,6db6cdf,release 1.5's layouts at 8 threads: release 1.4's tile and top byte for byte (release_1_4.sha256); ECO DEF 5ac15647 GDS f5f06f5b netlist 9418e388; signoff --only parasitics on bpe_tile (202 s) and bpe_top_eco (737 s): SIGNOFF PARTIAL with 3 of 3 items each
 hold_bars_flat_1_5,bpe_top_eco,checks,0.0338,0.000,0.0091,,,,,6db6cdf,make check-flat_timing TOP_SIGNOFF=bpe_top_eco with hold at FF held to +5 ps: setup SS +33.8 ps; hold FF +9.1 ps func and +9.3 ps shift; PASS; planted stronger port buffer rejected at hold FF +2.9 ps
 hold_bars_eco_paths_1_5,bpe_top_eco,eco,0.0338,,0.0323,,,,,85e9f6e,make eco-paths with setup 0 and hold at FF +5 ps and no untimed net but ties: setup SS +33.8 ps; hold FF +44.5 ps func and +32.3 ps shift; 9 tie nets untimed; PASS; planted faults rejected: setup SS -87.2 ps; hold FF shift +3.4 ps; open read leg
