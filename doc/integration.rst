@@ -415,7 +415,11 @@ between the trees within the specification's limits. The crossings between the c
 in any mode, so a capture that pulses both clocks gives undefined values, and the pattern generator is told that the
 two clocks never capture together. With ``test_mode`` = 1 the reset synchronizers are bypassed and the reset ports act
 directly, so the tester holds ``rst_n`` and ``reg_rst_n`` at 1 during shift. ``scan_en`` reaches every scanned flop
-through a buffer tree inside the block, and the chip holds it and ``test_mode`` static within each step.
+through a buffer tree inside the block, and the chip holds it and ``test_mode`` static within each step. ``clk``,
+``reg_clk`` and ``scan_clk`` are low whenever ``scan_en`` or ``test_mode`` changes.
+
+Shift does not access the memories. A capture, or the first edges of ``clk`` after a shift, can write them, so their
+contents are undefined after a scan test and are loaded again.
 
 9 Resets
 ========

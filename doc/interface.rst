@@ -164,7 +164,8 @@ A row group uses the register values that stand after the edge at which its firs
 A beat crosses ``m_axis`` at a rising edge of ``clk`` that ends a cycle with ``m_axis_tvalid`` and ``m_axis_tready``
 both 1. While ``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0 the beat holds. ``m_axis_tvalid`` comes from a register
 and is 0 in any cycle in which ``rst_n`` is 0. Output beats leave in the order of the row groups, and within a group in
-beat order.
+beat order. With no holds, the output beat that depends on the data beat accepted at edge a (the last beat of a matrix
+group, or a pass-2 beat) is presented (``m_axis_tvalid`` = 1) right after edge a + 16, in every mode.
 
 Every output beat carries the result beat of all eight tiles. Its fields are formed as follows, where ``res_*`` of
 tile t are the tile's east ports (section 2.3).
@@ -204,18 +205,20 @@ Phase       ``reg_req``  ``reg_ack``  Action
                                       write, ``reg_wdata``.
 2 request   1            0            The unit performs the access once, in one cycle of the core domain. The user
                                       holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
-3 ack       1            1            The access is done. For a read, ``reg_rdata`` holds the value read. The user
-                                      drops ``reg_req``.
+3 ack       1            1            The access is done. For a read, ``reg_rdata`` holds the value read. After a
+                                      write, the value of ``reg_rdata`` is free. The user drops ``reg_req``.
+                                      ``reg_write``, ``reg_addr`` and ``reg_wdata`` may change.
 4 release   0            1            The unit drops ``reg_ack``, which returns the port to phase 1.
 ==========  ===========  ===========  ================================================================================
 
 The unit samples the port's inputs and changes its outputs at rising edges of ``reg_clk``. The user does not raise
-``reg_req`` again before ``reg_ack`` is 0. ``reg_rdata`` is valid while ``reg_ack`` is 1. The number of cycles in each
+``reg_req`` again before ``reg_ack`` is 0. For a read, ``reg_rdata`` is valid while ``reg_ack`` is 1. The number of cycles in each
 phase depends on the two clocks and is not fixed.
 
 Inside the unit, the register domain registers ``reg_req``, its request to the core and ``reg_ack``. The request and
-the core's acknowledge cross through two-flop synchronizers (wrapper ``bpe_sync``). Address, write flag, write data and
-read data cross as qualified data, held stable by the handshake. The register domain sends no new request to the core
+the core's acknowledge cross through two-flop synchronizers (wrapper ``bpe_sync``). The register domain takes its own
+copies of address, write flag and write data once, in phase 2. These copies and the read data cross as qualified data,
+held stable by the handshake. The register domain sends no new request to the core
 until the core's acknowledge of the previous one has returned to 0.
 
 4.2 Register Map

@@ -1218,8 +1218,9 @@ from ``rst_n`` and              at most 1,176 ps without clock       The resets 
 ``reg_rst_n``                   latency, no hold check               through two-flop synchronizers, whose output also
                                                                      gates ``s_axis_tready`` and ``m_axis_tvalid``.
 between ``clk`` and             at most 1,176 ps without clock       Request and acknowledge cross through two-flop
-``reg_clk``, both ways          latency, no hold check               synchronizers, and address and data stay stable for
-                                                                     the whole handshake.
+``reg_clk``, both ways          latency, no hold check               synchronizers, and the register domain's copies of
+                                                                     address and data stay stable for the whole
+                                                                     handshake.
 ==============================  ===================================  =====================================================
 
 The top has two combinational paths from a port to a port, ``rst_n`` to ``s_axis_tready`` and ``rst_n`` to
