@@ -253,11 +253,11 @@ check-flat_timing-rejects:
 	$(call plant,$(TILE_NETLIST),$(FLAT_DIR)_fault/slow_root.v,tests/cases/checks/flat_timing_slow_tile_root.sed)
 	$(call must_fail,$(call flat_run,scripts/check_flat_timing.tcl,FF,func,$(FLAT_DIR)_fault/slow_root.v,$(FLAT_DIR)_fault),\
 	  $(FLAT_DIR)_fault/flat_timing.log,the tile's clock root made a delay cell)
-	$(call plant,$(TOP_NETLIST),$(FLAT_DIR)_fault/fast_port_buffer.v,tests/cases/checks/flat_timing_fast_port_buffer.sed)
-	$(call must_fail,$(call flat_run_top,scripts/check_flat_timing.tcl,FF,func,$(FLAT_DIR)_fault/fast_port_buffer.v,$(FLAT_DIR)_fault),\
-	  $(FLAT_DIR)_fault/flat_timing_margin.log,a stronger buffer on the worst hold path's port)
+	$(call plant,$(TOP_NETLIST),$(FLAT_DIR)_fault/fast_launch_flop.v,tests/cases/checks/flat_timing_fast_launch_flop.sed)
+	$(call must_fail,$(call flat_run_top,scripts/check_flat_timing.tcl,FF,func,$(FLAT_DIR)_fault/fast_launch_flop.v,$(FLAT_DIR)_fault),\
+	  $(FLAT_DIR)_fault/flat_timing_margin.log,a stronger flop at the start of the worst hold path)
 	@grep -q "^FAIL flat_timing: FF func: hold WNS +[0-4]\.[0-9] ps below +[0-9.]* ps$$" $(FLAT_DIR)_fault/flat_timing_margin.log \
-	  || { echo "FAIL: a stronger buffer on the worst hold path's port was not rejected by the margin alone"; exit 1; }
+	  || { echo "FAIL: a stronger flop at the start of the worst hold path was not rejected by the margin alone"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # clock_cell_drop: sign-off's drop maps of both levels, added up
