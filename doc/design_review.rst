@@ -312,14 +312,14 @@ project's checks (section 12.3) and the run records that cover each case.
        (run signoff_eco_1_5), and the clock-tree check on the ECO's top (run checks_eco_1_5 against checks_1_4).
        Its pins, earliest flops, insertion and top's part equal release 1.4's. The alignment at SS is +6.4 ps
        against +6.3 ps, through the new wires' coupling to two clock trunk wires, and stays listed as a miss of the
-       target (specification, section 14.5).
+       target (run record of release 1.5's change).
    * - E2
      - An OA21 with an inverter on the spare flop's QN stores the flag's complement, and the other wiring clears the
        flag during reset, so the ECO's netlist is not equal to the patched RTL register by register.
      - medium
      - The spare flop holds the flag itself. Its D is an AOI22xp5 of the synchronized reset and QN with the delayed
        clear, whose ``perform`` term contains the reset, so the next state is 1 in reset whatever the clear. The
-       checkers match the flop with the RTL's flag register without a pairing by name (specification, section 14.2).
+       checkers match the flop with the RTL's flag register without a pairing by name (specification, section 14.3).
      - sign-off's equivalence and RTL checks on ``bpe_top_eco``, 5,616 of 5,616 registers with nothing undecided
        (run signoff_eco_1_5). The project's own equivalence check was tried on the top and did not serve, since it
        found no partner for 11,279 registers, so it is not run on the top.
@@ -329,9 +329,10 @@ project's checks (section 12.3) and the run records that cover each case.
      - medium
      - The flag enters the read multiplexer's bit-3 leg through an OA21x2 on the OA332's C2 input, whose C1 is the
        inverted ``perform`` term, so ``read_data[3]`` loads only in the cycle in which the access is performed
-       (specification, section 14.2; interface specification, section 6).
-     - the core reset during a crossing ``STATUS`` read in ``+test=core_reset_flag``, and sign-off's crossings check
-       and equivalence check on ``bpe_top_eco`` (run signoff_eco_1_5)
+       (specification, section 14.3; interface specification, section 6).
+     - the core reset during a crossing ``STATUS`` read in ``+test=core_reset_flag``, since release 1.6 part of
+       ``+test=added_cases``, and sign-off's crossings check and equivalence check on ``bpe_top_eco`` (run
+       signoff_eco_1_5)
    * - E4
      - The frozen check's start was the layout tool's database, which sign-off's tools cannot read, so the check fails
        on every run.
@@ -352,5 +353,5 @@ project's checks (section 12.3) and the run records that cover each case.
      - low
      - The fallback has a ``[frozen]`` table of its own, which keeps the placement, the ports, the pins and the
        outline and lists the new cells and the fill cells that they replace under ``except``, each with its reason.
-       It is used only if the metal-only form misses timing (specification, section 14.5).
+       It is used only if the metal-only form misses timing (run record of release 1.5's change).
      - No run. The fallback was not used, because the metal-only form met timing, so its frozen check was not run.

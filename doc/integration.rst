@@ -14,8 +14,8 @@ only the top's ports. Each tile is 61.452 x 122.904 um (the specification, secti
 
 These notes describe release 1.1, whose tile was redrawn for area and whose top was redrawn around the smaller tile.
 Both levels gave SIGNOFF PASS (runs signoff_tile_1_1 and signoff_top_1_1), and the project's own checks passed on the
-same routed layouts (run checks_1_1). Every figure below names its run. Release 1.5 adds ``STATUS.core_reset`` to the
-top by a metal-only change on release 1.4's top, and section 12 gives how it is built and which views change.
+same routed layouts (run checks_1_1). Every figure below names its run. Release 1.6 lays the top out again with the RTL's
+own ``STATUS.core_reset``, and section 12 gives what changes for the chip.
 
 2 Hand-off Views
 ================
@@ -25,7 +25,7 @@ top by a metal-only change on release 1.4's top, and section 12 gives how it is 
 
 ``make handoff`` writes the views of both levels from the routed layouts into ``build/handoff/<level>/``, where the
 level is ``bpe_top`` or ``bpe_tile``. The top's files are listed below. The tile's have the same names with
-``bpe_tile`` in place of ``bpe_top``. In release 1.5 the top's views come from the ECO's layout (section 12.2).
+``bpe_tile`` in place of ``bpe_top``.
 
 =====================  =================  =====  ============================================  ===================
 File                   Corner             Mode   Contents                                      Use at the chip
@@ -478,10 +478,8 @@ few ungated clock leaves that drive flops, so most top registers lie far from a 
 in release 1.4, run checks_1_4). A change that needs a top flop far from these uses a spare flop's clock as it stands
 and a repeater on the data, or a new base layer.
 
-Release 1.5 uses 15 of the top's spares in clusters 22 to 27 for ``STATUS.core_reset``. They are the spare flop
-``spare_22_flop0``, an AOI22xp5, two NOR2x1, nine INVx1, an HB1xp67 and an OA21x2, and 563 spares are left (the
-specification, section 14.4). The used spares' inputs no longer sit on the tie nets, and their outputs drive the
-change's nets.
+Release 1.5 used 15 of the top's spares for ``STATUS.core_reset`` (the specification, section 14.3). The top of release
+1.6 is laid out anew from RTL that holds the flag, so all 578 of its spares are free.
 
 11 Limits of the Views
 ======================
@@ -516,76 +514,45 @@ Liberty views     The timing models hold the ``func`` mode. The shift mode is ti
                   the ``shift`` constraints with the netlists and parasitics.
 ================  =======================================================================  ======================
 
-12 Release 1.5
+12 Release 1.6
 ==============
 
-12.1 Build
-----------
+12.1 Changes
+------------
 
-Release 1.5 adds ``STATUS.core_reset`` to release 1.4's top (commit bc56548) with spare cells and new metal only. Every
-cell keeps its master and place, and the tile is unchanged. The repository's RTL, benches and layout scripts stay as in
-release 1.4, so make rebuilds release 1.4's layouts byte for byte, and the change is built from them by the targets
-below, each from the output of the one before (the specification, section 14.3).
+Release 1.6 mends two faults of the RTL and lays the top out again from RTL that holds ``STATUS.core_reset``, which
+release 1.5 added by a metal-only change. A statistics load that meets a layer-norm pass 1 under way now leaves that
+group its row statistics, and the next group starts from the first row of the new contents (the interface
+specification, section 6). The assertions of both levels are disabled in scan shift, which matters to a chip whose own
+RTL simulations shift with the block's assertions on (the specification, section 4.6). The flag behaves as in release
+1.5.
 
-================  =========================================================  ===========================================
-Target            Work                                                       Output
-================  =========================================================  ===========================================
-``eco-source``    applies the patches in ``eco/`` (RTL, reference model,     ``build/bpe_top_eco/src``
-                  bench and cases) to a copy of the sources
-``eco-synth``     synthesizes the patched copy with the top's synthesis      ``build/bpe_top_eco/synth/bpe_top.v``
-                  step, for equivalence
-``eco-layout``    wires the spares on release 1.4's final top DEF, routes    ``build/bpe_top_eco/final/bpe_top.def``,
-                  the changed nets alone in a scratch run and splices them   ``bpe_top.gds`` and ``bpe_top.v``
-                  into that DEF
-``eco-paths``     times the paths through the changed nets flat with the     slack tables in
-                  tiles at SS and FF in both modes, on sign-off's            ``build/bpe_top_eco/reports``
-                  parasitics of the ECO
-``eco-picture``   draws the changed nets and the used spares on the ECO's    ``doc/images/bpe_top_eco.png``
-                  layout
-================  =========================================================  ===========================================
+The tile's netlist and layout are release 1.4's, byte for byte, and so are its views. The top is a new layout by the
+flow of release 1.4 with release 1.4's outline, floorplan, macro places, bumps, supply pins and order of signal pins.
+The pin placer puts 589 of the 1,192 signal pins elsewhere along their edges, which the table lists against release
+1.4 and 1.5. A chip that integrated either takes the top's new abstract, netlist, GDS, parasitics, timing models and
+constraints, and routes to the new pin places.
 
-The ECO has a build folder of its own, ``build/bpe_top_eco``. ``eco-layout`` reads release 1.4's final top layout in
-``build/bpe_top/final`` and writes only under ``build/bpe_top_eco``. It needs the tile's and the top's final layouts of
-release 1.4 first, which make builds from the repository when they are missing. ``eco-paths`` reads the parasitics of
-the ECO's sign-off run, which must come first, and ``eco-picture`` reads the ECO's layout as it stands. ``make test``
-runs ``function-eco``, the bench of the patched copy under the ECO's sign-off configuration, after the benches of
-release 1.4's tile and top.
+====================================  =====  ===================================================
+Pins                                  Count  Move along the edge
+====================================  =====  ===================================================
+``m_axis_*`` (east)                   579    3.584 um south
+``scan_out`` (east)                   4      0.256 um south to 3.584 um south, or 0.512 um north
+``reg_clk``, ``scan_clk`` (west)      2      4.608 um north
+``rst_n``, ``reg_rst_n`` (west)       2      3.328 and 2.816 um north
+``test_mode`` (west)                  1      3.072 um north
+``scan_en`` (west)                    1      5.632 um south
+====================================  =====  ===================================================
 
-12.2 Views
-----------
+12.2 Build and Sign-off
+-----------------------
 
-The views of release 1.5 are listed below. The top's come from the ECO's layout and the tile's are release 1.4's. The
-project's checks and hand-off targets judge the ECO's top when ``TOP_SIGNOFF=bpe_top_eco`` is given, and they then write
-under ``build/bpe_top_eco``. ``make handoff TOP_SIGNOFF=bpe_top_eco`` writes the views of both levels into
-``build/bpe_top_eco/handoff/<level>/`` with the names of section 2.1, and the top's DEF is
-``build/bpe_top_eco/final/bpe_top.def``.
+``make signoff`` builds both levels to GDS, checks the tile's final layout against release 1.4's sums in
+``signoff/release_1_4.sha256``, runs sign-off with ``signoff/bpe_tile.toml`` and ``signoff/bpe_top.toml``, and runs the
+project's checks on the top. The top bench runs on a copy that ``make top-bench`` makes, because the locked cases
+expect ``STATUS`` bit 3 to read 0 (the specification, section 12.2). ``make handoff`` writes the views of both levels
+under ``build/handoff/<level>/`` as section 2 gives.
 
-======================================  ===============================================================================
-View                                    Release 1.5
-======================================  ===============================================================================
-top's netlist, GDS and abstract (LEF)   the ECO's, written from ``build/bpe_top_eco/final``, whose DEF the ECO's
-                                        sign-off reads. The ports, pins and outline are release 1.4's, which the frozen
-                                        check keeps.
-top's SPEF at SS, TT and FF             extracted from the ECO's DEF
-top's timing models and SDC             written from the ECO's layout and parasitics
-tile's views                            release 1.4's, from the tile's final layout, which the change leaves as it is
-======================================  ===============================================================================
-
-A chip that integrated release 1.4 keeps its floorplan, pin places and bump grid, and takes the top's new netlist, GDS
-and parasitics. The read-back of section 2.2 on the ECO's views passed as a step of the project's checks on the ECO's
-top (run checks_eco_1_5).
-
-12.3 Sign-off
--------------
-
-``make signoff`` builds both levels of release 1.4 and then the ECO. It checks release 1.4's layouts against
-``signoff/release_1_4.sha256``, runs sign-off with ``signoff/bpe_tile.toml`` and ``signoff/bpe_top_eco.toml``, and runs
-the project's checks on the ECO's top, ``eco-paths`` and ``eco-picture`` among them. The ECO's configuration holds the
-top's limits and a ``[frozen]`` table that starts from release 1.4's final top DEF and keeps the base layers, the clock
-tree, the ports, the pins and the outline (the specification, section 14.5). ``make signoff-top-base`` signs off release
-1.4's tile and top with their checks in the same way.
-
-The ECO's sign-off with ``--record`` gave SIGNOFF PASS with 31 checks passed (run signoff_eco_1_5), and the project's
-checks on the ECO's top all passed but the spare flop reach, which stays open as in release 1.4 (run checks_eco_1_5).
-The release run from a clone, ``make signoff SIGNOFF_ARGS=--release`` (run release_1_5), gave SIGNOFF PASS for
-``bpe_tile`` and ``bpe_top_eco`` with the release bars, and ended with status 0 with the spare flop reach open.
+Release 1.5's change is built at commit d628da6 by ``make eco-layout`` and judged with ``signoff/bpe_top_eco.toml``.
+Its patches and scripts stay in the tree, and the Makefile of release 1.6 leaves them out (the specification, section
+14.3).

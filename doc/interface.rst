@@ -97,8 +97,8 @@ outputs that an input (``rst_n``) reaches without a register.
 2.2 West Links
 --------------
 
-A beat is consumed at a rising edge that ends a cycle with enable = 1 and ``grad_valid`` = 1. In every cycle out of
-reset, whether or not a beat is consumed, the three valids take one of the combinations below. Every link that the
+A beat is consumed at a rising edge that ends a cycle with enable = 1 and ``grad_valid`` = 1. In every functional cycle
+out of reset, whether or not a beat is consumed, the three valids take one of the combinations below. Every link that the
 beat's mode uses has its valid at 1 together with ``grad_valid``, and a link that the mode does not use has its valid
 at 0.
 
@@ -114,7 +114,8 @@ no beat                   0               0               0
 A beat offered while enable is 0 is not consumed, and the sender holds it. The data of a beat (``grad_data``,
 ``grad_last``, ``grad_pass``, ``grad_mode``, ``opnd_data``, ``opnd_scale`` and ``wt_data``) are sampled at the edge that
 consumes it. The tile asserts these rules, the gap G before pass 2, the order of passes and that ``grad_mode`` is never 3
-on a valid beat (the specification, section 4.6).
+on a valid beat (the specification, section 4.6). The rules and the assertions apply to functional cycles out of reset.
+In scan shift (``scan_en`` = 1) the tester drives every port, and the assertions are disabled.
 
 2.3 East Link
 -------------
@@ -242,7 +243,7 @@ Address  Name           Access           Reset value
                         clears
 =======  =============  ===============  ==========================
 
-The reset value of ``STATUS`` holds ``STATUS.core_reset``, which release 1.5 adds (section 4.5). Release 1.4's top
+The reset value of ``STATUS`` holds ``STATUS.core_reset``, which release 1.5 added (section 4.5). Release 1.4's top
 (commit bc56548) has no such bit, and its ``STATUS`` reads 0x00000000 after a core reset.
 
 4.3 Fields
@@ -264,9 +265,10 @@ Register       Bits    Field           Meaning
 ``STATUS``     0       busy            read only, section 4.4.
 ``STATUS``     1       refused         set by a refused write, cleared by a write with bit 1 = 1.
 ``STATUS``     2       full            read only, 1 while all eight holding registers of row statistics are full.
-                                       It falls at every statistics load beat and after pass 1 of every layer-norm
-                                       group, and rises once the read-ahead has filled the eight registers again.
-                                       Section 5.1 gives its value after a core reset.
+                                       It falls after pass 1 of every layer-norm group and at every statistics load
+                                       beat, except a load beat that meets a layer-norm pass 1 that has sent some but
+                                       not all of its beats. It rises once the read-ahead has filled the eight
+                                       registers again. Section 5.1 gives its value after a core reset.
 ``STATUS``     3       core_reset      set by every core reset, cleared by a write with bit 3 = 1, section 4.5.
 ``SIGNATURE``  31:0    signature       memory signature (the specification, section 5.8). A write of any value
                                        clears it.
@@ -302,9 +304,9 @@ core reset and undone by it (section 6) leaves the flag at 1.
 A driver that clears the flag before it writes the configuration, and reads ``STATUS`` after its last write, finds bit
 3 at 1 when a core reset came between the clear and the read. The configuration is then to be written again.
 
-The flag belongs to release 1.5, whose top adds it by a metal-only change on release 1.4's top (the specification,
-section 14). Release 1.4's top (commit bc56548) has no flag, and its ``STATUS`` bit 3 reads 0 in every case of this
-document.
+Release 1.5 added the flag by a metal-only change on release 1.4's top, and the top is now laid out from RTL that holds
+it (the specification, section 14). Release 1.4's top (commit bc56548) has no flag, and its ``STATUS`` bit 3 reads 0 in
+every case of this document.
 
 5 Resets
 ========
@@ -364,7 +366,7 @@ their domains.
 
 The table lists every pair of requests that can meet on one address or resource, with the outcome. Where the outcome
 depends on an order that the user cannot see, the table says that the order is free. The rows on ``STATUS.core_reset``
-give release 1.5's behaviour. Release 1.4's top reads bit 3 of ``STATUS`` as 0 in each of them.
+give the behaviour since release 1.5. Release 1.4's top reads bit 3 of ``STATUS`` as 0 in each of them.
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +380,15 @@ give release 1.5's behaviour. Release 1.4's top reads bit 3 of ``STATUS`` as 0 i
    * - Load beats of two kinds, interleaved
      - Each kind keeps its own address counter. Neither disturbs the other.
    * - Statistics load beat and the read-ahead of row statistics
-     - Every statistics load beat sets q to 0 and empties the holding registers. Nothing is read ahead from the first
-       statistics load beat until its beat with ``s_axis_tlast`` = 1 has been written. A word read ahead before the
-       load is never used.
+     - Every statistics load beat sets q to 0 and empties the holding registers, unless it meets a layer-norm pass 1
+       that has sent some but not all of its beats. That group's words then stay in the holding registers, and the
+       end of its pass 1 sets q to 0 and empties them. Nothing is read ahead from the first statistics load beat until
+       its beat with ``s_axis_tlast`` = 1 has been written. A word read ahead before the load is used only by the group
+       that had started with it.
    * - Statistics load and a layer-norm group
-     - Stream order. A group whose first beat is accepted before the first load beat uses the old words. A group
-       accepted after the beat with ``s_axis_tlast`` = 1 uses the new words, starting from q = 0. A group already in
-       pass 2 keeps the r it latched.
+     - Stream order. A group whose first beat is accepted before the first load beat uses the old words, wherever its
+       later pass-1 beats stand against the load. A group accepted after the beat with ``s_axis_tlast`` = 1 uses the
+       new words, starting from q = 0. A group already in pass 2 keeps the r it latched.
    * - Layer-norm group sent between the first and the last beat of a statistics load
      - The group waits for the end of the load, which stands behind it in the stream, so the input stops for good.
        The stream must not do this. Matrix and softmax groups may stand there.

@@ -451,7 +451,8 @@ pass-2 beat has passed the stages that read them.
 4.6 Assertions
 --------------
 
-The tile's RTL asserts the link rules of the interface specification, section 2.2, in every cycle out of reset. It also
+The tile's RTL asserts the link rules of the interface specification, section 2.2, in every functional cycle out of
+reset. It also
 asserts that no pass-2 beat arrives fewer than G enabled cycles after the last pass-1 beat of its row, that a pass-2 row
 follows a pass-1 row of the same mode, that ``grad_mode`` is never 3 on a valid beat, and that the lanes and the
 elementwise unit never present a result in the same cycle. The units of the tile assert the rules below.
@@ -469,7 +470,12 @@ Assertion          Unit              Rule
                    line              stage holds one result
 =================  ================  ===========================================================================
 
-The testbenches run with these assertions.
+The testbenches run with these assertions, and so do the top's, that every tile's west ready equals the top's enable and
+that the tiles present their results in lockstep. Each assertion is disabled while its domain is in reset and while
+``scan_en`` is 1, and the top's also while ``test_mode`` is 1. In shift every clock gate is open through its test enable
+and the tester drives every port, so the registers run whatever their functional enables, and nothing that the
+assertions guard holds there. After a scan test both resets give a working unit, and the assertions apply to the
+functional cycles out of reset. The tile has no ``test_mode`` input, so its assertions stay enabled in a capture cycle.
 
 5 Top
 =====
@@ -544,7 +550,8 @@ Each memory kind has its own write address counter. The counter is 0 after a cor
 ``s_axis_tlast`` = 1. Each load beat writes the counter's address and increments it modulo 256. Load beats of one kind
 may be interleaved with beats of other kinds, and each kind keeps its own counter.
 
-A statistics load beat also sets the row index q to 0 and marks the holding registers empty (section 5.6).
+A statistics load beat also sets the row index q to 0 and, unless a layer-norm pass 1 is under way, marks the holding
+registers empty (section 5.6).
 
 5.5 Row Groups and Passes
 -------------------------
@@ -592,7 +599,12 @@ ahead in every cycle in which all of the following hold:
   written,
 - no statistics load beat or exercise read uses the statistics memory in that cycle.
 
-A statistics load beat marks the holding registers empty, so a word read ahead before the load is never used.
+A statistics load beat marks the holding registers empty, so a word read ahead before the load is never used by a group
+that starts after it. A layer-norm pass 1 that has sent some but not all of its beats is the exception. Its first beat
+waited for the full holding registers, and the tiles latch r from them with its last beat, so a statistics load beat
+in that time keeps them full and marks a restart. The end of that pass 1 then sets q to 0 instead of stepping it and
+marks the registers empty, so the group uses the words that it started with, and the next group reads the new contents
+from word 0.
 
 5.7 Flow Control and Output
 ---------------------------
@@ -1475,6 +1487,12 @@ Release 1.4 keeps the tile's layout and lays the top out again with the tile clo
 578 spares and no cell serving spares alone (run signoff_top_1_4). The top took 198 more hold cells than release 1.3 and
 147 fewer clock cells. The block holds 280,887 placed cells without spares and 284,209 with them.
 
+Release 1.6 keeps the tile's layout and lays the top out again from RTL that holds ``STATUS.core_reset`` and the
+sequencer's restart mark. The top's kinds are: synthesized logic 11,328, timing repair 12,562, design-rule repair 650,
+hold buffers 1,782, clock tree 506, port buffers 46, scan lockup latches 10 and ties 3, a planned size of 26,887 within
+26,910, with 578 spares and no cell serving spares alone (run checks_1_6). The block holds 281,031 placed cells without
+spares and 284,353 with them.
+
 12 Verification and Sign-off
 ============================
 
@@ -1489,31 +1507,43 @@ sections 4 and 5. It comes before the RTL, and both testbenches check every resu
 
 The self-checking top-level testbench is written from this specification and the interface specification, by an author
 other than the RTL's. It reaches no signal inside the design and checks every output beat and register read against the
-model. Its eleven runs are listed below.
+model. Its runs are listed below.
 
-=========================  =========================================================================================
-Run                        Covers
-=========================  =========================================================================================
-``+test=workload``         sustained matrix rows of 1,024 elements with ``CONTROL.exercise`` = 1 and every memory
-                           loaded, prints ``FIGURE macs_per_cycle`` (at least 92), gives the power virus's activity
-``+test=softmax``          softmax groups of several lengths and scales, the first after reset, matrix rows between
-``+test=layer_norm``       layer-norm groups, the first after each reset and after a change of ``ROW_LEN``, the row
-                           index past 32 groups, groups after a new statistics load
-``+test=row_lengths``      ``ROW_LEN`` of 4, 28 and 1,024 in every mode, rows of one beat after longer rows
-``+test=backpressure``     stalls of both streams in many patterns, in every mode, with and without the memory check,
-                           and ``MODE`` or ``ROW_LEN`` written while the output holds the tiles between two groups,
-                           which then meet inside the held tiles
-``+test=loads``            memory loads against reads in stream order, interleaved kinds, load counters, statistics
-                           loads against the read-ahead
-``+test=registers``        reset values, every register, refused writes, ``STATUS``, ``SIGNATURE``, writes while busy
-``+test=resets``           each reset alone in mid-traffic at many phases, with an access in the first cycle after it
-``+test=specials``         special operands, scales and results, overflow, cancellation and rounding ties
-``+test=review_cases``     the failing cases of the design review
-``+test=held_row_ends``    rows of two beats meet one-beat rows inside the held tiles: ``ROW_LEN`` is written while
-                           the output holds the tiles, and the output is released and held again at 30 points; a
-                           guard first pins the number of beats that enter the held tiles (release 1.2, beside the
-                           locked cases)
-=========================  =========================================================================================
+==================================  ====================================================================================
+Run                                 Covers
+==================================  ====================================================================================
+``+test=workload``                  sustained matrix rows of 1,024 elements with ``CONTROL.exercise`` = 1 and every
+                                    memory loaded, prints ``FIGURE macs_per_cycle`` (at least 92), gives the power
+                                    virus's activity
+``+test=softmax``                   softmax groups of several lengths and scales, the first after reset, matrix rows
+                                    between
+``+test=layer_norm``                layer-norm groups, the first after each reset and after a change of ``ROW_LEN``, the
+                                    row index past 32 groups, groups after a new statistics load
+``+test=row_lengths``               ``ROW_LEN`` of 4, 28 and 1,024 in every mode, rows of one beat after longer rows
+``+test=backpressure``              stalls of both streams in many patterns, in every mode, with and without the memory
+                                    check, and ``MODE`` or ``ROW_LEN`` written while the output holds the tiles between
+                                    two groups, which then meet inside the held tiles
+``+test=loads``                     memory loads against reads in stream order, interleaved kinds, load counters,
+                                    statistics loads against the read-ahead
+``+test=registers``                 reset values, every register, refused writes, ``STATUS``, ``SIGNATURE``, writes
+                                    while busy
+``+test=resets``                    each reset alone in mid-traffic at many phases, with an access in the first cycle
+                                    after it
+``+test=specials``                  special operands, scales and results, overflow, cancellation and rounding ties
+``+test=review_cases``              the failing cases of the design review
+``+test=held_row_ends``             rows of two beats meet one-beat rows inside the held tiles: ``ROW_LEN`` is written
+                                    while the output holds the tiles, and the output is released and held again at 30
+                                    points; a guard first pins the number of beats that enter the held tiles (release
+                                    1.2, beside the locked cases)
+``+test=added_cases``               the cases added after the lock. First ``STATUS.core_reset`` after core resets in
+                                    mid-traffic, a register reset alone, clears, writes with bit 3 = 0, a read in the
+                                    first core cycle after a reset, and a core reset against a ``STATUS`` write in phase
+                                    2 and against a crossing ``STATUS`` read (section 14). Then, after a core reset,
+                                    statistics loads of one to twelve beats after every pass-1 beat but the last of
+                                    layer-norm groups at ``ROW_LEN`` 8 and 16, with two groups after each, and as
+                                    controls after the last pass-1 beat and inside pass 2, two loads in one pass 1, a
+                                    load among weight beats and ``STATUS`` reads inside open loads (section 5.6)
+==================================  ====================================================================================
 
 The tile has a testbench of its own, also written from the specification by an author other than the tile's. It checks
 every result, the ready latency of one cycle and the latency L at the tile's ports. Its runs are listed below.
@@ -1529,6 +1559,8 @@ Run                        Covers
 ``+test=stalls``           ``res_ready`` stalls of one and many cycles from every phase of a row, the gap and pass 2
 ``+test=latency``          isolated rows in every mode, prints ``FIGURE tile_latency``
 ``+test=reset``            ``rst_n`` in every phase of a row, while held, and a beat in the first cycle after it
+``+test=shift``            the reset run with 100 cycles of scan shift before each reset, every input at random, and
+                           every result after the reset checked
 ``+test=stall_random``     the rows of ``mixed`` under random stalls
 ``+test=workload``         matrix rows without gaps or stalls, prints ``FIGURE tile_macs_per_cycle``, gives the
                            tile's activity for its power and drop
@@ -1575,8 +1607,12 @@ top's testbench catches 28 of 30 mutants and 20 of 20 in control (run signoff_to
 equivalent mutants of stage A above. The case's hit still rests on where the rows meet the hold, and no assertion in the
 design guards it.
 
-Release 1.5's bench is a patched copy of this one that adds the case ``+test=core_reset_flag`` for ``STATUS.core_reset``
-(section 14.5). The bench and cases in the repository stay as they are and keep judging release 1.4.
+The locked top bench and its cases expect ``STATUS`` bit 3 to read 0, as in release 1.4, and the bench reads its cases
+from ``tests/cases/top``. It therefore runs on a copy that ``make top-bench`` makes in ``build/top_bench`` with two
+patches, one that lets the define ``CASE_FOLDER`` name the case folder and one that makes the 59 ``STATUS`` reads of the
+locked cases expect the flag. ``make top-case-diff`` requires the copy's cases to be what the generator writes and to
+differ from the locked cases only in bit 3 of those reads, and it rejects a planted ``MODE`` read. Sign-off allows a
+bench twelve runs, so the cases added after the lock share one run, ``+test=added_cases``.
 
 12.3 Project Checks
 -------------------
@@ -1602,9 +1638,12 @@ Target                         Checks
 ``check-floorplan-LEVEL``      utilization, outline, keep-outs, pin sides and layers, macro orientation,
                                channels, routing and grid layers, scan flops and chains (sections 6
                                and 9)
-``eco-paths``                  the worst slack through each net of the metal-only change (section 14),
-                               linked flat as above, against the same bars, and a timed path through
-                               every changed net but the tie nets
+``eco-paths``                  the worst slack through each net of a metal-only change, linked flat as
+                               above, against the same bars, and a timed path through every changed net
+                               but the tie nets (release 1.5's change, built at commit d628da6, section
+                               14.3)
+``top-case-diff``              the top bench copy's cases equal what the generator writes, and differ
+                               from the locked cases only in bit 3 of ``STATUS`` reads (section 12.2)
 =============================  ==========================================================================
 
 The checks gave the results below on the RTL and on the routed layouts of the runs signoff_tile_1_2b and
@@ -1643,7 +1682,9 @@ maps and the three planted views (run checks_1_2b); the unit table's and the flo
 On release 1.5's layouts ``make check-flat_timing-rejects eco-paths-rejects TOP_SIGNOFF=bpe_top_eco`` rejected a flat
 hold slack of +2.9 ps at FF and a hold slack of +3.4 ps through a changed net, both between 0 and the margin, as well
 as a negative setup slack through a changed net and a changed net without a timed path (runs hold_bars_flat_1_5 and
-hold_bars_eco_paths_1_5).
+hold_bars_eco_paths_1_5). On release 1.6's top the flat check's margin fault is a stronger flop at the start of the worst
+hold path at FF, which leaves +0.9 ps, and ``make checks-rejects`` rejected the planted fault of every check (run
+checks_rejects_1_6).
 
 12.4 Sign-off
 -------------
@@ -1653,9 +1694,9 @@ top. The targets stand in ``signoff/bpe_tile.limits.toml`` and ``signoff/bpe_top
 every timing exception has a written reason beside it. ``make signoff`` rebuilds every level from a clean checkout to GDS
 and runs the command and the project's checks. Each miss stands in ``signoff/pending`` with its figure until it is
 fixed. The design is signed off when one such run gives SIGNOFF PASS at both levels and the project's checks pass.
-From release 1.5 the run also builds the top's metal-only change on release 1.4's top and judges it with
-``signoff/bpe_top_eco.toml`` (section 14.5), and the design is signed off when the tile, the top and the change each
-give SIGNOFF PASS.
+Release 1.5 judged its metal-only change with ``signoff/bpe_top_eco.toml`` at commit 26cd01d (section 14.3). Since
+release 1.6 the top is laid out from the RTL again and judged with ``signoff/bpe_top.toml``, and the run also checks the
+tile's layout against release 1.4's sums, since the tile's netlist has not changed.
 
 Continuous integration (``make test``) runs, on every change, the reference model's own checks, the sign-off checks of
 the lock, the design, the testbenches, coverage and mutants at both levels, the tile's flow through placement with its
@@ -1729,8 +1770,25 @@ its multipliers' operand select                    on paths from ``pass_q`` thro
 The RTL is frozen again as it stands in release 1.1, and the tile's outline of section 6.1 is frozen with it. No change
 has been made since this freeze.
 
-Release 1.5 changes no file in ``rtl/``. Its RTL change, the register of ``STATUS.core_reset``, is a patch in ``eco/``
-that make applies to a copy (section 14.3), so the repository's RTL still builds release 1.4.
+Release 1.5 changed no file in ``rtl/``. Its register of ``STATUS.core_reset`` was a patch that make applied to a copy
+(section 14.3). Release 1.6 changes ``rtl/`` as listed below. None of the changes alters the tile's netlist, whose layout
+is release 1.4's byte for byte.
+
+=================================================  =====================================================================
+Change                                             Reason
+=================================================  =====================================================================
+the register of ``STATUS.core_reset`` in           release 1.5's function, laid out from the RTL instead of patched in
+``bpe_register_file`` (section 14.2)               metal
+the sequencer's restart mark, which keeps a        a statistics load after a pass-1 beat other than the last gave the
+layer-norm group's row statistics across a         running group the new words and every later group words eight
+statistics load in its pass 1 (section 5.6)        too late (interface specification, section 6), caught by
+                                                   ``+test=statistics_in_pass_one``
+every assertion of the tile and of the top         the tile's assertions fired in scan shift, caught by the tile's
+disabled while ``scan_en`` is 1, and the top's     ``+test=shift`` (section 4.6)
+while ``test_mode`` is 1 (section 4.6)
+the clock multiplexer's comment                    it gave static selects as the reason why the output cannot glitch,
+                                                   which ``scan_en`` is not (integration notes, section 8.2)
+=================================================  =====================================================================
 
 13 Spare Cells
 ==============
@@ -1774,7 +1832,8 @@ clusters        24      80
 
 The spares are not part of the planned size. The 343 spares of the tile are 1.08% of its 31,768 other placed cells, and
 the 578 of the top 2.18% of its 26,467 own (section 11.2, runs signoff_tile_1_3 and signoff_top_1_3), and 2.16% of
-release 1.4's 26,743 (run signoff_top_1_4). Release 1.5 uses 15 of the top's spares (section 14.4).
+release 1.4's 26,743 (run signoff_top_1_4). Release 1.5's metal-only change used 15 of them (section 14.3), and the
+top of release 1.6, laid out anew, has all 578 free.
 
 13.2 Places and Reach
 ---------------------
@@ -1853,247 +1912,37 @@ and 13 clusters serve no cell (run checks_1_4).
 14.1 Function
 -------------
 
-Release 1.5 adds ``STATUS`` bit 3, ``core_reset``, to the top of release 1.4 (commit bc56548). A core reset alone
-returns ``MODE``, ``ROW_LEN``, ``SCALE``, ``INV_LEN`` and ``CONTROL`` to their reset values while the register port
-stays up, and in release 1.4 a driver can see that only by reading every configuration register back. The flag is set by
-every core reset and cleared by a write to ``STATUS`` with bit 3 = 1. A write with bit 3 = 0 leaves it, and so does a
-register reset alone. A read returns its value in the core cycle in which the access is performed, as for the other
-bits, so ``STATUS`` reads 0x00000008 after a core reset. A write performed before a core reset and undone by it leaves
-the flag at 1. Bits 31:4 still read 0, and addresses 0x08 to 0x3F are unchanged. The interface specification, sections
-4.5, 5 and 6, gives every outcome. Nothing else in the function changes, and the tile is not touched.
-
-The change is made with spare cells and new metal only. Every cell of release 1.4's top keeps its master and place, so
-the top of release 1.5 differs from release 1.4's in metal and vias alone. Release 1.4's layouts still rebuild byte for
-byte from the repository, and the change is judged against them.
+``STATUS`` bit 3, ``core_reset``, came with release 1.5. A core reset alone returns ``MODE``, ``ROW_LEN``, ``SCALE``,
+``INV_LEN`` and ``CONTROL`` to their reset values while the register port stays up, and without the flag a driver can see
+that only by reading every configuration register back. The flag is set by every core reset and cleared by a write to
+``STATUS`` with bit 3 = 1. A write with bit 3 = 0 leaves it, and so does a register reset alone. A read returns its value
+in the core cycle in which the access is performed, as for the other bits, so ``STATUS`` reads 0x00000008 after a core
+reset. A write performed before a core reset and undone by it leaves the flag at 1. Bits 31:4 read 0. The interface
+specification, sections 4.5, 5 and 6, gives every outcome.
 
 14.2 Logic
 ----------
 
-In the patched RTL the flag is one core-domain register of ``bpe_register_file``, beside ``refused``. It is set while
-the synchronized core reset is low. It is cleared by the term that already clears ``refused`` for bit 1, a performed
-write to ``STATUS``, taken with ``access_data[3]`` instead of bit 1. An access is performed in the cycle in which the
-register file's ``perform`` term is 1, which needs the request seen, not yet acknowledged, and the core out of reset.
-The read multiplexer's ``STATUS`` leg carries the flag in bit 3.
+The flag is one core-domain register of ``bpe_register_file``, beside ``refused``. It is set while the synchronized core
+reset is low. It is cleared by the term that already clears ``refused`` for bit 1, a performed write to ``STATUS``,
+taken with ``access_data[3]`` instead of bit 1. An access is performed in the cycle in which the register file's
+``perform`` term is 1, which needs the request seen, not yet acknowledged, and the core out of reset. The read
+multiplexer's ``STATUS`` leg carries the flag in bit 3 ahead of the load enable of ``read_data``, so a crossing read keeps
+the value of the cycle in which it was performed, and every register-domain signal that reaches the flag passes through
+a term with ``perform``, as the handshake's qualified crossing requires (interface specification, section 4.1).
 
-In the netlist the flag takes one spare flop and 14 spare gates in clusters 22 to 27. The flop holds the flag itself and
-not its complement, as every register of the synthesized netlist does, so the netlist compares with the patched RTL
-register by register (design review, E2). ASAP7's scan flop gives only QN, and so do the register-domain flops that hold
-``access_write`` and ``access_data[3]``, so the gates take inverted inputs. The nets that the synthesized netlist
-already holds are tapped where they are, as read from the netlist. The table gives the spares and their connections in
-the order of the signal.
+14.3 Release 1.5's Metal-Only Change
+------------------------------------
 
-======================  ==========  ====================================================================================
-Spare                   Cell        Connections
-======================  ==========  ====================================================================================
-``spare_22_nor2``       NOR2x1      the QN of ``access_data[3]`` (``_00142_``) and the QN of ``access_write``
-                                    (``_05537_``), output ``eco_clear_data``
-``spare_22_inv1``       INVx1       ``eco_clear_data``, output ``eco_clear_data_inverted``
-``spare_23_nor2``       NOR2x1      ``eco_clear_data_inverted`` and the inverted ``STATUS`` decode
-                                    (``u_register_file/_0035_``), output the select ``eco_clear_select``
-``spare_23_hold``       HB1xp67     ``eco_clear_select``, output ``eco_clear_delay_1``
-four inverter pairs     INVx1       ``spare_24_inv0`` and ``spare_24_inv1``, then the pairs ``spare_25_inv0/1``,
-                                    ``spare_27_inv0/1`` and ``spare_26_inv0/1``, from ``eco_clear_delay_1`` on to
-                                    ``eco_clear_delay_9``, the delayed select
-``spare_22_aoi22``      AOI22xp5    A1 ``net16774``, the copy of the register file's synchronized core reset (active
-                                    low) that ``rebuffer16774`` drives from ``net16777``. A2 the flop's QN. B1
-                                    ``net17277``, the read multiplexer's own copy of the ``perform`` term, which also
-                                    feeds the OAI21 of ``read_data[3]``. B2 ``eco_clear_delay_9``. Output
-                                    ``eco_flag_next``.
-``spare_22_flop0``      SDFHx1      D ``eco_flag_next``. Its QN net ``spare_22_flop0_QN`` still feeds SI of the next
-                                    flop on its chain (``u_sequencer/fold_pending``) and now also the AOI22 and the
-                                    OA21.
-                                    SE, SI and CLK stay as in release 1.4.
-``spare_25_oa21``       OA21x2      A1 the inverted ``STATUS`` decode (``u_register_file/_0035_``), A2 the flop's QN, B
-                                    the old bit-3 leg ``u_register_file/_0055_``. Its output ``eco_status_leg`` takes
-                                    the place of ``_0055_`` on pin C2 of the read multiplexer's OA332
-                                    (``u_register_file/_0364_``).
-======================  ==========  ====================================================================================
+Release 1.5 (commit 26cd01d) made the flag with 15 spare cells and new metal on release 1.4's top, and left every cell
+of that top at its master and place. Its patches of the RTL, the reference model, the bench and the cases stand in
+``eco/``, and its layout scripts in ``flow/metal_eco.tcl``, ``flow/splice_nets.py``, ``flow/metal_eco_finish.tcl`` and
+``flow/metal_eco.mk``, with the design file ``designs/bpe_top_eco.json`` and the sign-off configuration
+``signoff/bpe_top_eco.toml``. They run at that commit, and the run record of release 1.5's change gives its spares, nets,
+timing and sign-off. The change routed its nets in a scratch run with every other net held as special wiring and spliced
+them into release 1.4's DEF, so that every other net kept its wiring (design review, E1). Its spare flop held the flag
+itself, so sign-off's checkers matched it with the RTL's register by function (E2), and its read leg entered the read
+multiplexer behind the load enable of ``read_data[3]`` (E3).
 
-The select is the ``STATUS`` decode ANDed with ``access_data[3]`` and ``access_write``, and the flop's D is the
-complement of (reset and QN) or (``perform`` and select). Out of reset the flag therefore holds its value unless a
-performed write to ``STATUS`` with bit 3 = 1 clears it. The ``perform`` term contains the synchronized reset, so in
-reset D is 1 whatever the select.
-
-The select's inputs come from the register domain. In shift mode ``scan_clk`` drives both domains, and there the
-register domain's clock tree runs 130 to 140 ps ahead of the core's. The first form, with the select straight on the
-AOI22, missed hold in shift mode by 130.2 ps at FF (run eco_1_5a). The select therefore passes a hold cell of cluster 23
-and four inverter pairs of clusters 24, 25, 27 and 26 before it reaches B2. A hold cell and five inverter pairs between
-the AOI22 and the flop put the core reset's path through the delay and gave a setup slack of -191.8 ps at SS (run
-eco_1_5b). The delay on the select alone, with the reset and ``perform`` nets tapped where the first form took them,
-left a setup slack of +0.1 ps at SS (run eco_1_5c), so the AOI22 takes the reset's buffered copy and the read
-multiplexer's own ``perform`` copy.
-
-On the read side the OA21x2 pulls the multiplexer's active-low bit-3 term low when a ``STATUS`` read finds the flag set.
-The OA332's C1 input is the inverted ``perform`` term, which still qualifies the new leg, so ``read_data[3]`` loads only
-in the cycle in which the access is performed and holds while the acknowledge crosses. An OR at the D of
-``read_data[3]`` would bypass that load enable. A core reset during a crossing ``STATUS`` read would then change the
-read data, and the register domain's address would reach a core flop outside the ``perform`` term (design review, E3).
-Every register-domain signal that reaches the flag or ``read_data[3]`` passes through a term with ``perform``, as the
-handshake's qualified crossing requires (interface specification, section 4.1).
-
-``spare_22_flop0`` is the ``clk`` spare flop nearest the register file, 20.5 um Manhattan from the mean centre of its
-cells, and it hangs on an ungated leaf of ``clk``. It stays on its scan chain with SE, SI and CLK as they are, so the
-chains' lengths and the shift simulation are unchanged. Clusters 21 and 22 serve registers with less setup slack than
-the estimate of their detours (section 13.4), so the changed nets' slack is taken from the ECO's routed timing. The
-change touches 30 nets. Seven are existing signal nets, nine are tie nets of the used spares' clusters and 14 are new.
-The longest routed nets are the ``STATUS`` decode ``u_register_file/_0035_`` at 114.9 um,
-``eco_clear_delay_9`` at 97.9 um, ``u_register_file/_0055_`` at 60.4 um and ``eco_status_leg`` at 56.0 um (the layout
-of run signoff_eco_1_5). Flat with the tiles, the worst setup slack through them is +33.8 ps at SS, on the read leg
-through the OA21 of cluster 25, and the worst hold slack +44.5 ps at FF in ``func`` mode and +32.3 ps in ``shift`` mode,
-through ``_00142_`` (run eco_paths_1_5).
-
-14.3 How the Change Is Made
----------------------------
-
-The repository's RTL, benches and scripts stay as in release 1.4, so make rebuilds release 1.4's layouts as before. The
-change is a set of patches in ``eco/`` (RTL, reference model, bench and cases) and a script on release 1.4's final top
-layout. Three make targets build it, each from the output of the one before.
-
-================  ==============================================================  ===================================
-Target            Work                                                            Output
-================  ==============================================================  ===================================
-``eco-source``    applies the patches in ``eco/`` to a copy of the sources        ``build/bpe_top_eco/src``
-``eco-synth``     synthesizes the patched copy with the top's synthesis step      ``build/bpe_top_eco/synth``
-``eco-layout``    makes the change on release 1.4's final top layout              ``build/bpe_top_eco/final/``,
-                                                                                  ``bpe_top.def``, ``.gds`` and ``.v``
-================  ==============================================================  ===================================
-
-The layout script finds its objects by query: the register file's cells and nets, the nearest clusters and the spare
-flop. It moves the spares' inputs from their cluster's tie nets to the change's nets and keeps the tie cells. The router
-moves neighbouring wires and clock trunks of its own accord, and fixed wires or ``dont_touch`` do not stop it, so a tile
-pin's branch could shift by a few ps and take that hold from the links into its tile (design review, E1). The changed
-nets are therefore routed in a scratch run read from release 1.4's final DEF, in which every other net is held as
-special wiring, and their wiring is spliced into the ECO's DEF. Every other net keeps release 1.4's DEF text character
-for character, the clock nets among them, so the clock tree's cells, places and wires are release 1.4's. The new wires
-still couple to the clock trunk wires beside them, which moves the clock alignment at SS by 0.1 ps (section 14.5).
-
-14.4 Spares Used and Left
--------------------------
-
-The change uses 15 of the top's 578 spares (section 13.1), in clusters 22 to 27. The table gives the top's spares by
-cell before and after it, from the cell breakdown of the ECO's top (run checks_eco_1_5).
-
-==============  ============  ====  ====================
-Cell            Release 1.4   Used  Left in release 1.5
-==============  ============  ====  ====================
-SDFHx1          6             1     5
-AOI22xp5        16            1     15
-NOR2x1          80            2     78
-INVx1           160           9     151
-HB1xp67         11            1     10
-OA21x2          11            1     10
-AO21x1          9             0     9
-AO22x1          14            0     14
-BUFx2           10            0     10
-BUFx4           11            0     11
-NAND2x1         80            0     80
-XOR2x1          10            0     10
-TIEHIx1         80            0     80
-TIELOx1         80            0     80
-sum             578           15    563
-==============  ============  ====  ====================
-
-Of the five spare flops left, four are on ``clk`` and one, the register domain's, is on ``reg_clk``. The clusters'
-places are release 1.4's, so each top cell's reach to a cluster is unchanged. The top's own placed cells without taps
-are release 1.4's 26,743 (section 11.2), and with the spares they number 27,321. The cell breakdown counts the 15 used
-spares as a kind of their own, apart from the 563 that are still available (run checks_eco_1_5).
-
-14.5 Sign-off
--------------
-
-The change has its own sign-off configuration, ``signoff/bpe_top_eco.toml``, which includes the locked
-``signoff/bpe_top_eco.limits.toml`` with the top's limits. It reads the patched copy's RTL and bench, the tile's views
-of release 1.4 and the ECO's layout. Its ``[frozen]`` table starts from release 1.4's final top DEF, rebuilt from the
-repository, because sign-off cannot read the layout tool's database (design review, E4). The table keeps the base
-layers, the clock tree, the ports, the pins and the outline, and its figure of rerouted nets must equal the number of
-changed nets.
-
-Equivalence compares the ECO's netlist with the patched RTL as ``eco-synth`` synthesizes it. Sign-off's equivalence and
-RTL checks matched the spare flop with ``u_register_file.core_reset`` without a pairing by name. Neither checker needed
-one, and the frozen base layers forbid renaming the instance. Both checks pass with the next states of 5,616 of 5,616
-registers, 612 outputs, 5,598 clocks and resets and 3,820 macro inputs, and nothing undecided (run signoff_eco_1_5). The
-project's own equivalence check, which ``make equivalence-tile`` runs on the tile, was tried on the ECO's top and did
-not serve. It found no partner for 11,279 registers, because the reference's register names at the top differ from the
-netlist's, so it is listed as not run on the top.
-
-The patch changes only the expected values of ``STATUS`` reads after a core reset in the bench's cases and adds one
-case, ``+test=core_reset_flag``. That case covers a core reset in mid-traffic, a register reset alone, a clear, a write
-with bit 3 = 0, a read in the first core cycle after a core reset ends, a core reset that meets a ``STATUS`` write in
-phase 2, and a core reset while a ``STATUS`` read's acknowledge is crossing, whose read still returns the value of the
-cycle in which it was performed. The locked bench reads its cases from ``tests/cases/top``, which keep release 1.4's
-values, so the patch points the copy's bench at the copy's cases through the define ``CASE_FOLDER`` in the ECO's design
-file (design review, E5). ``make eco-case-diff`` requires the copy's cases to be what the copy's generator writes and to
-differ from the repository's only in bit 3 of ``STATUS`` reads, and ``make eco-case-diff-rejects`` plants a changed
-``MODE`` read, which it must reject. The locked bench keeps passing on release 1.4. The ECO's configuration runs the
-bench on the ECO's netlist, with mutants and coverage at the locked bars. The shift simulation and the four-state check
-after reset run on the ECO's netlist, and flat timing on the ECO's top with the tiles.
-
-On the ECO's copy the bench's 12 runs pass, ``+test=core_reset_flag`` among them, with 100% of lines and 99.7% of
-branches covered, and the mutant runs kill 28 of 30 and 20 of 20 (run signoff_eco_1_5). The copy's expected files of the
-11 old cases differ from the repository's in no word, and its program files in 59 ``STATUS`` read words, each only in
-bit 3 (31 in held_row_ends, 13 in resets, 5 in registers, 4 in review_cases, 3 in layer_norm, 2 in softmax and 1 in
-workload), as ``make eco-case-diff`` reports. The new case has 577 program words and 22 expected beats. On the ECO's
-netlist the four-state check after reset finds no unknown in 18,480 samples and judges ``spare_22_flop0.QN`` known, and
-the eight scan chains shift with 4,330 to 4,331 flops each, as in release 1.4 (run checks_eco_1_5).
-
-The targets are release 1.4's. The table gives the ECO's figures beside release 1.4's, in picoseconds. Clock figures
-are flat, at SS, TT and FF, and each figure names its run.
-
-======================================  ===============  ==============================  ==============================
-Figure                                  Target           Release 1.4 (run)               Release 1.5 (run)
-======================================  ===============  ==============================  ==============================
-sign-off of the top                     SIGNOFF PASS     PASS (signoff_top_1_4), with    PASS, 31 checks passed
-                                                         ``--release`` (release_1_4)     (signoff_eco_1_5), with
-                                                                                         ``--release`` 32 passed
-                                                                                         (release_1_5)
-cells added, removed, resized or moved  0                                                0 (signoff_eco_1_5)
-rerouted nets                           the changed                                      30, the 30 changed nets
-                                        nets                                             (signoff_eco_1_5)
-base layers, clock tree, ports, pins    unchanged                                        0 changes (signoff_eco_1_5)
-outline                                 unchanged                                        0 changes (signoff_eco_1_5)
-setup at SS, func                       at least 0       +38.4 (signoff_top_1_4)         +33.5 (signoff_eco_1_5)
-setup at SS, shift                      at least 0       +4414 (signoff_top_1_4)         +4414 (signoff_eco_1_5)
-hold at FF, func and shift              at least +5      +9.6 and +9.3                   +9.6 and +9.3
-                                                         (signoff_top_1_4)               (signoff_eco_1_5)
-flat setup at SS, func                  at least 0       +37.6 (checks_1_4)              +33.8 (checks_eco_1_5)
-flat hold at FF, func and shift         at least +5      +9.0 and +9.3 (checks_1_4)      +9.1 and +9.3 (checks_eco_1_5)
-tile clock pins apart                   release 1.4's    5.5, 5.7, 6.3 (checks_1_4)      5.5, 5.7, 6.3 (checks_eco_1_5)
-tiles' earliest flops apart             release 1.4's    4.8, 5.2, 6.0 (checks_1_4)      4.8, 5.2, 6.0 (checks_eco_1_5)
-top registers against earliest flops    release 1.4's    +6.3, -1.5, -5.2 (checks_1_4)   +6.4, -1.5, -5.2
-                                                                                         (checks_eco_1_5), missed at SS
-                                                                                         by 0.1
-clock insertion                         release 1.4's    482.8, 377.4, 319.8             482.8, 377.4, 319.8
-                                                         (checks_1_4)                    (checks_eco_1_5)
-block skew                              release 1.4's    34.2, 39.8, 43.9 (checks_1_4)   34.2, 39.8, 43.8
-                                                                                         (checks_eco_1_5)
-top's part of the latest tile pin, SS   release 1.4's    309.0 (checks_1_4)              309.0 (checks_eco_1_5)
-tile layout                             release 1.4's,   PASS (signoff_tile_1_4)         release 1.4's unchanged, PASS
-                                        byte for byte                                    (signoff_tile_1_4)
-release 1.4's layouts from a clone      byte for byte    byte for byte (release_1_4)     byte for byte (release_1_5)
-======================================  ===============  ==============================  ==============================
-
-The clock alignment misses its target at SS. The top registers' mean against the tiles' earliest flops' mean is +6.4 ps
-against release 1.4's +6.3 ps, since the top registers' mean arrival is 458.7 ps against 458.6 ps. At TT and FF that
-mean is 347.9 and 286.8 ps against 347.8 and 286.7 ps, and the alignment reads release 1.4's -1.5 and -5.2 ps. The clock
-nets' wiring is release 1.4's, and the 0.1 ps comes from the coupling of the new wires to clock trunk wires beside them.
-Extraction gives ``clknet_2_1_0__06218_`` 0.16 fF and ``clknet_5_4__f__06218_`` 0.22 fF more. A clearance of 0.1 um
-around the clock wires above M2 in the scratch route left +6.4 ps at SS (run eco_1_5d), and one of 0.3 um did not route,
-with 13 violations (run eco_1_5e). The alignment stays within its 10 ps bound (section 7.2), and the clock-tree check
-passes (run checks_eco_1_5).
-
-The drop at the top is release 1.4's, 0.885% on VDD and 0.961% on VSS, and at the clock cells 0.384% and 0.376% in a
-tile and 0.876% and 0.950% at the top's own (runs signoff_eco_1_5 and checks_eco_1_5). The spare report's reach from
-each top register to a spare flop of its own domain stays missed, as in release 1.4 (section 13.4), at 510.0 um for
-``clk`` and 34.8 um for ``reg_clk``. It stands open in ``signoff/pending`` under ``spare_flop_reach``, and the spare
-report prints OPEN (run checks_eco_1_5).
-
-Four weaknesses stay listed. The project's own equivalence check is not run on the top. The locked draw places no
-mutant in the flag's logic, so four RTL faults made by hand, which ``+test=core_reset_flag`` catches, stand in for
-them. Nothing in the order-free sweeps asserts that one crossing ``STATUS`` read is performed before the core reset.
-The clock alignment at SS is 0.1 ps off release 1.4's, as above.
-
-The fallback with new cells was not used, because the metal-only form met timing. It would have made the change with
-new cells, with no start cell moved. New cells are base layers and replace fill cells, so that form cannot pass a table
-that keeps the base layers (design review, E6). It would have a ``[frozen]`` table of its own, which keeps the
-placement, the ports, the pins and the outline and lists the new cells and the fill cells that they replace under
-``except``, each with its reason. Its frozen check was therefore not run.
+Since release 1.6 the RTL holds the flag, and the top is laid out from it, so the RTL and model patches and the layout
+scripts are no longer built. The bench and cases patches still make the top bench's copy (section 12.2).
