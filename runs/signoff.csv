@@ -18,19 +18,19 @@ bpe_tile,wire_length_um,160523
 bpe_top,bench_macs_per_cycle,94.74
 bpe_top,bench_workload_from_ns,1296.54
 bpe_top,bench_workload_to_ns,2820.64
-bpe_top,cell_area_um2,3842.72
+bpe_top,cell_area_um2,3879.23
 bpe_top,core_area_um2,121559
 bpe_top,die_area_um2,124043
-bpe_top,excepted_endpoints,372
+bpe_top,excepted_endpoints,374
 bpe_top,exceptions,10
-bpe_top,hold_slack_ns,0.009273
+bpe_top,hold_slack_ns,0.008447
 bpe_top,max_delays_ns,1.176
 bpe_top,period_ns,1.176
-bpe_top,power_mw,144.823
-bpe_top,setup_slack_ns,0.038381
-bpe_top,synth_cells,11420
-bpe_top,timed_endpoints,31284
-bpe_top,wire_length_um,790671
+bpe_top,power_mw,145.52
+bpe_top,setup_slack_ns,0.047841
+bpe_top,synth_cells,11439
+bpe_top,timed_endpoints,31292
+bpe_top,wire_length_um,798461
 bpe_top_eco,bench_macs_per_cycle,94.74
 bpe_top_eco,bench_workload_from_ns,1296.54
 bpe_top_eco,bench_workload_to_ns,2820.64

@@ -109,3 +109,13 @@ release_1_5,both,signoff,0.033,0.000,0.0093,0,0,26743,3842.7,26cd01d,"fresh clon
 hold_bars_1_5,both,build,,,,,,,,6db6cdf,release 1.5's layouts at 8 threads: release 1.4's tile and top byte for byte (release_1_4.sha256); ECO DEF 5ac15647 GDS f5f06f5b netlist 9418e388; signoff --only parasitics on bpe_tile (202 s) and bpe_top_eco (737 s): SIGNOFF PARTIAL with 3 of 3 items each
 hold_bars_flat_1_5,bpe_top_eco,checks,0.0338,0.000,0.0091,,,,,6db6cdf,make check-flat_timing TOP_SIGNOFF=bpe_top_eco with hold at FF held to +5 ps: setup SS +33.8 ps; hold FF +9.1 ps func and +9.3 ps shift; PASS; planted stronger port buffer rejected at hold FF +2.9 ps
 hold_bars_eco_paths_1_5,bpe_top_eco,eco,0.0338,,0.0323,,,,,85e9f6e,make eco-paths with setup 0 and hold at FF +5 ps and no untimed net but ties: setup SS +33.8 ps; hold FF +44.5 ps func and +32.3 ps shift; 9 tie nets untimed; PASS; planted faults rejected: setup SS -87.2 ps; hold FF shift +3.4 ps; open read leg
+rtl_fault_1_6,both,bench,,,,,,,,245dadf,"bench runs before and after the mends: tile +test=shift fails on 2926e96 (link_alone at bpe_tile.sv:363) and passes on 9570891; top +test=added_cases fails before the restart mark (output beat 24 in every tile) and passes with it, at LANES 3 and in a scratch copy at LANES 2"
+top_1_6,bpe_top,final,0.066,0.000,0.006,0,0,26887,3879.2,64b5be6,"top laid out from the RTL with the flag and the restart mark at 8 threads; layout tool's timing; tile layout unchanged (release 1.4's sums); 589 pins moved by up to 5.6 um; kept"
+pins_1_6,bpe_top,final,-0.007,-0.007,0.006,0,0,26660,,64b5be6,"as top_1_6 with release 1.4's pin places read from a file written from its final DEF; setup -7.4 ps at SS on access_data[0] to inverse_length[24] under the 1176 ps crossing bound, 790 ps of buffers; not kept"
+signoff_tile_1_6,bpe_tile,signoff,0.040,0.000,0.0072,0,0,31768,4349.2,64b5be6,"whole sign-off PASS with --record (27 passed); figures equal release 1.4's; 14 bench items with +test=shift; coverage 100% lines and branches; mutants 29 of 30 and 19 of 20"
+signoff_top_1_6a,bpe_top,signoff,0.048,0.000,0.0084,0,0,26887,3879.2,688775c,"whole sign-off without --record on top_1_6: every check PASS but record (excepted endpoints 374 against 372); replaced by signoff_top_1_6"
+signoff_top_1_6,bpe_top,signoff,0.048,0.000,0.0084,0,0,26887,3879.2,688775c,"whole sign-off PASS with --record (30 passed) on top_1_6; hold FF func +9.2 ps shift +8.4 ps; ir 0.964% (VDD) 0.899% (VSS); 145.5 mW; 1782 hold cells; 506 clock cells; clock slew 29.0 ps; mutants 28 of 30 and 20 of 20; coverage 100% and 99.7%"
+checks_1_6,both,checks,0.0407,0.000,0.0092,,,,,688775c,"make checks on top_1_6: pins 11.1 / 10.3 / 10.4 ps; flops 10.9 / 10.2 / 10.5 ps; gap +7.4 / +1.3 / -1.7 ps; top's part 315.3 ps; insertion 488.9 ps; block skew 39.3 / 37.1 / 38.5 ps; flat setup SS +40.7 ps hold FF +9.2 / +9.2 ps; x after reset 0 of 61; scan 8 chains of 4330 to 4331; spare report OPEN on the flop reach only (clk 509.5 um, reg_clk 30.7 um); every other check PASS"
+checks_rejects_1_6,both,checks,,,,,,,,4add711,make checks-rejects on top_1_6: 17 planted faults rejected; the flat margin fault leaves +0.9 ps at FF
+handoff_1_6,both,handoff,,,,,,,,688775c,"make handoff-readback on top_1_6: top's model within 2.2 ps, top's views within 1.5 ps, tile's views 3.3 / 1.9 / 0.8 ps; PASS"
+ci_1_6a,both,ci,,,,,,,,f7f90df,.ci/run on a clean clone with an empty home: make test passed; 22.4 min while a sign-off shared the cores
