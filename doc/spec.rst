@@ -61,8 +61,9 @@ tile     ``bpe_tile``  hardened partition, placed eight times             ``sign
 top      ``bpe_top``   own logic flat, eight tiles, twelve SRAM macros    ``signoff/bpe_top.toml``
 =======  ============  =================================================  ===============================
 
-The top of release 1.5 is release 1.4's ``bpe_top`` with a metal-only change, judged as ``bpe_top_eco`` by
-``signoff/bpe_top_eco.toml`` (section 14).
+The top of release 1.5 was release 1.4's ``bpe_top`` with a metal-only change, judged as ``bpe_top_eco`` by
+``signoff/bpe_top_eco.toml`` (section 14.3). Since release 1.6 the top is laid out from its RTL and judged by
+``signoff/bpe_top.toml``.
 
 2.2 Clocks
 ----------
@@ -1938,8 +1939,8 @@ Release 1.5 (commit 26cd01d) made the flag with 15 spare cells and new metal on 
 of that top at its master and place. Its patches of the RTL, the reference model, the bench and the cases stand in
 ``eco/``, and its layout scripts in ``flow/metal_eco.tcl``, ``flow/splice_nets.py``, ``flow/metal_eco_finish.tcl`` and
 ``flow/metal_eco.mk``, with the design file ``designs/bpe_top_eco.json`` and the sign-off configuration
-``signoff/bpe_top_eco.toml``. They run at that commit, and the run record of release 1.5's change gives its spares, nets,
-timing and sign-off. The change routed its nets in a scratch run with every other net held as special wiring and spliced
+``signoff/bpe_top_eco.toml``. They are last built at commit d628da6, which also judges the changed nets against the
+bars of section 12.3, and the run record of release 1.5's change gives its spares, nets, timing and sign-off. The change routed its nets in a scratch run with every other net held as special wiring and spliced
 them into release 1.4's DEF, so that every other net kept its wiring (design review, E1). Its spare flop held the flag
 itself, so sign-off's checkers matched it with the RTL's register by function (E2), and its read leg entered the read
 multiplexer behind the load enable of ``read_data[3]`` (E3).

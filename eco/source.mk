@@ -3,9 +3,10 @@
 # Patched copy of the sources and its synthesis
 # ============================================================================
 
-# Release 1.5's rules, which the Makefile of commit 26cd01d includes after tools/tools.mk and
-# scripts/checks.mk, whose SYNTH_RUN, plant and must_fail they use. The RTL now holds the
-# patches, so they no longer apply, and the Makefile leaves these rules out. The recipes share the Makefile's signature and logged.
+# Release 1.5's rules, which the Makefile includes up to commit d628da6 after tools/tools.mk
+# and scripts/checks.mk, whose SYNTH_RUN, plant and must_fail they use. The recipes share the
+# Makefile's signature and logged. The RTL now holds the patches, so they no longer apply,
+# and the Makefile leaves these rules out.
 
 BUILD ?= build
 

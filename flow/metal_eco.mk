@@ -3,9 +3,10 @@
 # Release 1.5's metal-only change on release 1.4's top
 # ============================================================================
 
-# Included by the Makefile of commit 26cd01d, where the change runs. The present top is laid
-# out from its own RTL, and the Makefile leaves these rules out. The change starts from release 1.4's final top DEF, which the
-# stages above rebuild from the repository, and writes to a build folder of its own.
+# Included by the Makefile up to commit d628da6, where the change is last built. The present
+# top is laid out from its own RTL, and the Makefile leaves these rules out. The change starts
+# from release 1.4's final top DEF, which the stages above rebuild from the repository, and
+# writes to a build folder of its own.
 ECO_BUILD := $(BUILD)/bpe_top_eco
 ECO_START := $(BUILD)/bpe_top/final/bpe_top.def
 

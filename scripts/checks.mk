@@ -10,7 +10,7 @@
 # ----------------------------------------------------------------------------
 
 # The checks judge the top unless TOP_SIGNOFF names another sign-off configuration of it,
-# such as release 1.5's metal-only change (bpe_top_eco, built at commit 26cd01d). That top's
+# such as release 1.5's metal-only change (bpe_top_eco, last built at commit d628da6). That top's
 # final files stand in TOP_LEVEL_DIR/final and its sign-off run in TOP_SIGNOFF_DIR. bpe_top
 # writes its results straight under the build folder, another top under its own folder
 # (OUTPUT_DIR), and REPORTS_DIR can gather both levels' reports in a folder of one's own.
