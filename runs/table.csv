@@ -119,3 +119,5 @@ checks_1_6,both,checks,0.0407,0.000,0.0092,,,,,688775c,"make checks on top_1_6: 
 checks_rejects_1_6,both,checks,,,,,,,,4add711,make checks-rejects on top_1_6: 17 planted faults rejected; the flat margin fault leaves +0.9 ps at FF
 handoff_1_6,both,handoff,,,,,,,,688775c,"make handoff-readback on top_1_6: top's model within 2.2 ps, top's views within 1.5 ps, tile's views 3.3 / 1.9 / 0.8 ps; PASS"
 ci_1_6a,both,ci,,,,,,,,f7f90df,.ci/run on a clean clone with an empty home: make test passed; 22.4 min while a sign-off shared the cores
+ci_1_6,both,ci,,,,,,,,f0ffbfe,.ci/run on a clean clone with an empty home: make test passed; 19.9 min while the release run shared the cores
+release_1_6,both,signoff,0.048,0.000,0.0084,0,0,26887,3879.2,f0ffbfe,"fresh clone: make signoff SIGNOFF_ARGS=--release; bpe_tile SIGNOFF PASS 28; bpe_top SIGNOFF PASS 31; record 18 of 18 each; tile layout release 1.4 byte for byte; top DEF ed1ba4a8 GDS 00875f87 netlist c71c5c22 as the checkout; every check PASS, spare flop reach OPEN (signoff/pending); exit 0; 105 min"

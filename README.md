@@ -14,7 +14,7 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ## Status
 
-**Release 1.6 is tagged `v1.6`; its release run is recorded in `runs/release_1_6.rst`.** It mends two
+**Release 1.6 is commit f0ffbfe (tag `v1.6`); its release run is recorded in `runs/release_1_6.rst`.** It mends two
 faults of the RTL and lays the top out again from RTL that holds release 1.5's core-reset flag:
 
 - A statistics load after any pass-1 beat but the last of a layer-norm group gave that group the new words, and every
@@ -41,7 +41,9 @@ judges the changed nets against the bars below; release 1.5 itself is commit 26c
 
 The whole sign-off of both levels with `--record` gave SIGNOFF PASS (runs signoff_tile_1_6 and signoff_top_1_6), and
 `runs/signoff.csv` holds its figures. The project's checks ran as run checks_1_6. The release run, `make signoff
-SIGNOFF_ARGS=--release` from a fresh clone with an empty build folder, is run release_1_6. Each figure names its run:
+SIGNOFF_ARGS=--release` from a fresh clone of f0ffbfe with an empty build folder (run release_1_6, 105 minutes), gave
+SIGNOFF PASS for both levels with nothing open, both layouts byte for byte as the checkout's, and ended with status 0
+and its last line `OPEN in spare-report (listed in signoff/pending), not signed off`, the one open target below. Each figure names its run:
 sign-off runs and flow runs are rows of `runs/table.csv` with records in `runs/`, bench figures name the run by its
 plusarg, and the project's checks by their make targets.
 
@@ -80,8 +82,8 @@ plusarg, and the project's checks by their make targets.
 | mutants caught, tile | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff_tile_1_6 |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff_top_1_6 |
 
-Releases are named by commit, since a tag is not carried into every checkout. Release 1.6 is tagged
-`v1.6`, release 1.5 is commit 26cd01d (`v1.5`, `runs/release_1_5.rst`), release 1.4 is commit bc56548 (`v1.4`,
+Releases are named by commit, since a tag is not carried into every checkout. Release 1.6 is commit f0ffbfe
+(`v1.6`), release 1.5 is commit 26cd01d (`v1.5`, `runs/release_1_5.rst`), release 1.4 is commit bc56548 (`v1.4`,
 `runs/release_1_4.rst`), release 1.3 is commit f57e1d3 (`v1.3`, `runs/release_1_3.rst`), release 1.2 is commit 8956256
 (`runs/release_1_2.rst`), release 1.1 is commit 9738797 (`runs/release_1_1.rst`) and release 1.0 is commit c8afb9f
 (`runs/release_1_0.rst`). Each builds from its commit, and release 1.4's tile rebuilds byte for byte from this one.
@@ -161,8 +163,8 @@ The project needs the installed sign-off command `signoff` (only its SIGNOFF PAS
 synthesis, layout, simulation and equivalence tools named in `tools/README.rst` (everything that names them lives in
 `tools/`), OpenROAD with OpenSTA, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (default `/opt/orfs/flow`). `.ci/run` installs the packages that CI needs and runs the test command,
-which took 14.9 minutes in a clean clone of release 1.5's commit 26cd01d with an empty home on this machine's 15 cores
-while the release run shared them (run ci_1_5). The layout steps also run `openroad` for extraction.
+which took 19.9 minutes in a clean clone of release 1.6's commit f0ffbfe with an empty home on this machine's 15 cores
+while the release run shared them (run ci_1_6). The layout steps also run `openroad` for extraction.
 
     make test            # the test command: model checks, both benches with coverage and mutants, the
                          # top bench copy's case check, the tile's flow to placement with its checks, the
